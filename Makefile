@@ -38,7 +38,7 @@ rop_bank_DRT_TCL =
 rop_bank_ECO_TCL = flow/rop_bank/eco.tcl \
                    flow/common/summary.tcl
 rop_bank_MODES = func shift
-rop_bank_MODE_SDC_func = constraints/rop_bank/func.sdc constraints/rop_bank/rop_bank.sdc
+rop_bank_MODE_SDC_func = constraints/rop_bank/func.sdc constraints/rop_bank/rop_bank.sdc constraints/rop_bank/budgets.sdc
 rop_bank_MODE_SDC_shift = constraints/rop_bank/shift.sdc
 
 include tools/flow.mk

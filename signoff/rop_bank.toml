@@ -9,7 +9,7 @@ gds = "build/rop_bank/results/asap7/rop_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rop_bank/func.sdc", "constraints/rop_bank/rop_bank.sdc"]
+sdc = ["constraints/rop_bank/func.sdc", "constraints/rop_bank/rop_bank.sdc", "constraints/rop_bank/budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -25,19 +25,31 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
 # Every partition port is registered on both sides; the top keeps 490 ps of each crossing path.
+# The minimum delays carry the 10 ps by which the mouth registers and the partition's boundary
+# registers may stand apart (constraints/rop_bank/budgets.sdc and shift.sdc).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.490]
-output_ns = [0.0, 0.490]
+input_ns = [-0.010, 0.490]
+output_ns = [-0.010, 0.490]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [-0.010, 2.0]
+output_ns = [-0.010, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# In shift each scan port is wired straight to a top scan port, whose own 2 ns budget comes on
+# top of the wire across the spine, so the top keeps 3 ns of these paths.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.010, 3.0]
+output_ns = [-0.010, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -58,6 +58,7 @@ module rop_mouth
   logic                                   drain_empty;
   logic                                   drain_single;   // one pixel in the buffer
   logic                                   drain_double;
+  logic                                   drain_full;     // every slot holds a pixel
   logic                                   empty_next;
   logic                                   single_next;
   logic [6:0]                             drain_beats;
@@ -107,10 +108,11 @@ module rop_mouth
     end
   end
 
+  // The return FIFO reads return_data only in the cycle that return_valid is
+  // high, so the register loads every cycle and bank_ret_valid drives no data
+  // enables.
   always_ff @(posedge clk) begin
-    if (bank_ret_valid) begin
-      return_data <= bank_ret_data;
-    end
+    return_data <= bank_ret_data;
   end
 
   assign bank_ret_credit = return_valid;
@@ -122,9 +124,13 @@ module rop_mouth
   // makes the credit loop five cycles, which five slots cover. The entry is
   // written in that case too, because the write pointer does not move and the
   // slot stays free.
+  // The slot under the write pointer holds no unread pixel unless the buffer
+  // is full, so it loads the bank port on every edge while the buffer is not
+  // full, whether a beat arrives or not. Its enable then comes from flops
+  // alone, and bank_drain_valid drives no data enables.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DRAIN_SLOTS_AT_MOUTH; slot++) begin
-      if (bank_drain_valid && drain_write_slot[slot]) begin
+      if (drain_write_slot[slot] && !drain_full) begin
         drain_entry[slot] <= bank_drain_data;
       end
     end
@@ -179,6 +185,7 @@ module rop_mouth
       drain_count <= '0;
       drain_empty <= 1'b1;
       drain_single <= 1'b0;
+      drain_full <= 1'b0;
       pixel_select <= {4{1'b1, DRAIN_SLOTS_AT_MOUTH'(0)}};
     end else begin
       if (bank_drain_valid && !(drain_pop && drain_empty)) begin
@@ -188,6 +195,7 @@ module rop_mouth
       drain_count <= drain_count_next;
       drain_empty <= empty_next;
       drain_single <= single_next;
+      drain_full <= drain_count_next == DRAIN_COUNT_WIDTH'(DRAIN_SLOTS_AT_MOUTH);
       pixel_select <= empty_next ? {4{1'b1, DRAIN_SLOTS_AT_MOUTH'(0)}} : {4{1'b0, drain_read_slot_next}};
     end
   end

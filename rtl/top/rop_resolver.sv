@@ -1,4 +1,4 @@
-// Sample resolve of drained pixels in two stages: compress and select, then add and round.
+// Sample resolve of drained pixels in two stages: select, then compress, add and round.
 module rop_resolver #(
   parameter int LANE_SLOTS = 4
 ) (
@@ -27,6 +27,7 @@ module rop_resolver #(
   logic                    stage_open;     // copy of stage_ready for the stage enables
   logic                    take;          // the stage takes the pixel, or one sample of it
   logic [3:0]              channel_mode;  // per-channel copies of the sample mode
+  logic [127:0]            stage_pixel;   // the pixel, or in sample mode its sample in sample 0's place
   logic [3:0][7:0]         first_sum;
   logic [3:0][7:0]         first_carry;
   logic [3:0][8:0]         second_x;
@@ -34,31 +35,10 @@ module rop_resolver #(
   logic [3:0][8:0]         second_z;
   logic [3:0][8:0]         compress_sum;
   logic [3:0][8:0]         compress_carry;
-  logic [3:0][8:0]         stage_sum;     // carry-save form, or the sample in sample mode
-  logic [3:0][8:0]         stage_carry;   // weight 2
   logic [31:0]             sample_value;
   logic [3:0][9:0]         channel_total;
   logic [31:0]             average;
   logic [31:0]             value;
-
-  // COMPRESS
-  // Two rows of full adders reduce the four samples of a channel to a sum and
-  // a carry vector, so no carry ripples in this stage.
-  always_comb begin
-    for (int channel = 0; channel < 4; channel++) begin
-      first_sum[channel] = pixel_data[8*channel +: 8] ^ pixel_data[32 + 8*channel +: 8] ^ pixel_data[64 + 8*channel +: 8];
-      first_carry[channel] = (pixel_data[8*channel +: 8] & pixel_data[32 + 8*channel +: 8])
-                           | (pixel_data[8*channel +: 8] & pixel_data[64 + 8*channel +: 8])
-                           | (pixel_data[32 + 8*channel +: 8] & pixel_data[64 + 8*channel +: 8]);
-      second_x[channel] = {1'b0, first_sum[channel]};
-      second_y[channel] = {first_carry[channel], 1'b0};
-      second_z[channel] = {1'b0, pixel_data[96 + 8*channel +: 8]};
-      compress_sum[channel] = second_x[channel] ^ second_y[channel] ^ second_z[channel];
-      compress_carry[channel] = (second_x[channel] & second_y[channel])
-                              | (second_x[channel] & second_z[channel])
-                              | (second_y[channel] & second_z[channel]);
-    end
-  end
 
   always_comb begin
     sample_value = 32'h0000_0000;
@@ -106,14 +86,34 @@ module rop_resolver #(
   always_ff @(posedge clk) begin
     if (stage_open) begin
       for (int channel = 0; channel < 4; channel++) begin
-        if (channel_mode[channel]) begin
-          stage_sum[channel] <= {1'b0, sample_value[8*channel +: 8]};
-          stage_carry[channel] <= 9'h000;
-        end else begin
-          stage_sum[channel] <= compress_sum[channel];
-          stage_carry[channel] <= compress_carry[channel];
+        for (int index = 0; index < 4; index++) begin
+          if (channel_mode[channel]) begin
+            stage_pixel[32*index + 8*channel +: 8] <= (index == 0) ? sample_value[8*channel +: 8] : 8'h00;
+          end else begin
+            stage_pixel[32*index + 8*channel +: 8] <= pixel_data[32*index + 8*channel +: 8];
+          end
         end
       end
+    end
+  end
+
+  // COMPRESS
+  // Two rows of full adders reduce the four samples of a channel to a sum and
+  // a carry vector ahead of the add. They work on the stage register, so that
+  // the drain port's path into the mouth is only the select.
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      first_sum[channel] = stage_pixel[8*channel +: 8] ^ stage_pixel[32 + 8*channel +: 8] ^ stage_pixel[64 + 8*channel +: 8];
+      first_carry[channel] = (stage_pixel[8*channel +: 8] & stage_pixel[32 + 8*channel +: 8])
+                           | (stage_pixel[8*channel +: 8] & stage_pixel[64 + 8*channel +: 8])
+                           | (stage_pixel[32 + 8*channel +: 8] & stage_pixel[64 + 8*channel +: 8]);
+      second_x[channel] = {1'b0, first_sum[channel]};
+      second_y[channel] = {first_carry[channel], 1'b0};
+      second_z[channel] = {1'b0, stage_pixel[96 + 8*channel +: 8]};
+      compress_sum[channel] = second_x[channel] ^ second_y[channel] ^ second_z[channel];
+      compress_carry[channel] = (second_x[channel] & second_y[channel])
+                              | (second_x[channel] & second_z[channel])
+                              | (second_y[channel] & second_z[channel]);
     end
   end
 
@@ -121,9 +121,9 @@ module rop_resolver #(
   // Each channel rounds half up on its own, with no carry between channels.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      channel_total[channel] = 10'(stage_sum[channel]) + {stage_carry[channel], 1'b0} + 10'd2;
+      channel_total[channel] = 10'(compress_sum[channel]) + {compress_carry[channel], 1'b0} + 10'd2;
       average[8*channel +: 8] = channel_total[channel][9:2];
-      value[8*channel +: 8] = channel_mode[channel] ? stage_sum[channel][7:0] : average[8*channel +: 8];
+      value[8*channel +: 8] = channel_mode[channel] ? stage_pixel[8*channel +: 8] : average[8*channel +: 8];
     end
   end
 
