@@ -645,42 +645,59 @@ Partition port budgets
 
 Every partition port is registered on both sides, at the mouth in the top and
 at a port register in the bank, so each crossing is one flop-to-flop cycle.
-The top gets the longer share because its side holds the wire to the mouth.
-Budgets count from the mean clock arrival at the registers, in the
-functional mode.
+Budgets count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports of ``rop_bank``
+     - Mode
      - Outside (ps)
      - Minimum (ps)
      - Bank keeps (ps)
    * - ``op_valid``, ``op_data``, ``ret_credit``, ``drain_credit``, ``rst_n``
        (inputs)
-     - 490
-     - 0
-     - 362
+     - func
+     - 600
+     - -10
+     - 262
    * - ``op_credit``, ``ret_valid``, ``ret_data``, ``drain_valid``,
        ``drain_data`` (outputs)
-     - 490
-     - 0
-     - 362
-   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift mode)
+     - func
+     - 600
+     - -10
+     - 262
+   * - data ports
+     - shift
      - 2,000
-     - 0
+     - -10
+     -
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 3,000
+     - -10
      -
 
-The bank keeps 889 - 27 - 490 = 372 ps for its pin-side logic, and holds back
-10 ps of that for skew between the port registers, leaving 362 ps. Inputs
-are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF in the partition's
-own constraints, as at the top.
+The bank keeps 889 - 27 - 600 = 262 ps, which covers its clock-to-output, the
+output buffer and the route to the pin (under 250 ps at SS). The top gets the
+longer share because its side holds the wire across the mouth, about 100 um,
+and the hold buffers that the fast corner needs there. The first budgets gave
+the top 490 ps. The first flat timing of the routed top showed its side at up
+to 580 ps on registered crossings whose flat slack was still over 100 ps, so the
+split moved to 600 ps. The partition's own flow keeps the 490 ps constraint,
+which its layout meets, so the partition has margin against both splits.
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF in the
+partition's own constraints, as at the top.
+
+In shift mode each partition scan port is wired straight to a top scan port,
+whose own 2 ns budget comes on top of the wire across the spine, so the top
+keeps 3 ns of those paths.
 
 Flat timing across both levels allows every partition port to fall at most
 25 ps below its budgeted slack, in all eight placed contexts. Skew between a
 mouth register and the bank's port register moves that slack one for one, so
 the registers on partition-port paths are balanced within 10 ps of each other
-and the budgets above carry those 10 ps. The remaining 15 ps cover the
+and the minimum delays above carry those 10 ps. The remaining 15 ps cover the
 difference between the partition's timing view and its extracted wires in
 place. The plan review (R9) found that the 30 ps rule for port registers alone
 would allow a 28 ps loss.

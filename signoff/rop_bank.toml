@@ -24,14 +24,15 @@ name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
-# Every partition port is registered on both sides; the top keeps 490 ps of each crossing path.
-# The minimum delays carry the 10 ps by which the mouth registers and the partition's boundary
-# registers may stand apart (constraints/rop_bank/budgets.sdc and shift.sdc).
+# Every partition port is registered on both sides. The top keeps 600 ps of each crossing path
+# for the wire across the mouth, and the minimum delays carry the 10 ps by which the mouth
+# registers and the partition's boundary registers may stand apart (constraints/rop_bank/budgets.sdc
+# and shift.sdc).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.010, 0.490]
-output_ns = [-0.010, 0.490]
+input_ns = [-0.010, 0.600]
+output_ns = [-0.010, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

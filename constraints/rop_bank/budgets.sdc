@@ -1,12 +1,17 @@
 # Read after rop_bank.sdc in the functional sign-off mode and in flat timing.
 
-# HOLD BUDGETS
+# PORT BUDGETS
+# Every partition port is registered right at its pin, and the partition's side of a crossing is
+# its clock-to-output and the route to the pin, under 250 ps at SS. The top's side is the wire
+# across the mouth to the mouth register, about 100 um with the hold buffers that the fast corner
+# needs, so the top keeps 600 ps of each crossing path. The flow's own SDC holds the partition to
+# 490 ps, which its layout meets with room to spare.
 # The mouth registers and the partition's boundary registers are balanced within 10 ps of each
-# other, and the budgets carry those 10 ps: an external register may launch or capture 10 ps
-# away from the mean arrival, so each port's external minimum delay is -10 ps. The flow's own
-# SDC keeps 0, which the layout meets with room to spare; sign-off holds it to this.
+# other, and the budgets carry those 10 ps, so each port's external minimum delay is -10 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget_inputs [get_ports {op_valid op_data[*] ret_credit drain_credit rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 600 $budget_inputs
 set_input_delay {*}$outside -min -10 $budget_inputs
+set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min -10 [all_outputs]

@@ -62,6 +62,7 @@ module rop_mouth
   logic                                   empty_next;
   logic                                   single_next;
   logic [6:0]                             drain_beats;
+  logic                                   drain_last_beat; // drain_beats is 127
   logic                                   drain_pop;
   logic                                   mode;
 
@@ -209,13 +210,19 @@ module rop_mouth
   end
 
   // DRAIN COUNT
+  // The last beat of a tile is flagged as the count reaches 127, so the bank's
+  // drain valid reaches drained through one gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_beats <= 7'd0;
+      drain_last_beat <= 1'b0;
       drained <= 1'b0;
     end else begin
       drain_beats <= drain_beats + 7'(bank_drain_valid);
-      drained <= bank_drain_valid & (drain_beats == 7'd127);
+      if (bank_drain_valid) begin
+        drain_last_beat <= drain_beats == 7'd126;
+      end
+      drained <= bank_drain_valid & drain_last_beat;
     end
   end
 
