@@ -53,7 +53,7 @@ build/rop_bank/placed.def: build/rop_bank/results/asap7/rop_bank/base/3_place.od
 
 .PHONY: signoff-bank
 signoff-bank: build/rop_bank/results/asap7/rop_bank/base/6_final.gds
-	signoff run signoff/rop_bank.toml --out build/bank-be/signoff-full
+	signoff run signoff/rop_bank.toml
 
 # TOP LEVEL
 -include flow/bytom_rop/top.mk
@@ -73,6 +73,13 @@ check-floorplan-bank: build/rop_bank/placed.def
 	python3 scripts/check_floorplan.py --level partition --def $< --config flow/rop_bank/config.mk \
 	  $(foreach lef,$(LEFS),--lef $(lef))
 
+# VT MIX
+# The SLVT share of the logic cells at each level and over the chip, eight partitions and the top.
+.PHONY: vt-mix
+vt-mix: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds
+	python3 scripts/check_vt_mix.py --level rop_bank=build/rop_bank/results/asap7/rop_bank/base/6_final.def*8 \
+	  --level bytom_rop=build/bytom_rop/results/asap7/bytom_rop/base/6_final.def
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -84,4 +91,4 @@ ci:
 signoff-top: final-top
 	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop
 
-signoff: signoff-bank signoff-top scan-bank scan-top flat-timing reset-sim
+signoff: signoff-bank signoff-top scan-bank scan-top flat-timing top-skew vt-mix reset-sim

@@ -1,7 +1,12 @@
 # Run in a timing session of one corner: CORNER, RESULTS, ODB, SPEF and SDC (the files of the
 # functional mode) name the layout, REPORT the result file. Exits 1 where a limit is broken.
 source [file dirname [info script]]/../flow/common/load_layout.tcl
-read_spef $::env(SPEF)
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   read_sdc $sdc
@@ -86,12 +91,71 @@ if {$spread > $spread_limit} {
   incr faults
 }
 
+# PARTITION PORT REGISTERS
+# At a top, the registers on each partition's port paths and the partition's own boundary
+# registers (its clock pin's arrival plus the range that the partition's check measured) must lie
+# within the spread limit of each other. Scan ports are left out, since they switch only in shift.
+set partition_lines {}
+if {[info exists ::env(PARTITION_CELLS)]} {
+  set partition_limit 10.0
+  if {[info exists ::env(PARTITION_SPREAD_LIMIT_PS)]} { set partition_limit $::env(PARTITION_SPREAD_LIMIT_PS) }
+  lassign $::env(PARTITION_PORT_RANGE) inner_early inner_late
+  set partitions [get_cells $::env(PARTITION_CELLS)]
+  if {[llength $partitions] == 0 || $inner_late eq ""} {
+    puts stderr "no partition matches $::env(PARTITION_CELLS), or no boundary register range"
+    exit 1
+  }
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    set clock_pin [get_pins $name/clk]
+    set pin_time [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
+    set neighbours {}
+    foreach pin [get_pins -of_objects $partition] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {clk scan_en} || [string match scan_* $port]} continue
+      if {[get_property $pin direction] eq "output"} {
+        set cells [get_fanout -from $pin -endpoints_only -only_cells]
+      } else {
+        set cells [get_fanin -to $pin -startpoints_only -only_cells]
+      }
+      foreach cell [flops $cells] {
+        if {[get_full_name $cell] ne $name} {
+          lappend neighbours [get_full_name $cell]
+        }
+      }
+    }
+    set neighbours [lsort -unique $neighbours]
+    set group [list [expr {$pin_time + $inner_early}] [expr {$pin_time + $inner_late}]]
+    foreach neighbour $neighbours {
+      if {![dict exists $times $neighbour]} {
+        lappend far [format "%s has no clock arrival" $neighbour]
+        incr faults
+        continue
+      }
+      lappend group [dict get $times $neighbour]
+    }
+    set low [tcl::mathfunc::min {*}$group]
+    set high [tcl::mathfunc::max {*}$group]
+    set verdict ok
+    if {[llength $neighbours] == 0 || $high - $low > $partition_limit} {
+      set verdict FAIL
+      incr faults
+    }
+    lappend partition_lines [format "%-8s partition %s: %d top registers on its port paths, boundary registers %.1f to %.1f ps,\
+all from %.1f to %.1f ps, spread %.1f ps (limit %.1f) %s" $::env(CORNER) $name [llength $neighbours] \
+      [expr {$pin_time + $inner_early}] [expr {$pin_time + $inner_late}] $low $high [expr {$high - $low}] $partition_limit $verdict]
+  }
+}
+
 set report [open $::env(REPORT) w]
 puts $report [format "%-8s flops %d, insertion delay mean %.1f ps, from %.1f to %.1f ps" $::env(CORNER) \
   [dict size $times] $mean [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
 puts $report [format "%-8s port registers %d (%d capture, %d launch), from %.1f to %.1f ps, spread %.1f ps (limit %.1f),\
 farthest from the mean %.1f ps (limit %.1f)" $::env(CORNER) [llength $port_flops] [llength $capture] [llength $launch] \
   $earliest $latest $spread $spread_limit [tcl::mathfunc::max [expr {abs($latest - $mean)}] [expr {abs($earliest - $mean)}]] $mean_limit]
+foreach line $partition_lines {
+  puts $report $line
+}
 foreach line [lrange $far 0 19] {
   puts $report "$::env(CORNER) $line"
 }
