@@ -188,11 +188,16 @@ final-top: $(TOP_RESULTS)/6_final.gds
 
 # PORT REGISTER SKEW
 # Clock arrival at the port registers of the final layout, one session a corner. The top's port
-# registers are held only to 30 ps from the mean, so the spread limit is twice that.
-top-skew: $(TOP_RESULTS)/6_final.gds
+# registers are held only to 30 ps from the mean, so the spread limit is twice that. The registers
+# on each partition's port paths are held to 10 ps together with the partition's boundary
+# registers, whose range the partition's own check gives at the same corner.
+top-skew: $(TOP_RESULTS)/6_final.gds bank-skew
 	@mkdir -p $(TOP_BUILD)/skew
 	@status=0; for corner in slow typical fast; do \
-	  SPREAD_LIMIT_PS=60 CORNER=$$corner ODB=6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC="$(abspath $(bytom_rop_MODE_SDC_func))" \
+	  range=$$(sed -n 's/.*port registers .* from \([0-9.-]*\) to \([0-9.-]*\) ps.*/\1 \2/p' build/rop_bank/skew/$$corner.txt); \
+	  [ -n "$$range" ] || { echo "no boundary register range in build/rop_bank/skew/$$corner.txt"; status=1; continue; }; \
+	  SPREAD_LIMIT_PS=60 PARTITION_CELLS="u_bank*" PARTITION_PORT_RANGE="$$range" \
+	  CORNER=$$corner ODB=6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC="$(abspath $(bytom_rop_MODE_SDC_func))" \
 	    REPORT=$(TOP_BUILD)/skew/$$corner.txt $(TOP_SESSION) scripts/check_port_skew.tcl > $(TOP_BUILD)/skew/$$corner.log 2>&1 \
 	    || status=1; \
 	  cat $(TOP_BUILD)/skew/$$corner.txt 2>/dev/null || { tail -5 $(TOP_BUILD)/skew/$$corner.log; status=1; }; \
