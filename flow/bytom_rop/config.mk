@@ -62,6 +62,7 @@ export MAX_ROUTING_LAYER = M7
 # data paths, because the mouth registers must stay within 10 ps of each other.
 export CTS_ARGS = -repair_clock_nets -max_skew 10 \
                   -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
