@@ -60,7 +60,7 @@ export MAX_ROUTING_LAYER = M7
 # The tree builder balances each partition's clock pin by the insertion delay in its Liberty,
 # and the texture stages' gates below its taps. The skew bound keeps it from spending skew on
 # data paths, because the mouth registers must stay within 10 ps of each other.
-export CTS_ARGS = -repair_clock_nets -max_skew 10 \
+export CTS_ARGS = -repair_clock_nets -max_skew 10 -latency_as_skew \
                   -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
