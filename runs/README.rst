@@ -15,6 +15,7 @@ bank-route-signoff, 1  2277e88  GDS, sign-off  +29.7     0         +8.8       0 
 bank-route-signoff, 2  2277e88  GDS, sign-off  +28.6     0         +9.5       0         0    6,715
 bank-layout3-signoff   5ce6ad5  GDS, sign-off  +34.3     0         +8.9       0         0    6,746
 top-route-signoff      04d0644  GDS, sign-off  +10.1*    0         +6.0       2         0    n/a
+bank-signoff-pass      1383b21  GDS, sign-off  +34.3     0         +8.2       0         0    6,746
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
