@@ -108,11 +108,13 @@ routed design that has not been made yet.
      - medium
      - Registers on partition-port paths are balanced within 10 ps, and the
        partition budgets carry those 10 ps.
-     - First full layout pass: the flat timing script over all eight
-       contexts, and the skew script. The partition's port registers lie
-       within 7.9 ps of each other, but on the routed top the mouth
-       registers spread 12.7 to 19.5 ps and 69 partition ports miss the flat
-       tolerance, which is open.
+     - The flat timing script over all eight contexts passes in both modes
+       at SS and FF (worst difference +10.9 ps at SS and -20.4 ps at FF).
+       The skew script, which holds each partition's port-path registers at
+       the top together with its boundary registers, still reads 11.5 to
+       22.0 ps on the routed top, so the 10 ps balance is open and listed.
+       The partition clock pins are asked 12 ps later than the views' late
+       insertion delay, which halved the offset between the two groups.
    * - R10
      - Clear, one layer of fragments and a drain per tile give
        256 / (128 + 256 + 128 + 10) = 0.49, so ``footprint_rate`` could never

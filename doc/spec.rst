@@ -86,10 +86,13 @@ the writeback port. No repeater stage is used on the spine.
    beats.
 #. Drain and resolve (``rop_resolver``, ``rop_writeback``). Each mouth has
    five drain slots of 128 bits and a two-stage resolver. The first stage
-   selects a pixel from a slot, or straight from the bank port when the
-   slots are empty, and compresses the four samples of each channel with two
-   rows of full adders. The second stage adds with the rounding constant. In
-   sample mode the resolver passes one sample per cycle. The 32-bit lanes
+   registers a pixel from a slot, or straight from the bank port when the
+   slots are empty. The second stage compresses the four samples of each
+   channel with two rows of full adders and adds with the rounding
+   constant. In sample mode the resolver passes one sample per cycle. The
+   slot under the write pointer loads the bank port on every edge while the
+   buffer is not full, so the bank's ``drain_valid`` drives no data enables,
+   and the mouth's return register loads every cycle for the same reason. The 32-bit lanes
    go east into a four-entry FIFO per lane, and the east end assembles them
    into ``wb_data``.
 #. Texture pipe (``rop_texture_pipe``). Two register stages, clock gated by
@@ -630,8 +633,10 @@ before repair.
        count and 8:1 select
      - -108 ps in synthesis, before repair
 
-These trial figures led to three changes of the RTL. The resolver now
-compresses the samples behind the slot select and adds in a second stage.
+These trial figures led to three changes of the RTL. The resolver then
+compressed the samples behind the slot select and added in a second stage
+(flat timing later moved the compress into the second stage too, see the
+partition port budgets).
 The class of each packet (kind, tile end, opcode class, lane masks, first live
 lane and bank set) is decoded from ``frag_data`` ahead of the port register,
 and the credit and reservation decisions pick between precomputed compares.
