@@ -58,7 +58,7 @@
       "+test=atomics",
       "+test=texture",
       "+test=hazards",
-      "+test=empty",
+      "+test=held_read",
       "+test=tiles",
       "+test=backpressure",
       "+test=malformed",

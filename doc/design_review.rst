@@ -79,8 +79,8 @@ routed design that has not been made yet.
        packets ingress stalls for good.
      - medium
      - Such an atomic is dropped, reserves nothing and returns nothing.
-     - ``test=empty`` sends more empty atomics than return slots, then an
-       atomic that must return.
+     - ``test=malformed`` sends more empty atomics than return slots, then
+       an atomic that must return.
    * - R7
      - ``rst_n`` falls between two edges. The ingress registers clear one
        edge after the fan-out captures it, while ``frag_ready`` still comes
@@ -171,12 +171,19 @@ routed design that has not been made yet.
      - high
      - The SRAM read for an operation is made on the edge at which it enters
        match and is made again in every cycle that it is held there.
-     - The combining sweep of ``test=hazards`` backs up one bank's return
-       path at a time and fills its window, so operations wait in match
-       while earlier adds on the same pixels complete. The bank pipeline
-       model holds the case, and a copy of the model in which a held
-       operation keeps its first read fails. A bench case that builds
-       exactly this sequence is not written yet.
+     - ``test=held_read`` builds the sequence in every bank. Returning adds
+       outrun the bank's return credits and fill its window, and a
+       source-over on the pixel of an earlier add follows at swept places,
+       some with ``ret_ready`` held low through the burst. An OR of zero
+       returns its result, which is checked against the reference model
+       with every sample at the tile end. In the project's own simulation
+       targets a monitor bound into the banks counts both orders, the add's
+       entry freeing while the source-over waits in match after a read on
+       the edge of the add's write, and while the op ahead of it waits and
+       then takes the entry (4 times each), and fails the run if either is
+       missing. Without the repeated read, in a copy of the RTL, the run
+       fails at the first checked result. The bank pipeline model holds the
+       case too.
    * - S3
      - A configuration after a tile end changes the resolve mode while the
        last pixels of that tile still wait in the resolvers.

@@ -58,6 +58,77 @@ write:
 - The log-room compare at 63 reserved words. It is reachable in principle,
   but the bench could not hold the log head long enough to fill the log,
   because the top limits returning atomics to about the bank's own return
-  rate. This one is a real gap of the bench.
+  rate. This one was a real gap of the bench, and the next section closes it.
 
 The partition's control figure is exactly at its bar (70%).
+
+Held reads and the full log
+---------------------------
+
+Sign-off runs ``--only bench,coverage,mutants`` on both levels, bench and RTL
+of 36b2dbf (before) and the bench with ``test=held_read`` and the full log
+(after). The top's draw at this RTL differs from the one above.
+
+The partition's log-room survivor inverts bit 2 of the reserved count in the
+room compare. It stops appends at 59 words and lets a compare-and-swap in at
+63, which overflows the 64-word log SRAM. Only a pixel's accumulator with four
+return slots holds the log head for long, because it waits for an empty return
+queue, and single returns from other pixels keep the queue from emptying.
+``log_fill`` sends 40 log operations, each behind four single returns, and no
+bank's log went past 40 reserved words. A new step at the end of
+``test=hazards`` sends one source-over per single return in two banks:
+
+- 60 source-overs leave 58 words reserved, since the head and the SRAM's
+  output register hold two,
+- a compare-and-swap brings the log to 60, stepping over 59,
+- three source-overs bring it to 63, and a compare-and-swap follows directly.
+
+That compare-and-swap waits in match for 7 cycles in each bank. With the
+mutant it is appended, overwrites the oldest word in the SRAM, and ``test=hazards`` fails on a
+wrong return and then on the watchdog.
+
+``test=held_read`` builds S2 of the plan review. In each of 44 rounds 20
+returning adds on distinct pixels of one bank outrun its return credits and
+fill the window, and a source-over on the pixel of an earlier add follows the
+add at a swept place. In 12 rounds ``ret_ready`` is held low through the
+burst. An OR of zero returns the source-over's result, and the tile ends in
+sample mode. In the RTL the first read is made as an op enters match, so in
+the review's own order, with the source-over behind the waiting op, the read
+already comes after the add's write. The order that needs the repeated read is
+the source-over itself waiting in match while the add's entry frees. A monitor
+bound into every bank counts both, and the run fails if either is missing:
+
+.. code-block:: text
+
+   bench: bytom_rop_tb.dut.u_bank2.u_monitor: cycle after edge 1302, opcode 2 on pixel 28 waits in match on a full window while entry 0 of the next op's pixel 20 frees
+   bench: bytom_rop_tb.dut.u_bank5.u_monitor: cycle after edge 1512, opcode 1 on pixel 107 held in match while its entry 2 frees (first read at edge 1511, last write at edge 1512)
+   bench: bank monitor: 4 held reads, 4 entries freed ahead, 0 compare-and-swaps at the log limit
+
+A copy of the RTL whose read port reads only as an op enters match fails the
+run at the first checked result (edge 1541, an OR return of a2ffffff against
+dcffe8ff). The monitor reaches inside the banks, which a sign-off bench may
+not, and the bench also runs on netlists, so design.json leaves it out and the
+sign-off runs check results only. ``tb/bench.f`` adds it for the project's
+own simulation targets, where the counts are checked.
+
+The bench stays at twelve runs, so ``test=malformed`` now also runs the
+empty-coverage case, which had a run of its own.
+
+==================================  ===============  ===============
+figure                              before           after
+==================================  ===============  ===============
+top mutants, all modules            27 of 30         27 of 30
+top mutants, control logic          17 of 20         17 of 20
+partition mutants, all modules      29 of 30         30 of 30
+partition mutants, control logic    14 of 20         14 of 20
+top lines / branches                99.8% / 99.5%    99.8% / 99.5%
+partition lines / branches          100% / 100%      100% / 100%
+all twelve runs, simulated          about 5 s        about 6 s
+==================================  ===============  ===============
+
+The log-room survivor is caught. The partition's control survivors are the
+six listed above (extra reads, the execute mask, the slot-valid vector, the
+round-robin grant and the two drain registers), so that figure is still at its
+bar. The top draws the same survivors as before, among them one not listed
+above, the reset of the load beat counter, which every load begin clears
+again.

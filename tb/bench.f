@@ -32,3 +32,4 @@ rtl/top/rop_texture_pipe.sv
 rtl/top/bytom_rop.sv
 tb/rop_tb_pkg.sv
 tb/bytom_rop_tb.sv
+tb/rop_bank_monitor.sv

@@ -232,6 +232,10 @@ module bytom_rop_tb;
 
   function automatic void end_run(string reason);
     $display("FIGURE cycles %0d", edge_count);
+    if (monitor_bound) begin
+      $display("bench: bank monitor: %0d held reads, %0d entries freed ahead, %0d compare-and-swaps at the log limit",
+               held_read_count, freed_ahead_count, log_limit_count);
+    end
     $display("bench: test %s seed %0d: %0d packets, %0d load beats, %0d returns, %0d writeback beats in %0d tiles, %0d texture beats, %0d resets",
              test_name, seed, packets_taken, load_beats_taken, returns_checked, beats_checked, tiles_checked,
              texture_beats, resets_acted);
@@ -949,6 +953,53 @@ module bytom_rop_tb;
     wait_idle();
   endtask
 
+  // As in log_fill, but with one source-over per single return, so the log grows by a word every
+  // other cycle. The head and the log SRAM's output register hold two of the source-overs, so 60
+  // of them leave 58 words reserved. A compare-and-swap and three more source-overs then bring the
+  // log to 63 words, one short of the SRAM, with a compare-and-swap next in match, which must wait
+  // for room for both of its words. The first compare-and-swap steps over 59, so a room check
+  // that also stops there still lets the log reach 63.
+  task automatic log_to_room(int bank);
+    int taken [$];
+    int others [$];
+    int logged;
+    int next;
+    bit [3:0] opcode;
+    bit [3:0] tail [6] = '{ATOMIC_CAS, BLEND_OVER, BLEND_OVER, BLEND_OVER, ATOMIC_CAS, ATOMIC_CAS};
+    logged = pick_position(bank, 0, taken);
+    footprints_with_lane(bank, 0, others);
+    foreach (others[k]) begin
+      if (others[k] == logged) begin
+        others.delete(k);
+        break;
+      end
+    end
+
+    next = 0;
+    repeat (12) begin
+      press(others[next % others.size()], ATOMIC_ADD + gen.below(8));
+      next++;
+    end
+    opcode = ATOMIC_ADD + gen.below(8);
+    repeat (4) void'(stim.send_op(opcode, logged % 16, logged / 16, 16'(gen.range(1, 15)), wide_operand()));
+
+    for (int k = 0; k < LOG_WORDS - 4; k++) begin
+      void'(stim.send_op(BLEND_OVER, logged % 16, logged / 16, 16'(gen.range(1, 15)), gen.word()));
+      press(others[next % others.size()], ATOMIC_ADD + gen.below(8));
+      next++;
+    end
+
+    // No single return between the last source-over and the compare-and-swap at the limit
+    foreach (tail[k]) begin
+      void'(stim.send_op(tail[k], logged % 16, logged / 16, 16'(gen.range(1, 15)), gen.word()));
+      if (k != 3) begin
+        press(others[next % others.size()], ATOMIC_ADD + gen.below(8));
+        next++;
+      end
+    end
+    wait_idle();
+  endtask
+
   // Tile writes during a log replay. The exchanges and the source-over run of the replay pixel
   // pile up in the log while returns are short, so the load or clear writes find the execute
   // slot taken and combine or wait in the window.
@@ -1371,6 +1422,95 @@ module bytom_rop_tb;
     stim.begin_load(LOAD_BEATS);
     for (int bank = 0; bank < 8; bank++) begin
       combine_sweep(bank, 12);
+    end
+
+    // The log one word short of full in two banks, drained in sample mode
+    stim.configure(gen.word(), 1, 1);
+    stim.begin_load(LOAD_BEATS);
+    log_to_room(0);
+    log_to_room(5);
+    stim.end_tile();
+    wait_idle();
+    if (monitor_bound && log_limit_count == 0) begin
+      fail("no compare-and-swap reached match with the log one word short of full");
+    end
+  endtask
+
+  // TEST: HELD READ
+  // Returning adds on distinct pixels of one bank outrun its return credits, so the window fills
+  // and each later op waits in match for an entry to free. A source-over on the pixel of an
+  // earlier add follows the add at a swept position. Where that add's entry frees while the
+  // source-over waits in match, the source-over's first read came before the add's write, and
+  // where it frees while the op ahead waits, that op takes the entry and the source-over finds
+  // none. The sweep gives both orders.
+  localparam int HELD_BURST = 20;
+
+  task automatic held_read_round(int bank, int position, int behind, int hold);
+    int taken [$];
+    int pixels [$];
+    int target;
+    bit [15:0] over_coverage;
+    bit [31:0] over_operand;
+    for (int k = 0; k < HELD_BURST; k++) begin
+      pixels.push_back(pick_position(bank, 0, taken));
+    end
+    target = pixels[position - behind];
+    over_coverage = 16'(gen.range(1, 15));
+    over_operand = gen.word();
+    over_operand[31:24] = 8'(gen.below(200));
+
+    // Start from an idle bank, so the sweep sets the phase
+    wait_idle();
+    wait_edges(20);
+    ret_stall = hold;
+
+    for (int k = 0; k < HELD_BURST; k++) begin
+      bit [15:0] coverage;
+      coverage = k == position - behind ? 16'h000F : 16'(gen.range(1, 15));
+      void'(stim.send_op(ATOMIC_ADD, pixels[k] % 16, pixels[k] / 16, coverage, gen.word() | 32'h0101_0101));
+      if (k == position) begin
+        void'(stim.send_op(BLEND_OVER, target % 16, target / 16, over_coverage, over_operand));
+      end
+    end
+
+    // The source-over's result, returned by an OR of zero
+    void'(stim.send_op(ATOMIC_OR, target % 16, target / 16, over_coverage, 32'h0000_0000));
+  endtask
+
+  task automatic test_held_read();
+    int round;
+    stim.configure(gen.word(), 1, 1);
+    stim.begin_load(LOAD_BEATS);
+
+    round = 0;
+    for (int position = 12; position < HELD_BURST; position++) begin
+      for (int behind = 4; behind <= 7; behind++) begin
+        held_read_round(round % 8, position, behind, 0);
+        round++;
+      end
+    end
+
+    // ret_ready held low through the burst. No bank waits on it, but once the return path holds
+    // its 16 beats the next returning add waits inside the design, with everything behind it,
+    // until the returns are released.
+    for (int position = 13; position <= 16; position++) begin
+      for (int behind = 4; behind <= 6; behind++) begin
+        held_read_round(round % 8, position, behind, 40);
+        round++;
+      end
+    end
+    stim.end_tile();
+    wait_idle();
+
+    if (monitor_bound) begin
+      if (held_read_count == 0) begin
+        fail("no op was held in match across its pixel's last write while that pixel's entry freed");
+      end
+      if (freed_ahead_count == 0) begin
+        fail("no op waited in match on a full window while the next op's entry freed");
+      end
+    end else begin
+      $display("bench: no bank monitor in this build, so the held-read orders are not counted");
     end
   endtask
 
@@ -1838,9 +1978,13 @@ module bytom_rop_tb;
       "empty": test_empty();
       "tiles": test_tiles();
       "backpressure": test_backpressure();
-      "malformed": test_malformed();
+      "malformed": begin
+        test_malformed();
+        test_empty();
+      end
       "reset": test_reset();
       "random": test_random();
+      "held_read": test_held_read();
       default: end_run($sformatf("unknown test %s", test_name));
     endcase
 

@@ -32,9 +32,18 @@ package rop_tb_pkg;
   localparam int BANK_PIXELS = 128;
   localparam int SAMPLES = 4;
   localparam int LOAD_BEATS = 512;
+  localparam int LOG_WORDS = 64;   // operation log of one bank
 
   // Return slots between ingress and the port: the west FIFO plus two at each bank mouth.
   localparam int RETURN_SLOTS = 16 + 2 * BANKS;
+
+  // BANK MONITOR COUNTS
+  // Only a build that binds the bank monitor sets these, since the sign-off bench stays at the
+  // ports.
+  bit monitor_bound = 0;
+  int held_read_count = 0;     // op held in match across its pixel's last write while the entry frees
+  int freed_ahead_count = 0;   // the next op's entry frees while the op in match waits on a full window
+  int log_limit_count = 0;     // compare-and-swap in match with the log one word short of full
 
   function automatic string opcode_name(bit [3:0] opcode);
     case (opcode)
