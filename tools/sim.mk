@@ -5,7 +5,7 @@ BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 0.889
 BENCH_SEED ?= 1
 BENCH_START ?= 7
-BENCH_RUNS ?= test=workload test=atomics test=texture test=hazards test=empty test=tiles \
+BENCH_RUNS ?= test=workload test=atomics test=texture test=hazards test=held_read test=tiles \
               test=backpressure test=malformed test=reset,seed=1 test=reset,seed=2 \
               test=random,seed=1 test=random,seed=2
 
@@ -19,6 +19,7 @@ BENCH_VERDICT = \
 .PHONY: bench-verilator bench-poppy bench-poppy-random
 
 $(BENCH_DIR)/verilator/bench: $(BENCH_LIST) $(shell cat $(BENCH_LIST))
+	mkdir -p $(@D)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module bytom_rop_tb \
 	  -Mdir $(BENCH_DIR)/verilator -o bench -f $(BENCH_LIST)
 
