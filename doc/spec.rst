@@ -220,8 +220,8 @@ pixel of the operation that enters match, and the result is registered
 (``pixel_match_q``). In match the hit of entry i is only its valid flop ANDed
 with ``pixel_match_q[i]``, and an entry freed at the match edge has its valid
 at 0. Nothing bypasses the window registers, and a pixel has at most one
-entry, so the hit vector is one-hot or zero. The testbench compares the hit
-vector with a direct comparison in every cycle.
+entry, so the hit vector is one-hot or zero. The testbench has no direct
+check of the hit vector, so an error there shows only through wrong results.
 
 Whether match advances is built from registers alone, because it selects the
 SRAM read address (the drain index during a drain read, else the next
