@@ -47,13 +47,13 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S TABLE
-# The scan ports feed only scan flops, so in func mode they carry a zero delay that keeps their
-# paths timed while scan_en is left free in the flow.
+# The scan ports feed only scan flops, so in func mode they carry a token budget of 10 ps that
+# keeps their paths timed while scan_en is left free in the flow.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

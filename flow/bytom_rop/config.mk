@@ -58,9 +58,11 @@ export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
 # The tree builder balances each partition's clock pin by the insertion delay in its Liberty,
-# and the texture stages' gates below its taps. The skew bound keeps it from spending skew on
-# data paths, because the mouth registers must stay within 10 ps of each other.
-export CTS_ARGS = -repair_clock_nets -max_skew 10 -latency_as_skew \
+# less the latency that cts_pre.tcl asks of the pin, and the texture stages' gates below its
+# taps. The skew bound keeps it from spending skew on data paths, because the mouth registers
+# must stay within 10 ps of each other. CTS_TOOL_ARGS holds the tree builder's own options for
+# building that latency, which tools/ supplies.
+export CTS_ARGS = -repair_clock_nets -max_skew 10 $(CTS_TOOL_ARGS) \
                   -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

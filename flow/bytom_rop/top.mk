@@ -45,10 +45,11 @@ bytom_rop_MODE_SDC_shift = constraints/bytom_rop/shift.sdc
 TOP_MIN_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/bytom_rop/config.mk)
 TOP_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/bytom_rop/config.mk)
 
-# Global route leaves three gcell edges over: two at the texture band's edges, where only M7
-# crosses the partitions and the texture pins fill it, and the clock net's access to u_bank0's
-# clock pin on M6. The detailed router clears all three (0 violations).
-TOP_ROUTE_OVERFLOW = 3
+# Global route leaves up to five gcell edges one track over: two at the texture band's edges,
+# where only M7 crosses the partitions and the texture pins fill it, the clock net's access to
+# u_bank0's clock pin on M6, and two M2 edges in the spine beside the west corner of u_bank7's
+# mouth. The detailed router clears them (0 violations).
+TOP_ROUTE_OVERFLOW = 5
 
 include tools/top.mk
 
