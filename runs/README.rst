@@ -16,13 +16,14 @@ bank-route-signoff, 2  2277e88  GDS, sign-off  +28.6     0         +9.5       0 
 bank-layout3-signoff   5ce6ad5  GDS, sign-off  +34.3     0         +8.9       0         0    6,746
 top-route-signoff      04d0644  GDS, sign-off  +10.1*    0         +6.0       2         0    n/a
 bank-signoff-pass      1383b21  GDS, sign-off  +34.3     0         +8.2       0         0    6,746
+top-final-signoff, F7  5765798  GDS, sign-off  +36.8     0         +8.5       5         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
-flow's, except the top's setup figure (marked with a star), which is the
+flow's, except the first top's setup figure (marked with a star), which is the
 flow's: its sign-off slack check passed without a recorded figure. Areas are
 the flow's cells, taps and macros of the partition.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
-runs, with no layout. ``own-checks-first-pass.rst`` has the scan shift and
-flat timing results.
+runs, with no layout. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
+scan shift, flat timing, skew and Vt results.

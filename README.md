@@ -8,38 +8,67 @@ atomics, and at tile end resolves the tile and streams it east. It is built in A
 (889 ps) as a top level `bytom_rop` and eight copies `u_bank0` to `u_bank7` of one hardened
 partition `rop_bank`, each with three SRAM macros.
 
-<img src="runs/pictures/top-routed-final.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5">
+<img src="runs/pictures/top-final-f7.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5">
 
-The picture is the routed top (run record `runs/top-route-signoff.rst`, commit 04d0644).
+The picture is the routed top, layout F7 (run record `runs/top-final-signoff.rst`, commit 5765798).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed at full size and have had whole
-sign-off runs. The partition's last whole run passes every check but `record` (layout 3,
-commit 5ce6ad5). The top's runs passed every check they reached, slack, clocks and IR drop
-included, but its DRC, LVS, goals and faults were not judged, and it was routed against an
-earlier copy of the partition, so its `levels` check cannot pass until it is rebuilt. The flat
-timing across both levels misses the 25 ps tolerance on the drain ports. Every open item stands in `signoff/pending` with its figure. RTL freeze is not declared.
+The design is **not signed off**. Both levels are routed to GDS at full size, and each has had a
+whole sign-off run on its final layout. The partition's run ends in SIGNOFF PASS. The top's run
+(layout F7, commit 5765798) passes 28 checks, DRC, LVS, timing in both modes and `levels` among
+them, and fails only the static IR drop: 3.02% on VDD and 3.18% on VSS against 2.0%. That item and
+the partition-port register skew stand in `signoff/pending` with their figures. The run itself
+ended in SIGNOFF FAIL, because the IR row went into the pending list while it ran.
+
+**RTL freeze** is declared at commit 1383b21: the RTL under `rtl/` is frozen there. From now on an
+RTL change needs a reason from a report, a review or a failing test. The outline is fixed: the
+die is 493.40 x 254.34 um (125,490 um2), each partition 105.84 x 105.84 um (11,202 um2).
+
+Closed:
+
+- The partition `rop_bank` (layout 3, commit 5ce6ad5) passes its whole sign-off run with the final
+  port budgets: SIGNOFF PASS, figures recorded in `runs/signoff.csv` (`runs/bank-signoff-pass.rst`).
+- Flat timing across both levels passes in both modes at SS and FF, over all 2,296 partition ports
+  of the eight instances (`runs/own-checks-second-pass.rst`).
+- Scan shift through all 4 partition chains and all 36 top chains, the four-state reset simulation,
+  the SLVT share (4.9% over the chip) and the floorplan targets pass.
+- Coverage is in CI at both levels (lines and branches 100% in the partition, 99.8% and 99.5% at
+  the top), as are the mutant checks (partition 30 of 30, top 28 of 30).
+
+Open:
+
+- The top's static IR drop, 3.02% and 3.18% against 2.0%, worst at the partitions' centres, where
+  each copy's 41.5 mW enters the top grid (`runs/top-final-signoff.rst`). Listed in
+  `signoff/pending`.
+- Registers on partition-port paths are not balanced within 10 ps (R9 of the plan review): the
+  project's skew script reads 21.2 to 27.5 ps on the routed top. Flat timing passes in spite of
+  it. Listed in `signoff/pending`.
+- `make signoff` (both levels to GDS, both sign-off runs and every own check) has not been run in
+  one piece from a clean checkout; each of its targets was run on its own for the figures here.
+- The partition's control-logic mutant figure is exactly at its 70% bar (`runs/bench-mutants.rst`).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +34.3 ps; top +10.1 ps (flow), sign-off slack check passes at both levels | bank-layout3-signoff 5ce6ad5; top-route-signoff 04d0644 |
-| hold at FF, 8 ps uncertainty | partition +8.9 ps; top +6.0 ps (flow) | same runs |
-| footprint rate 1.0 per cycle (full coverage) | 1.0 | bench, 7fc7332 |
-| atomic return at most 12 cycles | 10 | bench, 7fc7332 |
-| texture bus exactly 2 cycles | 2 | bench, 7fc7332 |
-| writeback 256 bits per cycle east | 1.0 beat per cycle | bench, 7fc7332 |
-| SLVT at most 32% of cells | 5.7% partition, 2.9% top | bank-trial-placement 4e88e45; top-route-signoff 04d0644 |
+| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +34.3 ps; top +36.8 ps | bank-signoff-pass 1383b21; top-final-signoff 5765798 |
+| hold at FF, 8 ps uncertainty | partition +8.2 ps; top +8.5 ps | same runs |
+| footprint rate 1.0 per cycle (full coverage) | 1.0 | bench, 1383b21 |
+| atomic return at most 12 cycles | 10 | bench, 1383b21 |
+| texture bus exactly 2 cycles | 2 | bench, 1383b21 |
+| writeback 256 bits per cycle east | 1.0 beat per cycle | bench, 1383b21 |
+| SLVT at most 32% of cells, each level and overall | partition 5.3%, top 2.5%, overall 4.9% | own-checks-second-pass 5765798 |
 | partition at 54% start utilization, about 1:1 | 53.8%, 105.84 um square (fixed) | bank-layout3-signoff 5ce6ad5 |
-| channels at most 12 um | 10.0 um | top-trial-placement 052b015 |
-| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations | top-route-signoff 04d0644 |
-| static IR drop 0.5% in the partition | 0.34% VDD, 0.357% VSS | bank-layout3-signoff 5ce6ad5 |
-| static IR drop 2.0% at the top | 0.78% VDD, 0.91% VSS | top-route-signoff 04d0644 |
-| flat timing: partition ports within 25 ps of their budgeted slack | 69 ports miss at SS (worst -189 ps, all with positive slack) | own-checks-first-pass 5e46ee4 |
-| about 217,000 cells and 24 SRAMs | about 401,000 placed cells (8 x 42,109 + 64,222) and 24 SRAMs | route runs above |
+| channels at most 12 um | 9.94 to 10.37 um | own-checks-second-pass 5765798 |
+| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations | top-final-signoff 5765798 |
+| static IR drop 0.5% in the partition | 0.357% | bank-signoff-pass 1383b21 |
+| static IR drop 2.0% at the top | 3.02% VDD, 3.18% VSS, open | top-final-signoff 5765798 |
+| flat timing: partition ports within 25 ps of their budgeted slack | all pass; worst difference +20.8 ps at SS, -16.8 ps at FF | own-checks-second-pass 5765798 |
+| partition-port registers within 10 ps (plan review R9) | 21.2 to 27.5 ps, open | own-checks-second-pass 5765798 |
+| about 217,000 cells and 24 SRAMs | 397,997 logic cells (8 x 42,109 + 61,125) and 24 SRAMs | own-checks-second-pass 5765798 |
 
 The partition and the top are both well over the plan's cell estimates, with `MERGE_DEPTH` at 6,
-the least the specification allows (`runs/bank-trial-synthesis.rst`).
+the least the specification allows (`runs/bank-trial-synthesis.rst`). The top's figure includes
+about 10,000 hold buffers.
 
 ## Layout of the repository
 
@@ -52,8 +81,8 @@ the least the specification allows (`runs/bank-trial-synthesis.rst`).
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree and routing scripts and settings by level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | own checks (floorplan and scan targets, port-register skew, scan chain trace, flat timing) and the CI driver |
-| `tests/` | tests of the reference model, the four-state reset simulation and the scan shift bench |
+| `scripts/` | own checks (floorplan and scan targets, port-register skew, scan chain trace, flat timing, Vt mix) and the CI driver |
+| `tests/` | tests of the reference model and of the own scripts, the four-state reset simulation and the scan shift bench |
 | `runs/` | the run table and records |
 | `tools/` | everything specific to the EDA programs in use; see `tools/README.rst` |
 
@@ -73,10 +102,11 @@ equivalence of the placed partition with the RTL, the floorplan check, the early
 levels and the four-state reset simulation, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and
-then on the top, and runs the scan shift, flat timing and reset checks. It has not yet been run
-end to end from a clean checkout; the figures above come from the stage targets run one by one.
+then on the top, and runs the scan shift, flat timing, partition-port skew, Vt mix and reset
+checks. It has not yet been run end to end from a clean checkout; the figures above come from
+its targets run one by one.
 
 Layout targets by level: `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-` and `final-`
 with the suffix `bank` or `top`, then `bank-views`, `bank-skew` and `signoff-bank`. Own checks:
-`make scan-bank scan-top flat-timing reset-sim`. `make model` runs the Murphi models and the
+`make scan-bank scan-top flat-timing top-skew vt-mix reset-sim check-floorplan-top`. `make model` runs the Murphi models and the
 model tests (outside CI; it needs the Debian package rumur).
