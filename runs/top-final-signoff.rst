@@ -123,8 +123,10 @@ at the partition's centre line (5.7 mA each) and the M8 segments from the M7
 strap there to the nearest M9 strap (5.9 mA). The worst nodes are the centres
 of ``u_bank2`` (VDD, 21.1 mV) and ``u_bank4`` (VSS, 22.2 mV). The first top run
 read 0.78% and 0.91%, before the partition had a passing run on the same GDS.
-Most of the drop lies in the 0.544 um M7 strap between the partition's M6
-crossings and the next M8 strap, 10.8 um apart. The grid needs more metal
+From the branch currents and the layers' resistance, we estimate that most
+of the drop lies in the 0.544 um M7 strap between the partition's M6
+crossings and the next M8 strap, 10.8 um apart, which was not measured node
+by node. The grid needs more metal
 between the partition centres and the bumps, a denser M8 and M9 mesh or a bump
 over each partition's centre. One try, M8 straps every 5.4 um instead of
 10.8 um, was built from scratch on a copy of the repository; its global route
