@@ -71,7 +71,7 @@ fast        20.1 ps        21.2 to 24.6 ps         303.8 ps
 The top's port registers pass (within 12.3 ps of the mean at SS, limit 30).
 The mouth registers alone spread about 20 ps after routing, against 3 to 7 ps at
 the tree stage, where the tree builder itself expects routing to add up to
-24 ps (CTS-0912). On F6 the spread was 11.5 to 22.0 ps, and the boundary
+24 ps. On F6 the spread was 11.5 to 22.0 ps, and the boundary
 registers of ``u_bank0``, ``u_bank3``, ``u_bank4`` and ``u_bank7`` sat about
 10 ps early. A per-partition
 offset and a tighter leaf level at the mouths remain to be done. The item is
