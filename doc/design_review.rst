@@ -130,8 +130,11 @@ routed design that has not been made yet.
      - The top gets 2.0% and the partition 0.5%. Bumps are modeled as pads
        with source points along the M9 straps, and one M7 strap pair stays in
        the middle of the texture band.
-     - First full layout pass: static IR drop at both levels. The partition
-       reads 0.34% (VDD) and 0.36% (VSS), the top 0.78% and 0.91%.
+     - Static IR drop at both levels. The partition reads 0.357% in its
+       passing run. The top read 0.78% and 0.91% before the partition's own
+       run passed, and reads 3.02% (VDD) and 3.18% (VSS) on its final layout,
+       where each partition copy counts with its 41.5 mW. That is open and
+       listed.
    * - R12
      - 514 of about 1,530 top port registers sit behind clock gates. Under a
        hand-built trunk a 73 ps gate delay moves the mean by 24 ps and leaves
