@@ -89,3 +89,8 @@ max = 12
 figure = "bench_texture_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: 493.40 x 254.34 um, about 2:1, channels within 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 125500

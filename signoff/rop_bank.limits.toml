@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 105.84 x 105.84 um, from 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 11203
