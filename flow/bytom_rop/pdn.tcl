@@ -19,35 +19,70 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 STRAPS
-# A VDD and a VSS strap every 5.4 um, left out over the texture band but for one pair in its
-# middle. The straps cross the partitions' M6 straps, which the partition grid joins below.
+# Each partition draws its current through its M6 straps, and the drop analysis feeds a partition
+# at its vertical centre line. So a VDD and a VSS strap straddle that line in every partition
+# column, 0.156 um apart, and further pairs repeat every 10.8 um from there. The texture band
+# keeps only its middle pair, which is centred on u_bank1 and u_bank5. Channels and end regions
+# get pairs every 10.8 um, or one centred pair where a channel is narrower.
 set m7_width 0.544
+set m7_gap 0.156
 set m7_pitch 10.8
-set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
-set m7_offset 2.7
-set m7_pair [expr {$m7_pitch / 2 + $m7_width}]
+set m7_pair [expr {2 * $m7_width + $m7_gap}]
 set band [texture_band]
 
-set west_count [expr {int(floor(([dict get $band x0] - $m7_offset - $m7_pair) / $m7_pitch)) + 1}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset $m7_offset -number_of_straps $west_count
+proc add_m7_pairs {from to first width gap pitch} {
+  set pair [expr {2 * $width + $gap}]
+  set k0 [expr {int(ceil(($from - $first) / $pitch))}]
+  set k1 [expr {int(floor(($to - $pair - $first) / $pitch))}]
+  if {$k1 < $k0} {
+    return
+  }
+  add_pdn_stripe -grid core -layer M7 -width $width -spacing $gap -pitch $pitch \
+    -offset [expr {$first + $k0 * $pitch}] -number_of_straps [expr {$k1 - $k0 + 1}]
+}
 
-add_pdn_stripe -grid core -layer M7 -width $::texture_strap_width -spacing $::texture_strap_gap \
-  -pitch $m7_pitch -offset [expr {[dict get $band pair_x0] + $::texture_strap_width / 2}] \
-  -number_of_straps 1
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+set columns [lsort -unique -real -index 0 $columns]
 
-set east_first [expr {int(ceil(([dict get $band x1] - $m7_offset) / $m7_pitch))}]
-set east_offset [expr {$m7_offset + $east_first * $m7_pitch}]
-set east_count [expr {int(floor(($die_width - $east_offset - $m7_pair) / $m7_pitch)) + 1}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset $east_offset -number_of_straps $east_count
+foreach column $columns {
+  lassign $column x0 x1
+  set first [expr {($x0 + $x1 - $m7_pair) / 2}]
+  if {$first > [dict get $band x0] && $first < [dict get $band x1]} {
+    add_m7_pairs $x0 [dict get $band x0] $first $m7_width $m7_gap $m7_pitch
+    add_m7_pairs [dict get $band x1] $x1 $first $m7_width $m7_gap $m7_pitch
+    add_pdn_stripe -grid core -layer M7 -width $::texture_strap_width -spacing $::texture_strap_gap \
+      -pitch $m7_pitch -offset [dict get $band pair_x0] -number_of_straps 1
+  } else {
+    add_m7_pairs $x0 $x1 $first $m7_width $m7_gap $m7_pitch
+  }
+}
+
+set edges [concat 0.0 {*}$columns $die_width]
+foreach {x0 x1} $edges {
+  set count [expr {int(floor(($x1 - $x0 - 1.0) / $m7_pitch))}]
+  if {$count >= 1} {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+      -pitch $m7_pitch -offset [expr {($x0 + $x1 - ($count - 0.5) * $m7_pitch - $m7_width) / 2}] \
+      -number_of_straps $count
+  } elseif {$x1 - $x0 > $m7_pair + 0.4} {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
+      -offset [expr {($x0 + $x1 - $m7_pair) / 2}] -number_of_straps 1
+  }
+}
 
 # M8 AND M9 STRAPS
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# Only power uses M8 and M9. A partition's 59 mA climbs its centre pair to M8 straps every 5.4 um
+# per rail, which carry it to the M9 straps, 6 um wide every 40 um per rail, where the bumps sit.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
-# The M9 straps carry the bumps, a VDD strap every 40 um with its VSS strap halfway between.
 set m9_pitch 40.0
-set m9_width 1.6
+set m9_width 6.0
 set m9_count [expr {int(floor(($die_width - $m9_width) / $m9_pitch))}]
 set m9_offset [expr {($die_width - ($m9_count - 1) * $m9_pitch - $m9_pitch / 2) / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
