@@ -83,11 +83,13 @@ place_edge_pins $load M4 east [expr {$spine_center - 0.5}] -$east_step
 
 # TEXTURE BUS
 # Bit k of tex_in and of tex_out share one x, so every bit runs straight across the block. The
-# pins fill the band on every other M7 track, half on each side of the middle strap pair.
+# pins fill the band on every third M7 track, half on each side of the middle strap pair. Global
+# routing leaves about four M7 tracks in a 0.57 um gcell, and pins on every other track put five
+# into some gcells at the die's edges, whose extra net then had to jog along the edge.
 set band [texture_band]
 foreach {edge bus} {south tex_in north tex_out} {
   set bits [concat [port_bits ${bus}_valid] [port_bits ${bus}_data]]
   set half [expr {[llength $bits] / 2}]
-  place_edge_pins [lreverse [lrange $bits 0 [expr {$half - 1}]]] M7 $edge [dict get $band keepout_x0] -2
-  place_edge_pins [lrange $bits $half end] M7 $edge [dict get $band keepout_x1] 2
+  place_edge_pins [lreverse [lrange $bits 0 [expr {$half - 1}]]] M7 $edge [dict get $band keepout_x0] -3
+  place_edge_pins [lrange $bits $half end] M7 $edge [dict get $band keepout_x1] 3
 }

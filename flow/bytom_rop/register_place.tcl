@@ -194,14 +194,13 @@ foreach row [$block getRows] {
   }
 }
 
-# Each stage fills a block of columns across the band, centred on the middle of its spine half.
-# The columns are twice as wide as a flop, which leaves room for the port and hold buffers.
+# Each register sits under its own pin's M7 track, so that a bit comes down from its track with
+# no jog. Grouped into columns, the jogs to the columns crowded the spine's horizontal tracks under
+# the band, where the spine's east-west wires cross it, and the router then jogged over the
+# partitions, which leave it no horizontal track. Bits 17 apart share a row, 3.3 um apart, which
+# leaves room beside each flop for its port and hold buffers.
 proc place_stage {stage center_y} {
-  set band [texture_band]
-  set band_x0 [ord::microns_to_dbu [dict get $band x0]]
-  set band_width [expr {[ord::microns_to_dbu [dict get $band x1]] - $band_x0}]
-  set columns 16
-  set depth [expr {([dict size $stage] + $columns - 1) / $columns}]
+  set depth 17
   set row_ys [lsort -integer [dict keys $::spine_rows]]
   set nearest 0
   for {set index 0} {$index < [llength $row_ys]} {incr index} {
@@ -215,15 +214,13 @@ proc place_stage {stage center_y} {
     set inst [lindex $ordered $index 1]
     set row [dict get $::spine_rows [lindex $row_ys [expr {$first_row + $index % $depth}]]]
     set width [[$inst getMaster] getWidth]
-    set column [expr {$index / $depth}]
-    set x [expr {$band_x0 + ($column * 2 + 1) * $band_width / ($columns * 2) - $width / 2}]
-    set x [free_x $row $x $width 1]
+    set x [free_x $row [expr {[lindex $ordered $index 0] - $width / 2}] $width 1]
     if {$x eq ""} {
       utl::error FLW 24 "No room in the texture band for [$inst getName]."
     }
     hold_at $inst $row $x
   }
-  utl::info FLW 23 "[llength $ordered] texture registers placed in $columns columns of $depth rows"
+  utl::info FLW 23 "[llength $ordered] texture registers placed under their pins in $depth rows"
 }
 
 place_stage $stage1 [expr {($spine_bottom + $spine_middle) / 2}]

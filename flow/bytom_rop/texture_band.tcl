@@ -1,14 +1,15 @@
 # TEXTURE BAND
 # The texture bus crosses u_bank5 and u_bank1 on M7 in a band where the M7 straps are left out,
-# but for one pair in the middle that keeps the grid joined across the band.
+# but for one pair in the middle that keeps the grid joined across the band. The band holds 129
+# pins a side on every third track, 0.6 um clear of that pair and about 1 um clear of its edges.
 set ::texture_strap_width 0.544
 set ::texture_strap_gap 0.544
-set ::texture_strap_clearance 0.2
+set ::texture_strap_clearance 0.6
 
 proc texture_band {} {
   set box [[[ord::get_db_block] findInst u_bank5] getBBox]
   set center [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set half_width 17.6
+  set half_width 27.2
   set pair_half [expr {$::texture_strap_width + $::texture_strap_gap / 2.0}]
   set keepout [expr {$pair_half + $::texture_strap_clearance}]
   return [dict create center $center \
