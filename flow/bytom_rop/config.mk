@@ -57,11 +57,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
-# The tree builder balances each partition's clock pin by the insertion delay in its Liberty,
-# less the latency that cts_pre.tcl asks of the pin, and the texture stages' gates below its
-# taps. The skew bound keeps it from spending skew on data paths, because the mouth registers
-# must stay within 10 ps of each other. CTS_TOOL_ARGS holds the tree builder's own options for
-# building that latency, which tools/ supplies.
+# cts_pre.tcl builds the trunk and its four taps and lists the taps' nets for the tree builder,
+# which builds one tree under each tap. In each, a partition's clock pin is balanced by the
+# insertion delay in its Liberty, less the latency that cts_pre.tcl asks of the pin. The skew
+# bound keeps the builder from spending skew on data paths, because the mouth registers must stay
+# close to the partitions' boundary registers. CTS_TOOL_ARGS holds the tree builder's own options
+# for building that latency, which tools/ supplies.
 export CTS_ARGS = -repair_clock_nets -max_skew 10 $(CTS_TOOL_ARGS) \
                   -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl

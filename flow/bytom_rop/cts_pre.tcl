@@ -9,3 +9,5 @@ set_wire_rc -clock -layer M5
 # the boundary registers ran 8 to 14 ps ahead of the mouth registers. Each pin is asked for 12 ps
 # more, which the tree builds as skew, with the tree builder's own option from CTS_TOOL_ARGS.
 set_clock_latency 12 [get_pins u_bank*/clk]
+
+source [file join [file dirname [info script]] clock_trunk.tcl]
