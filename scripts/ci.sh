@@ -35,7 +35,7 @@ signoff run signoff/rop_bank.toml --only lock,design,bench,coverage,mutants --ou
 bank_function=$!
 
 # REFERENCE MODEL
-step model python3 -m pytest -q tests/model tests/scripts
+step model python3 -m pytest -q tests/model tests/scripts tests/scan
 
 # PARTITION FLOW THROUGH PLACEMENT
 step place-bank make place-bank

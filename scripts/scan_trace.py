@@ -137,6 +137,14 @@ def trace(path, blocks, width_expected):
     own_flops = sum(chain["own"] for chain in chains)
     if not errors and own_flops != len(flops):
         errors.append(f"{len(flops)} scan flops, {own_flops} on chains")
+
+    # Every chain of every partition instance is passed by exactly one top chain.
+    inner = sorted(f"{instance}[{index}]" for instance, (cell, _) in instances.items() if cell in block_outputs
+                   for index in range(len(block_outputs[cell]["chains"])))
+    passed = sorted(through for chain in chains for through in chain["through"])
+    if not errors and passed != inner:
+        missing = sorted(set(inner) - set(passed))
+        errors.append(f"{len(passed)} partition chains passed, {len(inner)} expected, missing {missing[:4]}")
     return {"module": name, "flops": len(flops), "chains": chains, "errors": errors}
 
 
@@ -147,6 +155,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="NAME=TRACE.json of a partition")
     parser.add_argument("--json", required=True)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--balance", type=float,
+                        help="percent by which the longest chain may exceed the mean of all chains")
     args = parser.parse_args()
 
     blocks = {}
@@ -156,6 +166,13 @@ def main():
             blocks[block] = json.load(handle)
 
     result = trace(args.netlist, blocks, args.width)
+    lengths = [chain["length"] for chain in result["chains"]]
+    longest = max(lengths)
+    mean = sum(lengths) / len(lengths)
+    excess = 100 * (longest / mean - 1)
+    if args.balance is not None and excess > args.balance:
+        result["errors"].append(f"longest chain {longest} flops is {excess:.1f}% over the mean of {mean:.1f}, "
+                                f"limit {args.balance:g}%")
     with open(args.json, "w") as handle:
         json.dump(result, handle, indent=1)
     with open(args.plusargs, "w") as handle:
@@ -164,10 +181,13 @@ def main():
             handle.write(f"+length{chain['chain']}={chain['length']} +invert{chain['chain']}={chain['invert']}\n")
 
     for chain in result["chains"]:
-        via = " via " + " ".join(chain["through"]) if chain["through"] else ""
-        print(f"traced {result['module']} chain {chain['chain']}: {chain['length']} flops, "
-              f"{'inverted' if chain['invert'] else 'true'}{via}")
+        inner = chain["length"] - chain["own"]
+        via = f" ({chain['own']} own, {inner} in {' '.join(chain['through'])})" if chain["through"] else ""
+        print(f"traced {result['module']} chain {chain['chain']}: {chain['length']} flops{via}, "
+              f"{'inverted' if chain['invert'] else 'true'}")
     print(f"traced {result['module']}: {result['flops']} scan flops of its own")
+    print(f"traced {result['module']}: {len(lengths)} chains, longest {longest} flops, mean {mean:.1f}, "
+          f"{excess:.1f}% over the mean, {longest} shift cycles a load")
     for error in result["errors"]:
         print(f"TRACE FAIL {error}")
     return 1 if result["errors"] else 0

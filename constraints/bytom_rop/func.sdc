@@ -49,8 +49,9 @@ set_output_delay {*}$outside -min 0 [get_ports {tex_out_valid tex_out_data[*]}]
 # TEST PORTS
 # scan_en is left free here rather than held at 0, so that the flow also repairs hold on the
 # shift paths. The scan ports hold still in functional operation and get a token delay of 10 ps,
-# only so that their paths stay timed. The partitions' scan ports are wired straight to them
-# across the spine, inside the partition budgets' 600 ps.
+# only so that their paths stay timed. A partition's scan input is driven by the last top flop
+# of its chain's top part, and its scan output runs straight across the spine to a top port,
+# inside the partition budgets' 600 ps.
 set_input_delay {*}$outside -max 10 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 10 [get_ports {scan_out[*]}]

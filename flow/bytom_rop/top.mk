@@ -19,6 +19,7 @@ bytom_rop_FLOORPLAN_TCL = flow/bytom_rop/outline.tcl \
                           flow/common/checks.tcl \
                           flow/common/step_setup.tcl
 bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
+                      flow/bytom_rop/scan_balance.tcl \
                       flow/bytom_rop/texture_band.tcl \
                       flow/bytom_rop/walk.tcl \
                       flow/bytom_rop/register_release.tcl \
@@ -28,7 +29,7 @@ bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
                       flow/bytom_rop/detail_place_post.tcl \
                       flow/common/scan_stitch.tcl \
                       flow/common/checks.tcl
-bytom_rop_CTS_TCL = flow/bytom_rop/cts_pre.tcl flow/bytom_rop/post_cts.tcl
+bytom_rop_CTS_TCL = flow/bytom_rop/cts_pre.tcl flow/bytom_rop/clock_trunk.tcl flow/bytom_rop/post_cts.tcl
 bytom_rop_GRT_TCL = flow/bytom_rop/global_route_pre.tcl \
                     flow/bytom_rop/global_route_post.tcl \
                     flow/common/summary.tcl
@@ -44,12 +45,6 @@ bytom_rop_MODE_SDC_func = constraints/bytom_rop/func.sdc
 bytom_rop_MODE_SDC_shift = constraints/bytom_rop/shift.sdc
 TOP_MIN_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/bytom_rop/config.mk)
 TOP_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/bytom_rop/config.mk)
-
-# Global route leaves up to five gcell edges one track over: two at the texture band's edges,
-# where only M7 crosses the partitions and the texture pins fill it, the clock net's access to
-# u_bank0's clock pin on M6, and two M2 edges in the spine beside the west corner of u_bank7's
-# mouth. The detailed router clears them (0 violations).
-TOP_ROUTE_OVERFLOW = 5
 
 include tools/top.mk
 
