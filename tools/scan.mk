@@ -5,6 +5,9 @@ SCAN_DIR ?= build/own-checks/scan
 SCAN_BANK_NETLIST ?= build/rop_bank/results/asap7/rop_bank/base/6_final.v
 SCAN_TOP_NETLIST ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.v
 SCAN_SEED ?= 1
+# The longest top chain sets the shift cycles of one load. It may be at most this many percent
+# over the mean of all 36 chains.
+SCAN_BALANCE_PERCENT = 10
 SCAN_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_MODELS = $(SCAN_DIR)/models/stamp
 SCAN_SIM = poppy sim --top scan_shift_tb -nospecify --threads 4 --build-threads 4 --seed $(SCAN_SEED) +seed=$(SCAN_SEED) \
@@ -44,14 +47,14 @@ scan-bank: $(SCAN_MODELS)
 
 # TOP LEVEL
 # The partition's chains are traced in its own netlist and counted into the top chains that
-# pass through it.
+# pass through it. An unbalanced set of chains fails in the trace, before the simulation.
 scan-top: $(SCAN_MODELS)
 	$(call scan_require,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST))
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_trace.py $(SCAN_BANK_NETLIST) --width 4 \
 	  --json $(SCAN_DIR)/rop_bank.json --plusargs $(SCAN_DIR)/rop_bank.args
 	python3 scripts/scan_trace.py $(SCAN_TOP_NETLIST) --width 36 --block rop_bank=$(SCAN_DIR)/rop_bank.json \
-	  --json $(SCAN_DIR)/bytom_rop.json --plusargs $(SCAN_DIR)/bytom_rop.args
+	  --balance $(SCAN_BALANCE_PERCENT) --json $(SCAN_DIR)/bytom_rop.json --plusargs $(SCAN_DIR)/bytom_rop.args
 	$(SCAN_SIM) +define+SCAN_TOP=bytom_rop -G WIDTH=36 $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) \
 	  tests/scan/scan_shift_tb.sv -f $(SCAN_DIR)/bytom_rop.args > $(SCAN_DIR)/bytom_rop.log 2>&1; status=$$?; \
 	  grep -E "^SCAN" $(SCAN_DIR)/bytom_rop.log; \
