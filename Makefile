@@ -66,12 +66,22 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 # FLOORPLAN CHECK OF THE PARTITION
 .PHONY: check-floorplan-bank
 check-floorplan-bank: build/rop_bank/placed.def
 	python3 scripts/check_floorplan.py --level partition --def $< --config flow/rop_bank/config.mk \
 	  $(foreach lef,$(LEFS),--lef $(lef))
+
+# PIN PLAN
+# Written from both final layouts, which are not prerequisites, so that the plan never starts a layout
+# run. Name the layouts, as in TOP_LAYOUT="layout F7 of commit 5765798" BANK_LAYOUT="layout 3 of commit 5ce6ad5".
+.PHONY: pin-plan
+pin-plan:
+	python3 scripts/pin_plan.py --top-def build/bytom_rop/results/asap7/bytom_rop/base/6_final.def \
+	  --top-source "$(TOP_LAYOUT)" --partition-def build/rop_bank/results/asap7/rop_bank/base/6_final.def \
+	  --partition-source "$(BANK_LAYOUT)" --out doc/pin_plan.rst
 
 # VT MIX
 # The SLVT share of the logic cells at each level and over the chip, eight partitions and the top.
@@ -80,15 +90,29 @@ vt-mix: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/r
 	python3 scripts/check_vt_mix.py --level rop_bank=build/rop_bank/results/asap7/rop_bank/base/6_final.def*8 \
 	  --level bytom_rop=build/bytom_rop/results/asap7/bytom_rop/base/6_final.def
 
+# FLAT TIMING EXCERPT
+# Read from the reports of the last make flat-timing, which it never reruns. Fails on a missing or
+# unreadable report.
+FLAT_EXCERPT ?= $(FLAT_DIR)/excerpt.rst
+
+.PHONY: flat-excerpt
+flat-excerpt:
+	python3 scripts/flat_excerpt.py --dir $(FLAT_DIR) --runs "$(FLAT_RUNS)" --tolerance $(FLAT_TOLERANCE) \
+	  --output $(FLAT_EXCERPT)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# Both levels to GDS, the partition's run first, then the top's, then the own checks.
+# Both levels to GDS and the partition's run first, since the top's run reads the partition's.
+# The own checks need only the two layouts, so they run beside the top's run, and each of them
+# runs even when another fails.
 .PHONY: signoff signoff-top
 signoff-top: final-top
 	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop
 
-signoff: signoff-bank signoff-top scan-bank scan-top flat-timing top-skew vt-mix reset-sim
+signoff:
+	$(MAKE) signoff-bank final-top scan-bank
+	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim

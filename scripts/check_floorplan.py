@@ -124,9 +124,11 @@ def read_def(path):
     for block in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
         name = unescape(block.split()[0])
         use = re.search(r"\+ USE (\S+)", block)
+        direction = re.search(r"\+ DIRECTION (\S+)", block)
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", block)
-        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "x": None, "y": None}
+        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "x": None, "y": None,
+               "direction": direction.group(1).lower() if direction else ""}
         if layer and place:
             pin["layer"] = layer.group(1)
             pin["x"] = int(place.group(2)) / scale
@@ -230,7 +232,8 @@ def check_halos(report, layout, masters, settings, blocks):
 
 
 def trace_chains(layout, masters, inputs):
-    """Follows each scan input through scan flops to a scan output. Returns {input: (flops, end)}."""
+    """Follows each scan input, or a partition's scan output given as instance/pin, through scan
+    flops to a scan output or a partition's scan input. Returns {input: (flops, end)}."""
     loads, drivers = {}, {}
     for net, connections in layout["nets"].items():
         for owner, pin in connections:
@@ -279,10 +282,15 @@ def trace_chains(layout, masters, inputs):
                     queue.append(output_net(owner))
         return (None, None)
 
-    port_net = {pin: net for net, connections in layout["nets"].items() for owner, pin in connections if owner == "PIN"}
+    starts, start_net = set(inputs), {}
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            name = pin if owner == "PIN" else f"{owner}/{pin}"
+            if name in starts:
+                start_net[name] = net
     chains = {}
     for start in inputs:
-        net, flops, end = port_net.get(start), [], None
+        net, flops, end = start_net.get(start), [], None
         while end is None and len(flops) <= len(layout["components"]):
             kind, found = next_in_chain(net)
             if kind == "flop":
@@ -305,15 +313,30 @@ def check_scan(report, layout, masters, own_chains, bank_chains):
     report.target("own chains stitched to ports", own_chains, len(stitched), len(stitched) == own_chains)
     matched = all(end == f"scan_out[{start[8:-1]}]" for start, (_, end) in chains.items())
     report.target("chains end on their own scan_out", "scan_in[k] to scan_out[k]", "yes" if matched else "no", matched)
-    counted = [f for flops, _ in chains.values() for f in flops]
     lengths = sorted(len(flops) for flops, _ in chains.values())
-    report.target("scan flops in exactly one chain", len(scan_flops),
-                  f"{len(set(counted))} of {len(counted)} (lengths {lengths[0]} to {lengths[-1]})",
-                  set(counted) == scan_flops and len(counted) == len(scan_flops))
+    through = {}
     if bank_chains:
+        # scan_in[own + 4k + j] feeds top flops in front of u_bank k's scan_in[j], whose scan_out[j]
+        # comes back on scan_out[own + 4k + j].
         through = trace_chains(layout, masters, inputs[own_chains:])
-        reached = [end for _, end in through.values() if end is not None and "/scan_in[" in end]
-        report.target("partition chains reach their banks", bank_chains, len(reached), len(reached) == bank_chains)
+        planned = {f"scan_in[{own_chains + index}]": f"u_bank{index // PARTITION_CHAINS}/scan_in[{index % PARTITION_CHAINS}]"
+                   for index in range(bank_chains)}
+        entered = [start for start, (_, end) in through.items() if end == planned[start]]
+        report.target("partition chains enter their banks", f"{bank_chains} (scan_in[{own_chains}+4k+j])",
+                      len(entered), len(entered) == bank_chains)
+        outputs = [f"u_bank{index // PARTITION_CHAINS}/scan_out[{index % PARTITION_CHAINS}]" for index in range(bank_chains)]
+        returns = trace_chains(layout, masters, outputs)
+        returned = [start for index, start in enumerate(outputs)
+                    if returns[start] == ([], f"scan_out[{own_chains + index}]")]
+        report.target("partition chains return to ports", f"{bank_chains} (scan_out[{own_chains}+4k+j])",
+                      len(returned), len(returned) == bank_chains)
+        prefixes = sorted(len(flops) for flops, _ in through.values())
+        report.target("top flops before partition chains", "at least 1 on each", f"{prefixes[0]} to {prefixes[-1]}",
+                      prefixes[0] > 0)
+    counted = [f for flops, _ in list(chains.values()) + list(through.values()) for f in flops]
+    report.target("scan flops in exactly one chain", len(scan_flops),
+                  f"{len(set(counted))} of {len(counted)} (own chains {lengths[0]} to {lengths[-1]})",
+                  set(counted) == scan_flops and len(counted) == len(scan_flops))
 
 
 def check_top(report, layout, masters, sites, settings):
@@ -495,6 +518,141 @@ def check_partition(report, layout, masters, sites, settings):
     check_scan(report, layout, masters, PARTITION_CHAINS, 0)
 
 
+# PIN PLAN
+PIN_PLAN = Path(__file__).resolve().parents[1] / "doc" / "pin_plan.rst"
+PIN_PLAN_TABLES = {"top": "Top ports", "partition": "Partition pins", "rows": "Partition rows"}
+PIN_COLUMNS = ("Port", "Direction", "Side", "Layer", "From (um)", "To (um)")
+ROW_COLUMNS = ("Instance", "Orientation", "Pin side")
+TURNED_SIDES = {
+    "R0": {},
+    "MX": {"south": "north", "north": "south"},
+    "MY": {"west": "east", "east": "west"},
+    "R180": {"south": "north", "north": "south", "west": "east", "east": "west"},
+}
+
+
+def placed_side(side, orient):
+    if orient not in TURNED_SIDES:
+        raise InputError(f"the pin plan has no rule for a partition placed {orient}")
+    return TURNED_SIDES[orient].get(side, side)
+
+
+def pin_groups(layout):
+    """Signal pins by bus and side, a bus split where its bits leave one unbroken run."""
+    die = layout["die"]
+    bits = {}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, -1)
+        side = edge_of(pin, die)
+        along = pin["y"] - die[1] if side in ("west", "east") else pin["x"] - die[0]
+        bits.setdefault((base, side), []).append((index, along, pin))
+
+    groups = []
+    for (base, side), entries in sorted(bits.items()):
+        entries.sort(key=lambda entry: entry[0])
+        runs = [[entries[0]]]
+        for entry in entries[1:]:
+            if entry[0] == runs[-1][-1][0] + 1:
+                runs[-1].append(entry)
+            else:
+                runs.append([entry])
+        for run in runs:
+            low, high = run[0][0], run[-1][0]
+            name = base if low < 0 else f"{base}[{high}:{low}]" if high != low else f"{base}[{low}]"
+            alongs = [along for _, along, _ in run]
+            groups.append({
+                "name": name,
+                "direction": ", ".join(sorted({pin["direction"] for _, _, pin in run})),
+                "side": side,
+                "layer": ", ".join(sorted({pin["layer"] for _, _, pin in run}, key=layer_number)),
+                "from": min(alongs),
+                "to": max(alongs),
+            })
+    return groups
+
+
+def read_pin_plan(path):
+    """The simple tables of a pin plan, keyed by the title of the section above each."""
+    if not path.is_file():
+        raise InputError(f"pin plan {path} not found")
+    lines = path.read_text().splitlines()
+    tables, title, index = {}, None, 0
+    while index < len(lines):
+        line = lines[index]
+        if index + 1 < len(lines) and line.strip() and re.fullmatch(r"-{3,}", lines[index + 1]):
+            title = line.strip()
+        elif re.fullmatch(r"=+( +=+)+", line) and index + 1 < len(lines):
+            starts = [match.start() for match in re.finditer(r"=+", line)]
+
+            def cells(text):
+                return [text[start:end].strip().replace("``", "") for start, end in zip(starts, starts[1:] + [None])]
+
+            header = cells(lines[index + 1])
+            rows = []
+            index += 3
+            while index < len(lines) and lines[index] != line:
+                if lines[index].strip():
+                    rows.append(dict(zip(header, cells(lines[index]))))
+                index += 1
+            tables[title] = rows
+        index += 1
+    return tables
+
+
+def check_pin_plan(report, level, layout, path):
+    tables = read_pin_plan(path)
+    title = PIN_PLAN_TABLES[level]
+    if not tables.get(title) or any(column not in tables[title][0] for column in PIN_COLUMNS):
+        raise InputError(f"pin plan {path} has no {title} table with columns {', '.join(PIN_COLUMNS)}")
+    planned = {(row["Port"], row["Side"]): row for row in tables[title]}
+    placed = {(group["name"], group["side"]): group for group in pin_groups(layout)}
+    off = []
+    for key in sorted(planned.keys() | placed.keys()):
+        row, group = planned.get(key), placed.get(key)
+        if group is None:
+            off.append(f"{key[0]} {key[1]}: in the plan, not placed")
+            continue
+        if row is None:
+            off.append(f"{key[0]} {key[1]}: placed, not in the plan")
+            continue
+        try:
+            low, high = float(row["From (um)"]), float(row["To (um)"])
+        except ValueError:
+            raise InputError(f"pin plan {path}: no position range for {key[0]}")
+        if (row["Direction"], row["Layer"]) != (group["direction"], group["layer"]) \
+                or abs(low - group["from"]) > 5e-4 or abs(high - group["to"]) > 5e-4:
+            off.append(f"{key[0]} {key[1]}: {group['direction']} {group['layer']} "
+                       f"{group['from']:.3f} to {group['to']:.3f} um, plan {row['Direction']} {row['Layer']} "
+                       f"{low:.3f} to {high:.3f} um")
+    report.target(f"{title.lower()} as in {path.name}", f"{len(planned)} buses", f"{len(off)} off", not off)
+    for line in off:
+        print(f"     {line}")
+    if level != "top":
+        return
+
+    rows = {row.get("Instance"): row for row in tables.get(PIN_PLAN_TABLES["rows"], [])}
+    own_sides = sorted({row["Side"] for row in tables.get(PIN_PLAN_TABLES["partition"], [])})
+    if not own_sides:
+        raise InputError(f"pin plan {path} has no {PIN_PLAN_TABLES['partition']} table")
+    wrong = []
+    for index in range(BANKS):
+        name = f"u_bank{index}"
+        component = layout["components"].get(name)
+        if component is None:
+            raise InputError(f"{name} is not in the DEF")
+        sides = ", ".join(placed_side(side, component["orient"]) for side in own_sides)
+        row = rows.get(name, {})
+        if (row.get("Orientation"), row.get("Pin side")) != (component["orient"], sides):
+            wrong.append(f"{name} {component['orient']} pins {sides}, plan {row.get('Orientation')} "
+                         f"pins {row.get('Pin side')}")
+    report.target(f"partition rows as in {path.name}", f"{BANKS} instances", f"{len(wrong)} off", not wrong)
+    for line in wrong:
+        print(f"     {line}")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Check a placed DEF and its flow settings against the floorplan and scan targets.")
@@ -503,6 +661,7 @@ def main():
     parser.add_argument("--config", type=Path, required=True, help="the level's flow/NAME/config.mk")
     parser.add_argument("--lef", type=Path, action="append", required=True,
                         help="cell and macro LEFs, repeated")
+    parser.add_argument("--pin-plan", type=Path, default=PIN_PLAN, help="the committed pin plan")
     args = parser.parse_args()
 
     report = Report()
@@ -516,6 +675,7 @@ def main():
             check_top(report, layout, masters, sites, settings)
         else:
             check_partition(report, layout, masters, sites, settings)
+        check_pin_plan(report, args.level, layout, args.pin_plan)
     except InputError as error:
         print(f"MISS input: {error}")
         return 1
