@@ -25,32 +25,33 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
 # Every partition port is registered on both sides. The top keeps 600 ps of each crossing path
-# for the wire across the mouth, and the minimum delays carry the 10 ps by which the mouth
+# for the wire across the mouth, and the minimum delays carry the 15 ps by which the mouth
 # registers and the partition's boundary registers may stand apart (constraints/rop_bank/budgets.sdc
 # and shift.sdc).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.010, 0.600]
-output_ns = [-0.010, 0.600]
+input_ns = [-0.015, 0.600]
+output_ns = [-0.015, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.010, 2.0]
-output_ns = [-0.010, 2.0]
+input_ns = [-0.015, 2.0]
+output_ns = [-0.015, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# In shift each scan port is wired straight to a top scan port, whose own 2 ns budget comes on
-# top of the wire across the spine, so the top keeps 3 ns of these paths.
+# In shift each scan output runs straight to a top scan port, whose own 2 ns budget comes on top
+# of the wire across the spine, so the top keeps 3 ns of these paths. A scan input comes from a
+# top flop beside the partition.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.010, 3.0]
-output_ns = [-0.010, 3.0]
+input_ns = [-0.015, 3.0]
+output_ns = [-0.015, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
