@@ -4,8 +4,11 @@ Bytom-ROP plan review
 Before any design work the architecture plan went to reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. Rows R1 to R13 are
-their findings. Rows S1 to S3 come from a second review of the plan. Every fix
-below is now part of the specification.
+their findings. Rows S1 to S3 come from a second review of the plan, and rows
+T1 to T9 from a review of the changed clock tree, power grid and texture band
+of the top, which went to a reviewer with no part in the change, given only
+the requirements and the changed plan. Every fix below is now part of the
+specification.
 
 Runs named ``test=...`` are runs of the top-level testbench, named by their
 arguments. Rows marked "first full layout pass" are covered by a run of the
@@ -196,3 +199,80 @@ routed design that has not been made yet.
        has left.
      - ``test=tiles`` changes the resolve mode directly after a tile end
        while the writeback is held by ``wb_ready``.
+   * - T1
+     - The partition's flow constrains its ports at 490 ps and 0 ps while its
+       sign-off takes 600 ps and -15 ps, so a 12 ps output path at FF passes
+       the flow with +4 ps and fails sign-off by 6 ps. The flow's setup target
+       is tighter and its hold target looser than the budgets.
+     - medium
+     - None for layout 3, which passes its sign-off at the budgets (hold
+       +3.2 ps with the -15 ps minimum delays). A new layout of the partition
+       takes the budgets into its flow constraints, as the specification now
+       says.
+     - The partition's sign-off run (slack in both modes).
+   * - T2
+     - The 10 ps rule adds the partition's own boundary-register spread
+       (7.1 ps at SS) to the mouth registers' offset, although the partition's
+       budgets already count from its mean arrival. A bank register 7 ps
+       after the mean and a mouth register 4 ps before it fail the rule with
+       the crossing on budget.
+     - medium
+     - The budgets' minimum delays carry the 15 ps that the clock taps reach
+       at SS, and the skew script keeps the plan's rule. Flat timing, with the
+       real arrivals of both levels, decides whether a crossing holds its
+       budget.
+     - Flat timing in all eight copies in both modes at SS and FF. The skew
+       script's 10 ps stays listed in ``signoff/pending``.
+   * - T3
+     - The drop analysis feeds a partition at its center line, where the kept
+       M7 pair of the texture band sits. Spread over the partition, the
+       current in ``u_bank1`` and ``u_bank5`` runs up to 32.4 um along each
+       0.288 um M6 strap to the next pair, 0.0281 mA/um at 1.32 ohm/um, a
+       further 4.9 mV (0.69%) that neither level's analysis sees.
+     - medium
+     - None in this pass. With it the worst rail still stays within the
+       specification's 2.5%: the top's measured drop, the partition's 0.357%
+       and these 0.69% add up to under 2.2%.
+     - The top's ir check, and this estimate in the specification's power
+       section.
+   * - T4
+     - The two texture stages' gates each get their own tree below one copied
+       buffer, so most of the gate and tree delay is uncommon clock path on the
+       257 stage-1 to stage-2 paths, about 10 ps of OCV at FF.
+     - medium
+     - Hold repair covers these paths, with 3.3 um slots beside each stage
+       register.
+     - Hold at FF in the top's sign-off run.
+   * - T5
+     - The four taps' trees are built one by one, with no common latency
+       target, and east-west spine paths cross taps over about 230 ps of
+       uncommon clock path at SS.
+     - medium
+     - The taps get the same tree builder settings and the same kind of
+       sinks, and the top's port registers stay within 30 ps of their mean.
+       Setup and hold of the crossing paths are checked in sign-off.
+     - The skew script's port-register figures and the top's sign-off slack.
+   * - T6
+     - The specification gave the trial floorplan's 491.238 x 253.260 um, not
+       the 493.398 x 254.340 um outline fixed at RTL freeze.
+     - low
+     - The floorplan tables now give the outline at RTL freeze beside the
+       plan and the trial.
+     - The floorplan check and the die area goal at both levels.
+   * - T7
+     - A texture hop is about 116 um, not 100 um.
+     - low
+     - Corrected. It still fits 552 ps easily.
+     - Setup at SS in the top's sign-off run.
+   * - T8
+     - The first grid's M7 row gave 0.56 mA/um and 6 mV, which holds only when
+       one strap takes a partition's whole current.
+     - low
+     - Corrected to 29 mA over the strap and 3.0 mV.
+     - None needed.
+   * - T9
+     - M8 at 5.2 um per rail would also keep the 1.0 um spacing, so 5.4 um is
+       not the densest.
+     - low
+     - The wording now gives the spacing only.
+     - None needed.

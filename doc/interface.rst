@@ -37,7 +37,7 @@ Port                Dir   Width  Edge   Use                                     
 ``tex_in_data``     in    256    south  texture beat                            310
 ``tex_out_valid``   out   1      north  texture beat present                    310
 ``tex_out_data``    out   256    north  texture beat                            310
-``scan_en``         in    1      west   shift enable                            2000 (shift)
+``scan_en``         in    1      west   shift enable                            constant
 ``scan_in``         in    36     west   chain inputs                            2000 (shift)
 ``scan_out``        out   36     west   chain outputs                           2000 (shift)
 ==================  ====  =====  =====  ======================================  ===========
@@ -51,12 +51,15 @@ the beat transfers, except when a reset clears it. A sender may lower
 ``frag_valid`` or ``load_valid`` without a transfer, and nothing is taken.
 
 The texture bus has no ready. ``scan_en`` is 0 in the functional mode. In the
-shift mode (10 ns clock) ``scan_en`` is 1 and ``rst_n`` is held at 1. Scan
-chain ``c`` of the top runs from ``scan_in[c]`` to ``scan_out[c]`` for
-``c`` from 0 to 3, and chain ``c`` of partition ``u_bank<b>`` runs from
-``scan_in[4 + 4b + c]`` to ``scan_out[4 + 4b + c]``. The chains are stitched
-after placement, so in the RTL every ``scan_out`` bit is 0 and ``scan_in`` is
-unused.
+shift mode (10 ns clock) ``scan_en`` is 1 and ``rst_n`` is held at 1, so
+``scan_en`` is never timed and must be steady before the first shift edge.
+Scan chain ``c`` of the top runs from ``scan_in[c]`` to ``scan_out[c]`` for
+``c`` from 0 to 3 through top flops only. Chain ``c`` of partition
+``u_bank<b>`` runs from ``scan_in[4 + 4b + c]`` through 189 or 190 top flops
+near that partition, then through the partition's own chain ``c``, to
+``scan_out[4 + 4b + c]``. All 36 chains hold 1,518 to 1,520 flops. The chains
+are stitched after placement, so in the RTL every ``scan_out`` bit is 0 and
+``scan_in`` is unused.
 
 Packets
 -------

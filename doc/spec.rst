@@ -649,63 +649,170 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition port is registered on both sides, at the mouth in the top and
-at a port register in the bank, so each crossing is one flop-to-flop cycle.
-Budgets count from the mean clock arrival at the registers.
+at a port register in the bank, so each crossing is one flop-to-flop cycle,
+which we split between the two levels. The top's share is the external delay
+that the partition's sign-off constraints put on the port, counted from the
+mean clock arrival at the registers, and the bank keeps the rest of the period
+after the setup uncertainty. The same figures stand in the port entries of
+the partition's sign-off configuration, with ``BUFx4_ASAP7_75t_L`` driving
+every input and 5 fF on every output, as at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports of ``rop_bank``
+     - Direction
      - Mode
-     - Outside (ps)
-     - Minimum (ps)
-     - Bank keeps (ps)
+     - Max delay (ps)
+     - Min delay (ps)
+     - Bank's share (ps)
+     - Top's share (ps)
+     - Skew (ps)
    * - ``op_valid``, ``op_data``, ``ret_credit``, ``drain_credit``, ``rst_n``
-       (inputs)
+     - in
      - func
      - 600
-     - -10
+     - -15
      - 262
+     - 600
+     - 15
    * - ``op_credit``, ``ret_valid``, ``ret_data``, ``drain_valid``,
-       ``drain_data`` (outputs)
+       ``drain_data``
+     - out
      - func
      - 600
-     - -10
+     - -15
      - 262
-   * - data ports
+     - 600
+     - 15
+   * - ``scan_in``
+     - in
+     - func
+     - 600
+     - -15
+     - 262
+     - 600
+     - 15
+   * - ``scan_out``
+     - out
+     - func
+     - 600
+     - -15
+     - 262
+     - 600
+     - 15
+   * - ``op_valid``, ``op_data``, ``ret_credit``, ``drain_credit``
+     - in
      - shift
      - 2,000
-     - -10
-     -
-   * - ``scan_in``, ``scan_out``
+     - -15
+     - 7,973
+     - 2,000
+     - 15
+   * - ``op_credit``, ``ret_valid``, ``ret_data``, ``drain_valid``,
+       ``drain_data``
+     - out
+     - shift
+     - 2,000
+     - -15
+     - 7,973
+     - 2,000
+     - 15
+   * - ``scan_in``
+     - in
      - shift
      - 3,000
-     - -10
-     -
+     - -15
+     - 6,973
+     - 3,000
+     - 15
+   * - ``scan_out``
+     - out
+     - shift
+     - 3,000
+     - -15
+     - 6,973
+     - 3,000
+     - 15
 
-The bank keeps 889 - 27 - 600 = 262 ps, which covers its clock-to-output, the
-output buffer and the route to the pin (under 250 ps at SS). The top gets the
-longer share because its side holds the wire across the mouth, about 100 um,
-and the hold buffers that the fast corner needs there. The first budgets gave
-the top 490 ps. The first flat timing of the routed top showed its side at up
-to 580 ps on registered crossings whose flat slack was still over 100 ps, so the
-split moved to 600 ps. The partition's own flow keeps the 490 ps constraint,
-which its layout meets, so the partition has margin against both splits.
-Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF in the
-partition's own constraints, as at the top.
+``scan_en`` has no budget in either mode, because case analysis holds it (0 in
+func, 1 in shift), and neither has ``rst_n`` in shift, where it is held at 1.
 
-In shift mode each partition scan port is wired straight to a top scan port,
-whose own 2 ns budget comes on top of the wire across the spine, so the top
-keeps 3 ns of those paths.
+The functional split is derived as follows:
 
-Flat timing across both levels allows every partition port to fall at most
-25 ps below its budgeted slack, in all eight placed contexts. Skew between a
-mouth register and the bank's port register moves that slack one for one, so
-the registers on partition-port paths are balanced within 10 ps of each other
-and the minimum delays above carry those 10 ps. The remaining 15 ps cover the
-difference between the partition's timing view and its extracted wires in
-place. The plan review (R9) found that the 30 ps rule for port registers alone
+* The period is 889 ps and the setup uncertainty takes 27 ps, so 862 ps are
+  left for the launching register's clock-to-output, the wire and buffers on
+  both sides, and the capturing register's setup.
+* The top keeps 600 ps, because its side holds the wire across the mouth,
+  about 100 um, and the hold buffers that the fast corner needs there.
+* The bank keeps 889 - 27 - 600 = 262 ps, for its clock-to-output, output
+  buffer and route to the pin, or for the route from the pin to its port
+  register and that register's setup. Its own analysis applies the 5% late
+  derate to these, so they must stay under 262 / 1.05 = 250 ps of SS delay.
+  The partition's sign-off run on layout 3 passes with these budgets (run
+  record "Partition signed off on layout 3 with the final budgets").
+* The minimum delays of -15 ps let the registers on the two sides stand 15 ps
+  apart. For an input the bank allows for data that changes 15 ps before
+  the mean edge, and for an output it holds its data 8 + 15 = 23 ps past it,
+  the hold uncertainty included. The plan asked for 10 ps. The top's clock
+  taps hold the two sides within 15 ps at SS (run record "Top clock trunk and
+  the partition-port register skew"), so the budgets carry that figure.
+
+In shift the period is 10 ns and every port that still switches gets the
+2 ns test budget, so the bank keeps 10,000 - 27 - 2,000 = 7,973 ps. The scan
+ports get 3 ns. A scan output runs straight to a top scan port, whose own
+2 ns budget comes on top of the wire across the spine, and a scan input comes
+from a top flop beside the partition, so the top keeps 3,000 ps of those paths
+and the bank 6,973 ps.
+
+The partition's own flow constrains every port to 490 ps, with minimum delays
+of 0 ps. That is tighter than the sign-off split for setup and looser for
+hold, so the layout is held to the budgets only by its sign-off run, which
+passes on layout 3 with the -15 ps minimum delays. A new layout of the
+partition should take the budgets into its flow constraints. The functional
+sign-off mode reads the budgets after the flow's constraints, which they
+replace.
+
+The first budgets gave the top 490 ps. The first flat timing of the routed top
+showed its side at up to 580 ps on registered crossings whose flat slack was
+still over 100 ps, so the split moved to 600 ps. On top layout F7 with
+partition layout 3 the registered crossings spend 550 to 580 ps on the top's
+side (run record "Own checks on the final partition and the rebuilt top").
+
+Skew and flat timing
+~~~~~~~~~~~~~~~~~~~~
+
+Every budget assumes that the registers on partition-port paths (the mouth
+registers and the bank's boundary registers) are balanced within 10 ps of
+each other. Skew between a mouth register and the bank's port register moves
+the slack of that crossing one for one. The minimum delays above carry those
+10 ps for hold. For setup they fall within the flat-timing tolerance, as
+below. The plan review (R9) found that the 30 ps rule for port registers alone
 would allow a 28 ps loss.
+
+Flat timing checks the budgets across both levels. The budgeted slack of a
+port is the partition's own slack there, from its final netlist and
+parasitics against the sign-off constraints of the mode. The flat slack is the
+worst slack at the leaf pins on the far side of the port (inside the bank for
+an input, outside it for an output), with the parasitics of both levels, in
+each of the eight placed copies. A port fails when its flat slack falls more
+than 25 ps below its budgeted slack. The tolerance covers the 10 ps of skew
+and 15 ps for the difference between the partition's timing view and its
+extracted wires in place. Setup is judged at SS and hold at FF, in both modes,
+and the ports that case analysis holds are counted apart.
+
+=================================  ========================================================
+Check                              Top layout F7 with partition layout 3
+=================================  ========================================================
+flat timing, four runs             pass on 2,296 ports (2,288 in shift), worst difference
+                                   +20.8 ps at SS (``op_data``) and -16.8 ps at FF
+                                   (``ret_data``)
+port-path register spread at SS    23.4 to 27.5 ps against 10 ps, listed as pending
+=================================  ========================================================
+
+Both figures come from the run record "Own checks on the final partition and
+the rebuilt top". The skew target is missed, while flat timing passes its
+tolerance at every port.
 
 Floorplan
 ---------
@@ -787,32 +894,33 @@ all top logic. The north row ``u_bank0`` to ``u_bank3`` is placed R0, and the
 south row ``u_bank4`` to ``u_bank7`` is placed MX, so its pin edge faces the
 spine and the pin order along x is the same. Bank k sits above bank k + 4.
 
-===========================  ==========  ======================
-Width (um)                   Plan        Trial floorplan
-===========================  ==========  ======================
-west end region              20          19.872
-four partitions              4 x 90      4 x 105.300
-three channels               3 x 10      3 x 10.044
-east end region              20          20.034
-total                        430         491.238
-===========================  ==========  ======================
+===========================  ==========  ======================  ======================
+Width (um)                   Plan        Trial floorplan         Outline at RTL freeze
+===========================  ==========  ======================  ======================
+west end region              20          19.872                  19.872
+four partitions              4 x 90      4 x 105.300             4 x 105.840
+three channels               3 x 10      3 x 10.044              9.936, 10.368, 9.936
+east end region              20          20.034                  19.926
+total                        430         491.238                 493.398
+===========================  ==========  ======================  ======================
 
-===========================  ==========  ======================
-Height (um)                  Plan        Trial floorplan
-===========================  ==========  ======================
-north row                    90          105.300
-spine                        42          42.120 (156 rows)
-south row                    90          105.300
-one row at each edge                     2 x 0.270
-total                        222         253.260
-===========================  ==========  ======================
+===========================  ==========  ======================  ======================
+Height (um)                  Plan        Trial floorplan         Outline at RTL freeze
+===========================  ==========  ======================  ======================
+north row                    90          105.300                 105.840
+spine                        42          42.120 (156 rows)       42.120 (156 rows)
+south row                    90          105.300                 105.840
+one row at each edge                     2 x 0.270               2 x 0.270
+total                        222         253.260                 254.340
+===========================  ==========  ======================  ======================
 
-The plan's outline is about 430 x 222 um, and the trial floorplan, built from
-the partition's measured size, is 491.238 x 253.260 um. Both are 1.94:1. The
-outline is fixed at RTL freeze. The core stops one row short of the south and
-north edges, because rails on the die edge itself lose their vias to the
-straps. Channels between partitions are 10 um and hold no logic, 2 um inside
-the specification's 12 um limit. The west end holds ingress, decode,
+The plan's outline is about 430 x 222 um. The trial floorplan, built from the
+partition's trial size, was 491.238 x 253.260 um, and the outline fixed at
+RTL freeze, built from the partition's final 105.84 um, is 493.398 x
+254.340 um. All three are about 1.94:1. The core stops one row short of the
+south and north edges, because rails on the die edge itself lose their vias
+to the straps. Channels between partitions are about 10 um and hold no
+logic, inside the specification's 12 um limit. The west end holds ingress, decode,
 dispatch, the tile sequencer and the return FIFO. The east end holds the
 writeback and the tile load. The mouths, with their lane selects, return
 registers, drain slots and resolvers, sit in the spine next to the pin edge
@@ -874,37 +982,54 @@ Texture band
 ~~~~~~~~~~~~
 
 The texture bus (257 wires) runs on M7 straight over ``u_bank5`` into stage 1
-and from stage 2 straight over ``u_bank1``, in a band 35.2 um wide centered on
-those partitions. The M7 straps (0.544 um wide, a VDD and VSS pair every
-10.8 um with the two straps 5.4 um apart) are left out of the band but for
-one pair in its middle.
-With an M7 pitch of 64 nm the band has 550 tracks, of which the pair and its
-clearance take about 32, so the bus uses about half of what remains.
+and from stage 2 straight over ``u_bank1``, in a band 54.4 um wide centered on
+those partitions. The M7 straps are left out of the band but for one pair in
+its middle. The pins take every third M7 track, 129 on one side of the pair
+and 128 on the other, 0.6 um clear of the pair and about 1 um clear of the
+band's edges. Global routing leaves about four M7 tracks in a 0.57 um gcell,
+so pins on every other track put five into some gcells at the die's edges,
+and the extra net had to jog along the edge, where no horizontal track is
+free.
+
 Stage 1 sits in the south half of the spine under the band and stage 2 in its
-north half. Each outer hop is about 100 um of wire (90 um of partition and
-about 10 um into the spine, 115 um with the trial's partitions), against
+north half. Each register sits under its own pin's track, bits 17 apart
+sharing a row, with its port buffer under the track and the register beside
+it, so no bit jogs between its track and its register. Each outer hop is about
+116 um of wire (105.84 um of partition and about 10 um into the spine), against
 889 - 27 - 310 = 552 ps from the port to the stage, or about 500 ps after the
-register's own delay and setup. The trial floorplan places the 257 flops of
-each stage in 16 columns between x = 169.3 and 205.7 um, under the band from
-170.6 to 205.3 um.
-Partitions have no M7, so M7 over them carries only the top's power straps
-and this bus.
+register's own delay and setup. Partitions have no M7, so M7 over them
+carries only the top's power straps and this bus.
 
 Clocking
 --------
 
-``clk`` enters at the west end on the spine's center line. The top tree is a
-trunk along the spine with taps to each bank's clock pin and to the spine
-registers, balanced against the partition's insertion delay from its timing
-view. Each partition builds its own tree.
+``clk`` enters at the west end on the spine's center line. A trunk of
+BUFx12 buffers runs along that line to the middle of the die, at most 80 um
+apart, and splits twice with equal wire on each side, to four taps in the
+spine, one under the clock pins of each partition column. Each tap drives both
+partitions of its column and every top register nearer to that column than
+to any other, and the tree builder builds one tree under each tap. In that
+tree the partitions' clock pins come early by the insertion delay of the
+partition's timing view, less 12 ps asked of each pin, because
+the view's late insertion delay is about 12 ps over the mean arrival at the
+partition's boundary registers. A partition and its mouth registers thus
+share the trunk and the tap, and differ only below the tap, where OCV
+applies.
 
+* The texture stages' two clock gates would be balanced by the tree builder
+  as if they were registers, which left the gated registers about 150 ps late
+  at SS, and as sinks of tap 1 they drew that tap's partition clock pins a
+  level deeper. They are kept out of the taps' trees and, once the trees are
+  built, clocked from a copy of the buffer that drives the partitions' clock
+  pins in tap 1. The gate and its own tree then make up most of the
+  partition's insertion delay.
 * Port registers stay within 30 ps of their mean clock arrival.
 * Registers on partition-port paths (the mouth registers and the bank's port
   registers) are balanced within 10 ps of each other.
-* Clock gates, the texture stages' included, sit below the trunk taps, where
-  the tree builder balances gated and ungated branches. With a hand-built
-  trunk the plan review (R12) found a 73 ps gate delay that left the texture
-  registers 49 ps late.
+
+The insertion delay at the top's registers cannot fall much below the
+partition's own, about 177 ps at SS, plus the time to reach the farthest
+partition clock pin, about 420 um of trunk from the port.
 
 Modes
 ~~~~~
@@ -926,22 +1051,65 @@ Power
 * M1 and M2 carry the rails, and M5 and M6 carry straps in the partitions and
   the spine.
 * At the top, M7 vertical straps join the partitions' M6 pins, M8 runs
-  horizontal and M9 vertical.
-* M8 straps are 1.6 um wide every 10.8 um. M9 straps are 1.6 um wide, with
-  VDD every 40 um and VSS halfway between.
-* Supply is modeled at bumps on M9, at most 40 um apart for each rail, and
-  each bump is given as source points along the M9 straps under its pad. The
-  trial floorplan has 72 bumps a rail with 9 points each.
+  horizontal and M9 vertical. Only power uses M8 and M9.
+* Supply is modeled at bumps on M9, 40 um apart along each strap for each
+  rail, and each bump is given as source points along the M9 straps under its
+  16 um pad (72 bumps a rail, 9 points each).
 
 The requirements allow 2.5% static drop on each rail. The drops of the two
 levels add, so the specification's limits share it as 2.0% for the top and
 0.5% inside the partition. Each SRAM is modeled at 2.5 mW, 7.5 mW per
-partition and 60 mW for all 24. The plan review (R11) put the partitions near
-1.8 W/mm2, which is about 14.6 mW for a 90 x 90 um partition and about 20 mW
-for the 105 x 105 um of the trial netlist (both estimates). Scaled from the
-kit's own figures, single-point bumps at 40 um gave about 1.9% at the top, so
-the bumps are modeled as pads with source points, and one M7 strap pair stays
-in the middle of the texture band.
+partition and 60 mW for all 24.
+
+Top grid
+~~~~~~~~
+
+A partition draws 41.5 mW in its own passing run, 59 mA on each rail at
+0.70 V, and the eight of them are 91% of the top's 364 mW. The drop
+analysis feeds each partition at its vertical center line, on each of its
+20 M6 straps of a rail, about 3 mA a strap. The layer sheet resistances are
+0.38 ohm/sq on M6 and 0.40 ohm/sq on M7 to M9. We size the grid from the
+center line outward.
+
+=====================  ================================  ================================
+Hop                    First grid (layout F7)            Grid now
+=====================  ================================  ================================
+M6, center line to     1.40 mA each way over 5.1 um of   2.96 mA over 0.35 um, 1.4 mV
+nearest M7 strap       0.288 um strap, 9.4 mV (1.3%)
+M7 strap to M8         29 mA over 105.84 um of 0.544 um  59 mA on one strap, M8 every
+                       strap, M8 every 10.8 um, 3.0 mV   5.4 um, 1.5 mV
+=====================  ================================  ================================
+
+A strap carrying a current spread evenly at j A/um, fed from both ends L um
+apart, drops j r L^2 / 8 in the middle, with r its resistance per um. The M6
+figure of layout F7 is read from the current file of its sign-off run at
+``u_bank2``, where the drop was worst (3.02%). From M8 on, the current spreads
+over many straps, and we took the M8 and M9 sizes from the solver (run record
+"Top power grid from the partitions' current"). On layout F7's placement, M8
+every 5.4 um and 6 um M9 straps took its estimate from 2.19% to 0.96% once the
+M7 pairs sat on the center lines.
+
+* M7 straps over each partition column come as a VDD and a VSS strap 0.156 um
+  apart, straddling the column's center line, with further pairs every
+  10.8 um. Over the texture band only the middle pair stays, which is
+  centered on ``u_bank1`` and ``u_bank5``. The spine keeps the same M7 use as
+  before, since M7 there also carries signals.
+* M8 straps are 1.6 um wide every 5.4 um per rail, 1.1 um apart, against the
+  kit's 1.0 um spacing for wide metal.
+* M9 straps are 6.0 um wide, VDD every 40 um and VSS halfway between, and
+  carry the bumps.
+
+Over the partitions, outside the texture band, the F7 layout routed no
+signal on M7, so the denser pairs there cost no tracks.
+
+The analysis feeds a partition only at its center line, while a real
+partition draws its current all along its M6 straps. Where M7 pairs cross a
+strap every 10.8 um, the drop along the strap between two pairs is
+0.0281 mA/um x 1.32 ohm/um x 10.8^2 / 8 = 0.54 mV. In ``u_bank1`` and
+``u_bank5`` the band leaves 32.4 um between the middle pair and the next, which
+gives 4.9 mV (0.69%) that neither level's analysis counts (plan review T3).
+The top's measured drop, the partition's 0.357% and these 0.69% together stay
+within the 2.5% of the requirements.
 
 Threshold voltage
 -----------------
@@ -957,13 +1125,15 @@ Scan
 
 SDFH flops (QN output only) replace the plain flops after the floorplan and
 are stitched by location after global placement. Each partition has four
-chains and the top has four, 36 in all, each on its own pair of top ports.
-The plan put about 1,200 flops on a chain. The placed trial partition has
-5,323 scan flops in chains of 1,330 and 1,331, and the placed trial top has
-9,664 in four chains of 2,416. The longest chain sets the time of one load,
-2,416 cycles or about 24 us at 100 MHz. The reset synchronizer stays
-out of the chains. In the RTL ``scan_en`` drives only the test enable of the
-clock gates.
+chains of 1,330 or 1,331 flops. At the top, 36 chains each have a pair of
+top ports. The top's 12,137 scan flops are shared out so that every chain
+has about the mean of 1,519.8: the 32 chains that pass through a partition
+take the 189 or 190 top flops nearest to that partition's scan pins first,
+and the four top-only chains take the rest, 1,518 or 1,519 each. The longest
+chain sets the time of one load, 1,520 cycles or about 15.2 us at 100 MHz,
+against 3,035 cycles before the top's flops were shared out. The reset
+synchronizer stays out of the chains. In the RTL ``scan_en`` drives only the
+test enable of the clock gates.
 
 Models
 ------
