@@ -51,9 +51,12 @@ early-bank: build/rop_bank/placed.def
 
 build/rop_bank/placed.def: build/rop_bank/results/asap7/rop_bank/base/3_place.odb
 
+# SIGNOFF_ARGS = --record renews the figures in runs/signoff.csv, after a change that moves them.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff-bank
 signoff-bank: build/rop_bank/results/asap7/rop_bank/base/6_final.gds
-	signoff run signoff/rop_bank.toml
+	signoff run signoff/rop_bank.toml $(SIGNOFF_ARGS)
 
 # TOP LEVEL
 -include flow/bytom_rop/top.mk
@@ -111,7 +114,7 @@ ci:
 # runs even when another fails.
 .PHONY: signoff signoff-top
 signoff-top: final-top
-	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop
+	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) signoff-bank final-top scan-bank
