@@ -101,9 +101,12 @@ routed design that has not been made yet.
      - medium
      - The spine is sized on M4 and M6 only, at about 42 um, for an outline
        of about 430 x 222 um.
-     - Global route of the top with its congestion map, from the trial
-       netlist. The trial route had 47% of the tracks used at the middle but
-       332 overflowed gcells near the west end, which is open.
+     - Global route of the top with its congestion map. The trial route had
+       332 overflowed gcells near the west end. The routed layouts that
+       followed placed the west end's stages by their ports, and the final
+       top's global route ends with no overflowed gcell edge, which the route
+       gate now requires (run record "Top clock trunk and the partition-port
+       register skew").
    * - R9
      - A mouth register that launches ``op_data`` 28 ps late passes the 30 ps
        port-register rule, but flat slack on that partition port then falls
@@ -113,11 +116,12 @@ routed design that has not been made yet.
        partition budgets carry those 10 ps.
      - The flat timing script over all eight contexts passes in both modes
        at SS and FF (worst difference +10.9 ps at SS and -20.4 ps at FF).
-       The skew script, which holds each partition's port-path registers at
-       the top together with its boundary registers, still reads 11.5 to
-       22.0 ps on the routed top, so the 10 ps balance is open and listed.
-       The partition clock pins are asked 12 ps later than the views' late
-       insertion delay, which halved the offset between the two groups.
+       With a clock trunk and one tap per partition column the skew script,
+       which holds each partition's port-path registers at the top together
+       with its boundary registers, reads 10.0 to 14.9 ps at SS and 8.8 to
+       11.0 ps at FF, against 21.2 to 27.5 ps before. The 10 ps stays listed,
+       the budgets carry 15 ps (row T2), and flat timing passes with its
+       worst difference at -7.5 ps.
    * - R10
      - Clear, one layer of fragments and a drain per tile give
        256 / (128 + 256 + 128 + 10) = 0.49, so ``footprint_rate`` could never
@@ -134,20 +138,22 @@ routed design that has not been made yet.
        with source points along the M9 straps, and one M7 strap pair stays in
        the middle of the texture band.
      - Static IR drop at both levels. The partition reads 0.357% in its
-       passing run. The top read 0.78% and 0.91% before the partition's own
-       run passed, and reads 3.02% (VDD) and 3.18% (VSS) on its final layout,
-       where each partition copy counts with its 41.5 mW. That is open and
-       listed.
+       passing run. With each partition copy counted at its 41.5 mW the top
+       read 3.02% (VDD) and 3.18% (VSS) on layout F7. The grid sized from
+       that current (M7 pairs on each partition's center line, M8 every
+       5.4 um, 6 um M9 straps) reads 1.06% and 1.41% (run record "Top power
+       grid from the partitions' current").
    * - R12
      - 514 of about 1,530 top port registers sit behind clock gates. Under a
        hand-built trunk a 73 ps gate delay moves the mean by 24 ps and leaves
        the texture registers 49 ps late, against 30 ps.
      - medium
-     - Clock gates sit below the trunk taps, where the tree builder balances
-       gated and ungated branches.
-     - First full layout pass: the clock check at the top, and the skew script
-       at every corner. The top's port registers lie within 11.1 ps of their
-       mean on the routed layout, and the top's clock check passes.
+     - Clock gates sit below the trunk taps. The tree builder balanced them
+       as registers, 150 ps late at SS, so they now take a copy of the buffer
+       that drives tap 1's partition clock pins.
+     - The clock check at the top, and the skew script at every corner. On
+       the layout with the trunk the top's port registers lie within 25.5 ps
+       of their mean at SS, the texture registers earliest.
    * - R13
      - A source-over entry stays busy about 7 cycles on the first log path, so
        a window of 6 could not take a new pixel every cycle. The op credit
@@ -231,8 +237,9 @@ routed design that has not been made yet.
        further 4.9 mV (0.69%) that neither level's analysis sees.
      - medium
      - None in this pass. With it the worst rail still stays within the
-       specification's 2.5%: the top's measured drop, the partition's 0.357%
-       and these 0.69% add up to under 2.2%.
+       specification's 2.5%: the top's measured drop on VSS (1.41%, worst at
+       the center of ``u_bank1``), the partition's 0.357% and these 0.69% add
+       up to 2.46%, which leaves little room.
      - The top's ir check, and this estimate in the specification's power
        section.
    * - T4

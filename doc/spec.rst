@@ -782,13 +782,13 @@ side (run record "Own checks on the final partition and the rebuilt top").
 Skew and flat timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Every budget assumes that the registers on partition-port paths (the mouth
-registers and the bank's boundary registers) are balanced within 10 ps of
-each other. Skew between a mouth register and the bank's port register moves
-the slack of that crossing one for one. The minimum delays above carry those
-10 ps for hold. For setup they fall within the flat-timing tolerance, as
-below. The plan review (R9) found that the 30 ps rule for port registers alone
-would allow a 28 ps loss.
+The plan balanced the registers on partition-port paths (the mouth registers
+and the bank's boundary registers) within 10 ps of each other. Skew between a
+mouth register and the bank's port register moves the slack of that crossing
+one for one. The top's clock taps reach 10.0 to 14.9 ps at SS, so the minimum
+delays above carry 15 ps for hold. For setup the skew falls within the
+flat-timing tolerance, as below. The plan review (R9) found that the 30 ps rule
+for port registers alone would allow a 28 ps loss.
 
 Flat timing checks the budgets across both levels. The budgeted slack of a
 port is the partition's own slack there, from its final netlist and
@@ -796,23 +796,23 @@ parasitics against the sign-off constraints of the mode. The flat slack is the
 worst slack at the leaf pins on the far side of the port (inside the bank for
 an input, outside it for an output), with the parasitics of both levels, in
 each of the eight placed copies. A port fails when its flat slack falls more
-than 25 ps below its budgeted slack. The tolerance covers the 10 ps of skew
+than 25 ps below its budgeted slack. The tolerance covers the plan's 10 ps of skew
 and 15 ps for the difference between the partition's timing view and its
 extracted wires in place. Setup is judged at SS and hold at FF, in both modes,
 and the ports that case analysis holds are counted apart.
 
 =================================  ========================================================
-Check                              Top layout F7 with partition layout 3
+Check                              Top of commit bb777aa with partition layout 3
 =================================  ========================================================
 flat timing, four runs             pass on 2,296 ports (2,288 in shift), worst difference
-                                   +20.8 ps at SS (``op_data``) and -16.8 ps at FF
+                                   +31.1 ps at SS (``op_data``) and -7.5 ps at FF
                                    (``ret_data``)
-port-path register spread at SS    23.4 to 27.5 ps against 10 ps, listed as pending
+port-path register spread at SS    10.0 to 14.9 ps against 10 ps, listed as pending
 =================================  ========================================================
 
-Both figures come from the run record "Own checks on the final partition and
-the rebuilt top". The skew target is missed, while flat timing passes its
-tolerance at every port.
+Both figures come from the run record "Top clock trunk and the partition-port
+register skew" and its layout. The skew target is missed, while flat timing
+passes its tolerance at every port, with the minimum delays at -15 ps.
 
 Floorplan
 ---------
