@@ -132,3 +132,110 @@ round-robin grant and the two drain registers), so that figure is still at its
 bar. The top draws the same survivors as before, among them one not listed
 above, the reset of the load beat counter, which every load begin clears
 again.
+
+Log head turns and the partition's last survivors
+-------------------------------------------------
+
+Sign-off runs ``--only mutants`` on both levels, RTL of 79c5128, bench of
+79c5128 (before) and the bench with the log-head rounds below (after). The
+draw is the same in both. The partition's six control survivors are the six
+listed above. We applied each change by hand to a copy of the RTL outside the
+repository and ran all twelve runs against it with a trace of every top port
+and every partition port, compared cycle by cycle with the unchanged RTL
+(92,224 cycles over the twelve runs).
+
+The round-robin survivor holds ``4'(k) >= pointer_q`` at 1 for k = 2, so entry 2
+takes part in the first pass of the arbiter whatever the pointer says and
+wins over entries 3 to 5 and the log head. The specification makes the
+scheduler a round-robin arbiter over the entries and the head, so a head with
+return space is granted within one turn, however often an entry asks. A blend
+add stream on one pixel, taken at one op a cycle, keeps that pixel's
+accumulator asking in every cycle from the first cycle in which the head takes
+the execute slot. With entry 2 favoured, exchanges that wait in the log of
+another pixel in the same bank then wait until the stream ends, while round
+robin lets them out at the return rate.
+
+``test=atomics`` now ends with five rounds on one bank each. Twelve exchanges
+on a holder pixel use up the return space, so part of them wait in the log.
+Zero to three more holders take one exchange each, which goes straight to the
+log and keeps its entry, so the 256-op blend add stream that follows lands in
+entry 1, 2, 3 or 4. In the first round one blend on the stream pixel comes
+ahead of the holder, so the stream lands in entry 0. Every exchange must return
+before the stream's last fragment is taken. A round in which no exchange
+returns later than the isolated atomic latency after the stream's first
+fragment fails too, since the case was not reached. On the unchanged RTL the
+last exchange returns 19 to 23 edges into a stream of 256:
+
+.. code-block:: text
+
+   bench: bank 3, 2 log pixels: 13 exchanges, 6 executed behind the first stream op, the last returned at edge 2681, stream taken from edge 2660 to 2915 at 1.000 a cycle
+   bench: bank 6, 4 log pixels: 15 exchanges, 7 executed behind the first stream op, the last returned at edge 3266, stream taken from edge 3243 to 3498 at 1.000 a cycle
+
+The drawn copy fails ``test=atomics`` and passes the other eleven runs. Copies
+with another entry favoured, run on ``test=atomics``, fail each in the round
+whose stream lands in that entry:
+
+=========================  ================================================================
+RTL copy                   first failure
+=========================  ================================================================
+entry 2 favoured (drawn)   bank 3: exchange 034c returned at edge 2927, stream ended at 2915
+entry 0 favoured           bank 7: exchange 0134 returned at edge 2348, stream ended at 2336
+entry 1 favoured           bank 0: exchange 0240 returned at edge 2637, stream ended at 2625
+entry 3 favoured           bank 4: exchange 0459 returned at edge 3218, stream ended at 3206
+entry 4 favoured           bank 6: exchange 0568 returned at edge 3510, stream ended at 3498
+entry 5 favoured           passes
+fixed priority, all k      bank 7: exchange 0134 returned at edge 2348, stream ended at 2336
+=========================  ================================================================
+
+Entry 5 is left out because a fifth holder would fill the window, and a full
+window stops match, so the stream would not ask in every cycle.
+
+.. code-block:: text
+
+   before: 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+   after:  75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+   103,control,caught,test=atomics,"rtl/bank/rop_merge_window.sv:261: '4'(k) >= pointer_q' stuck at 1, in the logic of u_window.grant"
+
+==================================  ===============  ===============
+figure                              before           after
+==================================  ===============  ===============
+top mutants, all modules            28 of 30         28 of 30
+top mutants, control logic          17 of 20         17 of 20
+partition mutants, all modules      30 of 30         30 of 30
+partition mutants, control logic    14 of 20         15 of 20
+all twelve runs, cycles             90,769           92,224
+all twelve runs, simulated          about 6 s        about 6 s
+==================================  ===============  ===============
+
+The top's runs before and after leave the same five survivors (a beat-1 tag
+bit of the return queue, extra reads while a drain waits, and slot tag, prefix
+and sample of slot 1 written when an accumulator starts), all read above as
+not observable. The bench and design checks pass on both levels with the new
+rounds (``--only lock,design,bench``), with ``atomic_latency_cycles`` still
+10, and the project's own build of all twelve runs passes. In the four-state
+simulator only ``test=atomics`` was run, from X and from a random start, and
+it passes. Coverage and the gate-level runs were not repeated.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+None of these changed a top port in any cycle of the twelve traced runs, and
+the first three changed no partition port either:
+
+- Data-SRAM reads on an edge at which match empties with no op behind it
+  (``candidate_valid`` held at 1 in the read enable). The next op that enters
+  match reads its own pixel, and no fill, old value or drain beat takes the
+  read data of such an edge.
+- The execute mask loaded on every edge. It differs only while the execute
+  register holds no command, and the result is then neither written nor
+  forwarded.
+- Entry 2's slot-valid vector not cleared on grant. Every reader of the
+  vector also needs a pending accumulator, and a new accumulator writes the
+  vector on the edge that sets it pending.
+- The drain read flag without its reset, and drain data loaded on every edge.
+  Both change ``drain_data`` of the partition only while ``drain_valid`` is 0
+  (in 4,052 and 417,201 partition port cycles of the traces). The mouth takes a drain pixel only
+  with its valid, and the interface gives ``drain_data`` no value outside a
+  beat, so no check of the specification can see either. A bench of the
+  partition alone would see them only by holding ``drain_data`` to a rule
+  that the specification does not make.

@@ -1154,6 +1154,83 @@ module bytom_rop_tb;
     end
   endtask
 
+  // LOG HEAD TURNS
+  // The scheduler is round robin over the entries and the log head, so a log head with return
+  // space is granted within one turn however often an entry asks. Once the head has taken the
+  // execute slot from a blend add stream on one pixel, that pixel's accumulator asks in every
+  // cycle. Exchanges on other pixels of the bank wait in the log behind the return space, so they
+  // must all return while the stream is still being taken. The first holder's exchanges use up
+  // the return space, the later holders go straight to the log and keep their entries, and the
+  // stream pixel takes the next entry. With lead set, one blend on the stream pixel holds entry 0
+  // while the first holder allocates, so the stream takes entry 0.
+  localparam int TURN_FIRST_EXCHANGES = 12;
+  localparam int TURN_LATER_EXCHANGES = 1;
+  localparam int TURN_STREAM = 256;
+
+  function automatic void stream_op(int position, int phase);
+    void'(stim.send_op(BLEND_ADD, position % 16, position / 16, 16'(gen.range(1, 15)), gen.word() & 32'h0303_0303,
+                       0, phase));
+  endfunction
+
+  task automatic head_turns(int bank, int holders, bit lead, int phase, int isolated_latency);
+    int taken [$];
+    int logged [$];
+    int streamed;
+    int stream_end;
+    int last_return;
+    int overlapped;
+    bit [15:0] tags [$];
+    for (int h = 0; h < holders; h++) begin
+      logged.push_back(pick_position(bank, 0, taken));
+    end
+    streamed = pick_position(bank, 0, taken);
+    wait_idle();
+    wait_edges(20);
+
+    if (lead) begin
+      stream_op(streamed, 0);
+    end
+    foreach (logged[h]) begin
+      repeat (h == 0 ? TURN_FIRST_EXCHANGES : TURN_LATER_EXCHANGES) begin
+        tags.push_back(stim.send_op(ATOMIC_XCHG, logged[h] % 16, logged[h] / 16, 16'(gen.range(1, 15)), gen.word()));
+      end
+    end
+    for (int k = 0; k < TURN_STREAM; k++) begin
+      stream_op(streamed, phase);
+    end
+    wait_idle();
+
+    stream_end = phase_last[phase];
+    last_return = 0;
+    overlapped = 0;
+    foreach (tags[k]) begin
+      int seen;
+      if (!latency.exists(tags[k])) begin
+        fail($sformatf("bank %0d: no return seen for exchange %04h", bank, tags[k]));
+      end else begin
+        seen = accept_edge[tags[k]] + latency[tags[k]];
+        if (seen > last_return) begin
+          last_return = seen;
+        end
+        if (seen >= phase_first[phase] + isolated_latency) begin
+          overlapped++;
+        end
+        if (seen > stream_end) begin
+          fail($sformatf("bank %0d: exchange %04h on a log pixel returned at edge %0d, after the blend stream on another pixel ended at edge %0d",
+                         bank, tags[k], seen, stream_end));
+        end
+      end
+    end
+    $display("bench: bank %0d, %0d log pixels: %0d exchanges, %0d executed behind the first stream op, the last returned at edge %0d, stream taken from edge %0d to %0d at %0.3f a cycle",
+             bank, holders, tags.size(), overlapped, last_return, phase_first[phase], stream_end, phase_rate(phase));
+
+    // A return seen less than the isolated latency after the stream's first fragment was taken
+    // executed before that fragment reached match, so the round did not test the arbiter.
+    if (overlapped == 0) begin
+      fail($sformatf("bank %0d: no exchange executed behind the first op of the blend stream", bank));
+    end
+  endtask
+
   // TEST: ISOLATED ATOMICS
   task automatic test_atomics();
     int largest;
@@ -1211,6 +1288,12 @@ module bytom_rop_tb;
     $display("bench: returning ADD stream on distinct footprints: %0.3f a cycle", phase_rate(20));
     $display("bench: returning ADD stream on one footprint: %0.3f a cycle", phase_rate(21));
     $display("FIGURE atomic_stream_rate %0.3f", phase_rate(20) < phase_rate(21) ? phase_rate(20) : phase_rate(21));
+
+    // Log head against a busy accumulator in entries 0 to 4
+    head_turns(gen.below(8), 1, 1, 30, largest);
+    for (int holders = 1; holders <= 4; holders++) begin
+      head_turns(2 * holders - 2 + gen.below(2), holders, 0, 30 + holders, largest);
+    end
     stim.end_tile();
     wait_idle();
   endtask
