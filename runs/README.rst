@@ -17,13 +17,23 @@ bank-layout3-signoff   5ce6ad5  GDS, sign-off  +34.3     0         +8.9       0 
 top-route-signoff      04d0644  GDS, sign-off  +10.1*    0         +6.0       2         0    n/a
 bank-signoff-pass      1383b21  GDS, sign-off  +34.3     0         +8.2       0         0    6,746
 top-final-signoff, F7  5765798  GDS, sign-off  +36.8     0         +8.5       5         0    n/a
+clean-rebuild, bank    79c5128  GDS, sign-off  +34.3     0         +8.2       0         0    6,746
+clean-rebuild, top     79c5128  GDS, sign-off  +36.8     0         +8.5       5         0    n/a
+top-clock-trunk, 1     n/c      GDS            +35.0     0         +9.6       2         0    n/a
+top-clock-trunk, 4     bb777aa  GDS            +35.1     0         +9.2       0         0    n/a
+top-power-grid         bb777aa  sign-off ir    n/a       n/a       n/a        0         n/a  n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
 flow's, except the first top's setup figure (marked with a star), which is the
 flow's: its sign-off slack check passed without a recorded figure. Areas are
-the flow's cells, taps and macros of the partition.
+the flow's cells, taps and macros of the partition. Layouts marked n/c were
+built from a working tree that was not committed as such; the record says how
+each differed from the commit that followed. The clock-trunk rows give the
+flow's own slacks on its extraction (hold at FF), and attempts 2 and 3 have no
+recorded slack.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
 runs, with no layout. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
-scan shift, flat timing, skew and Vt results.
+scan shift, flat timing, skew and Vt results. ``scan-balance.rst`` has the
+chain lengths before and after the top's flops were shared out.
