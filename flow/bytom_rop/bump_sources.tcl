@@ -1,5 +1,6 @@
-# Each rail has a bump every 40 um along its M9 straps, the rails staggered by half a pitch. A bump
-# feeds its strap at points every 2 um under its 16 um pad.
+# Each rail has a bump every 40 um along its M9 strap bundles, the rails staggered by half a
+# pitch. A bump's 16 um pad covers its whole bundle and feeds every strap in it at points every
+# 2 um under the pad.
 set bump_pitch 40.0
 set pad_size 16.0
 set point_step 2.0
@@ -28,6 +29,21 @@ set rows [expr {int(floor(($die_height - $pad_size - $bump_pitch / 2) / $bump_pi
 set first_row [expr {($die_height - ($rows - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
 set row_start [dict create VDD $first_row VSS [expr {$first_row + $bump_pitch / 2}]]
 
+# BUNDLES
+# Straps of one net less than a pad apart lie under the same pads.
+set bundles {}
+foreach net_name {VDD VSS} {
+  set groups {}
+  foreach strap [lsort -real -index 0 [dict get $straps $net_name]] {
+    if {[llength $groups] && [lindex $strap 0] - [lindex [lindex $groups end end] 0] < $pad_size} {
+      lset groups end [concat [lindex $groups end] [list $strap]]
+    } else {
+      lappend groups [list $strap]
+    }
+  }
+  dict set bundles $net_name $groups
+}
+
 # FEED POINTS
 set output [expr {[info exists ::env(BUMP_SOURCES)] ? $::env(BUMP_SOURCES) : "$::env(RESULTS_DIR)/bump_sources.toml"}]
 set file [open $output w]
@@ -36,14 +52,18 @@ puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   set points {}
   set bumps 0
-  foreach strap [lsort -real -index 0 [dict get $straps $net_name]] {
-    lassign $strap x low high
+  foreach group [dict get $bundles $net_name] {
+    set low [tcl::mathfunc::max {*}[lmap strap $group {lindex $strap 1}]]
+    set high [tcl::mathfunc::min {*}[lmap strap $group {lindex $strap 2}]]
     for {set row 0} {$row < $rows} {incr row} {
       set center [expr {[dict get $row_start $net_name] + $row * $bump_pitch}]
       if {$center - $pad_size / 2 < $low || $center + $pad_size / 2 > $high} continue
       incr bumps
-      for {set y [expr {$center - $pad_size / 2}]} {$y <= $center + $pad_size / 2 + 1e-6} {set y [expr {$y + $point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      foreach strap $group {
+        set x [lindex $strap 0]
+        for {set y [expr {$center - $pad_size / 2}]} {$y <= $center + $pad_size / 2 + 1e-6} {set y [expr {$y + $point_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
       }
     }
   }

@@ -78,15 +78,21 @@ foreach {x0 x1} $edges {
 
 # M8 AND M9 STRAPS
 # Only power uses M8 and M9. A partition's 59 mA climbs its centre pair to M8 straps every 5.4 um
-# per rail, which carry it to the M9 straps, 6 um wide every 40 um per rail, where the bumps sit.
+# per rail, which carry it to the M9 straps, where the bumps sit. Each rail has a bundle of three
+# M9 straps every 40 um, 2 um wide, the widest that the kit's deck allows on M9, 1.2 um apart, so
+# that a bundle carries about what one 6 um strap would under its bump pad.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 set m9_pitch 40.0
-set m9_width 6.0
-set m9_count [expr {int(floor(($die_width - $m9_width) / $m9_pitch))}]
+set m9_width 2.0
+set m9_step 3.2
+set m9_bundle [expr {2 * $m9_step + $m9_width}]
+set m9_count [expr {int(floor(($die_width - $m9_bundle) / $m9_pitch))}]
 set m9_offset [expr {($die_width - ($m9_count - 1) * $m9_pitch - $m9_pitch / 2) / 2}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-  -pitch $m9_pitch -offset $m9_offset -number_of_straps $m9_count
+foreach strap {0 1 2} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+    -pitch $m9_pitch -offset [expr {$m9_offset + $strap * $m9_step}] -number_of_straps $m9_count
+}
 
 # CONNECTIONS
 # The default cut arrays of V6 and V8 stand closer than the kit's spacing rules allow, so both
