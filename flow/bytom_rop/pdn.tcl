@@ -79,13 +79,14 @@ foreach {x0 x1} $edges {
 # M8 AND M9 STRAPS
 # Only power uses M8 and M9. A partition's 59 mA climbs its centre pair to M8 straps every 5.4 um
 # per rail, which carry it to the M9 straps, where the bumps sit. Each rail has a bundle of three
-# M9 straps every 40 um, 2 um wide, the widest that the kit's deck allows on M9, 1.2 um apart, so
-# that a bundle carries about what one 6 um strap would under its bump pad.
+# M9 straps every 40 um, 2 um wide, the widest that the kit's deck allows on M9, 2.4 um apart, so
+# that a bundle carries about what one 6 um strap would under its bump pad. At 1.2 um apart the grid
+# generator left the middle strap of each bundle out.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 set m9_pitch 40.0
 set m9_width 2.0
-set m9_step 3.2
+set m9_step 4.4
 set m9_bundle [expr {2 * $m9_step + $m9_width}]
 set m9_count [expr {int(floor(($die_width - $m9_bundle) / $m9_pitch))}]
 set m9_offset [expr {($die_width - ($m9_count - 1) * $m9_pitch - $m9_pitch / 2) / 2}]
