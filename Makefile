@@ -109,8 +109,7 @@ ci:
 	bash scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# Both levels to GDS and the partition's run first, since the top's run reads the partition's. The
-# top's layout is built beside the partition's run.
+# Both levels to GDS and the partition's run first, since the top's run reads the partition's.
 # The own checks need only the two layouts, so they run beside the top's run, and each of them
 # runs even when another fails.
 .PHONY: signoff signoff-top
@@ -118,5 +117,5 @@ signoff-top: final-top
 	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop $(SIGNOFF_ARGS)
 
 signoff:
-	$(MAKE) -j 3 signoff-bank final-top scan-bank
+	$(MAKE) signoff-bank final-top scan-bank
 	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim
