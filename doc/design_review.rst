@@ -121,7 +121,7 @@ routed design that has not been made yet.
        with its boundary registers, reads 10.0 to 14.9 ps at SS and 8.8 to
        11.0 ps at FF, against 21.2 to 27.5 ps before. The 10 ps stays listed,
        the budgets carry 15 ps (row T2), and flat timing passes with its
-       worst difference at -7.5 ps.
+       worst difference at -7.4 ps in the release run.
    * - R10
      - Clear, one layer of fragments and a drain per tile give
        256 / (128 + 256 + 128 + 10) = 0.49, so ``footprint_rate`` could never
@@ -141,8 +141,9 @@ routed design that has not been made yet.
        passing run. With each partition copy counted at its 41.5 mW the top
        read 3.02% (VDD) and 3.18% (VSS) on layout F7. The grid sized from
        that current (M7 pairs on each partition's center line, M8 every
-       5.4 um, 6 um M9 straps) reads 1.06% and 1.41% (run record "Top power
-       grid from the partitions' current").
+       5.4 um, bundles of three 2 um M9 straps) reads 1.03% and 1.10% in the
+       release run (run record "Top power grid from the partitions'
+       current").
    * - R12
      - 514 of about 1,530 top port registers sit behind clock gates. Under a
        hand-built trunk a 73 ps gate delay moves the mean by 24 ps and leaves
@@ -237,9 +238,9 @@ routed design that has not been made yet.
        further 4.9 mV (0.69%) that neither level's analysis sees.
      - medium
      - None in this pass. With it the worst rail still stays within the
-       specification's 2.5%: the top's measured drop on VSS (1.41%, worst at
-       the center of ``u_bank1``), the partition's 0.357% and these 0.69% add
-       up to 2.46%, which leaves little room.
+       specification's 2.5%: in ``u_bank1`` the top's measured drop on VSS
+       (1.07% in the release run), the partition's 0.357% and these 0.69%
+       add up to 2.12%.
      - The top's ir check, and this estimate in the specification's power
        section.
    * - T4

@@ -802,16 +802,15 @@ extracted wires in place. Setup is judged at SS and hold at FF, in both modes,
 and the ports that case analysis holds are counted apart.
 
 =================================  ========================================================
-Check                              Top of commit bb777aa with partition layout 3
+Check                              Release run of commit 7849e78
 =================================  ========================================================
 flat timing, four runs             pass on 2,296 ports (2,288 in shift), worst difference
-                                   +31.1 ps at SS (``op_data``) and -7.5 ps at FF
+                                   +31.2 ps at SS (``op_data``) and -7.4 ps at FF
                                    (``ret_data``)
 port-path register spread at SS    10.0 to 14.9 ps against 10 ps, listed as pending
 =================================  ========================================================
 
-Both figures come from the run record "Top clock trunk and the partition-port
-register skew" and its layout. The skew target is missed, while flat timing
+Both figures come from the run record "Release 1.0". The skew target is missed, while flat timing
 passes its tolerance at every port, with the minimum delays at -15 ps.
 
 Floorplan
@@ -1054,7 +1053,7 @@ Power
   horizontal and M9 vertical. Only power uses M8 and M9.
 * Supply is modeled at bumps on M9, 40 um apart along each strap for each
   rail, and each bump is given as source points along the M9 straps under its
-  16 um pad (72 bumps a rail, 9 points each).
+  16 um pad (72 bumps a rail, 27 points each, 9 on each strap of its bundle).
 
 The requirements allow 2.5% static drop on each rail. The drops of the two
 levels add, so the specification's limits share it as 2.0% for the top and
@@ -1086,7 +1085,7 @@ figure of layout F7 is read from the current file of its sign-off run at
 ``u_bank2``, where the drop was worst (3.02%). From M8 on, the current spreads
 over many straps, and we took the M8 and M9 sizes from the solver (run record
 "Top power grid from the partitions' current"). On layout F7's placement, M8
-every 5.4 um and 6 um M9 straps took its estimate from 2.19% to 0.96% once the
+every 5.4 um and 6 um of M9 per rail took its estimate from 2.19% to 0.96% once the
 M7 pairs sat on the center lines.
 
 * M7 straps over each partition column come as a VDD and a VSS strap 0.156 um
@@ -1096,8 +1095,10 @@ M7 pairs sat on the center lines.
   before, since M7 there also carries signals.
 * M8 straps are 1.6 um wide every 5.4 um per rail, 1.1 um apart, against the
   kit's 1.0 um spacing for wide metal.
-* M9 straps are 6.0 um wide, VDD every 40 um and VSS halfway between, and
-  carry the bumps.
+* M9 comes in bundles of three 2 um straps, 2.4 um apart and 10.8 um wide in
+  all, a VDD bundle every 40 um and a VSS bundle halfway between. A bump pad
+  covers a whole bundle. The kit's deck allows no M9 wider than 2 um, and a
+  bundle carries about what one 6 um strap would.
 
 Over the partitions, outside the texture band, the F7 layout routed no
 signal on M7, so the denser pairs there cost no tracks.
@@ -1108,8 +1109,9 @@ strap every 10.8 um, the drop along the strap between two pairs is
 0.0281 mA/um x 1.32 ohm/um x 10.8^2 / 8 = 0.54 mV. In ``u_bank1`` and
 ``u_bank5`` the band leaves 32.4 um between the middle pair and the next, which
 gives 4.9 mV (0.69%) that neither level's analysis counts (plan review T3).
-The top's measured drop, the partition's 0.357% and these 0.69% together stay
-within the 2.5% of the requirements.
+In the release run the top's drop at ``u_bank1`` is 1.07% on VSS, so with the
+partition's 0.357% and these 0.69% that rail reads 2.12%, within the 2.5% of
+the requirements.
 
 Threshold voltage
 -----------------

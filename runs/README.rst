@@ -22,6 +22,8 @@ clean-rebuild, top     79c5128  GDS, sign-off  +36.8     0         +8.5       5 
 top-clock-trunk, 1     n/c      GDS            +35.0     0         +9.6       2         0    n/a
 top-clock-trunk, 4     bb777aa  GDS            +35.1     0         +9.2       0         0    n/a
 top-power-grid         bb777aa  sign-off ir    n/a       n/a       n/a        0         n/a  n/a
+release-1.0, bank      7849e78  GDS, sign-off  +34.3     0         +3.2       0         0    6,746
+release-1.0, top       7849e78  GDS, sign-off  +36.3     0         +9.3       0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the

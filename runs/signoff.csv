@@ -8,19 +8,19 @@ bytom_rop,bench_tile_turnaround_cycles,272
 bytom_rop,bench_workload_end_ns,2810
 bytom_rop,bench_workload_start_ns,15
 bytom_rop,bench_writeback_rate,1
-bytom_rop,cell_area_um2,9159.37
+bytom_rop,cell_area_um2,8766.6
 bytom_rop,core_area_um2,125224
 bytom_rop,die_area_um2,125491
 bytom_rop,excepted_endpoints,2
 bytom_rop,exceptions,4
-bytom_rop,hold_slack_ns,0.008544
+bytom_rop,hold_slack_ns,0.009315
 bytom_rop,max_delays_ns,0.3
 bytom_rop,period_ns,0.889
-bytom_rop,power_mw,364.367
-bytom_rop,setup_slack_ns,0.03677
+bytom_rop,power_mw,364.791
+bytom_rop,setup_slack_ns,0.036333
 bytom_rop,synth_cells,44071
 bytom_rop,timed_endpoints,63570
-bytom_rop,wire_length_um,919323
+bytom_rop,wire_length_um,804949
 rop_bank,bench_atomic_latency_cycles,10
 rop_bank,bench_atomic_stream_rate,0.557
 rop_bank,bench_cycles,5341
@@ -35,7 +35,7 @@ rop_bank,core_area_um2,10749.5
 rop_bank,die_area_um2,11202.1
 rop_bank,excepted_endpoints,0
 rop_bank,exceptions,3
-rop_bank,hold_slack_ns,0.008154
+rop_bank,hold_slack_ns,0.003154
 rop_bank,period_ns,0.889
 rop_bank,power_mw,41.4857
 rop_bank,setup_slack_ns,0.034314

@@ -31,7 +31,8 @@ and puts a VDD and a VSS M7 strap 0.156 um apart straddling each column's
 center line, with further pairs every 10.8 um from there. The spine keeps the
 M7 density it had, since the spine's signals use M7 too. M8 straps are 1.6 um
 every 5.4 um per rail, and M9 straps 6.0 um wide, still 40 um apart per rail
-with the same bumps.
+with the same bumps. The 6 um M9 later failed the deck's maximum width and
+became a bundle of three 2 um straps (below).
 
 Before choosing, each change was estimated with the router's own drop analysis
 in a scratch session that rebuilt the grid on F7's placed database, with each
@@ -83,4 +84,38 @@ ir drop, VDD           3.02%            1.06%
 ir drop, VSS           3.18%            1.41%
 =====================  ===============  ===============
 
-The whole sign-off run of the release has the final figures.
+M9 at the deck's maximum width
+------------------------------
+
+The whole sign-off run of that layout (commit bb777aa) then failed ``drc``::
+
+  FAIL  drc          3 of 4 items passed, 3765 s
+          fail rule/M9.W.5: 24 of 'Max. width of M9 : 2000nm' at (16.70, 126.47) in bytom_rop, ...
+
+The kit's LEF gives M9 no maximum width, but its deck allows 2 um. Each 6 um
+strap became a bundle of three 2 um straps under the same bump pad, with 27
+feed points a bump, 9 on each strap. At 1.2 um apart the grid generator left
+the middle strap of each bundle out, so they stand 2.4 um apart. The scratch
+estimate on the placement of the new layout read 1.39% (VDD) and 1.40% (VSS)
+with the 6 um straps and 1.48% and 1.39% with the bundles.
+
+The release run (run record "Release 1.0", commit 7849e78) passes the deck
+and reads::
+
+  PASS  ir           2 of 2 items passed, 1624 s
+  VDD.log: Worstcase IR drop: 7.24e-03 V, Percentage drop  : 1.03 %
+  VSS.log: Worstcase IR drop: 7.72e-03 V, Percentage drop  : 1.10 %
+
+=====================  ===============  ===============  ===============
+figure                 F7 (5765798)     6 um M9          M9 bundles
+=====================  ===============  ===============  ===============
+ir drop, VDD           3.02%            1.06%            1.03%
+ir drop, VSS           3.18%            1.41%            1.10%
+feed points a rail     648              648              1,944
+=====================  ===============  ===============  ===============
+
+The bundles read lower than the 6 um straps, since each pad now feeds all
+three straps under it. The worst VDD node is at ``u_bank7`` and the worst VSS
+node at ``u_bank0``. With the partition's own 0.340% (VDD) and 0.357% (VSS) the
+rails read 1.37% and 1.46% against the specification's 2.5%, and in ``u_bank1`` and ``u_bank5``
+the estimate of plan review T3 brings the worse rail to 2.12%.

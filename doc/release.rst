@@ -1,0 +1,148 @@
+Bytom-ROP release note
+======================
+
+Bytom-ROP is the blend and atomic combiner beside each shader core of a
+mobile tile-based GPU, built in ASAP7 at 1.125 GHz (889 ps). The release is
+one hard block ``bytom_rop``, which the chip places twelve times, holding
+eight copies of the hardened partition ``rop_bank``. How to place, feed, clock
+and time it is given in the Bytom-ROP integration notes, and what is seen at
+its ports in the Bytom-ROP interface note.
+
+Release 1.0 is commit 7849e78. It holds partition layout 3 (commit 5ce6ad5)
+and the top's layout of that commit. Against top layout F7 (commit 5765798) of the earlier
+sign-off runs, the top has a new power grid, a clock trunk with one tap per
+partition column, a texture band 54.4 um wide with its pins on every third M7
+track, and 36 balanced scan chains of 1,518 to 1,520 flops. The partition is
+unchanged, and its budgets now have minimum delays of -15 ps in place of
+-10 ps. The release run rebuilds both levels from a clean checkout with
+``make signoff`` and writes the views with ``make handoff``.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views of both levels under ``build/handoff/``,
+one folder a level (``rop_bank`` and ``bytom_rop``), from each level's final
+routed database as it stands, which it never rebuilds. ``make handoff-bank``
+and ``make handoff-top`` write one level, and each file below is also a make
+target of its own, for example ``make build/handoff/bytom_rop/bytom_rop.gds``.
+A step that fails removes its outputs, so the next run writes them again. The
+logs of each level go to ``build/handoff/logs/LEVEL/``. In the table LEVEL
+stands for ``rop_bank`` or ``bytom_rop``.
+
+=================================  ==============================================  ==================================
+View                               File under ``build/handoff/LEVEL/``             Notes
+=================================  ==============================================  ==================================
+layout                             ``LEVEL.gds``                                   the flow's final GDS, with the
+                                                                                   partition inside the top's and the
+                                                                                   SRAMs as empty cells
+abstract                           ``LEVEL.lef``, with the pin list                supply pins on the M8 and M9
+                                   ``LEVEL_pins.txt``                              straps at the top, on the M6
+                                                                                   straps in the partition
+timing views, SS, TT and FF        ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,      one corner a session, from the
+                                   ``LEVEL_fast.lib``                              flow's constraints
+netlist without physical cells     ``LEVEL.v``                                     no fill, tap or decap cells
+netlist with physical cells        ``LEVEL_physical.v``                            with supply connections
+parasitics, per corner             ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,    one set of RC rules, so the three
+                                   ``LEVEL_fast.spef``                             carry the same values
+constraints, per mode              ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         the sign-off constraints of each
+                                                                                   mode, functional 889 ps and shift
+                                                                                   10 ns, read on the routed layout
+=================================  ==============================================  ==================================
+
+The partition's ``rop_bank_func.sdc`` and ``rop_bank_shift.sdc`` carry its
+port budgets. Beside the views we hand over the Bytom-ROP pin plan
+(``make pin-plan``), the budgets as the specification derives them (section
+Partition port budgets), and the flat timing reports of the release run with
+their excerpt (``make flat-excerpt``, which reads the reports of the last
+``make flat-timing``).
+
+The release run's ``make handoff`` wrote all 13 views of each level with
+status 0 (run record "Release 1.0").
+
+What was run
+------------
+
+The release run started ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit 7849e78 with an empty build folder. It rebuilt both levels
+to GDS and ran the sign-off command on each, with the own checks beside the
+top's run, then wrote the views with ``make handoff`` and the flat timing
+excerpt. Its record is the run record "Release 1.0".
+
+==================================  ======================================================
+Check                               Result of the release run
+==================================  ======================================================
+sign-off, partition                 SIGNOFF PASS, 27 checks passed
+sign-off, top                       SIGNOFF PASS, 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+setup slack at SS, 5% OCV           partition +34.3 ps, top +36.3 ps
+hold slack at FF                    partition +3.2 ps (budgets at -15 ps), top +9.3 ps
+static IR drop                      partition 0.357%, top 1.03% (VDD) and 1.10% (VSS)
+power, workload at TT               364.8 mW for the block, 521 mA a rail at 0.70 V
+flat timing, both levels            FLAT PASS in func and shift at SS and FF, 2,296 ports
+                                    (2,288 in shift), worst +31.2 ps at SS and -7.4 ps
+                                    at FF against -25 ps
+partition-port register skew        10.0 to 14.9 ps at SS, 8.9 to 12.6 ps at TT, 8.8 to
+                                    11.0 ps at FF against 10 ps: fails, in
+                                    ``signoff/pending``
+scan shift simulation               SCAN PASS through all 36 chains of the top and the 4
+                                    of the partition
+four-state reset simulation         RESET PASS
+SLVT share                          partition 5.3%, top 2.9%, overall 5.0%
+bench figures                       footprint rate 1.0, atomic return 10 cycles, texture
+                                    2 cycles, writeback 1.0 beat a cycle, partition
+                                    control mutants 15 of 20
+release bars, partition             SIGNOFF PASS, 28 checks passed
+release bars, top                   see the run record "Release 1.0"
+==================================  ======================================================
+
+What was not run or not checked
+-------------------------------
+
+* The hand-off views were read back and timed once, on the layouts before the
+  release (each LEF, Liberty, netlist, SPEF and SDC loaded without error, and
+  the Liberty clock-to-output ordered fast, typical, slow). The release run
+  wrote them again and checked only that each file is there and not empty.
+* The sign-off DRC deck runs on a sample of windows, 36 of 121 in the
+  partition (bank-signoff-pass, commit 1383b21) and 260 of 1,300 at the top
+  on F7 (top-final-signoff, commit 5765798). The kit has no antenna rules.
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device, and the top traced each partition
+  to its pins without looking inside.
+* The SRAMs have no layout and typical-only timing views. Their slacks,
+  the power and both IR drops are estimates, and DRC and LVS took each SRAM as
+  its LEF pins.
+* Power leaves out glitches, because the activity comes from a simulation
+  without cell delays.
+* Equivalence and the RTL check compared the netlists with ``scan_en`` at 0,
+  without the scan outputs. The clock-crossing search did not cover the shift
+  mode.
+
+Open items
+----------
+
+* Registers on partition-port paths spread 10.0 to 14.9 ps at SS, 8.9 to
+  12.6 ps at TT and 8.8 to 11.0 ps at FF, against the plan's 10 ps (skew
+  script on the release layout (commit 7849e78)). The item stands in
+  ``signoff/pending``. The partition's own boundary registers already spread
+  7.1 ps at SS, and none of four clock-tree layouts met it at SS (run record
+  "Top clock trunk and the partition-port register skew"). The budgets carry
+  15 ps instead, and flat timing passes at every port, with the worst port
+  7.4 ps below its budgeted slack at FF against the 25 ps allowed.
+* The drop analysis feeds each partition at its center line and does not see
+  the drop along the M6 straps between M7 pairs. In ``u_bank1`` and
+  ``u_bank5``, under the texture band, the specification estimates it at
+  0.69% (plan review T3). Added to the top's 1.07% at ``u_bank1`` and the
+  partition's 0.357% on VSS, it gives 2.12% against the 2.5% of the
+  specification.
+* The partition's own flow constrains its ports to 490 ps with minimum delays
+  of 0 ps, tighter than the budgets for setup and looser for hold (plan review
+  T1). Layout 3 meets the budgets' -15 ps in its sign-off slack check, with
+  hold +3.2 ps at FF. A new layout of the partition must take the budgets into
+  its flow constraints.
+* The SRAM models are typical-only and have no GDS, so every figure that rests
+  on them is an estimate (see above). Real layouts and timing views at every
+  corner must replace them before the block enters a chip GDS.
+
+The release run gives SIGNOFF PASS at both levels, and every own check but the
+partition-port register skew passes. The block is therefore not signed off:
+the skew item stays open after four clock-tree layouts, and the release is
+made from the best routed database with the item listed.
