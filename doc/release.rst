@@ -91,7 +91,9 @@ bench figures                       footprint rate 1.0, atomic return 10 cycles,
                                     2 cycles, writeback 1.0 beat a cycle, partition
                                     control mutants 15 of 20
 release bars, partition             SIGNOFF PASS, 28 checks passed
-release bars, top                   see the run record "Release 1.0"
+release bars, top                   SIGNOFF FAIL, 28 checks passed and ``record`` failed:
+                                    the release commit still held layout F7's cell area
+                                    and wire length, which this run renewed after
 ==================================  ======================================================
 
 What was not run or not checked

@@ -86,8 +86,17 @@ verdict::
 
   SIGNOFF PASS rop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The top's release run was still running when this record was written, and its
-verdict line is added below once it ends.
+The top's::
+
+  FAIL  record       22 of 24 items passed, 0 s
+          fail cell_area_um2: 8766.6, recorded as 9159.4 (within 183)
+          fail wire_length_um: 8.0495e+05, recorded as 9.1932e+05 (within 1.84e+04)
+  SIGNOFF FAIL bytom_rop (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check of the top passed but ``record``, which compared the release
+layout with the figures of layout F7 that the release commit still held: the
+top's figures were renewed by this run's ``--record`` and committed after it.
+The release bars of the top were not run again on the renewed figures.
 
 The partition's release run was made on commit 5183ca6, whose partition
 files (RTL, constraints, flow, sign-off configuration and bench) equal those

@@ -18,7 +18,9 @@ The picture is the routed top of the release run (run record `runs/release-1.0.r
 on a clean checkout of that commit with an empty build folder (run record `runs/release-1.0.rst`);
 later commits change only documents and records. The sign-off command gives
 **SIGNOFF PASS** at both levels: `rop_bank` 27 checks passed, `bytom_rop` 28 checks passed, with
-setup +36.3 ps at SS and hold +9.3 ps at FF at the top.
+setup +36.3 ps at SS and hold +9.3 ps at FF at the top. The release bars (`signoff run
+--release`) pass on the partition and fail on the top only in `record`, because the release
+commit still held layout F7's recorded cell area and wire length, which this run renewed.
 
 The design is **not signed off**: one of the project's own checks misses its target. The
 registers on each partition's port paths (the mouth registers with the partition's boundary
