@@ -7,7 +7,7 @@ FLAT_TOP_NETLIST ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.v
 FLAT_BANK_SPEF ?= build/rop_bank/results/asap7/rop_bank/base/6_final.spef
 FLAT_TOP_SPEF ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.spef
 FLAT_TOLERANCE ?= 25
-FLAT_RUNS ?= func:SS:max func:FF:min shift:SS:max shift:FF:min
+FLAT_RUNS ?= func:SS:max func:SS:min func:FF:max func:FF:min shift:SS:max shift:SS:min shift:FF:max shift:FF:min
 FLAT_BANK_SDC_func = constraints/rop_bank/func.sdc constraints/rop_bank/rop_bank.sdc constraints/rop_bank/budgets.sdc
 FLAT_BANK_SDC_shift = constraints/rop_bank/shift.sdc
 FLAT_TOP_SDC_func = constraints/bytom_rop/func.sdc
@@ -15,8 +15,8 @@ FLAT_TOP_SDC_shift = constraints/bytom_rop/shift.sdc
 
 .PHONY: flat-timing
 
-# Setup is judged at SS and hold at FF, one corner a session. Every run is made before the
-# verdict, so that one miss does not hide the others.
+# Setup and hold are judged at SS and at FF, one corner and check a session. Every run is made
+# before the verdict, so that one miss does not hide the others.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \

@@ -31,7 +31,7 @@ endef
 FORCE:
 
 # Rules for design $(1), with targets named after $(2). The including file sets $(1)_RTL (package
-# first), $(1)_SDC, the hooks that each stage reads ($(1)_FLOORPLAN_TCL, $(1)_PLACE_TCL,
+# first), $(1)_SDC (the flow's constraints, read in order as one file), the hooks that each stage reads ($(1)_FLOORPLAN_TCL, $(1)_PLACE_TCL,
 # $(1)_CTS_TCL, $(1)_GRT_TCL, $(1)_DRT_TCL), the ECO script first in $(1)_ECO_TCL, and for
 # each name in $(1)_MODES the SDC files of that sign-off mode as $(1)_MODE_SDC_name.
 define flow_design
@@ -58,9 +58,10 @@ $$($(1)_BUILD)/stamps/synth.md5: FORCE
 $$($(1)_NETLIST): $$($(1)_BUILD)/stamps/synth.md5
 	mkdir -p $$(@D)
 	printf '%s\n' $$($(1)_RTL) > $$(@D)/files.txt
+	cat $$($(1)_SDC) > $$(@D)/constraints.sdc
 	@echo "gatesyn: tools/synth.tcl, log in $$(@D)/synth.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
-	  $(SYNTH) tools/synth.tcl $(1) $$(@D)/files.txt $$($(1)_SDC) $$(@D) > $$(@D)/synth.log 2>&1 \
+	  $(SYNTH) tools/synth.tcl $(1) $$(@D)/files.txt $$(@D)/constraints.sdc $$(@D) > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst)' $$(@D)/results.txt
 
@@ -73,7 +74,7 @@ $$($(1)_BUILD)/stamps/floorplan.md5: $$($(1)_NETLIST) FORCE
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/stamps/floorplan.md5
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
-	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	cat $$($(1)_SDC) > $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_FLOW) do-1_synth do-floorplan
 
 floorplan-$(2): $$($(1)_RESULTS)/2_floorplan.odb

@@ -51,7 +51,7 @@ $$($(1)_HANDOFF_LAYOUT) &: $$($(1)_HANDOFF_DB) flow/common/write_handoff.tcl flo
 # otherwise be counted into every arc.
 $$($(1)_HANDOFF_LOGS)/timing_model.sdc: $$($(1)_SDC)
 	mkdir -p $$(@D)
-	sed '/set_driving_cell/d' $$< > $$@ || { rm -f $$@; exit 1; }
+	sed '/set_driving_cell/d' $$^ > $$@ || { rm -f $$@; exit 1; }
 	$$(call handoff_written,$$@)
 
 $$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF)/$(1)_%.spef $$($(1)_HANDOFF_LOGS)/timing_model.sdc \

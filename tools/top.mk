@@ -192,15 +192,21 @@ final-top: $(TOP_RESULTS)/6_final.gds
 
 # PORT REGISTER SKEW
 # Clock arrival at the port registers of the final layout, one session a corner. The top's port
-# registers are held only to 30 ps from the mean, so the spread limit is twice that. The registers
-# on each partition's port paths are held to 10 ps together with the partition's boundary
-# registers, whose range the partition's own check gives at the same corner.
+# registers are held only to 30 ps from the mean, so the spread limit is twice that. Each register
+# on a partition's port paths is held within the budgets' skew of the partition's mean arrival,
+# which the partition's own check gives at the same corner. The skew is the minimum delay of the
+# partition budgets, negated, unless TOP_SKEW_BUDGET_PS is given.
+TOP_SKEW_BUDGET_PS ?= $(shell sed -n 's/^set_[a-z]*_delay .* -min -\([0-9.]*\) .*/\1/p' constraints/rop_bank/budgets.sdc | sort -u)
 top-skew: $(TOP_RESULTS)/6_final.gds bank-skew
 	@mkdir -p $(TOP_BUILD)/skew
-	@status=0; for corner in slow typical fast; do \
-	  range=$$(sed -n 's/.*port registers .* from \([0-9.-]*\) to \([0-9.-]*\) ps.*/\1 \2/p' build/rop_bank/skew/$$corner.txt); \
-	  [ -n "$$range" ] || { echo "no boundary register range in build/rop_bank/skew/$$corner.txt"; status=1; continue; }; \
-	  SPREAD_LIMIT_PS=60 PARTITION_CELLS="u_bank*" PARTITION_PORT_RANGE="$$range" \
+	@budget="$(TOP_SKEW_BUDGET_PS)"; case "$$budget" in *" "*|"") echo "no single skew in the partition budgets: '$$budget'"; exit 1;; esac; \
+	status=0; for corner in slow typical fast; do \
+	  bank=build/rop_bank/skew/$$corner.txt; \
+	  range=$$(sed -n 's/.*port registers .* from \([0-9.-]*\) to \([0-9.-]*\) ps.*/\1 \2/p' $$bank); \
+	  mean=$$(sed -n 's/.*insertion delay mean \([0-9.-]*\) ps.*/\1/p' $$bank); \
+	  [ -n "$$range" ] && [ -n "$$mean" ] || { echo "no boundary register range or mean arrival in $$bank"; status=1; continue; }; \
+	  SPREAD_LIMIT_PS=60 PARTITION_CELLS="u_bank*" PARTITION_PORT_RANGE="$$range" PARTITION_MEAN_PS=$$mean \
+	  PARTITION_BUDGET_SKEW_PS=$$budget \
 	  CORNER=$$corner ODB=6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC="$(abspath $(bytom_rop_MODE_SDC_func))" \
 	    REPORT=$(TOP_BUILD)/skew/$$corner.txt $(TOP_SESSION) scripts/check_port_skew.tcl > $(TOP_BUILD)/skew/$$corner.log 2>&1 \
 	    || status=1; \
