@@ -14,7 +14,7 @@ rop_bank_RTL = rtl/common/rop_pkg.sv \
                rtl/bank/rop_return_queue.sv \
                rtl/bank/rop_bank_drain.sv \
                rtl/bank/rop_bank.sv
-rop_bank_SDC = constraints/rop_bank/rop_bank.sdc
+rop_bank_SDC = constraints/rop_bank/rop_bank.sdc constraints/rop_bank/budgets.sdc
 rop_bank_FLOORPLAN_TCL = flow/rop_bank/floorplan.tcl \
                          flow/rop_bank/pins.tcl \
                          flow/rop_bank/macros.tcl \

@@ -765,13 +765,25 @@ ports get 3 ns. A scan output runs straight to a top scan port, whose own
 from a top flop beside the partition, so the top keeps 3,000 ps of those paths
 and the bank 6,973 ps.
 
-The partition's own flow constrains every port to 490 ps, with minimum delays
-of 0 ps. That is tighter than the sign-off split for setup and looser for
-hold, so the layout is held to the budgets only by its sign-off run, which
-passes on layout 3 with the -15 ps minimum delays. A new layout of the
-partition should take the budgets into its flow constraints. The functional
-sign-off mode reads the budgets after the flow's constraints, which they
-replace.
+The partition's flow reads the same budget file as its sign-off, after the
+clock and derates, so the layout is built to exactly these figures. Only
+``scan_en`` differs: both sign-off modes hold it by case analysis, so it has no
+budget, while the flow leaves it free so that the shift paths get hold repair.
+The flow gives it the whole functional cycle, since it switches only under the
+10 ns test clock.
+
+The flow keeps one margin of its own. Hold is repaired to 15 ps beyond the
+budgets, after the clock tree and again on the routed layout, where the ECO
+stage repairs any corner whose hold slack is below that margin. The margin is
+the sum of two measured losses:
+
+* In the top's flat timing of release 1.0 a partition port lost up to 7.4 ps
+  of hold at FF against the partition alone (``ret_data`` in ``u_bank4``).
+* On layout 3 the partition's sign-off read its hold at FF 5.8 ps below the
+  flow's own final report (+3.2 ps against +9.0 ps).
+
+Together they come to 13.2 ps, which we round up to 15 ps. Setup has no target
+beyond the budgets.
 
 The first budgets gave the top 490 ps. The first flat timing of the routed top
 showed its side at up to 580 ps on registered crossings whose flat slack was
@@ -782,24 +794,57 @@ side (run record "Own checks on the final partition and the rebuilt top").
 Skew and flat timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The plan balanced the registers on partition-port paths (the mouth registers
-and the bank's boundary registers) within 10 ps of each other. Skew between a
-mouth register and the bank's port register moves the slack of that crossing
-one for one. The top's clock taps reach 10.0 to 14.9 ps at SS, so the minimum
-delays above carry 15 ps for hold. For setup the skew falls within the
-flat-timing tolerance, as below. The plan review (R9) found that the 30 ps rule
-for port registers alone would allow a 28 ps loss.
+The partition budgets count from the partition's mean register arrival, the
+mean clock arrival over all of its flops. What a crossing's budget assumes is
+therefore how far the top register at the far end of the crossing is clocked
+from that mean. The minimum delays of -15 ps allow a top register that
+launches into a partition input to be clocked up to 15 ps before the mean, and
+one that captures from a partition output up to 15 ps after it. An offset the
+other way (a launching register clocked late, or a capturing register early)
+takes time from the top's 600 ps share, which the top's own timing and flat
+timing measure. The rule holds every top register on a partition-port path
+within 15 ps of that partition's mean arrival, early or late, so that it does
+not depend on the direction of the crossing. A register on the port paths of
+several partitions is held to each of them.
 
-Flat timing checks the budgets across both levels. The budgeted slack of a
-port is the partition's own slack there, from its final netlist and
-parasitics against the sign-off constraints of the mode. The flat slack is the
-worst slack at the leaf pins on the far side of the port (inside the bank for
-an input, outside it for an output), with the parasitics of both levels, in
-each of the eight placed copies. A port fails when its flat slack falls more
-than 25 ps below its budgeted slack. The tolerance covers the plan's 10 ps of skew
-and 15 ps for the difference between the partition's timing view and its
-extracted wires in place. Setup is judged at SS and hold at FF, in both modes,
-and the ports that case analysis holds are counted apart.
+The rule places clocks. It is the clock tree's target, from which the minimum
+delays are sized, and it does not decide whether a crossing's data meets its
+budget. That is judged by timing: the top's sign-off with the partition's
+timing views, and flat timing below, both with derates and common clock path
+removed.
+
+The skew script measures the rule on the routed top at SS, TT and FF, one
+corner a session. A register's arrival is the midpoint of its early and late
+clock arrival at that corner. A partition's mean arrival at the top is the
+arrival at its clock pin plus the mean insertion delay of its flops, from the
+partition's own routed layout at the same corner. Each flop of the top that
+launches into a data port of the partition, or captures from one, is compared
+with it, and the script prints the launching and the capturing registers
+apart. The scan ports are left out, because their far ends are chain flops
+placed by the scan stitching rather than mouth registers. Their crossings are
+timed in shift mode by the partition's shift budgets, whose minimum delays
+are also -15 ps, and by flat timing. The skew that the script holds the
+registers to is read from the partition budgets (the minimum delay, negated),
+so the rule follows the budgets.
+
+The plan's first rule held the registers on a partition's port paths within
+10 ps of each other together with the partition's boundary registers. That
+counted the partition's own boundary spread (7.1 ps at SS on layout 3) a
+second time, although the budgets already count from the mean (plan review
+T2), and it was missed in every layout tried. The script still prints that
+spread beside the new figure.
+
+For setup an offset moves a crossing's slack one for one against its budget.
+Flat timing checks the budgets across both levels with the real arrivals. The
+budgeted slack of a port is the worst slack at the leaf pins on the far side
+of the port (inside the bank for an input, outside it for an output) in the
+partition alone, from its final netlist and parasitics against the sign-off
+constraints of the mode. The flat slack is the worst slack at the same pins
+with the parasitics of both levels, in each of the eight placed copies. A
+path that stays inside the partition at such a pin therefore counts the same
+in both figures. A port fails when its flat slack falls more than 25 ps below
+its budgeted slack. Setup and hold are both judged at SS and at FF, in both
+modes, and the ports that case analysis holds are counted apart.
 
 =================================  ========================================================
 Check                              Release run of commit 7849e78

@@ -15,7 +15,9 @@ proc read_extraction {spef} {
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
 read_extraction $::env(RESULTS_DIR)/5_4_eco_before.spef
 write_timing_summary $::env(REPORTS_DIR)/5_4_eco_before.txt
 

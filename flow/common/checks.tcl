@@ -1,12 +1,14 @@
-proc check_constraints {sdc} {
-  # An SDC object that matches nothing is only a warning when the file is read, so the file
-  # is read again here and those warnings are counted.
+proc check_constraints {files} {
+  # An SDC object that matches nothing is only a warning when the file is read, so the files
+  # are read again here and those warnings are counted.
   utl::teeStringBegin
-  read_sdc $sdc
+  foreach sdc $files {
+    read_sdc $sdc
+  }
   set text [utl::teeStringEnd]
   set unmatched [regexp -all -line {STA-03(49|51|54|61|63|66)|STA-0471} $text]
   if {$unmatched} {
-    utl::error FLW 910 "$unmatched constraints in $sdc match nothing"
+    utl::error FLW 910 "$unmatched constraints in $files match nothing"
   }
 
   if {![check_setup -verbose]} {

@@ -166,7 +166,9 @@ foreach inst [$block getInsts] {
 # CONSTRAINTS
 # The port budgets take their reference register from the built tree, so the SDC is read again.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
 estimate_parasitics -placement
 
 # REPAIR

@@ -6,7 +6,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = rop_bank
 export DESIGN_NICKNAME = rop_bank
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rop_bank/rop_bank.sdc
-export FLOW_SDC = $(SDC_FILE)
+# The hooks read the port budgets after the clock, from the file that sign-off reads.
+export FLOW_SDC = $(SDC_FILE) $(PROJECT_ROOT)/constraints/rop_bank/budgets.sdc
 
 # LIBRARIES AND CORNERS
 # LVT first, so that tie cells and the clock tree are LVT. Synthesis maps at the slow corner and
@@ -59,7 +60,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 10 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/macro_clocks_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 15 ps beyond the budgets. In the top's flat timing a partition port lost up
+# to 7.4 ps of hold at FF against the partition alone, and sign-off read the partition's hold
+# 5.8 ps below the flow's own final report.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

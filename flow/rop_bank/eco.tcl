@@ -16,23 +16,27 @@ proc time_extracted {spef} {
 set_propagated_clock [all_clocks]
 time_extracted $::env(RESULTS_DIR)/5_4_eco_before.spef
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
 write_timing_summary $::env(REPORTS_DIR)/5_4_eco_before.txt
 
 # REPAIR
 # Only a check that misses at some corner on the routed layout is repaired, so that a clean
-# layout stays as it is and a hold miss does not resize the setup paths. Each round takes the
-# fillers out, repairs on global-route wires, legalizes, and routes again the nets that moved.
-proc misses {side} {
+# layout stays as it is and a hold miss does not resize the setup paths. Hold counts as missed
+# below the flow's hold margin, which the partition keeps for its placed contexts. Each round
+# takes the fillers out, repairs on global-route wires, legalizes, and routes again the nets
+# that moved.
+proc misses {side limit} {
   foreach corner [sta::corners] {
-    if {[sta::worst_slack -$side -corner [$corner name]] < 0} {
+    if {[sta::worst_slack -$side -corner [$corner name]] < $limit} {
       return 1
     }
   }
   return 0
 }
-set setup_misses [misses max]
-set hold_misses [misses min]
+set setup_misses [misses max 0]
+set hold_misses [misses min $::env(HOLD_SLACK_MARGIN)]
 utl::info FLW 940 "ECO: setup misses $setup_misses, hold misses $hold_misses on the routed layout"
 
 if {$setup_misses || $hold_misses} {
