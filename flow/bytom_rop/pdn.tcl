@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Each partition draws its current through its M6 straps, and the drop analysis feeds a partition
 # at its vertical centre line. So a VDD and a VSS strap straddle that line in every partition
 # column, 0.156 um apart, and further pairs repeat every 10.8 um from there. The texture band
-# keeps only its middle pair, which is centred on u_bank1 and u_bank5. Channels and end regions
+# keeps its middle pair, which is centred on u_bank1 and u_bank5, and narrow straps between its
+# signal tracks (below). Channels and end regions
 # get pairs every 10.8 um, or one centred pair where a channel is narrower.
 set m7_width 0.544
 set m7_gap 0.156
@@ -50,6 +51,49 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -unique -real -index 0 $columns]
 
+# BAND STRAPS
+# Inside the band the texture pins hold every third M7 track. Narrow VDD and VSS straps take
+# turns in every sixth gap between two signal tracks there instead, 1.152 um apart, each centred
+# in its gap. A narrow strap carries a partition's current to M8 through far more resistance
+# than a wide pair, so they stand close enough that each takes about a fifth of a pair's share.
+# Global routing counts about eight M7 tracks in a gcell and a strap takes two. Where two or
+# three straps shared a gcell, its column had fewer tracks than its three texture nets, and the
+# nets beside them had to move sideways at the die edge, where M6 over the partition has no room.
+set m7_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]]
+set band_signals {}
+foreach bterm [$block getBTerms] {
+  if {![string match tex_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M7"} continue
+      set track [lsearch -exact -integer $m7_grid [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$track < 0} {
+        utl::error FLW 960 "texture pin [$bterm getName] is off the M7 tracks"
+      }
+      dict set band_signals $track 1
+    }
+  }
+}
+
+proc add_band_strap {center net grid signals} {
+  set nearest [lsearch -integer -sorted -bisect $grid [ord::microns_to_dbu $center]]
+  foreach step {0 1 -1 2 -2} {
+    set track [expr {$nearest + $step}]
+    if {![dict exists $signals $track] && ![dict exists $signals [expr {$track + 1}]]
+        && [dict exists $signals [expr {$track - 1}]] && [dict exists $signals [expr {$track + 2}]]} {
+      set x [ord::dbu_to_microns [expr {([lindex $grid $track] + [lindex $grid [expr {$track + 1}]]) / 2}]]
+      add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch 10.8 -offset [expr {$x - 0.016}] \
+        -number_of_straps 1 -nets $net
+      return
+    }
+  }
+  utl::error FLW 961 "no free gap between texture tracks near $center um"
+}
+
+set band_first 2.0
+set band_step 1.152
+set band_last 25.5
+
 foreach column $columns {
   lassign $column x0 x1
   set first [expr {($x0 + $x1 - $m7_pair) / 2}]
@@ -58,6 +102,13 @@ foreach column $columns {
     add_m7_pairs [dict get $band x1] $x1 $first $m7_width $m7_gap $m7_pitch
     add_pdn_stripe -grid core -layer M7 -width $::texture_strap_width -spacing $::texture_strap_gap \
       -pitch $m7_pitch -offset [dict get $band pair_x0] -number_of_straps 1
+    set index 0
+    for {set offset $band_first} {$offset <= $band_last} {set offset [expr {$offset + $band_step}]} {
+      set net [expr {$index % 2 ? "VSS" : "VDD"}]
+      add_band_strap [expr {[dict get $band center] - $offset}] $net $m7_grid $band_signals
+      add_band_strap [expr {[dict get $band center] + $offset}] $net $m7_grid $band_signals
+      incr index
+    }
   } else {
     add_m7_pairs $x0 $x1 $first $m7_width $m7_gap $m7_pitch
   }

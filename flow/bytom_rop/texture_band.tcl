@@ -1,7 +1,8 @@
 # TEXTURE BAND
-# The texture bus crosses u_bank5 and u_bank1 on M7 in a band where the M7 straps are left out,
-# but for one pair in the middle that keeps the grid joined across the band. The band holds 129
-# pins a side on every third track, 0.6 um clear of that pair and about 1 um clear of its edges.
+# The texture bus crosses u_bank5 and u_bank1 on M7 in a band where the wide M7 straps are left
+# out, but for one pair in the middle that keeps the grid joined across the band. The band holds
+# 129 pins a side on every third track, 0.6 um clear of that pair and about 1 um clear of its
+# edges. The other two tracks of each three are free for narrow straps.
 set ::texture_strap_width 0.544
 set ::texture_strap_gap 0.544
 set ::texture_strap_clearance 0.6
