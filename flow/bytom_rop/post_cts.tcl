@@ -46,8 +46,129 @@ utl::info FLW 32 "[llength $gates] texture clock gates clocked from a copy of [$
 # CONSTRAINTS
 # The port budgets take their reference register from the built tree, so the SDC is read again.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# TAP BALANCE
+# The tree builder builds each tap's tree on its own, with no common latency. One rebuild left
+# the taps' mean flop arrivals 25 ps apart at SS (518 to 543 ps), and each partition's pins
+# follow their tap, so a mouth register on another tap stood that far from its partition's mean.
+# Each tap, and the texture gates' branch, gets a buffer below its root, sized so that the mean
+# arrival of its flops meets that of the latest tap. A branch that the slowest size leaves more
+# than 4 ps early gets a second buffer.
+set roots {clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3 clk_texture_gates_buffer}
+set stage_masters {}
+foreach name {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+  lappend stage_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
+}
+
+proc clock_root {net roots memo_name} {
+  upvar $memo_name memo
+  set path {}
+  set root ""
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set key [$net getName]
+    if {[info exists memo($key)]} {
+      set root $memo($key)
+      break
+    }
+    lappend path $key
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst getName] in $roots} {
+      set root [$inst getName]
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach key $path {
+    set memo($key) $root
+  }
+  return $root
+}
+
+proc branch_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc add_stage {root master index} {
+  set block [ord::get_db_block]
+  set output [$root findITerm Y]
+  set net [$output getNet]
+  set name "[$root getName]_stage_$index"
+  set stage_net [odb::dbNet_create $block ${name}_in]
+  $stage_net setSigType CLOCK
+  $output disconnect
+  $output connect $stage_net
+  set stage [odb::dbInst_create $block $master $name]
+  [$stage findITerm A] connect $stage_net
+  [$stage findITerm Y] connect $net
+  $stage setLocation {*}[$root getLocation]
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+array set memo {}
+set branch_pins {}
+foreach inst [$block getInsts] {
+  if {![string match *DF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set root [clock_root [$clock_pin getNet] $roots memo]
+  if {$root ne ""} {
+    dict lappend branch_pins $root [get_pins [$inst getName]/CLK]
+  }
+}
+foreach root $roots {
+  if {![dict exists $branch_pins $root]} {
+    utl::error FLW 36 "no flops below $root"
+  }
+  dict set before $root [branch_mean [dict get $branch_pins $root]]
+  dict set stages $root [list [add_stage [$block findInst $root] [lindex $stage_masters 0] 1]]
+}
+global_connect
+estimate_parasitics -placement
+
+set target 0.0
+foreach root [lrange $roots 0 3] {
+  set target [expr {max($target, [branch_mean [dict get $branch_pins $root]])}]
+}
+foreach root $roots {
+  set pins [dict get $branch_pins $root]
+  while 1 {
+    set stage [lindex [dict get $stages $root] end]
+    set best ""
+    foreach master $stage_masters {
+      $stage swapMaster $master
+      set error [expr {[branch_mean $pins] - $target}]
+      if {$best eq "" || abs($error) < abs($best_error)} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $stage swapMaster $best
+    if {$best_error > -4.0 || [llength [dict get $stages $root]] >= 2} break
+    dict lappend stages $root [add_stage $stage [lindex $stage_masters 0] 2]
+    global_connect
+    estimate_parasitics -placement
+  }
+  utl::info FLW 37 [format "%s: %d flops, mean arrival %.1f ps, %.1f ps after %s, against %.1f ps" $root \
+    [llength $pins] [dict get $before $root] [branch_mean $pins] \
+    [join [lmap stage [dict get $stages $root] {[$stage getMaster] getName}] " and "] $target]
+}
 
 # REPAIR
 repair_timing_helper
