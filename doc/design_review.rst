@@ -7,7 +7,10 @@ cases through it and reported faults that they could show. Rows R1 to R13 are
 their findings. Rows S1 to S3 come from a second review of the plan, and rows
 T1 to T9 from a review of the changed clock tree, power grid and texture band
 of the top, which went to a reviewer with no part in the change, given only
-the requirements and the changed plan. Every fix below is now part of the
+the requirements and the changed plan. Rows U1 to U6 come from a review of the
+rewritten partition-port skew rule, given in the same way to a reviewer with
+no part in it, with only the requirements and the changed section of the
+specification. Every fix below is now part of the
 specification.
 
 Runs named ``test=...`` are runs of the top-level testbench, named by their
@@ -284,3 +287,66 @@ routed design that has not been made yet.
      - low
      - The wording now gives the spacing only.
      - None needed.
+   * - U1
+     - The flat check takes the worst slack at the leaf pins past a port, so a
+       port register's own hold loop at 12 ps, with the port path at 45 ps,
+       would read 33 ps below a budget of 45 ps and fail the port with the
+       crossing unchanged.
+     - high
+     - Both figures are taken at the same leaf pins, the budgeted slack in the
+       partition alone and the flat slack in place, so a path that stays
+       inside the partition counts the same in both and drops out of the
+       difference. The specification now says so.
+     - Flat timing in all eight copies (release 1.1 run).
+   * - U2
+     - Flat timing judged setup only at SS and hold only at FF. At SS a
+       port-to-port crossing has the most uncommon clock path in absolute
+       terms, so a hold loss there was never looked at.
+     - medium
+     - Flat timing now makes eight runs, setup and hold at SS and at FF in
+       both modes.
+     - Flat timing, eight runs (release 1.1 run).
+   * - U3
+     - The rule did not say whether arrivals are nominal or derated, or whether
+       common clock path is removed, and takes the partition's insertion delay
+       from its own layout. Derated, a register 10 ps early can lead by about
+       27 ps.
+     - medium
+     - The rule places clocks on the midpoint of each register's early and
+       late arrival, and the specification says so. Derates, common path
+       removal and the clock pin's real slew are left to the timing that
+       decides each crossing: the top's sign-off and flat timing.
+     - Hold at SS and FF in flat timing (release 1.1 run).
+   * - U4
+     - The budgets limit data at the port, the rule limits clock arrival. A
+       launching register 25 ps early with 30 ps of clock-to-output and wire
+       keeps the budget and fails the rule, and a capturing register 15 ps
+       late with an 8 ps hold time passes the rule and breaks the budget.
+     - medium
+     - The rule stays a clock-tree target, from which the minimum delays are
+       sized. Whether data meets a budget is judged by the top's sign-off with
+       the partition's views and by flat timing, as the specification now
+       says.
+     - Hold at SS and FF in the top's sign-off and in flat timing.
+   * - U5
+     - Only an early launching register or a late capturing register uses the
+       hold side of a budget. A two-sided rule also fails a register shared by
+       two partitions whose means stand 40 ps apart, and the text did not say
+       how such a register is judged.
+     - medium
+     - The rule stays two-sided, since it is the clock tree's target and an
+       offset in the setup direction spends the top's 600 ps share, which the
+       top's timing must then make up. The script prints launching
+       and capturing registers apart, so the hold side can be read on its own,
+       and a register on several partitions' port paths is judged against each
+       of them.
+     - The skew script's report (release 1.1 run).
+   * - U6
+     - Scan ports were left out because they switch only in shift, but hold is
+       timed on the same edge whatever the period.
+     - low
+     - The reason was wrong and is corrected. Their far ends are chain flops
+       placed by the scan stitching, not mouth registers, and their crossings
+       are timed in shift by the partition's shift budgets (minimum delays of
+       -15 ps) and by flat timing in shift at SS and FF.
+     - Flat timing in shift mode (release 1.1 run).

@@ -92,58 +92,91 @@ if {$spread > $spread_limit} {
 }
 
 # PARTITION PORT REGISTERS
-# At a top, the registers on each partition's port paths and the partition's own boundary
-# registers (its clock pin's arrival plus the range that the partition's check measured) must lie
-# within the spread limit of each other. Scan ports are left out, since they switch only in shift.
+# At a top, the partition budgets count from each partition's mean register arrival: its clock
+# pin's arrival plus the mean insertion delay that the partition's own check measured at the
+# same corner. Every top register on a partition's port paths must be clocked within the skew
+# that the budgets carry of that mean, early or late. The spread of those registers together with
+# the partition's boundary registers, the plan's first rule, is printed beside it. Scan ports are
+# left out, since they switch only in shift.
 set partition_lines {}
 if {[info exists ::env(PARTITION_CELLS)]} {
-  set partition_limit 10.0
-  if {[info exists ::env(PARTITION_SPREAD_LIMIT_PS)]} { set partition_limit $::env(PARTITION_SPREAD_LIMIT_PS) }
+  set budget_skew $::env(PARTITION_BUDGET_SKEW_PS)
+  set inner_mean $::env(PARTITION_MEAN_PS)
   lassign $::env(PARTITION_PORT_RANGE) inner_early inner_late
   set partitions [get_cells $::env(PARTITION_CELLS)]
-  if {[llength $partitions] == 0 || $inner_late eq ""} {
-    puts stderr "no partition matches $::env(PARTITION_CELLS), or no boundary register range"
+  if {[llength $partitions] == 0 || $inner_late eq "" || ![string is double -strict $inner_mean]
+      || ![string is double -strict $budget_skew] || $budget_skew <= 0} {
+    puts stderr "no partition matches $::env(PARTITION_CELLS), or no boundary range, mean arrival or budget skew"
     exit 1
   }
   foreach partition $partitions {
     set name [get_full_name $partition]
     set clock_pin [get_pins $name/clk]
     set pin_time [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
-    set neighbours {}
+    set center [expr {$pin_time + $inner_mean}]
+    set sides {launch {} capture {}}
     foreach pin [get_pins -of_objects $partition] {
       set port [get_property $pin lib_pin_name]
       if {$port in {clk scan_en} || [string match scan_* $port]} continue
       if {[get_property $pin direction] eq "output"} {
+        set side capture
         set cells [get_fanout -from $pin -endpoints_only -only_cells]
       } else {
+        set side launch
         set cells [get_fanin -to $pin -startpoints_only -only_cells]
       }
       foreach cell [flops $cells] {
         if {[get_full_name $cell] ne $name} {
-          lappend neighbours [get_full_name $cell]
+          dict lappend sides $side [get_full_name $cell]
         }
       }
     }
-    set neighbours [lsort -unique $neighbours]
+
+    set verdict ok
+    set counts {}
+    set ranges {}
     set group [list [expr {$pin_time + $inner_early}] [expr {$pin_time + $inner_late}]]
-    foreach neighbour $neighbours {
-      if {![dict exists $times $neighbour]} {
-        lappend far [format "%s has no clock arrival" $neighbour]
-        incr faults
+    set farthest 0.0
+    set farthest_name ""
+    dict for {side names} $sides {
+      set offsets {}
+      foreach neighbour [lsort -unique $names] {
+        if {![dict exists $times $neighbour]} {
+          lappend far [format "%s has no clock arrival" $neighbour]
+          incr faults
+          continue
+        }
+        set time [dict get $times $neighbour]
+        lappend group $time
+        set offset [expr {$time - $center}]
+        lappend offsets $offset
+        if {abs($offset) > abs($farthest)} {
+          set farthest $offset
+          set farthest_name $neighbour
+        }
+        if {abs($offset) > $budget_skew} {
+          lappend far [format "%s, %s register of %s, %+.1f ps from its mean arrival" $neighbour $side $name $offset]
+        }
+      }
+      if {[llength $offsets] == 0} {
+        set verdict FAIL
+        lappend counts "no $side registers"
         continue
       }
-      lappend group [dict get $times $neighbour]
+      lappend counts [format "%d %s registers %+.1f to %+.1f ps" [llength $offsets] $side \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    if {abs($farthest) > $budget_skew} {
+      set verdict FAIL
+    }
+    if {$verdict ne "ok"} {
+      incr faults
     }
     set low [tcl::mathfunc::min {*}$group]
     set high [tcl::mathfunc::max {*}$group]
-    set verdict ok
-    if {[llength $neighbours] == 0 || $high - $low > $partition_limit} {
-      set verdict FAIL
-      incr faults
-    }
-    lappend partition_lines [format "%-8s partition %s: %d top registers on its port paths, boundary registers %.1f to %.1f ps,\
-all from %.1f to %.1f ps, spread %.1f ps (limit %.1f) %s" $::env(CORNER) $name [llength $neighbours] \
-      [expr {$pin_time + $inner_early}] [expr {$pin_time + $inner_late}] $low $high [expr {$high - $low}] $partition_limit $verdict]
+    lappend partition_lines [format "%-8s partition %s: mean arrival %.1f ps, %s from it, farthest %+.1f ps at %s\
+(budget skew %.1f) %s; plan's spread with the boundary registers %.1f ps" $::env(CORNER) $name $center \
+      [join $counts ", "] $farthest $farthest_name $budget_skew $verdict [expr {$high - $low}]]
   }
 }
 

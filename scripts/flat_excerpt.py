@@ -160,7 +160,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Excerpt the flat timing reports for a run record: worst port of each port group, and verdicts.")
     parser.add_argument("--dir", default="build/own-checks/flat", help="folder of the flat timing reports")
-    parser.add_argument("--runs", default="func:SS:max func:FF:min shift:SS:max shift:FF:min",
+    parser.add_argument("--runs", default="func:SS:max func:SS:min func:FF:max func:FF:min shift:SS:max shift:SS:min shift:FF:max shift:FF:min",
                         help="runs as mode:corner:check, separated by spaces")
     parser.add_argument("--tolerance", type=float, default=25.0, help="allowed fall below the budgeted slack, ps")
     parser.add_argument("--instances", type=int, default=8, help="partition instances expected in each report")
