@@ -24,6 +24,11 @@ top-clock-trunk, 4     bb777aa  GDS            +35.1     0         +9.2       0 
 top-power-grid         bb777aa  sign-off ir    n/a       n/a       n/a        0         n/a  n/a
 release-1.0, bank      7849e78  GDS, sign-off  +34.3     0         +3.2       0         0    6,746
 release-1.0, top       7849e78  GDS, sign-off  +36.3     0         +9.3       0         0    n/a
+bank-layout4, trial A  n/c      GDS, sign-off  +8.3      0         +13.5      0         0    6,722
+texture-band-feed      n/c      global route   +24.1     0         +10.2      0         n/a  n/a
+release-1.1, bank      150ff0b  GDS, sign-off  +27.5     0         +13.2      0         0    6,796
+release-1.1, top       150ff0b  GDS, sign-off  +12.1     0         +12.5      0         0    n/a
+budget-variation, B    n/c      GDS            +27.0     0         +9.4       0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -36,6 +41,9 @@ flow's own slacks on its extraction (hold at FF), and attempts 2 and 3 have no
 recorded slack.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
-runs, with no layout. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
+runs, with no layout. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
+``budget-variation-trial.rst`` the trial of budgets with a clock variation
+term, and ``flat-timing-release-1.1.rst`` the flat timing excerpt of the
+release 1.1 candidate. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
 scan shift, flat timing, skew and Vt results. ``scan-balance.rst`` has the
 chain lengths before and after the top's flops were shared out.
