@@ -119,12 +119,14 @@ routed design that has not been made yet.
        partition budgets carry those 10 ps.
      - The flat timing script over all eight contexts passes in both modes
        at SS and FF (worst difference +10.9 ps at SS and -20.4 ps at FF).
-       With a clock trunk and one tap per partition column the skew script,
-       which holds each partition's port-path registers at the top together
-       with its boundary registers, reads 10.0 to 14.9 ps at SS and 8.8 to
-       11.0 ps at FF, against 21.2 to 27.5 ps before. The 10 ps stays listed,
-       the budgets carry 15 ps (row T2), and flat timing passes with its
-       worst difference at -7.4 ps in the release run.
+       With a clock trunk and one tap per partition column the plan's rule
+       read 10.0 to 14.9 ps at SS in release 1.0 and was never met. The rule
+       is now written from the budgets (rows T2 and U1 to U6), and with the
+       taps balanced after the tree every top register on a partition-port
+       path lies within 14.4 ps of its partition's mean arrival at SS, 13.3
+       ps at TT and 12.5 ps at FF, against 15 ps (release 1.1 candidate,
+       150ff0b). Flat timing passes setup at SS and FF and hold at FF, and
+       misses hold at SS on 7 ports (row U2).
    * - R10
      - Clear, one layer of fragments and a drain per tile give
        256 / (128 + 256 + 128 + 10) = 0.49, so ``footprint_rate`` could never
@@ -215,11 +217,14 @@ routed design that has not been made yet.
        the flow with +4 ps and fails sign-off by 6 ps. The flow's setup target
        is tighter and its hold target looser than the budgets.
      - medium
-     - None for layout 3, which passes its sign-off at the budgets (hold
-       +3.2 ps with the -15 ps minimum delays). A new layout of the partition
-       takes the budgets into its flow constraints, as the specification now
-       says.
-     - The partition's sign-off run (slack in both modes).
+     - Layout 4 reads the budgets from the file that sign-off reads, and its
+       flow repairs hold to a 15 ps margin, derived in the specification
+       from the 7.4 ps lost in place and the 5.8 ps between the flow and
+       sign-off (run record "Partition layout 4: the flow held to the
+       sign-off budgets").
+     - The partition's sign-off run of the release 1.1 candidate: hold
+       +13.2 ps at FF (from +3.2 ps), setup +27.5 ps at SS, every port group
+       at 17.7 ps or more of hold at FF.
    * - T2
      - The 10 ps rule adds the partition's own boundary-register spread
        (7.1 ps at SS) to the mouth registers' offset, although the partition's
@@ -227,12 +232,13 @@ routed design that has not been made yet.
        after the mean and a mouth register 4 ps before it fail the rule with
        the crossing on budget.
      - medium
-     - The budgets' minimum delays carry the 15 ps that the clock taps reach
-       at SS, and the skew script keeps the plan's rule. Flat timing, with the
-       real arrivals of both levels, decides whether a crossing holds its
-       budget.
-     - Flat timing in all eight copies in both modes at SS and FF. The skew
-       script's 10 ps stays listed in ``signoff/pending``.
+     - The rule is written afresh from the budgets: every top register on a
+       partition-port path within the budgets' 15 ps of the partition's mean
+       arrival, early or late, and the skew script measures that at SS, TT
+       and FF with the old spread printed beside it (run record
+       "Partition-port skew rule from the budgets"). Rows U1 to U6 review it.
+     - The skew script on the release 1.1 candidate: 14.4 ps at SS, pass.
+       With a skew of 5 ps it fails all 24 partition lines.
    * - T3
      - The drop analysis feeds a partition at its center line, where the kept
        M7 pair of the texture band sits. Spread over the partition, the
@@ -240,12 +246,16 @@ routed design that has not been made yet.
        0.288 um M6 strap to the next pair, 0.0281 mA/um at 1.32 ohm/um, a
        further 4.9 mV (0.69%) that neither level's analysis sees.
      - medium
-     - None in this pass. With it the worst rail still stays within the
-       specification's 2.5%: in ``u_bank1`` the top's measured drop on VSS
-       (1.07% in the release run), the partition's 0.357% and these 0.69%
-       add up to 2.12%.
-     - The top's ir check, and this estimate in the specification's power
-       section.
+     - Narrow M7 straps between the band's signal tracks, VDD and VSS in
+       turn every 1.152 um. No point of those partitions' M6 straps is over
+       4.5 um from M7 of its rail (1.15 um between narrow straps), against
+       5.4 um between the pairs of the other columns, with the signal tracks
+       kept and no global route overflow (run record "Texture band partitions fed like
+       the others").
+     - The top's ir check: worst node of ``u_bank1`` 0.784% VDD and 0.890%
+       VSS, of ``u_bank5`` 0.858% and 0.812%, from 0.882%, 1.065%, 1.005% and
+       0.954%. The worst rail over both levels is 1.46% (VSS), a sum of
+       measured figures in the specification's power section.
    * - T4
      - The two texture stages' gates each get their own tree below one copied
        buffer, so most of the gate and tree delay is uncommon clock path on the
@@ -305,7 +315,11 @@ routed design that has not been made yet.
      - medium
      - Flat timing now makes eight runs, setup and hold at SS and at FF in
        both modes.
-     - Flat timing, eight runs (release 1.1 run).
+     - Flat timing, eight runs, on the release 1.1 candidate: hold at SS
+       misses on 7 return ports of ``u_bank0`` and ``u_bank4`` by 25.2 to
+       31.0 ps against 25 ps, with flat slack of +67 ps or more. The budgets
+       carry no allowance for the derates on the top's clock below the
+       trunk. It stays open (run record "Budgets with clock variation").
    * - U3
      - The rule did not say whether arrivals are nominal or derated, or whether
        common clock path is removed, and takes the partition's insertion delay

@@ -9,13 +9,15 @@ one reset ``rst_n``. What is seen at the ports is specified in the Bytom-ROP
 interface note, and these notes give what the chip needs to place, feed,
 clock and time the block.
 
-The figures are from the release run of commit 7849e78 (run record
-"Release 1.0"), which rebuilt partition layout 3 (commit 5ce6ad5) and the top
-from a clean checkout. The top's layout of that run has the power grid, clock
-trunk, texture band and balanced scan chains of the specification. Each figure names its run, by
-run record and commit, or by the report of that layout. A few figures come
-only from a whole sign-off run of the top, and those are taken from the
-release run, which rebuilds both levels from a clean checkout.
+The figures are from the release 1.1 run of commit 150ff0b (run record
+"Release 1.1"), which built partition layout 4 (the partition flow of commit
+4259944) and the top from a clean checkout. The top's layout of that run has
+the power grid, clock trunk, texture band and balanced scan chains of the
+specification, with narrow M7 straps between the texture tracks and the clock
+taps balanced after the tree. Each figure names its run, by run record and
+commit, or by the report of that layout. A few figures come only from a whole
+sign-off run of the top, and those are taken from the release 1.1 run, which
+rebuilds both levels from a clean checkout.
 
 Outline and orientation
 -----------------------
@@ -31,25 +33,25 @@ regions.
 =================================  ==========================================  ====================================
 Item                               Value                                       Run
 =================================  ==========================================  ====================================
-top die                            493.398 x 254.340 um (125,490.8 um2)        release layout, 7849e78
-top core                           493.398 x 253.800 um                        release layout, 7849e78
-top rows                           940 rows of 9,137 sites, cut to 1,732       release layout, 7849e78
+top die                            493.398 x 254.340 um (125,490.8 um2)        release 1.1 run, 150ff0b
+top core                           493.398 x 253.800 um                        release 1.1 run, 150ff0b
+top rows                           940 rows of 9,137 sites, cut to 1,732       release 1.1 run, 150ff0b
                                    pieces around the partitions
-placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um           release layout, 7849e78
-spine                              42.120 um (156 rows), y = 106.110 to        release layout, 7849e78
+placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um           release 1.1 run, 150ff0b
+spine                              42.120 um (156 rows), y = 106.110 to        release 1.1 run, 150ff0b
                                    148.230 um
-channels between partitions        9.936, 10.368 and 9.936 um, no rows         release layout, 7849e78
-end regions                        19.872 um west, 19.926 um east              release layout, 7849e78
-partition die                      105.840 x 105.840 um (11,202.1 um2)         bank-layout3-signoff, 5ce6ad5
-partition core                     103.680 um square, 4 rows (1.08 um) inside  bank-layout3-signoff, 5ce6ad5
+channels between partitions        9.936, 10.368 and 9.936 um, no rows         release 1.1 run, 150ff0b
+end regions                        19.872 um west, 19.926 um east              release 1.1 run, 150ff0b
+partition die                      105.840 x 105.840 um (11,202.1 um2)         release 1.1 run, 150ff0b (layout 4)
+partition core                     103.680 um square, 4 rows (1.08 um) inside  release 1.1 run, 150ff0b (layout 4)
                                    the die on every side
-partition rows                     384 rows of 1,920 sites                     floorplan of layout 3, 5ce6ad5
-partition utilization              53.8% at the start, 62.8% placed            bank-layout3-signoff, 5ce6ad5
-top utilization                    78.7%, partitions included                  final report, 7849e78
+partition rows                     384 rows of 1,920 sites                     release 1.1 run, 150ff0b (layout 4)
+partition utilization              53.0% at the start, 63.2% placed            release 1.1 run, 150ff0b (layout 4)
+top utilization                    79.0%, partitions included                  release 1.1 run, 150ff0b
 =================================  ==========================================  ====================================
 
 The partitions are placed at these origins (lower-left corner of the placed
-outline, in the release layout (commit 7849e78)):
+outline, in the layout of the release 1.1 run, commit 150ff0b):
 
 =====================  ===========  ===========  ===========  ===========  ===========
 Row                    Column 0     Column 1     Column 2     Column 3     Orientation
@@ -60,16 +62,17 @@ x (um)                 19.872       135.648      251.856      367.632
 =====================  ===========  ===========  ===========  ===========  ===========
 
 Hold buffers are counted by instance in each final layout. Hold repair put
-2,048 into the top after the clock tree and 2,752 at global route, and the
-final layout keeps 4,796 of them, against 10,150 on F7 (commit 5765798),
-since a partition and its mouth registers now share the trunk and the tap.
+2,933 into the top after the clock tree, 2,903 at global route and 2,700 in
+the ECO stage on the routed layout, where hold at FF first read -7.9 ps on 78
+endpoints. The final layout keeps all 8,536, against 4,796 in release 1.0.
+The partition's flow now repairs hold to a 15 ps margin, and layout 4 keeps
+2,578, against 1,506 on layout 3 in release 1.0.
 
 =======================  ============  ============  ==============================================
 Level                    Placed cells  Hold buffers  Run
 =======================  ============  ============  ==============================================
-top, its own cells       56,633        4,796         final report and layout, 7849e78
-partition, each copy     42,109        1,506         bank-signoff-pass and final layout 3,
-                                                     5ce6ad5
+top, its own cells       61,474        8,536         release 1.1 run, 150ff0b
+partition, each copy     41,993        2,578         release 1.1 run, 150ff0b (layout 4)
 =======================  ============  ============  ==============================================
 
 Pin plan
@@ -101,22 +104,23 @@ Bit k of ``tex_in`` and bit k of ``tex_out`` share one x, so every texture
 bit runs straight across the block. The texture pins step over the M7 strap
 pair in the middle of the band, with 128 pins west of it (up to
 x = 187.152 um) and 129 east of it (from x = 190.032 um). The spans are those
-of the release layout (commit 7849e78).
+of the layout of the release 1.1 run (commit 150ff0b).
 
 Power
 -----
 
 The chip feeds the block through bumps on its M9 straps, and M8 and M9 carry
-nothing but power. Signals are routed on M1 to M7 only. The release layout
-(commit 7849e78) has no signal wire above M7, and its floorplan check finds no
-signal pin above M7.
+nothing but power. Signals are routed on M1 to M7 only. The layout of the
+release 1.1 run (commit 150ff0b) has no signal wire above M7, and its
+floorplan check finds no signal pin above M7.
 
 The hand-off abstract of the top gives each rail's M8 and M9 straps as its
-supply pins, which in the release layout (commit 7849e78) are 47 M8 and 36 M9
-straps a rail. The partition's abstract keeps its M6 straps as supply pins.
+supply pins, which in the layout of the release 1.1 run (commit 150ff0b) are
+47 M8 and 36 M9 straps a rail. The partition's abstract keeps its M6 straps
+as supply pins.
 
 ============  ============  ===========================================================
-Layer         Direction     Use in the release layout (commit 7849e78)
+Layer         Direction     Use in the layout of the release 1.1 run (commit 150ff0b)
 ============  ============  ===========================================================
 M1, M2        along rows    cell rails, 0.018 um, on every row boundary
 M5, M6        vertical,     straps in the spine and end regions, VDD and VSS pairs every
@@ -126,9 +130,11 @@ M6            horizontal    partition supply pins, 20 straps a rail of 0.288 um 
 M7            vertical      0.544 um straps, joined to the partitions' M6 pins. Over each
                             partition column a VDD and a VSS strap 0.156 um apart
                             straddle the column's center line, with further pairs every
-                            10.8 um. Over the texture band only the middle pair stays.
-                            Each end region has a VDD and a VSS strap 5.4 um apart, and
-                            each channel one pair in its middle
+                            10.8 um. Over the texture band only the middle pair stays,
+                            and narrow straps (0.032 um) run between the texture
+                            tracks, VDD and VSS in turn every 1.152 um (22 VDD and
+                            20 VSS). Each end region has a VDD and a VSS strap 5.4 um
+                            apart, and each channel one pair in its middle
 M8            horizontal    1.6 um straps, VDD every 5.4 um and VSS halfway between
                             (1.1 um apart), 47 a rail
 M9            vertical      bundles of three 2 um straps 4.4 um apart (10.8 um in all),
@@ -146,20 +152,20 @@ three straps, 1,944 points a rail. The
 drop analysis treats these points as ideal sources, so the package and the
 chip's own bump network come on top of the drops below. The chip's bump map
 must give each rail at least this density over the block, or the figures
-below no longer hold. (Bump feed points of the release layout, commit 7849e78.)
+below no longer hold. (Bump feed points of the release 1.1 run, commit 150ff0b.)
 
 The sign-off power check runs the testbench's sustained workload at the
 typical corner. The supply is 0.70 V, as the drop analysis states. Currents
 are power divided by that voltage. The top's power check counts each
-partition at the 41.49 mW of the partition's own sign-off run, so the top's
+partition at the 41.47 mW of the partition's own sign-off run, so the top's
 own cells and clock tree are the whole block less the eight partitions.
 
 ===========================================  ===========  ==============  =====================================
 Part                                         Power        Current a rail  Run
 ===========================================  ===========  ==============  =====================================
-whole block                                  364.8 mW     521 mA          release run, 7849e78
-each partition (eight in the block)          41.5 mW      59 mA           bank-signoff-pass, 1383b21 (layout 3)
-top's own cells and clock tree (the rest)    32.9 mW      47 mA           release run, 7849e78
+whole block                                  365.9 mW     523 mA          release 1.1 run, 150ff0b
+each partition (eight in the block)          41.5 mW      59 mA           release 1.1 run, 150ff0b (layout 4)
+top's own cells and clock tree (the rest)    34.1 mW      49 mA           release 1.1 run, 150ff0b
 ===========================================  ===========  ==============  =====================================
 
 The specification allows 2.5% static drop on each rail in all. The drops of
@@ -171,21 +177,36 @@ of its 20 M6 straps of a rail.
 ==============================  ======  ================  ================  ==================================
 Level                           Limit   VDD               VSS               Run
 ==============================  ======  ================  ================  ==================================
-top, worst at the center line   2.0%    1.03% (7.24 mV)   1.10% (7.72 mV)   release run, 7849e78
+top, worst at the center line   2.0%    1.04% (7.28 mV)   1.10% (7.71 mV)   release 1.1 run, 150ff0b
 of ``u_bank7`` (VDD) and
 ``u_bank0`` (VSS)
-partition, worst at the log     0.5%    0.340% (2.38 mV)  0.357% (2.50 mV)  bank-signoff-pass, 1383b21
-SRAM
-sum of the two levels           2.5%    1.37%             1.46%
+partition, worst at the log     0.5%    0.340% (2.38 mV)  0.357% (2.50 mV)  release 1.1 run, 150ff0b
+SRAM                                                                        (layout 4)
+sum of the two levels           2.5%    1.38%             1.46%             release 1.1 run, 150ff0b
 ==============================  ======  ================  ================  ==================================
 
 The sum adds the two worst figures, which lie at different places, so it is
 an upper bound. The analysis feeds a partition only at its center line and
-so misses the drop along the M6 straps between the M7 pairs. It is largest
-in ``u_bank1`` and ``u_bank5``, where the texture band leaves 32.4 um between
-the middle pair and the next, and the specification estimates it at 0.69%
-there (plan review T3). With it the worse rail there (VSS in ``u_bank1``,
-1.07% at the top) comes to 2.12% against 2.5%.
+so misses the drop along each M6 strap to the nearest M7 strap of its rail.
+Between M7 pairs 10.8 um apart that run is at most 5.4 um, which the
+specification puts at 0.54 mV (0.08%). Release 1.0 left 32.4 um between the
+middle pair of the texture band and the next over ``u_bank1`` and
+``u_bank5`` (plan review T3). The narrow straps of release 1.1 cut the run
+there to 1.15 um between narrow straps, 1.95 um beside the middle pair and
+4.5 um at the band's edges. The top's worst nodes in those two partitions
+moved as follows:
+
+==============  ==============  ==============  ==============  ==============
+Rail            ``u_bank1``,    ``u_bank1``,    ``u_bank5``,    ``u_bank5``,
+                release 1.0     release 1.1     release 1.0     release 1.1
+==============  ==============  ==============  ==============  ==============
+VDD             0.882%          0.784%          1.005%          0.858%
+VSS             1.065%          0.890%          0.954%          0.812%
+==============  ==============  ==============  ==============  ==============
+
+Release 1.0 is the release run of commit 7849e78 and release 1.1 the release
+1.1 run of commit 150ff0b. The top's worst nodes stay outside the band, in
+``u_bank7`` on VDD and ``u_bank0`` on VSS.
 
 Clock
 -----
@@ -197,71 +218,92 @@ of each partition column. Each tap drives both partitions of its column and
 the top registers nearest to that column, and each partition has its own tree
 below its clock pin. The texture stages' two clock gates are clocked from a
 copy of the buffer that drives the partition clock pins in the tap of
-``u_bank1`` and ``u_bank5``. The budgets of every top port count from the
-mean clock arrival at the top's registers, so the chip's clock tree must
-balance that mean against the registers of the neighbours at every corner.
+``u_bank1`` and ``u_bank5``. After the tree is built, one or two sized
+buffers below the root of each tap, and one on the texture gates' branch,
+bring the mean arrival of their flops to that of the latest tap. The budgets
+of every top port count from the mean clock arrival at the top's registers,
+so the chip's clock tree must balance that mean against the registers of the
+neighbours at every corner.
 
 =======  ===================  ===================  =======================  ====================
-Corner   Mean at the top's    Range over the       Partition boundary       Partition's own tree
-         registers            top's registers      registers, eight copies  (port registers)
+Corner   Mean at the top's    Range over the       Partition mean           Partition's own tree
+         registers            top's registers      arrival, eight copies    (port registers)
 =======  ===================  ===================  =======================  ====================
-SS       522.4 ps             497.0 to 531.0 ps    517.7 to 533.5 ps        177.2 ps
-TT       391.5 ps             370.6 to 397.9 ps    386.6 to 400.6 ps        130.5 ps
-FF       316.2 ps             298.7 to 321.5 ps    311.1 to 324.4 ps        103.9 ps
+SS       573.2 ps             567.6 to 584.4 ps    568.5 to 578.0 ps        180.3 ps
+TT       429.2 ps             421.7 to 438.5 ps    423.6 to 431.5 ps        132.6 ps
+FF       346.9 ps             337.5 to 355.4 ps    341.3 to 347.7 ps        105.7 ps
 =======  ===================  ===================  =======================  ====================
 
 The first three columns are the means and ranges of the project's skew
-script (``make top-skew``) on the release layout (commit 7849e78), over the
-top's 12,139 registers and the boundary registers of each partition copy.
-The script reads the router's own extraction, and on F7 it read about 15 ps
-below the mean of the sign-off report at SS (501.3 against 516.8 ps). The
-parent tree should therefore take the clock arrival figures of the top's
-sign-off report, which the release run gives. The last column is the mean
-clock arrival at the partition's port registers from its own clock pin, from
-its sign-off report (bank-signoff-pass, commit 1383b21).
+script (``make top-skew``) in the release 1.1 run (commit 150ff0b), over the
+top's 12,139 registers, and the mean arrival of each partition copy, which is
+the arrival at its clock pin plus the mean insertion delay of its own flops.
+The script reads the router's own extraction, which puts the top's mean 13 to
+15 ps below the mean of the sign-off report. The parent tree should therefore
+take the clock arrival figures of the top's sign-off report, which follow. The
+last column is the mean clock arrival at the partition's port registers from
+its own clock pin, from its sign-off report (release 1.1 run, commit 150ff0b,
+layout 4).
 
-The sign-off run of the release gives these clock arrivals at the top's
-12,139 registers, 13 to 16 ps above the skew script's means:
+The sign-off run gives these clock arrivals at the top's 12,139 registers:
 
-=======  ==============================  ===================  ====================
+=======  ==============================  ===================  ========================
 Corner   Mean at the top's registers     Range over the       Run
          (sign-off)                      top's registers
-=======  ==============================  ===================  ====================
-SS       538.1 ps                        511.5 to 545.3 ps    release run, 7849e78
-TT       405.6 ps                        383.7 to 410.8 ps    release run, 7849e78
-FF       329.6 ps                        311.3 to 334.2 ps    release run, 7849e78
-=======  ==============================  ===================  ====================
+=======  ==============================  ===================  ========================
+SS       588.0 ps                        580.6 to 599.0 ps    release 1.1 run, 150ff0b
+TT       442.7 ps                        431.7 to 451.8 ps    release 1.1 run, 150ff0b
+FF       359.9 ps                        347.4 to 368.3 ps    release 1.1 run, 150ff0b
+=======  ==============================  ===================  ========================
 
 =============================================  ===========  ===========  ===========  ========  ==================================
 Skew figure                                    SS           TT           FF           Limit     Run
 =============================================  ===========  ===========  ===========  ========  ==================================
-port registers, farthest from the mean         26.7 ps      21.8 ps      18.3 ps      44.45 ps  release run, 7849e78
+port registers, farthest from the mean         10.9 ps      11.0 ps      12.5 ps      44.45 ps  release 1.1 run, 150ff0b
 (sign-off, 12,137 registers)
-top port registers, farthest from the mean     25.5 ps      20.9 ps      17.5 ps      30 ps     skew script, 7849e78
-(skew script, 1,194 registers)
-top port registers, spread (skew script)       34.0 ps      27.3 ps      22.8 ps      60 ps     skew script, 7849e78
-registers on partition-port paths, spread      10.0 to      8.9 to       8.8 to       10 ps     skew script, 7849e78 (open)
-over the eight partitions                      14.9 ps      12.6 ps      11.0 ps
-clock skew, whole tree (sign-off)              33.8 ps                                          release run, 7849e78
-clock slew, worst (sign-off, TT)                            23.6 ps                   60 ps     release run, 7849e78
+top port registers, farthest from the mean     6.8 ps       7.5 ps       9.4 ps       30 ps     skew script, release 1.1 run,
+(skew script, 1,194 registers)                                                                  150ff0b
+top port registers, spread (skew script)       10.4 ps      12.5 ps      13.7 ps      60 ps     skew script, release 1.1 run,
+                                                                                                150ff0b
+registers on partition-port paths, farthest    14.4 ps      13.3 ps      12.5 ps      15 ps     skew script, release 1.1 run,
+from their partition's mean arrival                                                             150ff0b
+clock skew, whole tree (sign-off)                                        20.9 ps                release 1.1 run, 150ff0b
+clock slew, worst (sign-off, TT)                            27.4 ps                   60 ps     release 1.1 run, 150ff0b
 =============================================  ===========  ===========  ===========  ========  ==================================
 
 In the functional mode the sign-off clock check counts 12,137 of the top's
-registers as port registers, so its skew figure is that of the earliest
-register of the whole tree (``u_texture_pipe.tex_out_data[230]`` at every
-corner) and not of the 1,194 that the skew script takes. The whole-tree skew
-is the spread of the top's registers at SS, from that register to
-``u_ingress.port_data[6]``.
+registers as port registers, so its skew figure is that of the register
+farthest from the mean in the whole tree and not of the 1,194 that the skew
+script takes. That register is ``g_mouth[2].u_mouth.drain_entry[572]``, the
+latest, at SS and ``u_texture_pipe.tex_out_data[141]``, the earliest, at TT
+and FF. The whole-tree skew is the widest spread of the top's registers over
+the three corners, at FF, between those two registers.
 
-The registers on partition-port paths still miss the plan's 10 ps, although
-the trunk brought their spread at SS from the 23.4 to 27.5 ps of F7 down to
-10.0 to 14.9 ps. The partition's own boundary registers already spread
-7.1 ps at SS, so the top has about 3 ps left (run record "Top clock trunk and
-the partition-port register skew"). The partition budgets carry 15 ps
-instead, and flat timing of the release layout (commit 7849e78) passes at every
-port, with the worst port 7.5 ps below its budgeted slack at FF against the
-25 ps allowed. The item is internal to the block and stays on the pending
-list.
+The partition budgets count from the partition's mean register arrival, and
+their minimum delays of -15 ps let a top register on a port path be clocked
+up to 15 ps from that mean. The skew script therefore holds every top
+register that launches into a data port of a partition, or captures from one,
+within 15 ps of that partition's mean arrival, early or late (specification,
+section "Skew and flat timing"). In the release 1.1 run every such register
+passes. The farthest is ``g_mouth[0].u_mouth.u_xbar.op_data[50]``, 14.4 ps
+after the mean of ``u_bank0`` at SS, and the farthest at TT and FF is 13.3
+and 12.5 ps. The plan's first rule held these registers within 10 ps of each
+other together with the partition's boundary registers, and so counted the
+partition's own boundary spread a second time. The script still prints that
+spread, 13.7 to 17.8 ps at SS over the eight partitions.
+
+Flat timing judges setup and hold at SS and at FF in both modes, eight runs
+over 2,296 partition ports (2,288 in shift), and a port fails when its flat
+slack falls more than 25 ps below its budgeted slack. In the release 1.1 run
+setup passes at every port, each flat slack at least 16.6 ps above its
+budgeted slack, and hold at FF passes with the worst port 6.1 ps below its
+budgeted slack (``ret_data[17]`` of ``u_bank0``).
+
+Note that hold at SS misses in both modes on 7 return ports, ``ret_data``
+bits 26, 37 and 43 of ``u_bank0`` and bits 5, 18, 38 and 45 of ``u_bank4``.
+Their flat slack falls 25.2 to 31.0 ps below their budgeted slack against the
+25 ps allowed, while the flat slack itself stays at +67.1 ps or more, so no
+path fails hold. The miss is listed as open in the Bytom-ROP release note.
 
 Reset
 -----
@@ -272,9 +314,9 @@ its release act synchronously from there. It must be low for at least 8
 consecutive rising edges of ``clk``. With E0 the first edge that samples it at
 0 and R0 the first edge after that which samples it at 1, R0 is at least
 E0 + 8. The functional constraints bound the wire from the pin to the
-synchronizer at 300 ps, which the release layout (commit 7849e78) meets with
-272.1 ps to spare at SS by the router's own extraction (its final timing
-report). During scan shift ``rst_n`` is held at 1.
+synchronizer at 300 ps, which the layout of the release 1.1 run (commit
+150ff0b) meets with 270.6 ps to spare at SS by the router's own extraction
+(its final timing report). During scan shift ``rst_n`` is held at 1.
 
 ====================================  ============================================  ===============================
 Ports                                 During reset                                  After release
@@ -297,8 +339,8 @@ pixel values after a reset are not specified, so the first tile after a reset
 must be cleared or loaded. The exceptions are given in the Bytom-ROP interface
 note (section Reset). After power-up, two edges with ``tex_in_valid`` known
 make ``tex_out_valid`` known. The four-state reset simulation of the RTL finds
-no control output unknown after 8 reset edges (own-checks-second-pass, commit
-5765798). The RTL has not changed since.
+no control output unknown after 8 reset edges (release 1.1 run, commit
+150ff0b).
 
 Scan
 ----
@@ -321,29 +363,29 @@ top 3                       3           1,519                       1,519     in
 ==========================  ==========  =========  ===============  ========  ========
 
 The lengths are those that the stitch gave in the placement of the release
-layout (commit 7849e78), with the partition chains traced in the final netlist
-of layout 3. The longest chain sets one load at 1,520 cycles, about 15.2 us at
-100 MHz, against 3,035 cycles on F7 (run record "Balanced scan chains at the
-top"). ``make scan-top`` traces every chain and simulates a shift through all
-36. In the release run it passes on the final netlists of both levels in
+1.1 run (commit 150ff0b), with the partition chains traced in the final
+netlist of layout 4. The longest chain sets one load at 1,520 cycles, about
+15.2 us at 100 MHz, against 3,035 cycles on F7 (run record "Balanced scan
+chains at the top"). ``make scan-top`` traces every chain and simulates a shift through all
+36. In the release 1.1 run it passes on the final netlists of both levels in
 1,584 cycles at 10 ns. Every chain has the length in the table, its output is
 known after as many edges as it has flops, and it compares 65 to 67 bits with
 no mismatch.
 
 Shift runs at 10 ns with ``scan_en`` at 1 and ``rst_n`` at 1. ``scan_in`` and
-``scan_out`` have 2 ns outside the block in shift. The release layout
-meets them with 7,286.3 ps of setup slack at SS by the router's own
+``scan_out`` have 2 ns outside the block in shift. The layout of the release
+1.1 run meets them with 7,300.7 ps of setup slack at SS by the router's own
 extraction (``scan_out[33]`` from ``u_bank7``). In functional operation
-``scan_en`` must be 0 and the scan ports hold still. The sign-off run of the
-release gives these worst slacks in shift:
+``scan_en`` must be 0 and the scan ports hold still. The sign-off run gives
+these worst slacks in shift:
 
-==============  ====================================  ==================================  ====================
+==============  ====================================  ==================================  ========================
 Ports           Setup slack, SS                       Hold slack, FF                      Run
-==============  ====================================  ==================================  ====================
-``scan_in``     7,398.3 ps (``scan_in[2]``)           18.0 ps (``scan_in[8]``)            release run, 7849e78
-``scan_out``    7,355.1 ps (``scan_out[32]``, from    78.1 ps (``scan_out[0]``)           release run, 7849e78
-                ``u_bank7``)
-==============  ====================================  ==================================  ====================
+==============  ====================================  ==================================  ========================
+``scan_in``     7,344.0 ps (``scan_in[3]``)           27.7 ps (``scan_in[22]``)           release 1.1 run, 150ff0b
+``scan_out``    7,340.1 ps (``scan_out[2]``, from a   74.1 ps (``scan_out[7]``, from      release 1.1 run, 150ff0b
+                top flop)                             ``u_bank0``)
+==============  ====================================  ==================================  ========================
 
 ``scan_en`` is a static control. The shift constraints hold it at 1 by case
 analysis, so no path from it is timed in shift, and the functional
@@ -361,17 +403,17 @@ from south to north and passes two register stages (``rop_texture_pipe``).
 A beat sampled on ``tex_in`` at edge E is driven on ``tex_out`` from just
 after E + 1 and sampled by the consumer at E + 2. The bus has no ready, never
 stalls and takes no reset. The bench measures exactly 2 cycles
-(``texture_latency_cycles``, top-final-signoff, commit 5765798, on the same
-RTL).
+(``texture_latency_cycles``, release 1.1 run, commit 150ff0b).
 
 The bus runs on M7 straight over ``u_bank5`` into stage 1 and from stage 2
 straight over ``u_bank1``, in a band 54.4 um wide centered on those
-partitions, where the M7 straps are left out but for one pair in the middle.
-The pins take every third M7 track. Each stage register sits under its own
-pin's track with its port buffer, stage 1 (257 flops) in the spine's south
-half and stage 2 in its north half. The floorplan check confirms this on the
-placed release layout (commit 7849e78), with stage 1 between x = 162.3 and 215.9 um
-and stage 2 between x = 162.8 and 216.2 um (26 of 26 targets).
+partitions, where the wide M7 straps are left out but for one pair in the
+middle and narrow straps run between the texture tracks. The pins take every
+third M7 track. Each stage register sits under its own pin's track with its
+port buffer, stage 1 (257 flops) in the spine's south half and stage 2 in its
+north half. The floorplan check confirms this on the placed layout of the
+release 1.1 run (commit 150ff0b), with stage 1 between x = 162.2 and
+216.1 um and stage 2 between x = 162.9 and 216.2 um (26 of 26 targets).
 
 Each hop outside the block gets 310 ps, counted from the mean clock arrival at
 our registers. The south neighbour must deliver ``tex_in`` to our pins within
@@ -380,20 +422,20 @@ within 310 ps of it, its own setup included. The minimum delay of each hop is
 0 ps, so a neighbour's shortest path outside the block must be no shorter
 than the skew between its registers and ours at FF. Both neighbours must be
 clocked by a tree balanced to our mean insertion delay. Our side of each hop
-has these slacks in the sign-off run of the release:
+has these slacks in the sign-off run:
 
 =========================  =================  ================  ==================================
 Hop                        Setup slack, SS    Hold slack, FF    Run
 =========================  =================  ================  ==================================
-``tex_in`` to stage 1      220.6 ps           23.9 ps           release run, 7849e78
-stage 2 to ``tex_out``     329.7 ps           55.2 ps           release run, 7849e78
+``tex_in`` to stage 1      194.8 ps           31.4 ps           release 1.1 run, 150ff0b
+stage 2 to ``tex_out``     258.4 ps           63.5 ps           release 1.1 run, 150ff0b
 =========================  =================  ================  ==================================
 
 The worst setup path of the input hop ends at the enable of stage 1's clock
-gate (``tex_in_valid``), and the data bits have at least 266.4 ps
-(``tex_in_data[204]``). The worst hold paths are ``tex_in_data[218]`` into
-stage 1 and ``tex_out_data[224]`` out of stage 2, and the worst setup path out
-of stage 2 is ``tex_out_data[123]``.
+gate (``tex_in_valid``), and the data bits have at least 257.0 ps
+(``tex_in_data[154]``). The worst hold paths are ``tex_in_data[153]`` into
+stage 1 and ``tex_out_data[54]`` out of stage 2, and the worst setup path out
+of stage 2 is ``tex_out_data[183]``.
 
 Neighbours' port delays
 -----------------------
@@ -403,31 +445,32 @@ from the mean clock arrival at our registers, in the functional mode. Our side
 includes the 27 ps setup and 8 ps hold uncertainty and 5% on-chip variation.
 Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with
 5 fF. The minimum delay of every port is 0 ps. The slacks are the worst of
-each interface at our pins in the sign-off run of the release (commit
-7849e78), in the shift mode for the scan ports. That run keeps one path, the
+each interface at our pins in the sign-off of the release 1.1 run (commit
+150ff0b), in the shift mode for the scan ports. That run keeps one path, the
 worst, for each endpoint, so an input's figure is that of the worst endpoint
 whose worst path starts at one of the interface's pins.
 
 ================  =====  =============================================  ============  ===========  ===========
 Interface         Edge   Ports                                          Outside (ps)  Setup, SS    Hold, FF
 ================  =====  =============================================  ============  ===========  ===========
-fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           50.8 ps      22.2 ps
-atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           36.3 ps      18.9 ps
-writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           53.4 ps      22.5 ps
+fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           41.5 ps      26.2 ps
+atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           45.5 ps      61.7 ps
+writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           44.4 ps      18.9 ps
                          ``wb_data``
-tile load         east   ``load_valid``, ``load_ready``,                490           55.5 ps      15.6 ps
+tile load         east   ``load_valid``, ``load_ready``,                490           12.1 ps      14.6 ps
                          ``load_last``, ``load_data``
-texture in        south  ``tex_in_valid``, ``tex_in_data``              310           220.6 ps     23.9 ps
-texture out       north  ``tex_out_valid``, ``tex_out_data``            310           329.7 ps     55.2 ps
-scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,355.1 ps   18.0 ps
+texture in        south  ``tex_in_valid``, ``tex_in_data``              310           194.8 ps     31.4 ps
+texture out       north  ``tex_out_valid``, ``tex_out_data``            310           258.4 ps     63.5 ps
+scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,340.1 ps   27.7 ps
 ================  =====  =============================================  ============  ===========  ===========
 
 The west links come from the shader core and the east links cross the memory
 fabric. By the router's own extraction the worst setup path of the whole top
-on the release layout (commit 7849e78) runs from ``ret_ready`` into the return FIFO,
-with 35.1 ps at SS, and the worst hold slack is 9.2 ps at FF (its final
-report). The sign-off run of the release gives 36.3 ps for that path, and its
-worst hold slack, 9.3 ps at FF, lies between two scan flops inside the top.
+on the layout of the release 1.1 run (commit 150ff0b) runs from
+``load_data[87]`` into the tile load's beat register, with 9.1 ps at SS, and
+the worst hold slack is 10.9 ps at FF (its final report). The sign-off of that
+run gives 12.1 ps for that path, and its worst hold slack, 12.5 ps at FF, lies
+between two scan flops inside the top.
 
 Placement keep-outs
 -------------------
@@ -450,7 +493,8 @@ the block:
   no rows,
 * no cell and no wire below M7 in the one-row strips between the partitions
   and the south and north edges (x = 19.872 to 473.472 um),
-* no M7 strap in the texture band but its middle pair,
+* no M7 strap in the texture band but its middle pair and the narrow straps
+  between the texture tracks,
 * inside each partition, a 0.13 um M5 blockage along each SRAM's pin edge.
 
 Estimates
@@ -461,7 +505,7 @@ each partition, 24 in all) have typical-only timing views and no layout. These
 figures therefore rest on a model and are estimates:
 
 * every slack on an SRAM pin inside the partition, timed from the typical view
-  with 10% derates at every corner (bank-signoff-pass, commit 1383b21),
+  with 10% derates at every corner (release 1.1 run, commit 150ff0b),
 * the power of each partition and of the block, the currents per rail and both
   IR drops, because each SRAM is modeled at 2.5 mW, 60 mW for all 24,
 * DRC and LVS inside the SRAM outlines, which took each SRAM as its LEF pins.

@@ -749,14 +749,15 @@ The functional split is derived as follows:
   buffer and route to the pin, or for the route from the pin to its port
   register and that register's setup. Its own analysis applies the 5% late
   derate to these, so they must stay under 262 / 1.05 = 250 ps of SS delay.
-  The partition's sign-off run on layout 3 passes with these budgets (run
-  record "Partition signed off on layout 3 with the final budgets").
-* The minimum delays of -15 ps let the registers on the two sides stand 15 ps
-  apart. For an input the bank allows for data that changes 15 ps before
-  the mean edge, and for an output it holds its data 8 + 15 = 23 ps past it,
-  the hold uncertainty included. The plan asked for 10 ps. The top's clock
-  taps hold the two sides within 15 ps at SS (run record "Top clock trunk and
-  the partition-port register skew"), so the budgets carry that figure.
+  The partition's sign-off run on layout 4 passes with these budgets (run
+  record "Partition layout 4: the flow held to the sign-off budgets").
+* The minimum delays of -15 ps let a top register on a port path be clocked
+  up to 15 ps from the partition's mean register arrival. For an input the
+  bank allows for data that changes 15 ps before the mean edge, and for an
+  output it holds its data 8 + 15 = 23 ps past it, the hold uncertainty
+  included. The plan asked for 10 ps. With its taps balanced after the tree,
+  the top holds every such register within 14.4 ps at SS (rule below, run
+  record "Release 1.1"), so the budgets carry 15 ps.
 
 In shift the period is 10 ns and every port that still switches gets the
 2 ns test budget, so the bank keeps 10,000 - 27 - 2,000 = 7,973 ps. The scan
@@ -768,9 +769,14 @@ and the bank 6,973 ps.
 The partition's flow reads the same budget file as its sign-off, after the
 clock and derates, so the layout is built to exactly these figures. Only
 ``scan_en`` differs: both sign-off modes hold it by case analysis, so it has no
-budget, while the flow leaves it free so that the shift paths get hold repair.
-The flow gives it the whole functional cycle, since it switches only under the
-10 ns test clock.
+budget, while the flow leaves it free so that the shift paths get hold repair
+and times it against the functional clock, as the top's flow does. The top
+brings it to the partitions' pins about 250 ps after its own port, so the flow
+gives the top 490 ps of it and the tree to the 5,322 scan flops 372 ps. With
+the 600 ps of the data ports that tree kept 262 ps, and the partition's routed
+setup slack fell to +2.5 ps. With the whole cycle the top missed setup by
+66 ps on its path from ``scan_en`` into the partitions (run record
+"Partition layout 4: the flow held to the sign-off budgets").
 
 The flow keeps one margin of its own. Hold is repaired to 15 ps beyond the
 budgets, after the clock tree and again on the routed layout, where the ECO
@@ -846,17 +852,22 @@ in both figures. A port fails when its flat slack falls more than 25 ps below
 its budgeted slack. Setup and hold are both judged at SS and at FF, in both
 modes, and the ports that case analysis holds are counted apart.
 
-=================================  ========================================================
-Check                              Release run of commit 7849e78
-=================================  ========================================================
-flat timing, four runs             pass on 2,296 ports (2,288 in shift), worst difference
-                                   +31.2 ps at SS (``op_data``) and -7.4 ps at FF
-                                   (``ret_data``)
-port-path register spread at SS    10.0 to 14.9 ps against 10 ps, listed as pending
-=================================  ========================================================
+=====================================  ========================================================
+Check                                  Release 1.1 candidate, commit 150ff0b
+=====================================  ========================================================
+skew rule, farthest from a partition   14.4 ps at SS, 13.3 ps at TT, 12.5 ps at FF against
+mean                                   15 ps, pass
+flat timing, setup at SS and FF        pass on 2,296 ports (2,288 in shift)
+flat timing, hold at FF                pass
+flat timing, hold at SS                7 return ports of ``u_bank0`` and ``u_bank4`` 25.2 to
+                                       31.0 ps below budget against 25 ps, with flat slack of
+                                       +67.1 ps or more, open
+=====================================  ========================================================
 
-Both figures come from the run record "Release 1.0". The skew target is missed, while flat timing
-passes its tolerance at every port, with the minimum delays at -15 ps.
+The figures come from the run record "Release 1.1". The miss at SS is the
+derates on the top's clock below the trunk, which the budgets do not carry.
+Minimum delays of -30 ps, with 15 ps for those derates, passed flat timing on
+a trial top (run record "Budgets with clock variation"), but are not taken yet.
 
 Floorplan
 ---------
@@ -1135,9 +1146,10 @@ M7 pairs sat on the center lines.
 
 * M7 straps over each partition column come as a VDD and a VSS strap 0.156 um
   apart, straddling the column's center line, with further pairs every
-  10.8 um. Over the texture band only the middle pair stays, which is
-  centered on ``u_bank1`` and ``u_bank5``. The spine keeps the same M7 use as
-  before, since M7 there also carries signals.
+  10.8 um. Over the texture band only the middle pair of wide straps stays,
+  centered on ``u_bank1`` and ``u_bank5``, with narrow straps between the
+  band's signal tracks (below). The spine keeps the same M7 use as before,
+  since M7 there also carries signals.
 * M8 straps are 1.6 um wide every 5.4 um per rail, 1.1 um apart, against the
   kit's 1.0 um spacing for wide metal.
 * M9 comes in bundles of three 2 um straps, 2.4 um apart and 10.8 um wide in
@@ -1151,12 +1163,35 @@ signal on M7, so the denser pairs there cost no tracks.
 The analysis feeds a partition only at its center line, while a real
 partition draws its current all along its M6 straps. Where M7 pairs cross a
 strap every 10.8 um, the drop along the strap between two pairs is
-0.0281 mA/um x 1.32 ohm/um x 10.8^2 / 8 = 0.54 mV. In ``u_bank1`` and
-``u_bank5`` the band leaves 32.4 um between the middle pair and the next, which
-gives 4.9 mV (0.69%) that neither level's analysis counts (plan review T3).
-In the release run the top's drop at ``u_bank1`` is 1.07% on VSS, so with the
-partition's 0.357% and these 0.69% that rail reads 2.12%, within the 2.5% of
-the requirements.
+0.0281 mA/um x 1.32 ohm/um x 10.8^2 / 8 = 0.54 mV (0.08%), which neither
+level's analysis counts. Over the texture band the M7 tracks between the
+signal tracks carry narrow straps (0.032 um), VDD and VSS in turn in every
+sixth gap, 1.152 um apart, so a rail's strap crosses each M6 strap every
+2.304 um and the drop along M6 there is 0.025 mV. Beside the middle pair the
+run to M7 of the rail is up to 1.95 um and at the band's edges 4.5 um, still
+under the 5.4 um between the pairs of the other columns. At every partition's
+side edges the first pair lies about 10 um in, where the run is longest in
+all columns alike. A narrow strap takes its
+share (0.065 mA) to M8 through about 19 ohm, 1.3 mV at the worst spacing to
+M8, against the 2.9 mV that the analysis charges the center pair with the
+whole partition's current (run record "Texture band partitions fed like the
+others"). The band's columns are therefore fed no worse than the others
+(plan review T3).
+
+The worst rail over both levels is the sum of each level's measured worst,
+from the release 1.1 candidate (run record "Release 1.1"):
+
+======  ===============  ================  =====  ==================
+rail    top (worst)      partition         sum    with the M6 runs
+======  ===============  ================  =====  ==================
+VDD     1.041%           0.340%            1.38%  1.46%
+VSS     1.102%           0.357%            1.46%  1.54%
+======  ===============  ================  =====  ==================
+
+Both stay within the 2.5% of the requirements. In the band's columns the
+top's worst nodes are 0.784% (VDD) and 0.890% (VSS) at ``u_bank1`` and 0.858%
+and 0.812% at ``u_bank5``, against 0.882%, 1.065%, 1.005% and 0.954% in
+release 1.0.
 
 Threshold voltage
 -----------------
