@@ -148,3 +148,85 @@ The release run gives SIGNOFF PASS at both levels, and every own check but the
 partition-port register skew passes. The block is therefore not signed off:
 the skew item stays open after four clock-tree layouts, and the release is
 made from the best routed database with the item listed.
+
+Release 1.1 candidate
+---------------------
+
+The release 1.1 candidate is commit 150ff0b. It is not declared, because flat
+timing misses hold at SS on 7 ports (below). Release 1.0 stays buildable from
+commit 7849e78.
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Partition layout 4. The partition's flow reads its port budgets from the
+  file that its sign-off reads, and repairs hold to a margin of 15 ps. Pins
+  and outline are unchanged. Hold at FF rose from +3.2 to +13.2 ps, setup at
+  SS fell from +34.3 to +27.5 ps, and hold buffers rose from 1,506 to 2,578
+  (run record "Partition layout 4: the flow held to the sign-off budgets").
+* Narrow M7 straps between the texture band's signal tracks over ``u_bank1``
+  and ``u_bank5`` (run record "Texture band partitions fed like the others").
+* The top's four clock taps and the texture gates' branch are balanced after
+  the tree by one or two sized buffers below each root.
+* The partition-port skew rule is written from the budgets: each top register
+  on a partition-port path against its partition's mean arrival, within the
+  budgets' 15 ps (run record "Partition-port skew rule from the budgets").
+* Flat timing judges setup and hold at both SS and FF (eight runs, four
+  before).
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 150ff0b with an
+empty build folder, beside the lock, then ``make handoff`` and ``make
+flat-excerpt``, and then ``signoff run --release`` on each level of that build
+(run record "Release 1.1").
+
+==================================  ======================================================
+Check                               Result
+==================================  ======================================================
+sign-off, partition                 SIGNOFF PASS, 28 checks passed, ``lock`` judged
+sign-off, top                       SIGNOFF PASS, 29 checks passed, ``lock`` judged
+setup slack at SS, 5% OCV           partition +27.5 ps, top +12.1 ps
+hold slack at FF                    partition +13.2 ps, top +12.5 ps
+static IR drop                      partition 0.340% (VDD) and 0.357% (VSS), top 1.04%
+                                    and 1.10%
+power, workload at TT               365.9 mW for the block
+partition-port skew                 PASS, 14.4 ps at SS, 13.3 ps at TT, 12.5 ps at FF
+                                    against 15 ps
+flat timing                         FAIL: hold at SS misses on 7 return ports in func and
+                                    shift, 25.2 to 31.0 ps below budget against 25 ps;
+                                    the other six runs pass
+scan shift simulation               SCAN PASS, 36 chains of the top and 4 of the partition
+four-state reset simulation         RESET PASS
+SLVT share                          partition 4.8%, top 2.9%, overall 4.5%
+hand-off                            all 13 views of each level written
+release bars, partition             SIGNOFF PASS, 29 checks passed
+release bars, top                   SIGNOFF PASS, 30 checks passed
+==================================  ======================================================
+
+What was not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The hand-off views were written and checked for presence only.
+* The floorplan check is not part of the run. Run afterwards on its placed
+  layout, it met 26 of 26 targets.
+* The SRAMs have no layout and typical-only views, so their timing, the power
+  and both IR drops are estimates, as in 1.0.
+
+Open items
+~~~~~~~~~~
+
+* Flat hold at SS on ``ret_data`` of ``u_bank0`` and ``u_bank4``. The flat
+  slack is +67.1 ps or more, but the budgets do not carry the derates on the
+  top's clock below the trunk. Minimum delays of -30 ps fix it on a trial top,
+  whose global route then overflowed at the spine's south-east corner, where
+  ``u_bank7``'s drain data meets the tile-load nets (run record "Budgets with
+  clock variation"). The next layout must keep the writeback gather north of
+  the spine's center line before it takes the new budgets.
+* The top's hold buffers rose from 4,796 to 8,536, and its setup slack fell
+  from +36.3 to +12.1 ps. Most of both came from the ECO stage's hold repair.
+  It found 78 endpoints below zero at FF, the worst on the texture stage 1
+  behind the balanced texture branch, met them with 351 buffers, and then
+  lifted every endpoint to the flow's 10 ps margin with 2,349 more.
+* The SRAM models, as in 1.0.

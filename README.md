@@ -8,76 +8,77 @@ atomics, and at tile end resolves the tile and streams it east. It is built in A
 (889 ps) as a top level `bytom_rop` and eight copies `u_bank0` to `u_bank7` of one hardened
 partition `rop_bank`, each with three SRAM macros.
 
-<img src="runs/pictures/top-release.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5">
+<img src="runs/pictures/top-release-1.1.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5 with narrow power straps between its tracks">
 
-The picture is the routed top of the release run (run record `runs/release-1.0.rst`, commit 7849e78).
+The picture is the routed top of the release 1.1 candidate (run record `runs/release-1.1.rst`, commit 150ff0b).
 
 ## Status
 
-**Release 1.0 is commit 7849e78.** Its figures come from one `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of that commit with an empty build folder (run record `runs/release-1.0.rst`);
-later commits change only documents and records. The sign-off command gives
-**SIGNOFF PASS** at both levels: `rop_bank` 27 checks passed, `bytom_rop` 28 checks passed, with
-setup +36.3 ps at SS and hold +9.3 ps at FF at the top. The release bars (`signoff run
---release`) pass on the partition and fail on the top only in `record`, because the release
-commit still held layout F7's recorded cell area and wire length, which this run renewed.
+**Release 1.0 is commit 7849e78** (run record `runs/release-1.0.rst`) and stays buildable from
+that commit. **The release 1.1 candidate is commit 150ff0b. It is not signed off, and 1.1 is not
+declared.** One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of 150ff0b with an empty
+build folder, beside the lock (run record `runs/release-1.1.rst`), gave **SIGNOFF PASS** at both
+levels (`rop_bank` 28 checks, `bytom_rop` 29, `lock` judged and passing), and every own script
+passed but flat timing, which misses hold at SS:
 
-The design is **not signed off**: one of the project's own checks misses its target. The
-registers on each partition's port paths (the mouth registers with the partition's boundary
-registers) spread 10.0 to 14.9 ps at SS against the plan's 10 ps (plan review R9), after four
-clock-tree layouts (`runs/top-clock-trunk.rst`). The partition's own boundary registers already
-spread 7.1 ps, which leaves the top about 3 ps. The partition budgets carry 15 ps instead, and
-flat timing passes at every port with them. The item stands in `signoff/pending`.
+- Flat timing, hold at SS, in func and shift: 7 return ports (`ret_data` of `u_bank0` and
+  `u_bank4`) lie 25.2 to 31.0 ps below their budgeted slack, against the 25 ps allowed. Their
+  flat slack stays +67.1 ps or more, so no path fails hold. The budgets carry 15 ps of skew and no
+  allowance for the derates on the top's clock below the trunk, which the partition alone cannot
+  see. Release 1.0 did not time this case (plan review U2). Minimum delays of -30 ps made flat hold
+  at SS pass on a trial top, whose global route then overflowed at the spine's south-east corner
+  (`runs/budget-variation-trial.rst`). The item stands in `signoff/pending`.
 
-Closed in this release:
+The release bars (`signoff run --release`) on that build pass at both levels (`rop_bank` 29 checks,
+`bytom_rop` 30, `record` included). They judge only the sign-off command's checks.
 
-- Top static IR drop: the grid is sized from the partitions' current (an M7 pair on each
-  partition's center line, M8 every 5.4 um, bundles of three 2 um M9 straps), 1.03% (VDD) and 1.10% (VSS)
-  against 2.0%, from 3.02% and 3.18% on layout F7 (`runs/top-power-grid.rst`).
-- Top clock: a trunk along the spine with one tap per partition column. Hold buffers fell from
-  10,150 to 4,796 and the top from 61,125 to 56,633 cells.
-- Top global route ends with no overflow, at its cause (texture pins every third M7 track, stage
-  registers under their pins), and the route gate takes none.
-- Scan: 36 chains of 1,518 to 1,520 flops, one load in 1,520 cycles against 3,035
-  (`runs/scan-balance.rst`).
-- Partition control mutants at 15 of 20 (75%) against the 70% bar (`runs/bench-mutants.rst`).
-- `make signoff` runs in one piece from a clean checkout, and repeated layouts F7 and 3 byte for
-  byte (`runs/clean-rebuild.rst`).
-- Hand-off: `make handoff`, the pin plan (`doc/pin_plan.rst`), the partition budgets (the
-  specification's "Partition port budgets"), the integration notes (`doc/integration.rst`) and
-  the release note (`doc/release.rst`).
+Closed in this candidate (commits 8a85e38 to 150ff0b):
 
-Open, besides the skew item above:
+- The partition's flow reads the sign-off budgets from the one file that sign-off reads, and
+  keeps a 15 ps hold margin derived from flat timing (plan review T1). Partition layout 4: hold
+  +13.2 ps at FF from +3.2 ps, setup +27.5 ps from +34.3 ps (`runs/bank-layout4.rst`).
+- The skew rule measures what the budgets assume, each top register on a partition-port path
+  against its partition's mean arrival (plan review T2, U1 to U6). With the top's clock taps
+  balanced after the tree it passes at 14.4 ps at SS against 15 ps, and the pending row of the
+  plan's 10 ps rule is gone (`runs/skew-rule.rst`).
+- The texture-band partitions get narrow M7 straps between the band's signal tracks, so they are
+  fed like the others (plan review T3). Their worst node in the top's ir check fell from 1.065% to
+  0.890% (`runs/texture-band-feed.rst`).
 
-- Plan review T3: the drop analysis feeds a partition at its center line. Spread over the
-  partition, the current in `u_bank1` and `u_bank5` adds an estimated 0.69%, so the worst rail
-  there would read about 2.1% of the 2.5% with the partition's own 0.357%.
-- Plan review T1: the partition's flow constrains its ports more loosely for hold than its
-  sign-off budgets. Layout 3 passes the budgets (hold +3.2 ps), and a new partition layout
-  should take them into its flow.
+Open:
+
+- The flat hold miss at SS above.
+- The top's hold buffers rose from 4,796 to 8,536 and its setup slack fell from +36.3 to +12.1 ps.
+  The ECO stage found 78 hold endpoints below zero at FF, the worst behind the balanced texture
+  gates' branch, met them with 351 buffers, and then lifted every endpoint to the flow's 10 ps
+  margin with 2,349 more (`runs/release-1.1.rst`).
 - The SRAM models are typical-only and have no layout, so every figure that rests on them is an
   estimate.
+- The sign-off command takes a hardened partition's power from the partition's own run only when
+  that run matches the current files. Otherwise the top's power and ir checks pass with the
+  partitions at 0 W and a note that the figures are estimates (seen once with a stale partition
+  run, 34.1 mW for the whole top). `make signoff` runs the partition first, so its runs match.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +34.3 ps; top +36.3 ps | release-1.0 7849e78 |
-| hold at FF, 8 ps uncertainty | partition +3.2 ps (budgets at -15 ps); top +9.3 ps | release-1.0 7849e78 |
-| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.0 7849e78 |
-| atomic return at most 12 cycles | 10 | release-1.0 7849e78 |
-| texture bus exactly 2 cycles | 2 | release-1.0 7849e78 |
-| writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.0 7849e78 |
-| SLVT at most 32% of cells, each level and overall | partition 5.3%, top 2.9%, overall 5.0% | release-1.0 7849e78 |
+| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +27.5 ps; top +12.1 ps | release-1.1 150ff0b |
+| hold at FF, 8 ps uncertainty | partition +13.2 ps (budgets at -15 ps); top +12.5 ps | release-1.1 150ff0b |
+| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.1 150ff0b |
+| atomic return at most 12 cycles | 10 | release-1.1 150ff0b |
+| texture bus exactly 2 cycles | 2 | release-1.1 150ff0b |
+| writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.1 150ff0b |
+| SLVT at most 32% of cells, each level and overall | partition 4.8%, top 2.9%, overall 4.5% | release-1.1 150ff0b |
 | partition at 54% start utilization, about 1:1 | 53.8%, 105.84 um square | bank-layout3-signoff 5ce6ad5 |
-| outline fixed at RTL freeze (die area goals) | top 125,490.8 um2 (limit 125,500), partition 11,202.1 um2 (limit 11,203) | release-1.0 7849e78 |
+| outline fixed at RTL freeze (die area goals) | top 125,490.8 um2 (limit 125,500), partition 11,202.1 um2 (limit 11,203) | release-1.1 150ff0b |
 | channels at most 12 um | 9.94 to 10.37 um | release-1.0 7849e78 |
-| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations, no global route overflow | release-1.0 7849e78 |
-| static IR drop 0.5% in the partition | 0.357% | release-1.0 7849e78 |
-| static IR drop 2.0% at the top | 1.03% VDD, 1.10% VSS | release-1.0 7849e78 |
-| static IR drop 2.5% per rail over both levels | 1.37% VDD, 1.46% VSS with the partition's own 0.340% and 0.357%; about 2.1% with the estimate of plan review T3 | release-1.0 7849e78 |
-| flat timing: partition ports within 25 ps of their budgeted slack | all pass; worst difference +31.1 ps at SS, -7.5 ps at FF | release-1.0 7849e78 |
-| partition-port registers within 10 ps (plan review R9) | 10.0 to 14.9 ps at SS, 8.8 to 11.0 ps at FF, open | release-1.0 7849e78 |
-| scan chains balanced within 10% of their mean | longest 1,520 against a mean of 1,519.8 | release-1.0 7849e78 |
-| about 217,000 cells and 24 SRAMs | 393,505 logic cells (8 x 42,109 + 56,633) and 24 SRAMs | release-1.0 7849e78 |
+| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations, no global route overflow | release-1.1 150ff0b |
+| static IR drop 0.5% in the partition | 0.357% | release-1.1 150ff0b |
+| static IR drop 2.0% at the top | 1.04% VDD, 1.10% VSS | release-1.1 150ff0b |
+| static IR drop 2.5% per rail over both levels | 1.38% VDD, 1.46% VSS as sums of measured figures; 1.46% and 1.54% with the unmodeled M6 runs (0.08%) | release-1.1 150ff0b |
+| flat timing: partition ports within 25 ps of their budgeted slack | setup at SS and FF and hold at FF pass; hold at SS misses on 7 ports by up to 6.0 ps, open | release-1.1 150ff0b |
+| partition-port registers within the budgets' skew of the partition's mean (15 ps) | 14.4 ps at SS, 13.3 ps at TT, 12.5 ps at FF | release-1.1 150ff0b |
+| scan chains balanced within 10% of their mean | longest 1,520 against a mean of 1,519.8 | release-1.1 150ff0b |
+| about 217,000 cells and 24 SRAMs | 397,418 logic cells (8 x 41,993 + 61,474) and 24 SRAMs | release-1.1 150ff0b |
 
 The partition and the top are both well over the plan's cell estimates, with `MERGE_DEPTH` at 6,
 the least the specification allows (`runs/bank-trial-synthesis.rst`).
@@ -117,7 +118,7 @@ levels and the four-state reset simulation, and ends with a line `ci: N passed, 
 then on the top, and beside the top's run the scan shift through every chain, flat timing over
 all eight partition copies, the partition-port skew, the Vt mix and the four-state reset
 simulation. `make signoff SIGNOFF_ARGS=--record` also renews the figures of `runs/signoff.csv`.
-From a clean checkout it took 93 minutes on this machine's 15 cores.
+From a clean checkout it took 70 minutes on this machine's 15 cores (release 1.1 candidate).
 
 `make handoff` writes the hand-off views of both levels from their final routed databases, under
 `build/handoff/rop_bank/` and `build/handoff/bytom_rop/`, never into the repository:
@@ -133,7 +134,8 @@ From a clean checkout it took 93 minutes on this machine's 15 cores.
 
 Each file is also a make target of its own. `make pin-plan` writes `doc/pin_plan.rst` from both
 final layouts, which the floorplan check then holds the placed pins to, and `make flat-excerpt`
-writes the excerpt of the flat timing reports that `runs/release-1.0.rst` carries.
+writes the excerpt of the flat timing reports (`build/own-checks/flat/excerpt.rst`), which each
+release record keeps under `runs/` (`runs/flat-timing-release-1.1.rst` for the 1.1 candidate).
 
 Layout targets by level: `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-` and `final-`
 with the suffix `bank` or `top`, then `bank-views`, `bank-skew` and `signoff-bank`. Own checks:
