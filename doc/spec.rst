@@ -667,73 +667,73 @@ every input and 5 fF on every output, as at the top.
      - Min delay (ps)
      - Bank's share (ps)
      - Top's share (ps)
-     - Skew (ps)
+     - Skew and variation (ps)
    * - ``op_valid``, ``op_data``, ``ret_credit``, ``drain_credit``, ``rst_n``
      - in
      - func
      - 600
-     - -15
+     - -30
      - 262
      - 600
-     - 15
+     - 15 + 15
    * - ``op_credit``, ``ret_valid``, ``ret_data``, ``drain_valid``,
        ``drain_data``
      - out
      - func
      - 600
-     - -15
+     - -30
      - 262
      - 600
-     - 15
+     - 15 + 15
    * - ``scan_in``
      - in
      - func
      - 600
-     - -15
+     - -30
      - 262
      - 600
-     - 15
+     - 15 + 15
    * - ``scan_out``
      - out
      - func
      - 600
-     - -15
+     - -30
      - 262
      - 600
-     - 15
+     - 15 + 15
    * - ``op_valid``, ``op_data``, ``ret_credit``, ``drain_credit``
      - in
      - shift
      - 2,000
-     - -15
+     - -30
      - 7,973
      - 2,000
-     - 15
+     - 15 + 15
    * - ``op_credit``, ``ret_valid``, ``ret_data``, ``drain_valid``,
        ``drain_data``
      - out
      - shift
      - 2,000
-     - -15
+     - -30
      - 7,973
      - 2,000
-     - 15
+     - 15 + 15
    * - ``scan_in``
      - in
      - shift
      - 3,000
-     - -15
+     - -30
      - 6,973
      - 3,000
-     - 15
+     - 15 + 15
    * - ``scan_out``
      - out
      - shift
      - 3,000
-     - -15
+     - -30
      - 6,973
      - 3,000
-     - 15
+     - 15 + 15
 
 ``scan_en`` has no budget in either mode, because case analysis holds it (0 in
 func, 1 in shift), and neither has ``rst_n`` in shift, where it is held at 1.
@@ -751,13 +751,20 @@ The functional split is derived as follows:
   derate to these, so they must stay under 262 / 1.05 = 250 ps of SS delay.
   The partition's sign-off run on layout 4 passes with these budgets (run
   record "Partition layout 4: the flow held to the sign-off budgets").
-* The minimum delays of -15 ps let a top register on a port path be clocked
-  up to 15 ps from the partition's mean register arrival. For an input the
-  bank allows for data that changes 15 ps before the mean edge, and for an
-  output it holds its data 8 + 15 = 23 ps past it, the hold uncertainty
-  included. The plan asked for 10 ps. With its taps balanced after the tree,
-  the top holds every such register within 14.4 ps at SS (rule below, run
-  record "Release 1.1"), so the budgets carry 15 ps.
+* The minimum delays of -30 ps carry two terms. The skew of 15 ps lets a top
+  register on a port path be clocked up to 15 ps from the partition's mean
+  register arrival. The plan asked for 10 ps. With its taps balanced after the
+  tree, the top holds every such register within 14.4 ps at SS (rule below,
+  run record "Release 1.1"), so the budgets carry 15 ps. The variation of
+  15 ps covers the 5% derates on the clock buffers below the top's trunk,
+  which reach a crossing's two registers by different branches and which the
+  partition alone cannot see. In the top's flat timing at SS of the release
+  1.1 candidate they cost the return ports of ``u_bank0`` and ``u_bank4`` up
+  to 31 ps of hold beyond the skew, against the 25 ps that flat timing allows
+  (run record "Release 1.1").
+* For an input the bank therefore allows for data that changes 30 ps before
+  the mean edge, and for an output it holds its data 8 + 30 = 38 ps past it,
+  the hold uncertainty included.
 
 In shift the period is 10 ns and every port that still switches gets the
 2 ns test budget, so the bank keeps 10,000 - 27 - 2,000 = 7,973 ps. The scan
@@ -803,9 +810,11 @@ Skew and flat timing
 The partition budgets count from the partition's mean register arrival, the
 mean clock arrival over all of its flops. What a crossing's budget assumes is
 therefore how far the top register at the far end of the crossing is clocked
-from that mean. The minimum delays of -15 ps allow a top register that
-launches into a partition input to be clocked up to 15 ps before the mean, and
-one that captures from a partition output up to 15 ps after it. An offset the
+from that mean. The skew that the minimum delays carry, 15 ps, allows a top
+register that launches into a partition input to be clocked up to 15 ps
+before the mean, and one that captures from a partition output up to 15 ps
+after it. The variation that they also carry is for the derates, which the
+skew script does not count. An offset the
 other way (a launching register clocked late, or a capturing register early)
 takes time from the top's 600 ps share, which the top's own timing and flat
 timing measure. The rule holds every top register on a partition-port path
@@ -829,9 +838,9 @@ with it, and the script prints the launching and the capturing registers
 apart. The scan ports are left out, because their far ends are chain flops
 placed by the scan stitching rather than mouth registers. Their crossings are
 timed in shift mode by the partition's shift budgets, whose minimum delays
-are also -15 ps, and by flat timing. The skew that the script holds the
-registers to is read from the partition budgets (the minimum delay, negated),
-so the rule follows the budgets.
+are also -30 ps, and by flat timing. The skew that the script holds the
+registers to is read from the partition budgets (``budget_skew``), so the
+rule follows the budgets.
 
 The plan's first rule held the registers on a partition's port paths within
 10 ps of each other together with the partition's boundary registers. That

@@ -25,22 +25,22 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
 # Every partition port is registered on both sides. The top keeps 600 ps of each crossing path
-# for the wire across the mouth, and the minimum delays carry the 15 ps by which the mouth
-# registers and the partition's boundary registers may stand apart (constraints/rop_bank/budgets.sdc
-# and shift.sdc).
+# for the wire across the mouth, and the minimum delays carry the 15 ps by which a top register
+# may be clocked from the partition's mean arrival and 15 ps of clock variation below the top's
+# trunk (constraints/rop_bank/budgets.sdc and shift.sdc).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.015, 0.600]
-output_ns = [-0.015, 0.600]
+input_ns = [-0.030, 0.600]
+output_ns = [-0.030, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.015, 2.0]
-output_ns = [-0.015, 2.0]
+input_ns = [-0.030, 2.0]
+output_ns = [-0.030, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -50,8 +50,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.015, 3.0]
-output_ns = [-0.015, 3.0]
+input_ns = [-0.030, 3.0]
+output_ns = [-0.030, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -32,13 +32,14 @@ set outside [at_mean_arrival clk]
 # Every port that still switches in shift gets the 2 ns test budget. The scan ports get 3 ns:
 # at the top a scan output runs straight to a top scan port, whose own 2 ns budget comes on top
 # of the wire across the spine, and a scan input comes from a top flop beside the partition.
-# The minimum delays carry the 15 ps by which the registers on either side of a partition port
-# may stand apart, as in the functional mode.
+# The minimum delays carry the 15 ps by which a top register on a port path may be clocked from
+# the partition's mean arrival and the 15 ps of clock variation below the trunk, as in the
+# functional mode.
 set shift_inputs [get_ports {op_valid op_data[*] ret_credit drain_credit}]
 set_input_delay {*}$outside -max 2000 $shift_inputs
-set_input_delay {*}$outside -min -15 $shift_inputs
+set_input_delay {*}$outside -min -30 $shift_inputs
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {op_credit ret_valid ret_data[*] drain_valid drain_data[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -15 [all_outputs]
+set_output_delay {*}$outside -min -30 [all_outputs]
