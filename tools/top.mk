@@ -194,9 +194,9 @@ final-top: $(TOP_RESULTS)/6_final.gds
 # Clock arrival at the port registers of the final layout, one session a corner. The top's port
 # registers are held only to 30 ps from the mean, so the spread limit is twice that. Each register
 # on a partition's port paths is held within the budgets' skew of the partition's mean arrival,
-# which the partition's own check gives at the same corner. The skew is the minimum delay of the
-# partition budgets, negated, unless TOP_SKEW_BUDGET_PS is given.
-TOP_SKEW_BUDGET_PS ?= $(shell sed -n 's/^set_[a-z]*_delay .* -min -\([0-9.]*\) .*/\1/p' constraints/rop_bank/budgets.sdc | sort -u)
+# which the partition's own check gives at the same corner. The skew is the one that the partition
+# budgets carry, unless TOP_SKEW_BUDGET_PS is given.
+TOP_SKEW_BUDGET_PS ?= $(shell sed -n 's/^set budget_skew \([0-9.]*\)$$/\1/p' constraints/rop_bank/budgets.sdc)
 top-skew: $(TOP_RESULTS)/6_final.gds bank-skew
 	@mkdir -p $(TOP_BUILD)/skew
 	@budget="$(TOP_SKEW_BUDGET_PS)"; case "$$budget" in *" "*|"") echo "no single skew in the partition budgets: '$$budget'"; exit 1;; esac; \
