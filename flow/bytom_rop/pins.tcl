@@ -72,14 +72,26 @@ set west_south [concat [port_bits ret_valid] [port_bits ret_ready] [port_bits re
 place_edge_pins $west_south M4 west [expr {$spine_center - 1.0}] -$pin_step
 
 # EAST EDGE
-# Writeback runs north of the spine's center line and tile load south of it, each over about 75 um
-# on every sixth track, so that the logic behind them spreads along the end region rather than
-# piling up at the spine's east end.
-set east_step 6
+# Writeback and tile load alternate, a pin on every third track, over about 75 um centred on the
+# spine's center line. With writeback north of the line and tile load south of it, each on every
+# sixth track, the load's port registers stood beside u_bank7 down to 55 um below the spine, and
+# their 256 data bits climbed the end region and turned west into the spine's lowest 10 um, where
+# global route ran at 112 to 115% of what detailed routing can fill. Alternated, both buses meet
+# the spine over its whole height.
+set east_step 3
 set writeback [concat [port_bits wb_valid] [port_bits wb_ready] [port_bits wb_last] [port_bits wb_data]]
-place_edge_pins $writeback M4 east [expr {$spine_center + 0.5}] $east_step
 set load [concat [port_bits load_valid] [port_bits load_ready] [port_bits load_last] [port_bits load_data]]
-place_edge_pins $load M4 east [expr {$spine_center - 0.5}] -$east_step
+set east {}
+foreach wb_pin $writeback load_pin $load {
+  foreach pin [list $wb_pin $load_pin] {
+    if {$pin ne ""} {
+      lappend east $pin
+    }
+  }
+}
+set m4_pitch [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
+set east_span [ord::dbu_to_microns [expr {[llength $east] * $east_step * $m4_pitch}]]
+place_edge_pins $east M4 east [expr {$spine_center - $east_span / 2.0}] $east_step
 
 # TEXTURE BUS
 # Bit k of tex_in and of tex_out share one x, so every bit runs straight across the block. The
