@@ -15,7 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs repeat every nine global-routing gcells (0.57 um), each pair inside one gcell, 0.129 um
+# from its west edge. Every rail crossing drops a via stack whose M4 pad blocks horizontal tracks,
+# and the router counts those against the gcell edges beside the pair. At a pitch of 5.4 um the
+# pairs drifted 0.27 um a pitch against the gcells, and once in every 19 pairs (102.6 um) a gcell
+# edge fell in the gap between the VSS and the VDD strap, so that both columns of pads were
+# charged to it. In that column, x = 345.4 um over the busiest part of the spine, lay 22 of the 27
+# edges that eight global routes left over their capacity, and an offset 0.27 um greater moved the
+# overflow to x = 340.3 um with it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.13 -offset 0.699
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 STRAPS
