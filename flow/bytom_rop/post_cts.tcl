@@ -59,42 +59,9 @@ estimate_parasitics -placement
 # Each tap, and the texture gates' branch, gets a buffer below its root, sized so that the mean
 # arrival of its flops meets that of the latest tap. A branch that the slowest size leaves more
 # than 4 ps early gets a second buffer.
-set roots {clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3 clk_texture_gates_buffer}
-set stage_masters {}
-foreach name {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
-  lappend stage_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
-}
-
-proc clock_root {net roots memo_name} {
-  upvar $memo_name memo
-  set path {}
-  set root ""
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set key [$net getName]
-    if {[info exists memo($key)]} {
-      set root $memo($key)
-      break
-    }
-    lappend path $key
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {[$inst getName] in $roots} {
-      set root [$inst getName]
-      break
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  foreach key $path {
-    set memo($key) $root
-  }
-  return $root
-}
+source [file join [file dirname [info script]] clock_taps.tcl]
+set roots $::tap_roots
+set stage_masters $::stage_masters
 
 proc branch_mean {pins} {
   set sum 0.0
@@ -121,21 +88,8 @@ proc add_stage {root master index} {
   return $stage
 }
 
-array set memo {}
-set branch_pins {}
-foreach inst [$block getInsts] {
-  if {![string match *DF* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
-  set root [clock_root [$clock_pin getNet] $roots memo]
-  if {$root ne ""} {
-    dict lappend branch_pins $root [get_pins [$inst getName]/CLK]
-  }
-}
+set branch_pins [branch_flop_pins $roots]
 foreach root $roots {
-  if {![dict exists $branch_pins $root]} {
-    utl::error FLW 36 "no flops below $root"
-  }
   dict set before $root [branch_mean [dict get $branch_pins $root]]
   dict set stages $root [list [add_stage [$block findInst $root] [lindex $stage_masters 0] 1]]
 }

@@ -29,12 +29,14 @@ bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
                       flow/bytom_rop/detail_place_post.tcl \
                       flow/common/scan_stitch.tcl \
                       flow/common/checks.tcl
-bytom_rop_CTS_TCL = flow/bytom_rop/cts_pre.tcl flow/bytom_rop/clock_trunk.tcl flow/bytom_rop/post_cts.tcl
+bytom_rop_CTS_TCL = flow/bytom_rop/cts_pre.tcl flow/bytom_rop/clock_trunk.tcl flow/bytom_rop/post_cts.tcl \
+                    flow/bytom_rop/clock_taps.tcl
 bytom_rop_GRT_TCL = flow/bytom_rop/global_route_pre.tcl \
                     flow/bytom_rop/global_route_post.tcl \
                     flow/common/summary.tcl
 bytom_rop_DRT_TCL =
 bytom_rop_ECO_TCL = flow/bytom_rop/eco.tcl \
+                    flow/bytom_rop/clock_taps.tcl \
                     flow/common/summary.tcl
 bytom_rop_FINAL_TCL = flow/bytom_rop/final_report_pre.tcl \
                       flow/bytom_rop/final_summary.tcl \
