@@ -986,7 +986,9 @@ south and north edges, because rails on the die edge itself lose their vias
 to the straps. Channels between partitions are about 10 um and hold no
 logic, inside the specification's 12 um limit. The west end holds ingress, decode,
 dispatch, the tile sequencer and the return FIFO. The east end holds the
-writeback and the tile load. The mouths, with their lane selects, return
+writeback and the tile load, whose pins alternate on every third M4 track over
+75 um centred on the spine, so that both buses meet the spine over its whole
+height. The mouths, with their lane selects, return
 registers, drain slots and resolvers, sit in the spine next to the pin edge
 of their bank.
 
@@ -1016,7 +1018,14 @@ total after straps                                       1,442
 
 The M6 straps of the spine are 0.288 um wide in VDD and VSS pairs 0.096 um
 apart, every 5.4 um, and each pair blocks about 11.5 M6 tracks. M4 has no
-straps in the spine. The plan sized the spine for about 850 wires across its
+straps in the spine, but each M5 strap drops a via stack to every rail of its
+net, whose M4 pad blocks horizontal tracks beside it. The M5 pairs therefore
+stand every 5.13 um, nine of the global router's 0.57 um gcells, each pair
+inside one gcell. At 5.4 um a gcell edge fell between the two straps of a
+pair once every 102.6 um, both columns of pads were charged to it, and the
+one such column over the busiest part of the spine held most of the edges
+that global routes left over capacity (run record "Spine congestion and
+clock taps with the variation budgets"). The plan sized the spine for about 850 wires across its
 middle, 59% of the tracks after straps. The RTL now sends one copy of the
 operation fields for all four lanes, because the four pixels of a footprint
 have one index, and we count its wires across the middle of the spine (between
@@ -1087,9 +1096,22 @@ applies.
   built, clocked from a copy of the buffer that drives the partitions' clock
   pins in tap 1. The gate and its own tree then make up most of the
   partition's insertion delay.
+* The trunk's nets are routed on M6 and M7 only, each within a fifth of its
+  pins' span, and its two halves are matched in length within 5 um. Left to
+  the router, the east half wound through the busy middle of the spine and
+  reached taps 2 and 3 15 ps after taps 0 and 1 (run record "Spine
+  congestion and clock taps with the variation budgets").
+* After the tree, each tap and the texture gates' branch gets one or two
+  buffers below its root, sized on the placement's wire estimates so that the
+  mean arrival of its flops meets that of the latest tap. The ECO on the
+  routed layout sizes those buffers again, together, on the extracted wires,
+  so that each branch more than 3 ps off comes nearest the mean of the four
+  taps' mean late arrivals at SS. A mouth register that the placer puts nearer
+  another column hangs on that column's tap, 106 to 450 of each mouth's 1,014
+  registers, so the taps must meet for the skew rule to hold.
 * Port registers stay within 30 ps of their mean clock arrival.
-* Registers on partition-port paths (the mouth registers and the bank's port
-  registers) are balanced within 10 ps of each other.
+* Top registers on partition-port paths are held within the budgets' skew of
+  their partition's mean arrival (skew rule above).
 
 The insertion delay at the top's registers cannot fall much below the
 partition's own, about 177 ps at SS, plus the time to reach the farthest
