@@ -9,12 +9,14 @@ one reset ``rst_n``. What is seen at the ports is specified in the Bytom-ROP
 interface note, and these notes give what the chip needs to place, feed,
 clock and time the block.
 
-The figures are from the release 1.1 run of commit 150ff0b (run record
-"Release 1.1"), which built partition layout 4 (the partition flow of commit
-4259944) and the top from a clean checkout. The top's layout of that run has
-the power grid, clock trunk, texture band and balanced scan chains of the
-specification, with narrow M7 straps between the texture tracks and the clock
-taps balanced after the tree. Each figure names its run, by run record and
+The figures are from the release 1.1 run of commit b074ad8 (run record
+"Release 1.1"), which built partition layout 5 (the flow of layout 4 with the
+-30 ps port budgets of commit 6caf01d) and the top from a clean checkout. The
+top's layout of that run has the power grid, clock trunk, texture band and
+balanced scan chains of the specification, with narrow M7 straps between the
+texture tracks, writeback and tile load pins alternating on the east edge, M5
+straps every 5.13 um and the clock taps balanced again on the extracted layout.
+Each figure names its run, by run record and
 commit, or by the report of that layout. A few figures come only from a whole
 sign-off run of the top, and those are taken from the release 1.1 run, which
 rebuilds both levels from a clean checkout.
@@ -33,25 +35,25 @@ regions.
 =================================  ==========================================  ====================================
 Item                               Value                                       Run
 =================================  ==========================================  ====================================
-top die                            493.398 x 254.340 um (125,490.8 um2)        release 1.1 run, 150ff0b
-top core                           493.398 x 253.800 um                        release 1.1 run, 150ff0b
-top rows                           940 rows of 9,137 sites, cut to 1,732       release 1.1 run, 150ff0b
+top die                            493.398 x 254.340 um (125,490.8 um2)        release 1.1 run, b074ad8
+top core                           493.398 x 253.800 um                        release 1.1 run, b074ad8
+top rows                           940 rows of 9,137 sites, cut to 1,732       release 1.1 run, b074ad8
                                    pieces around the partitions
-placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um           release 1.1 run, 150ff0b
-spine                              42.120 um (156 rows), y = 106.110 to        release 1.1 run, 150ff0b
+placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um           release 1.1 run, b074ad8
+spine                              42.120 um (156 rows), y = 106.110 to        release 1.1 run, b074ad8
                                    148.230 um
-channels between partitions        9.936, 10.368 and 9.936 um, no rows         release 1.1 run, 150ff0b
-end regions                        19.872 um west, 19.926 um east              release 1.1 run, 150ff0b
-partition die                      105.840 x 105.840 um (11,202.1 um2)         release 1.1 run, 150ff0b (layout 4)
-partition core                     103.680 um square, 4 rows (1.08 um) inside  release 1.1 run, 150ff0b (layout 4)
+channels between partitions        9.936, 10.368 and 9.936 um, no rows         release 1.1 run, b074ad8
+end regions                        19.872 um west, 19.926 um east              release 1.1 run, b074ad8
+partition die                      105.840 x 105.840 um (11,202.1 um2)         release 1.1 run, b074ad8 (layout 5)
+partition core                     103.680 um square, 4 rows (1.08 um) inside  release 1.1 run, b074ad8 (layout 5)
                                    the die on every side
-partition rows                     384 rows of 1,920 sites                     release 1.1 run, 150ff0b (layout 4)
-partition utilization              53.0% at the start, 63.2% placed            release 1.1 run, 150ff0b (layout 4)
-top utilization                    79.0%, partitions included                  release 1.1 run, 150ff0b
+partition rows                     384 rows of 1,920 sites                     release 1.1 run, b074ad8 (layout 5)
+partition utilization              53.0% at the start, 63.5% placed            release 1.1 run, b074ad8 (layout 5)
+top utilization                    78.7%, partitions included                  release 1.1 run, b074ad8
 =================================  ==========================================  ====================================
 
 The partitions are placed at these origins (lower-left corner of the placed
-outline, in the layout of the release 1.1 run, commit 150ff0b):
+outline, in the layout of the release 1.1 run, commit b074ad8):
 
 =====================  ===========  ===========  ===========  ===========  ===========
 Row                    Column 0     Column 1     Column 2     Column 3     Orientation
@@ -62,17 +64,17 @@ x (um)                 19.872       135.648      251.856      367.632
 =====================  ===========  ===========  ===========  ===========  ===========
 
 Hold buffers are counted by instance in each final layout. Hold repair put
-2,933 into the top after the clock tree, 2,903 at global route and 2,700 in
-the ECO stage on the routed layout, where hold at FF first read -7.9 ps on 78
-endpoints. The final layout keeps all 8,536, against 4,796 in release 1.0.
-The partition's flow now repairs hold to a 15 ps margin, and layout 4 keeps
-2,578, against 1,506 on layout 3 in release 1.0.
+2,856 into the top after the clock tree and 2,218 at global route. The ECO
+stage on the routed layout found no hold miss (hold at FF read +9.1 ps on the
+extracted layout) and added none, and the final layout keeps 5,073, against
+4,796 in release 1.0. The partition's flow repairs hold to a 15 ps margin,
+and layout 5 keeps 2,857, against 1,506 on layout 3 in release 1.0.
 
 =======================  ============  ============  ==============================================
 Level                    Placed cells  Hold buffers  Run
 =======================  ============  ============  ==============================================
-top, its own cells       61,474        8,536         release 1.1 run, 150ff0b
-partition, each copy     41,993        2,578         release 1.1 run, 150ff0b (layout 4)
+top, its own cells       57,199        5,073         release 1.1 run, b074ad8
+partition, each copy     42,613        2,857         release 1.1 run, b074ad8 (layout 5)
 =======================  ============  ============  ==============================================
 
 Pin plan
@@ -91,8 +93,9 @@ Edge     Layer  Ports, in order along the edge                 Span (um)        
 west     M4     ``scan_out``, ``scan_in``, ``scan_en``,        y = 108.444 to 142.140     every third track
                 ``rst_n``, atomic return, ``clk``, fragment                               (0.144 um)
                 ingress, from south to north
-east     M4     tile load south of the spine's center line,    y = 52.332 to 201.996      every sixth track
-                writeback north of it                                                     (0.288 um)
+east     M4     writeback and tile load alternating, one pin   y = 89.916 to 164.364      every third track
+                of each in turn, ``wb_valid`` first, from                                 (0.144 um)
+                south to north
 south    M7     ``tex_in_valid``, ``tex_in_data``              x = 162.768 to 214.608     every third track
                                                                                           (0.192 um)
 north    M7     ``tex_out_valid``, ``tex_out_data``            x = 162.768 to 214.608     every third track
@@ -103,28 +106,35 @@ north    M7     ``tex_out_valid``, ``tex_out_data``            x = 162.768 to 21
 Bit k of ``tex_in`` and bit k of ``tex_out`` share one x, so every texture
 bit runs straight across the block. The texture pins step over the M7 strap
 pair in the middle of the band, with 128 pins west of it (up to
-x = 187.152 um) and 129 east of it (from x = 190.032 um). The spans are those
-of the layout of the release 1.1 run (commit 150ff0b).
+x = 187.152 um) and 129 east of it (from x = 190.032 um). The east pins run
+in the order ``wb_valid``, ``load_valid``, ``wb_ready``, ``load_ready``,
+``wb_last``, ``load_last``, then bit k of ``wb_data`` and bit k of
+``load_data`` for k from 0 to 255, over 74.4 um centred on the spine's center
+line, so both buses meet the spine over its whole height. The spans are those
+of the layout of the release 1.1 run (commit b074ad8).
 
 Power
 -----
 
 The chip feeds the block through bumps on its M9 straps, and M8 and M9 carry
 nothing but power. Signals are routed on M1 to M7 only. The layout of the
-release 1.1 run (commit 150ff0b) has no signal wire above M7, and its
+release 1.1 run (commit b074ad8) has no signal wire above M7, and its
 floorplan check finds no signal pin above M7.
 
 The hand-off abstract of the top gives each rail's M8 and M9 straps as its
-supply pins, which in the layout of the release 1.1 run (commit 150ff0b) are
+supply pins, which in the layout of the release 1.1 run (commit b074ad8) are
 47 M8 and 36 M9 straps a rail. The partition's abstract keeps its M6 straps
 as supply pins.
 
 ============  ============  ===========================================================
-Layer         Direction     Use in the layout of the release 1.1 run (commit 150ff0b)
+Layer         Direction     Use in the layout of the release 1.1 run (commit b074ad8)
 ============  ============  ===========================================================
 M1, M2        along rows    cell rails, 0.018 um, on every row boundary
-M5, M6        vertical,     straps in the spine and end regions, VDD and VSS pairs every
-              horizontal    5.4 um (0.12 um wide on M5, 0.288 um on M6)
+M5            vertical      straps in the spine and end regions, 0.12 um wide, VDD and VSS
+                            pairs every 5.13 um (VSS at x = 0.699 + 5.13k um, VDD 0.192 um
+                            east of it), 96 VDD and 97 VSS straps
+M6            horizontal    straps in the spine and end regions, 0.288 um wide, VDD and VSS
+                            pairs every 5.4 um
 M6            horizontal    partition supply pins, 20 straps a rail of 0.288 um every
                             5.4 um across each partition
 M7            vertical      0.544 um straps, joined to the partitions' M6 pins. Over each
@@ -152,20 +162,20 @@ three straps, 1,944 points a rail. The
 drop analysis treats these points as ideal sources, so the package and the
 chip's own bump network come on top of the drops below. The chip's bump map
 must give each rail at least this density over the block, or the figures
-below no longer hold. (Bump feed points of the release 1.1 run, commit 150ff0b.)
+below no longer hold. (Bump feed points of the release 1.1 run, commit b074ad8.)
 
 The sign-off power check runs the testbench's sustained workload at the
 typical corner. The supply is 0.70 V, as the drop analysis states. Currents
 are power divided by that voltage. The top's power check counts each
-partition at the 41.47 mW of the partition's own sign-off run, so the top's
+partition at the 41.43 mW of the partition's own sign-off run, so the top's
 own cells and clock tree are the whole block less the eight partitions.
 
 ===========================================  ===========  ==============  =====================================
 Part                                         Power        Current a rail  Run
 ===========================================  ===========  ==============  =====================================
-whole block                                  365.9 mW     523 mA          release 1.1 run, 150ff0b
-each partition (eight in the block)          41.5 mW      59 mA           release 1.1 run, 150ff0b (layout 4)
-top's own cells and clock tree (the rest)    34.1 mW      49 mA           release 1.1 run, 150ff0b
+whole block                                  364.6 mW     521 mA          release 1.1 run, b074ad8
+each partition (eight in the block)          41.4 mW      59 mA           release 1.1 run, b074ad8 (layout 5)
+top's own cells and clock tree (the rest)    33.1 mW      47 mA           release 1.1 run, b074ad8
 ===========================================  ===========  ==============  =====================================
 
 The specification allows 2.5% static drop on each rail in all. The drops of
@@ -177,12 +187,12 @@ of its 20 M6 straps of a rail.
 ==============================  ======  ================  ================  ==================================
 Level                           Limit   VDD               VSS               Run
 ==============================  ======  ================  ================  ==================================
-top, worst at the center line   2.0%    1.04% (7.28 mV)   1.10% (7.71 mV)   release 1.1 run, 150ff0b
+top, worst at the center line   2.0%    1.04% (7.27 mV)   1.10% (7.71 mV)   release 1.1 run, b074ad8
 of ``u_bank7`` (VDD) and
 ``u_bank0`` (VSS)
-partition, worst at the log     0.5%    0.340% (2.38 mV)  0.357% (2.50 mV)  release 1.1 run, 150ff0b
-SRAM                                                                        (layout 4)
-sum of the two levels           2.5%    1.38%             1.46%             release 1.1 run, 150ff0b
+partition, worst at the log     0.5%    0.340% (2.38 mV)  0.357% (2.50 mV)  release 1.1 run, b074ad8
+SRAM                                                                        (layout 5)
+sum of the two levels           2.5%    1.38%             1.46%             release 1.1 run, b074ad8
 ==============================  ======  ================  ================  ==================================
 
 The sum adds the two worst figures, which lie at different places, so it is
@@ -200,12 +210,12 @@ moved as follows:
 Rail            ``u_bank1``,    ``u_bank1``,    ``u_bank5``,    ``u_bank5``,
                 release 1.0     release 1.1     release 1.0     release 1.1
 ==============  ==============  ==============  ==============  ==============
-VDD             0.882%          0.784%          1.005%          0.858%
-VSS             1.065%          0.890%          0.954%          0.812%
+VDD             0.882%          0.784%          1.005%          0.857%
+VSS             1.065%          0.890%          0.954%          0.811%
 ==============  ==============  ==============  ==============  ==============
 
 Release 1.0 is the release run of commit 7849e78 and release 1.1 the release
-1.1 run of commit 150ff0b. The top's worst nodes stay outside the band, in
+1.1 run of commit b074ad8. The top's worst nodes stay outside the band, in
 ``u_bank7`` on VDD and ``u_bank0`` on VSS.
 
 Clock
@@ -218,9 +228,15 @@ of each partition column. Each tap drives both partitions of its column and
 the top registers nearest to that column, and each partition has its own tree
 below its clock pin. The texture stages' two clock gates are clocked from a
 copy of the buffer that drives the partition clock pins in the tap of
-``u_bank1`` and ``u_bank5``. After the tree is built, one or two sized
-buffers below the root of each tap, and one on the texture gates' branch,
-bring the mean arrival of their flops to that of the latest tap. The budgets
+``u_bank1`` and ``u_bank5``. The trunk's nets are routed on M6 and M7 only,
+and its two halves are matched in length within 5 um. After the tree is
+built, one or two sized buffers below the root of each tap, and one on the
+texture gates' branch, bring the mean arrival of their flops to that of the
+latest tap. The ECO sizes these buffers again on the extracted layout, so that
+each branch more than 3 ps off comes nearest the mean of the four taps' mean
+late arrivals at SS. In the release 1.1 run it resized the buffers of taps 0,
+2 and 3, and the taps' mean late arrivals moved from 569.5 to 593.0 ps to
+578.3 to 583.0 ps against 583.1 ps (its log). The budgets
 of every top port count from the mean clock arrival at the top's registers,
 so the chip's clock tree must balance that mean against the registers of the
 neighbours at every corner.
@@ -229,81 +245,83 @@ neighbours at every corner.
 Corner   Mean at the top's    Range over the       Partition mean           Partition's own tree
          registers            top's registers      arrival, eight copies    (port registers)
 =======  ===================  ===================  =======================  ====================
-SS       573.2 ps             567.6 to 584.4 ps    568.5 to 578.0 ps        180.3 ps
-TT       429.2 ps             421.7 to 438.5 ps    423.6 to 431.5 ps        132.6 ps
-FF       346.9 ps             337.5 to 355.4 ps    341.3 to 347.7 ps        105.7 ps
+SS       546.9 ps             540.0 to 555.8 ps    545.0 to 552.1 ps        168.8 ps
+TT       407.5 ps             400.6 to 416.1 ps    402.2 to 412.6 ps        124.4 ps
+FF       328.1 ps             320.4 to 336.3 ps    321.3 to 333.0 ps        99.1 ps
 =======  ===================  ===================  =======================  ====================
 
 The first three columns are the means and ranges of the project's skew
-script (``make top-skew``) in the release 1.1 run (commit 150ff0b), over the
+script (``make top-skew``) in the release 1.1 run (commit b074ad8), over the
 top's 12,139 registers, and the mean arrival of each partition copy, which is
 the arrival at its clock pin plus the mean insertion delay of its own flops.
-The script reads the router's own extraction, which puts the top's mean 13 to
-15 ps below the mean of the sign-off report. The parent tree should therefore
+The script reads the router's own extraction, which puts the top's mean 18 to
+20 ps below the mean of the sign-off report. The parent tree should therefore
 take the clock arrival figures of the top's sign-off report, which follow. The
 last column is the mean clock arrival at the partition's port registers from
-its own clock pin, from its sign-off report (release 1.1 run, commit 150ff0b,
-layout 4).
+its own clock pin, from its sign-off report (release 1.1 run, commit b074ad8,
+layout 5).
 
-The sign-off run gives these clock arrivals at the top's 12,139 registers:
+The sign-off run gives these mean clock arrivals at the top's 12,139
+registers. The ranges are the midpoints of each register's early and late
+arrival, timed on the sign-off parasitics of the same run:
 
 =======  ==============================  ===================  ========================
 Corner   Mean at the top's registers     Range over the       Run
          (sign-off)                      top's registers
 =======  ==============================  ===================  ========================
-SS       588.0 ps                        580.6 to 599.0 ps    release 1.1 run, 150ff0b
-TT       442.7 ps                        431.7 to 451.8 ps    release 1.1 run, 150ff0b
-FF       359.9 ps                        347.4 to 368.3 ps    release 1.1 run, 150ff0b
+SS       566.6 ps                        561.0 to 574.7 ps    release 1.1 run, b074ad8
+TT       425.7 ps                        422.4 to 431.2 ps    release 1.1 run, b074ad8
+FF       345.6 ps                        342.4 to 349.6 ps    release 1.1 run, b074ad8
 =======  ==============================  ===================  ========================
 
 =============================================  ===========  ===========  ===========  ========  ==================================
 Skew figure                                    SS           TT           FF           Limit     Run
 =============================================  ===========  ===========  ===========  ========  ==================================
-port registers, farthest from the mean         10.9 ps      11.0 ps      12.5 ps      44.45 ps  release 1.1 run, 150ff0b
+port registers, farthest from the mean         8.2 ps       5.4 ps       3.9 ps       44.45 ps  release 1.1 run, b074ad8
 (sign-off, 12,137 registers)
-top port registers, farthest from the mean     6.8 ps       7.5 ps       9.4 ps       30 ps     skew script, release 1.1 run,
-(skew script, 1,194 registers)                                                                  150ff0b
-top port registers, spread (skew script)       10.4 ps      12.5 ps      13.7 ps      60 ps     skew script, release 1.1 run,
-                                                                                                150ff0b
-registers on partition-port paths, farthest    14.4 ps      13.3 ps      12.5 ps      15 ps     skew script, release 1.1 run,
-from their partition's mean arrival                                                             150ff0b
-clock skew, whole tree (sign-off)                                        20.9 ps                release 1.1 run, 150ff0b
-clock slew, worst (sign-off, TT)                            27.4 ps                   60 ps     release 1.1 run, 150ff0b
+top port registers, farthest from the mean     8.9 ps       6.4 ps       7.0 ps       30 ps     skew script, release 1.1 run,
+(skew script, 1,194 registers)                                                                  b074ad8
+top port registers, spread (skew script)       14.1 ps      12.8 ps      13.9 ps      60 ps     skew script, release 1.1 run,
+                                                                                                b074ad8
+registers on partition-port paths, farthest    12.0 ps      12.8 ps      13.9 ps      15 ps     skew script, release 1.1 run,
+from their partition's mean arrival                                                             b074ad8
+clock skew, whole tree (sign-off)              13.5 ps                                          release 1.1 run, b074ad8
+clock slew, worst (sign-off, TT)                            26.4 ps                   60 ps     release 1.1 run, b074ad8
 =============================================  ===========  ===========  ===========  ========  ==================================
 
 In the functional mode the sign-off clock check counts 12,137 of the top's
 registers as port registers, so its skew figure is that of the register
 farthest from the mean in the whole tree and not of the 1,194 that the skew
-script takes. That register is ``g_mouth[2].u_mouth.drain_entry[572]``, the
-latest, at SS and ``u_texture_pipe.tex_out_data[141]``, the earliest, at TT
-and FF. The whole-tree skew is the widest spread of the top's registers over
-the three corners, at FF, between those two registers.
+script takes. That register is ``u_texture_pipe.tex_out_data[168]``, the
+latest, at SS and TT and ``u_load.beat_data[80]``, the latest, at FF. The
+whole-tree skew is the widest spread of the top's registers over the three
+corners, at SS, from ``tex_out_data[168]`` to the earliest register, which on
+the sign-off parasitics is ``g_mouth[3].u_mouth.u_resolver.stage_pixel[115]``.
 
-The partition budgets count from the partition's mean register arrival, and
-their minimum delays of -15 ps let a top register on a port path be clocked
-up to 15 ps from that mean. The skew script therefore holds every top
-register that launches into a data port of a partition, or captures from one,
-within 15 ps of that partition's mean arrival, early or late (specification,
-section "Skew and flat timing"). In the release 1.1 run every such register
-passes. The farthest is ``g_mouth[0].u_mouth.u_xbar.op_data[50]``, 14.4 ps
-after the mean of ``u_bank0`` at SS, and the farthest at TT and FF is 13.3
-and 12.5 ps. The plan's first rule held these registers within 10 ps of each
-other together with the partition's boundary registers, and so counted the
-partition's own boundary spread a second time. The script still prints that
-spread, 13.7 to 17.8 ps at SS over the eight partitions.
+The partition budgets count from the partition's mean register arrival.
+Their minimum delays of -30 ps carry 15 ps of skew, by which a top register
+on a port path may be clocked from that mean, and 15 ps of clock variation
+for the derates on the top's clock below the trunk. The skew script therefore
+holds every top register that launches into a data port of a partition, or
+captures from one, within 15 ps of that partition's mean arrival, early or
+late (specification, section "Skew and flat timing"). In the release 1.1 run
+every such register passes. The farthest at SS is
+``g_mouth[6].u_mouth.return_data[38]``, 12.0 ps before the mean of
+``u_bank6``, and at TT and FF ``g_mouth[0].u_mouth.u_xbar.op_data[59]``, 12.8
+and 13.9 ps after the mean of ``u_bank0``. The plan's first rule held these
+registers within 10 ps of each other together with the partition's boundary
+registers, and so counted the partition's own boundary spread a second time.
+The script still prints that spread, 12.9 to 15.7 ps at SS over the eight
+partitions.
 
 Flat timing judges setup and hold at SS and at FF in both modes, eight runs
 over 2,296 partition ports (2,288 in shift), and a port fails when its flat
 slack falls more than 25 ps below its budgeted slack. In the release 1.1 run
-setup passes at every port, each flat slack at least 16.6 ps above its
-budgeted slack, and hold at FF passes with the worst port 6.1 ps below its
-budgeted slack (``ret_data[17]`` of ``u_bank0``).
-
-Note that hold at SS misses in both modes on 7 return ports, ``ret_data``
-bits 26, 37 and 43 of ``u_bank0`` and bits 5, 18, 38 and 45 of ``u_bank4``.
-Their flat slack falls 25.2 to 31.0 ps below their budgeted slack against the
-25 ps allowed, while the flat slack itself stays at +67.1 ps or more, so no
-path fails hold. The miss is listed as open in the Bytom-ROP release note.
+every run passes. The worst setup port is ``drain_valid`` of ``u_bank5`` at
+SS, 19.1 ps below its budgeted slack (58.0 against 77.1 ps). Hold at SS
+passes in both modes with the worst port 7.4 ps below its budgeted slack
+(``ret_data[20]`` of ``u_bank4``), and at FF every flat hold slack is at least
+7.3 ps above its budgeted slack.
 
 Reset
 -----
@@ -315,7 +333,7 @@ consecutive rising edges of ``clk``. With E0 the first edge that samples it at
 0 and R0 the first edge after that which samples it at 1, R0 is at least
 E0 + 8. The functional constraints bound the wire from the pin to the
 synchronizer at 300 ps, which the layout of the release 1.1 run (commit
-150ff0b) meets with 270.6 ps to spare at SS by the router's own extraction
+b074ad8) meets with 272.1 ps to spare at SS by the router's own extraction
 (its final timing report). During scan shift ``rst_n`` is held at 1.
 
 ====================================  ============================================  ===============================
@@ -340,7 +358,7 @@ must be cleared or loaded. The exceptions are given in the Bytom-ROP interface
 note (section Reset). After power-up, two edges with ``tex_in_valid`` known
 make ``tex_out_valid`` known. The four-state reset simulation of the RTL finds
 no control output unknown after 8 reset edges (release 1.1 run, commit
-150ff0b).
+b074ad8).
 
 Scan
 ----
@@ -363,8 +381,8 @@ top 3                       3           1,519                       1,519     in
 ==========================  ==========  =========  ===============  ========  ========
 
 The lengths are those that the stitch gave in the placement of the release
-1.1 run (commit 150ff0b), with the partition chains traced in the final
-netlist of layout 4. The longest chain sets one load at 1,520 cycles, about
+1.1 run (commit b074ad8), with the partition chains traced in the final
+netlist of layout 5. The longest chain sets one load at 1,520 cycles, about
 15.2 us at 100 MHz, against 3,035 cycles on F7 (run record "Balanced scan
 chains at the top"). ``make scan-top`` traces every chain and simulates a shift through all
 36. In the release 1.1 run it passes on the final netlists of both levels in
@@ -374,17 +392,17 @@ no mismatch.
 
 Shift runs at 10 ns with ``scan_en`` at 1 and ``rst_n`` at 1. ``scan_in`` and
 ``scan_out`` have 2 ns outside the block in shift. The layout of the release
-1.1 run meets them with 7,300.7 ps of setup slack at SS by the router's own
-extraction (``scan_out[33]`` from ``u_bank7``). In functional operation
-``scan_en`` must be 0 and the scan ports hold still. The sign-off run gives
+1.1 run meets them with 7,263.0 ps of setup slack at SS by the router's own
+extraction (``scan_out[3]``, from a top flop in the mouth of ``u_bank7``). In
+functional operation ``scan_en`` must be 0 and the scan ports hold still. The sign-off run gives
 these worst slacks in shift:
 
 ==============  ====================================  ==================================  ========================
 Ports           Setup slack, SS                       Hold slack, FF                      Run
 ==============  ====================================  ==================================  ========================
-``scan_in``     7,344.0 ps (``scan_in[3]``)           27.7 ps (``scan_in[22]``)           release 1.1 run, 150ff0b
-``scan_out``    7,340.1 ps (``scan_out[2]``, from a   74.1 ps (``scan_out[7]``, from      release 1.1 run, 150ff0b
-                top flop)                             ``u_bank0``)
+``scan_in``     7,428.4 ps (``scan_in[2]``)           14.3 ps (``scan_in[26]``)           release 1.1 run, b074ad8
+``scan_out``    7,287.5 ps (``scan_out[3]``, from a   74.6 ps (``scan_out[0]``, from a    release 1.1 run, b074ad8
+                top flop)                             top flop)
 ==============  ====================================  ==================================  ========================
 
 ``scan_en`` is a static control. The shift constraints hold it at 1 by case
@@ -403,7 +421,7 @@ from south to north and passes two register stages (``rop_texture_pipe``).
 A beat sampled on ``tex_in`` at edge E is driven on ``tex_out`` from just
 after E + 1 and sampled by the consumer at E + 2. The bus has no ready, never
 stalls and takes no reset. The bench measures exactly 2 cycles
-(``texture_latency_cycles``, release 1.1 run, commit 150ff0b).
+(``texture_latency_cycles``, release 1.1 run, commit b074ad8).
 
 The bus runs on M7 straight over ``u_bank5`` into stage 1 and from stage 2
 straight over ``u_bank1``, in a band 54.4 um wide centered on those
@@ -412,8 +430,8 @@ middle and narrow straps run between the texture tracks. The pins take every
 third M7 track. Each stage register sits under its own pin's track with its
 port buffer, stage 1 (257 flops) in the spine's south half and stage 2 in its
 north half. The floorplan check confirms this on the placed layout of the
-release 1.1 run (commit 150ff0b), with stage 1 between x = 162.2 and
-216.1 um and stage 2 between x = 162.9 and 216.2 um (26 of 26 targets).
+release 1.1 run (commit b074ad8), with stage 1 between x = 162.2 and
+216.2 um and stage 2 between x = 162.9 and 216.1 um (26 of 26 targets).
 
 Each hop outside the block gets 310 ps, counted from the mean clock arrival at
 our registers. The south neighbour must deliver ``tex_in`` to our pins within
@@ -427,15 +445,15 @@ has these slacks in the sign-off run:
 =========================  =================  ================  ==================================
 Hop                        Setup slack, SS    Hold slack, FF    Run
 =========================  =================  ================  ==================================
-``tex_in`` to stage 1      194.8 ps           31.4 ps           release 1.1 run, 150ff0b
-stage 2 to ``tex_out``     258.4 ps           63.5 ps           release 1.1 run, 150ff0b
+``tex_in`` to stage 1      244.9 ps           35.3 ps           release 1.1 run, b074ad8
+stage 2 to ``tex_out``     308.6 ps           67.1 ps           release 1.1 run, b074ad8
 =========================  =================  ================  ==================================
 
 The worst setup path of the input hop ends at the enable of stage 1's clock
-gate (``tex_in_valid``), and the data bits have at least 257.0 ps
-(``tex_in_data[154]``). The worst hold paths are ``tex_in_data[153]`` into
-stage 1 and ``tex_out_data[54]`` out of stage 2, and the worst setup path out
-of stage 2 is ``tex_out_data[183]``.
+gate (``tex_in_valid``), and the data bits have at least 258.2 ps
+(``tex_in_data[104]``). The worst hold paths are ``tex_in_data[143]`` into
+stage 1 and ``tex_out_valid`` out of stage 2, and the worst setup path out
+of stage 2 is ``tex_out_data[221]``.
 
 Neighbours' port delays
 -----------------------
@@ -446,31 +464,32 @@ includes the 27 ps setup and 8 ps hold uncertainty and 5% on-chip variation.
 Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with
 5 fF. The minimum delay of every port is 0 ps. The slacks are the worst of
 each interface at our pins in the sign-off of the release 1.1 run (commit
-150ff0b), in the shift mode for the scan ports. That run keeps one path, the
+b074ad8), in the shift mode for the scan ports. That run keeps one path, the
 worst, for each endpoint, so an input's figure is that of the worst endpoint
 whose worst path starts at one of the interface's pins.
 
 ================  =====  =============================================  ============  ===========  ===========
 Interface         Edge   Ports                                          Outside (ps)  Setup, SS    Hold, FF
 ================  =====  =============================================  ============  ===========  ===========
-fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           41.5 ps      26.2 ps
-atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           45.5 ps      61.7 ps
-writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           44.4 ps      18.9 ps
+fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           40.0 ps      22.5 ps
+atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           31.1 ps      52.9 ps
+writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           37.5 ps      20.3 ps
                          ``wb_data``
-tile load         east   ``load_valid``, ``load_ready``,                490           12.1 ps      14.6 ps
+tile load         east   ``load_valid``, ``load_ready``,                490           41.5 ps      13.9 ps
                          ``load_last``, ``load_data``
-texture in        south  ``tex_in_valid``, ``tex_in_data``              310           194.8 ps     31.4 ps
-texture out       north  ``tex_out_valid``, ``tex_out_data``            310           258.4 ps     63.5 ps
-scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,340.1 ps   27.7 ps
+texture in        south  ``tex_in_valid``, ``tex_in_data``              310           244.9 ps     35.3 ps
+texture out       north  ``tex_out_valid``, ``tex_out_data``            310           308.6 ps     67.1 ps
+scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,287.5 ps   14.3 ps
 ================  =====  =============================================  ============  ===========  ===========
 
 The west links come from the shader core and the east links cross the memory
 fabric. By the router's own extraction the worst setup path of the whole top
-on the layout of the release 1.1 run (commit 150ff0b) runs from
-``load_data[87]`` into the tile load's beat register, with 9.1 ps at SS, and
-the worst hold slack is 10.9 ps at FF (its final report). The sign-off of that
-run gives 12.1 ps for that path, and its worst hold slack, 12.5 ps at FF, lies
-between two scan flops inside the top.
+on the layout of the release 1.1 run (commit b074ad8) runs from
+``ret_ready`` into bit 47 of the return FIFO's output register, with 27.4 ps
+at SS, and the worst hold slack is 8.0 ps at FF (its final report). The
+sign-off of that run gives 31.1 ps for that path, also its worst setup slack,
+and its worst hold slack, 8.9 ps at FF, lies between two scan flops inside the
+top (in the mouth of ``u_bank6``).
 
 Placement keep-outs
 -------------------
@@ -505,7 +524,7 @@ each partition, 24 in all) have typical-only timing views and no layout. These
 figures therefore rest on a model and are estimates:
 
 * every slack on an SRAM pin inside the partition, timed from the typical view
-  with 10% derates at every corner (release 1.1 run, commit 150ff0b),
+  with 10% derates at every corner (release 1.1 run, commit b074ad8),
 * the power of each partition and of the block, the currents per rail and both
   IR drops, because each SRAM is modeled at 2.5 mW, 60 mW for all 24,
 * DRC and LVS inside the SRAM outlines, which took each SRAM as its LEF pins.
