@@ -122,11 +122,11 @@ routed design that has not been made yet.
        With a clock trunk and one tap per partition column the plan's rule
        read 10.0 to 14.9 ps at SS in release 1.0 and was never met. The rule
        is now written from the budgets (rows T2 and U1 to U6), and with the
-       taps balanced after the tree every top register on a partition-port
-       path lies within 14.4 ps of its partition's mean arrival at SS, 13.3
-       ps at TT and 12.5 ps at FF, against 15 ps (release 1.1 candidate,
-       150ff0b). Flat timing passes setup at SS and FF and hold at FF, and
-       misses hold at SS on 7 ports (row U2).
+       taps balanced after the tree and again on the extracted layout every
+       top register on a partition-port path lies within 12.0 ps of its
+       partition's mean arrival at SS, 12.8 ps at TT and 13.9 ps at FF,
+       against 15 ps (release 1.1, b074ad8). Flat timing passes all eight
+       runs there (row U2).
    * - R10
      - Clear, one layer of fragments and a drain per tile give
        256 / (128 + 256 + 128 + 10) = 0.49, so ``footprint_rate`` could never
@@ -222,9 +222,10 @@ routed design that has not been made yet.
        from the 7.4 ps lost in place and the 5.8 ps between the flow and
        sign-off (run record "Partition layout 4: the flow held to the
        sign-off budgets").
-     - The partition's sign-off run of the release 1.1 candidate: hold
+     - The partition's sign-off run of the first release 1.1 candidate: hold
        +13.2 ps at FF (from +3.2 ps), setup +27.5 ps at SS, every port group
-       at 17.7 ps or more of hold at FF.
+       at 17.7 ps or more of hold at FF. With the -30 ps budgets of release
+       1.1 (layout 5): hold +13.0 ps, setup +26.2 ps.
    * - T2
      - The 10 ps rule adds the partition's own boundary-register spread
        (7.1 ps at SS) to the mouth registers' offset, although the partition's
@@ -237,8 +238,8 @@ routed design that has not been made yet.
        arrival, early or late, and the skew script measures that at SS, TT
        and FF with the old spread printed beside it (run record
        "Partition-port skew rule from the budgets"). Rows U1 to U6 review it.
-     - The skew script on the release 1.1 candidate: 14.4 ps at SS, pass.
-       With a skew of 5 ps it fails all 24 partition lines.
+     - The skew script on release 1.1 (b074ad8): 12.0 ps at SS, 12.8 ps at
+       TT and 13.9 ps at FF, pass. With a skew of 5 ps it fails (status 2).
    * - T3
      - The drop analysis feeds a partition at its center line, where the kept
        M7 pair of the texture band sits. Spread over the partition, the
@@ -253,8 +254,8 @@ routed design that has not been made yet.
        kept and no global route overflow (run record "Texture band partitions fed like
        the others").
      - The top's ir check: worst node of ``u_bank1`` 0.784% VDD and 0.890%
-       VSS, of ``u_bank5`` 0.858% and 0.812%, from 0.882%, 1.065%, 1.005% and
-       0.954%. The worst rail over both levels is 1.46% (VSS), a sum of
+       VSS, of ``u_bank5`` 0.858% and 0.812% (0.857% and 0.811% in release
+       1.1), from 0.882%, 1.065%, 1.005% and 0.954%. The worst rail over both levels is 1.46% (VSS), a sum of
        measured figures in the specification's power section.
    * - T4
      - The two texture stages' gates each get their own tree below one copied
@@ -315,11 +316,13 @@ routed design that has not been made yet.
      - medium
      - Flat timing now makes eight runs, setup and hold at SS and at FF in
        both modes.
-     - Flat timing, eight runs, on the release 1.1 candidate: hold at SS
-       misses on 7 return ports of ``u_bank0`` and ``u_bank4`` by 25.2 to
-       31.0 ps against 25 ps, with flat slack of +67 ps or more. The budgets
-       carry no allowance for the derates on the top's clock below the
-       trunk. It stays open (run record "Budgets with clock variation").
+     - Flat timing, eight runs, on the first release 1.1 candidate
+       (150ff0b): hold at SS missed on 7 return ports of ``u_bank0`` and
+       ``u_bank4`` by 25.2 to 31.0 ps against 25 ps, since the budgets carried
+       nothing for the derates on the top's clock below the trunk. The
+       minimum delays now carry 15 ps of variation beside the 15 ps of skew
+       (-30 ps), and on release 1.1 (b074ad8) every run passes, hold at SS
+       worst 7.4 ps below budget (run record "Release 1.1").
    * - U3
      - The rule did not say whether arrivals are nominal or derated, or whether
        common clock path is removed, and takes the partition's insertion delay

@@ -749,19 +749,20 @@ The functional split is derived as follows:
   buffer and route to the pin, or for the route from the pin to its port
   register and that register's setup. Its own analysis applies the 5% late
   derate to these, so they must stay under 262 / 1.05 = 250 ps of SS delay.
-  The partition's sign-off run on layout 4 passes with these budgets (run
-  record "Partition layout 4: the flow held to the sign-off budgets").
+  The partition's sign-off run on layout 5 passes with these budgets (run
+  record "Release 1.1").
 * The minimum delays of -30 ps carry two terms. The skew of 15 ps lets a top
   register on a port path be clocked up to 15 ps from the partition's mean
   register arrival. The plan asked for 10 ps. With its taps balanced after the
-  tree, the top holds every such register within 14.4 ps at SS (rule below,
-  run record "Release 1.1"), so the budgets carry 15 ps. The variation of
-  15 ps covers the 5% derates on the clock buffers below the top's trunk,
+  tree and again on the extracted layout, the top holds every such register
+  within 12.0 ps at SS (rule below, run record "Release 1.1"), so the budgets
+  carry 15 ps. The variation of 15 ps covers the 5% derates on the clock
+  buffers below the top's trunk,
   which reach a crossing's two registers by different branches and which the
-  partition alone cannot see. In the top's flat timing at SS of the release
-  1.1 candidate they cost the return ports of ``u_bank0`` and ``u_bank4`` up
-  to 31 ps of hold beyond the skew, against the 25 ps that flat timing allows
-  (run record "Release 1.1").
+  partition alone cannot see. In the top's flat timing at SS of the first
+  release 1.1 candidate they cost the return ports of ``u_bank0`` and
+  ``u_bank4`` up to 31 ps of hold beyond the skew, against the 25 ps that flat
+  timing allows (run record "Release 1.1, first candidate").
 * For an input the bank therefore allows for data that changes 30 ps before
   the mean edge, and for an output it holds its data 8 + 30 = 38 ps past it,
   the hold uncertainty included.
@@ -862,21 +863,22 @@ its budgeted slack. Setup and hold are both judged at SS and at FF, in both
 modes, and the ports that case analysis holds are counted apart.
 
 =====================================  ========================================================
-Check                                  Release 1.1 candidate, commit 150ff0b
+Check                                  Release 1.1, commit b074ad8
 =====================================  ========================================================
-skew rule, farthest from a partition   14.4 ps at SS, 13.3 ps at TT, 12.5 ps at FF against
+skew rule, farthest from a partition   12.0 ps at SS, 12.8 ps at TT, 13.9 ps at FF against
 mean                                   15 ps, pass
 flat timing, setup at SS and FF        pass on 2,296 ports (2,288 in shift)
-flat timing, hold at FF                pass
-flat timing, hold at SS                7 return ports of ``u_bank0`` and ``u_bank4`` 25.2 to
-                                       31.0 ps below budget against 25 ps, with flat slack of
-                                       +67.1 ps or more, open
+flat timing, hold at FF                pass, every port at least 7.3 ps above its budget
+flat timing, hold at SS                pass, worst 7.4 ps below budget (``ret_data[20]`` of
+                                       ``u_bank4``) against 25 ps
 =====================================  ========================================================
 
-The figures come from the run record "Release 1.1". The miss at SS is the
-derates on the top's clock below the trunk, which the budgets do not carry.
-Minimum delays of -30 ps, with 15 ps for those derates, passed flat timing on
-a trial top (run record "Budgets with clock variation"), but are not taken yet.
+The figures come from the run record "Release 1.1". The first candidate of
+that release (commit 150ff0b) carried 15 ps of skew alone in its minimum
+delays, and flat timing missed hold at SS on 7 return ports of ``u_bank0`` and
+``u_bank4``, 25.2 to 31.0 ps below budget, from the derates on the top's clock
+below the trunk (run record "Release 1.1, first candidate"). The variation
+term of 15 ps covers them.
 
 Floorplan
 ---------
@@ -1210,18 +1212,18 @@ others"). The band's columns are therefore fed no worse than the others
 (plan review T3).
 
 The worst rail over both levels is the sum of each level's measured worst,
-from the release 1.1 candidate (run record "Release 1.1"):
+from release 1.1 (run record "Release 1.1", commit b074ad8):
 
 ======  ===============  ================  =====  ==================
 rail    top (worst)      partition         sum    with the M6 runs
 ======  ===============  ================  =====  ==================
-VDD     1.041%           0.340%            1.38%  1.46%
-VSS     1.102%           0.357%            1.46%  1.54%
+VDD     1.039%           0.340%            1.38%  1.46%
+VSS     1.101%           0.357%            1.46%  1.54%
 ======  ===============  ================  =====  ==================
 
 Both stay within the 2.5% of the requirements. In the band's columns the
-top's worst nodes are 0.784% (VDD) and 0.890% (VSS) at ``u_bank1`` and 0.858%
-and 0.812% at ``u_bank5``, against 0.882%, 1.065%, 1.005% and 0.954% in
+top's worst nodes are 0.784% (VDD) and 0.890% (VSS) at ``u_bank1`` and 0.857%
+and 0.811% at ``u_bank5``, against 0.882%, 1.065%, 1.005% and 0.954% in
 release 1.0.
 
 Threshold voltage

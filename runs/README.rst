@@ -26,9 +26,13 @@ release-1.0, bank      7849e78  GDS, sign-off  +34.3     0         +3.2       0 
 release-1.0, top       7849e78  GDS, sign-off  +36.3     0         +9.3       0         0    n/a
 bank-layout4, trial A  n/c      GDS, sign-off  +8.3      0         +13.5      0         0    6,722
 texture-band-feed      n/c      global route   +24.1     0         +10.2      0         n/a  n/a
-release-1.1, bank      150ff0b  GDS, sign-off  +27.5     0         +13.2      0         0    6,796
-release-1.1, top       150ff0b  GDS, sign-off  +12.1     0         +12.5      0         0    n/a
+1.1 candidate 1, bank  150ff0b  GDS, sign-off  +27.5     0         +13.2      0         0    6,796
+1.1 candidate 1, top   150ff0b  GDS, sign-off  +12.1     0         +12.5      0         0    n/a
 budget-variation, B    n/c      GDS            +27.0     0         +9.4       0         0    n/a
+spine-congestion, C    n/c      global route   +12.9     0         +10.0      2         n/a  n/a
+spine-congestion, ECO  n/c      GDS            +27.4     0         +8.0       0         0    n/a
+release-1.1, bank      b074ad8  GDS, sign-off  +26.2     0         +13.0      0         0    6,826
+release-1.1, top       b074ad8  GDS, sign-off  +31.1     0         +8.9       0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -43,7 +47,9 @@ The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
 runs, with no layout. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
 ``budget-variation-trial.rst`` the trial of budgets with a clock variation
-term, and ``flat-timing-release-1.1.rst`` the flat timing excerpt of the
-release 1.1 candidate. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
+term, ``spine-congestion-and-taps.rst`` the causes of the spine's overflow
+and of the skew misses that followed it, and ``flat-timing-release-1.1.rst``
+the flat timing excerpt of release 1.1 (``flat-timing-release-1.1-first-candidate.rst``
+for its first candidate). ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
 scan shift, flat timing, skew and Vt results. ``scan-balance.rst`` has the
 chain lengths before and after the top's flops were shared out.

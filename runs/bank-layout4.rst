@@ -58,7 +58,7 @@ Before and after
 ----------------
 
 Layout 3 from the release 1.0 run (commit 7849e78), layout 4 from the release
-1.1 run (run record "Release 1.1"):
+1.1 run (run record "Release 1.1, first candidate"):
 
 ==============================  ====================  ====================
 figure                          layout 3 (1.0)        layout 4 (1.1)

@@ -4,7 +4,7 @@ Budgets with clock variation (trial, not taken)
 Flat timing of the release 1.1 candidate misses hold at SS on 7 return ports
 of ``u_bank0`` and ``u_bank4``, 25.2 to 31.0 ps below their budgeted slack
 against the 25 ps allowed, with flat slack of +67 ps or more (run record
-"Release 1.1"). The partition budgets carry 15 ps of skew only. Below the
+"Release 1.1, first candidate"). The partition budgets carry 15 ps of skew only. Below the
 trunk the top's clock and the partition's reach a crossing's two registers
 through different buffers, and their 5% derates, which the partition alone
 cannot see, are largest at SS.
@@ -66,3 +66,7 @@ What was kept
 
 Nothing of the trial is in the repository. The release candidate 150ff0b
 keeps the -15 ps budgets, and the flat miss at SS is listed as open.
+
+The budgets of -30 ps were taken afterwards (commit 6caf01d), together with
+fixes of the corner's causes, in the run record "Spine congestion and clock
+taps with the variation budgets".

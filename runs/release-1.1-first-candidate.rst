@@ -1,5 +1,5 @@
-Release 1.1: make signoff from a clean checkout of 150ff0b
-==========================================================
+Release 1.1, first candidate: make signoff from a clean checkout of 150ff0b
+============================================================================
 
 Commit 150ff0b is the release 1.1 candidate. It is not declared, because flat
 timing misses hold at SS on 7 ports (below).
@@ -13,9 +13,9 @@ balanced after the tree, ran the sign-off command on both levels, and ran the
 own checks beside the top's sign-off run. It took 70 minutes and ended with
 status 2, because flat timing failed its hold runs at SS (below). Every other
 target passed. ``make handoff`` then wrote all 13 views of each level, and
-``make flat-excerpt`` the excerpt ``runs/flat-timing-release-1.1.rst``.
+``make flat-excerpt`` the excerpt ``runs/flat-timing-release-1.1-first-candidate.rst``.
 
-.. image:: pictures/top-release-1.1.png
+.. image:: pictures/top-release-1.1-first-candidate.png
    :width: 100%
 
 .. image:: pictures/bank-layout4-final.png

@@ -64,7 +64,7 @@ center line up to M8, so both spread paths stay below what it counts there.
 Result
 ------
 
-The release 1.1 candidate (run record "Release 1.1", commit 150ff0b) routed
+The release 1.1 candidate (run record "Release 1.1, first candidate", commit 150ff0b) routed
 the band with 0 router violations and 0 global route overflow. The worst node of the two band
 columns in the top's ``ir`` check:
 
