@@ -149,57 +149,67 @@ partition-port register skew passes. The block is therefore not signed off:
 the skew item stays open after four clock-tree layouts, and the release is
 made from the best routed database with the item listed.
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-The release 1.1 candidate is commit 150ff0b. It is not declared, because flat
-timing misses hold at SS on 7 ports (below). Release 1.0 stays buildable from
-commit 7849e78.
+Release 1.1 is commit b074ad8, signed off: the sign-off command passes at both
+levels, every own script passes, and so do the release bars. Release 1.0 stays
+buildable from commit 7849e78. A first candidate, commit 150ff0b, passed the
+sign-off command at both levels but missed flat hold at SS on 7 ports and was
+not declared (run record "Release 1.1, first candidate").
 
 What changed against 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Partition layout 4. The partition's flow reads its port budgets from the
-  file that its sign-off reads, and repairs hold to a margin of 15 ps. Pins
-  and outline are unchanged. Hold at FF rose from +3.2 to +13.2 ps, setup at
-  SS fell from +34.3 to +27.5 ps, and hold buffers rose from 1,506 to 2,578
-  (run record "Partition layout 4: the flow held to the sign-off budgets").
+* Partition port budgets. The minimum delays are -30 ps in both modes, 15 ps
+  of skew and 15 ps for the derates on the top's clock below the trunk, which
+  the partition alone cannot see. The partition's flow reads its budgets from
+  the file that its sign-off reads, and repairs hold to a margin of 15 ps.
+  Pins and outline are unchanged (partition layout 5).
 * Narrow M7 straps between the texture band's signal tracks over ``u_bank1``
   and ``u_bank5`` (run record "Texture band partitions fed like the others").
-* The top's four clock taps and the texture gates' branch are balanced after
-  the tree by one or two sized buffers below each root.
+* East pins. Writeback and tile load alternate on every third M4 track over
+  75 um centred on the spine, and the load's input buffers move to their pins
+  with their registers (run record "Spine congestion and clock taps with the
+  variation budgets"). The pin plan changed with them.
+* The top's M5 straps stand every 5.13 um, nine global-routing gcells, in
+  place of 5.4 um.
+* Clock. The trunk's nets keep to M6 and M7, with their halves matched. The
+  four taps and the texture gates' branch are balanced after the tree and
+  again in the ECO on the extracted layout.
 * The partition-port skew rule is written from the budgets: each top register
   on a partition-port path against its partition's mean arrival, within the
-  budgets' 15 ps (run record "Partition-port skew rule from the budgets").
+  budgets' 15 ps of skew (run record "Partition-port skew rule from the
+  budgets").
 * Flat timing judges setup and hold at both SS and FF (eight runs, four
   before).
 
 What was run
 ~~~~~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 150ff0b with an
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of b074ad8 with an
 empty build folder, beside the lock, then ``make handoff`` and ``make
-flat-excerpt``, and then ``signoff run --release`` on each level of that build
-(run record "Release 1.1").
+flat-excerpt``, and, once the renewed figures were committed (1223ff1),
+``signoff run --release`` on each level of that build (run record "Release
+1.1").
 
 ==================================  ======================================================
 Check                               Result
 ==================================  ======================================================
 sign-off, partition                 SIGNOFF PASS, 28 checks passed, ``lock`` judged
 sign-off, top                       SIGNOFF PASS, 29 checks passed, ``lock`` judged
-setup slack at SS, 5% OCV           partition +27.5 ps, top +12.1 ps
-hold slack at FF                    partition +13.2 ps, top +12.5 ps
+setup slack at SS, 5% OCV           partition +26.2 ps, top +31.1 ps
+hold slack at FF                    partition +13.0 ps, top +8.9 ps
 static IR drop                      partition 0.340% (VDD) and 0.357% (VSS), top 1.04%
                                     and 1.10%
-power, workload at TT               365.9 mW for the block
-partition-port skew                 PASS, 14.4 ps at SS, 13.3 ps at TT, 12.5 ps at FF
+power, workload at TT               364.6 mW for the block
+partition-port skew                 PASS, 12.0 ps at SS, 12.8 ps at TT, 13.9 ps at FF
                                     against 15 ps
-flat timing                         FAIL: hold at SS misses on 7 return ports in func and
-                                    shift, 25.2 to 31.0 ps below budget against 25 ps;
-                                    the other six runs pass
+flat timing                         PASS, all eight runs; worst hold at SS 7.4 ps below
+                                    budget against 25 ps
 scan shift simulation               SCAN PASS, 36 chains of the top and 4 of the partition
 four-state reset simulation         RESET PASS
-SLVT share                          partition 4.8%, top 2.9%, overall 4.5%
+SLVT share                          partition 4.9%, top 2.7%, overall 4.6%
 hand-off                            all 13 views of each level written
 release bars, partition             SIGNOFF PASS, 29 checks passed
 release bars, top                   SIGNOFF PASS, 30 checks passed
@@ -210,23 +220,14 @@ What was not run or not checked
 
 * The hand-off views were written and checked for presence only.
 * The floorplan check is not part of the run. Run afterwards on its placed
-  layout, it met 26 of 26 targets.
+  layout, with the pin plan regenerated from the run's layouts, it met 26 of
+  26 targets.
 * The SRAMs have no layout and typical-only views, so their timing, the power
   and both IR drops are estimates, as in 1.0.
 
 Open items
 ~~~~~~~~~~
 
-* Flat hold at SS on ``ret_data`` of ``u_bank0`` and ``u_bank4``. The flat
-  slack is +67.1 ps or more, but the budgets do not carry the derates on the
-  top's clock below the trunk. Minimum delays of -30 ps fix it on a trial top,
-  whose global route then overflowed at the spine's south-east corner, where
-  ``u_bank7``'s drain data meets the tile-load nets (run record "Budgets with
-  clock variation"). The next layout must keep the writeback gather north of
-  the spine's center line before it takes the new budgets.
-* The top's hold buffers rose from 4,796 to 8,536, and its setup slack fell
-  from +36.3 to +12.1 ps. Most of both came from the ECO stage's hold repair.
-  It found 78 endpoints below zero at FF, the worst on the texture stage 1
-  behind the balanced texture branch, met them with 351 buffers, and then
-  lifted every endpoint to the flow's 10 ps margin with 2,349 more.
 * The SRAM models, as in 1.0.
+* ``clk_tap_0`` stays 4.8 ps below the taps' mean after the ECO, because its
+  one stage buffer is already the slowest size. The skew rule passes with it.

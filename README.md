@@ -8,77 +8,69 @@ atomics, and at tile end resolves the tile and streams it east. It is built in A
 (889 ps) as a top level `bytom_rop` and eight copies `u_bank0` to `u_bank7` of one hardened
 partition `rop_bank`, each with three SRAM macros.
 
-<img src="runs/pictures/top-release-1.1.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5 with narrow power straps between its tracks">
+<img src="runs/pictures/top-release-1.1.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5, writeback and tile load pins alternating on the east edge">
 
-The picture is the routed top of the release 1.1 candidate (run record `runs/release-1.1.rst`, commit 150ff0b).
+The picture is the routed top of release 1.1 (run record `runs/release-1.1.rst`, commit b074ad8).
 
 ## Status
 
-**Release 1.0 is commit 7849e78** (run record `runs/release-1.0.rst`) and stays buildable from
-that commit. **The release 1.1 candidate is commit 150ff0b. It is not signed off, and 1.1 is not
-declared.** One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of 150ff0b with an empty
-build folder, beside the lock (run record `runs/release-1.1.rst`), gave **SIGNOFF PASS** at both
-levels (`rop_bank` 28 checks, `bytom_rop` 29, `lock` judged and passing), and every own script
-passed but flat timing, which misses hold at SS:
+**Release 1.1 is commit b074ad8 (run record `runs/release-1.1.rst`). It is signed off: the sign-off command, every own script and both release bars pass.**
+Release 1.0 is commit 7849e78 (run record `runs/release-1.0.rst`) and stays buildable from that
+commit. One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of b074ad8 with an empty build
+folder, beside the lock, gave **SIGNOFF PASS** at both levels (`rop_bank` 28 checks, `bytom_rop`
+29, `lock` judged and passing) and every own script passed: scan shift through all 4 partition
+and 36 top chains, four-state reset simulation, flat timing in all eight runs, the
+partition-port skew rule and the Vt mix. The renewed `runs/signoff.csv` is commit 1223ff1, and
+the release bars (`signoff run --release`) on that build pass at both levels (`rop_bank` 29 checks,
+`bytom_rop` 30, `record` included). They judge only the
+sign-off command's checks.
 
-- Flat timing, hold at SS, in func and shift: 7 return ports (`ret_data` of `u_bank0` and
-  `u_bank4`) lie 25.2 to 31.0 ps below their budgeted slack, against the 25 ps allowed. Their
-  flat slack stays +67.1 ps or more, so no path fails hold. The budgets carry 15 ps of skew and no
-  allowance for the derates on the top's clock below the trunk, which the partition alone cannot
-  see. Release 1.0 did not time this case (plan review U2). Minimum delays of -30 ps made flat hold
-  at SS pass on a trial top, whose global route then overflowed at the spine's south-east corner
-  (`runs/budget-variation-trial.rst`). The item stands in `signoff/pending`.
+Closed in release 1.1 against its first candidate, 150ff0b (`runs/release-1.1-first-candidate.rst`):
 
-The release bars (`signoff run --release`) on that build pass at both levels (`rop_bank` 29 checks,
-`bytom_rop` 30, `record` included). They judge only the sign-off command's checks.
-
-Closed in this candidate (commits 8a85e38 to 150ff0b):
-
-- The partition's flow reads the sign-off budgets from the one file that sign-off reads, and
-  keeps a 15 ps hold margin derived from flat timing (plan review T1). Partition layout 4: hold
-  +13.2 ps at FF from +3.2 ps, setup +27.5 ps from +34.3 ps (`runs/bank-layout4.rst`).
-- The skew rule measures what the budgets assume, each top register on a partition-port path
-  against its partition's mean arrival (plan review T2, U1 to U6). With the top's clock taps
-  balanced after the tree it passes at 14.4 ps at SS against 15 ps, and the pending row of the
-  plan's 10 ps rule is gone (`runs/skew-rule.rst`).
-- The texture-band partitions get narrow M7 straps between the band's signal tracks, so they are
-  fed like the others (plan review T3). Their worst node in the top's ir check fell from 1.065% to
-  0.890% (`runs/texture-band-feed.rst`).
+- Flat timing missed hold at SS on 7 return ports of `u_bank0` and `u_bank4` (25.2 to 31.0 ps
+  below budget against 25 ps). The partition budgets' minimum delays are now -30 ps, 15 ps of skew
+  and 15 ps for the derates on the top's clock below the trunk, and the worst port is 7.4 ps below
+  budget (commit 6caf01d).
+- The top's global route had run at 113 to 115% of its tracks at the spine's south-east corner and
+  overflowed there with the new partition. The load's input buffers now move to their pins with
+  their registers, writeback and tile load pins alternate over the spine's height, and the top's M5
+  straps sit on the global router's gcell grid (commits 30c05b6, f1f9385, 4d74c46,
+  `runs/spine-congestion-and-taps.rst`).
+- The skew rule, missed by up to 38.8 ps on the first layouts with those changes, passes at 12.0 ps
+  (SS) against 15 ps: the clock trunk is bound to M6 and M7 and the ECO balances the taps on the
+  extracted layout (commits 7bf3e5b, b074ad8).
+- The top's hold buffers fell from 8,536 to 5,073 and its setup slack rose from +12.1 to +31.1 ps.
 
 Open:
 
-- The flat hold miss at SS above.
-- The top's hold buffers rose from 4,796 to 8,536 and its setup slack fell from +36.3 to +12.1 ps.
-  The ECO stage found 78 hold endpoints below zero at FF, the worst behind the balanced texture
-  gates' branch, met them with 351 buffers, and then lifted every endpoint to the flow's 10 ps
-  margin with 2,349 more (`runs/release-1.1.rst`).
 - The SRAM models are typical-only and have no layout, so every figure that rests on them is an
   estimate.
 - The sign-off command takes a hardened partition's power from the partition's own run only when
   that run matches the current files. Otherwise the top's power and ir checks pass with the
   partitions at 0 W and a note that the figures are estimates (seen once with a stale partition
-  run, 34.1 mW for the whole top). `make signoff` runs the partition first, so its runs match.
+  run, 34.1 mW for the whole top, not tried again with the current version). `make signoff` runs
+  the partition first, so its runs match.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +27.5 ps; top +12.1 ps | release-1.1 150ff0b |
-| hold at FF, 8 ps uncertainty | partition +13.2 ps (budgets at -15 ps); top +12.5 ps | release-1.1 150ff0b |
-| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.1 150ff0b |
-| atomic return at most 12 cycles | 10 | release-1.1 150ff0b |
-| texture bus exactly 2 cycles | 2 | release-1.1 150ff0b |
-| writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.1 150ff0b |
-| SLVT at most 32% of cells, each level and overall | partition 4.8%, top 2.9%, overall 4.5% | release-1.1 150ff0b |
+| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +26.2 ps; top +31.1 ps | release-1.1 b074ad8 |
+| hold at FF, 8 ps uncertainty | partition +13.0 ps (budgets at -30 ps); top +8.9 ps | release-1.1 b074ad8 |
+| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.1 b074ad8 |
+| atomic return at most 12 cycles | 10 | release-1.1 b074ad8 |
+| texture bus exactly 2 cycles | 2 | release-1.1 b074ad8 |
+| writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.1 b074ad8 |
+| SLVT at most 32% of cells, each level and overall | partition 4.9%, top 2.7%, overall 4.6% | release-1.1 b074ad8 |
 | partition at 54% start utilization, about 1:1 | 53.8%, 105.84 um square | bank-layout3-signoff 5ce6ad5 |
-| outline fixed at RTL freeze (die area goals) | top 125,490.8 um2 (limit 125,500), partition 11,202.1 um2 (limit 11,203) | release-1.1 150ff0b |
+| outline fixed at RTL freeze (die area goals) | top 125,490.8 um2 (limit 125,500), partition 11,202.1 um2 (limit 11,203) | release-1.1 b074ad8 |
 | channels at most 12 um | 9.94 to 10.37 um | release-1.0 7849e78 |
-| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations, no global route overflow | release-1.1 150ff0b |
-| static IR drop 0.5% in the partition | 0.357% | release-1.1 150ff0b |
-| static IR drop 2.0% at the top | 1.04% VDD, 1.10% VSS | release-1.1 150ff0b |
-| static IR drop 2.5% per rail over both levels | 1.38% VDD, 1.46% VSS as sums of measured figures; 1.46% and 1.54% with the unmodeled M6 runs (0.08%) | release-1.1 150ff0b |
-| flat timing: partition ports within 25 ps of their budgeted slack | setup at SS and FF and hold at FF pass; hold at SS misses on 7 ports by up to 6.0 ps, open | release-1.1 150ff0b |
-| partition-port registers within the budgets' skew of the partition's mean (15 ps) | 14.4 ps at SS, 13.3 ps at TT, 12.5 ps at FF | release-1.1 150ff0b |
-| scan chains balanced within 10% of their mean | longest 1,520 against a mean of 1,519.8 | release-1.1 150ff0b |
-| about 217,000 cells and 24 SRAMs | 397,418 logic cells (8 x 41,993 + 61,474) and 24 SRAMs | release-1.1 150ff0b |
+| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations, no global route overflow | release-1.1 b074ad8 |
+| static IR drop 0.5% in the partition | 0.357% | release-1.1 b074ad8 |
+| static IR drop 2.0% at the top | 1.04% VDD, 1.10% VSS | release-1.1 b074ad8 |
+| static IR drop 2.5% per rail over both levels | 1.38% VDD, 1.46% VSS as sums of measured figures; 1.46% and 1.54% with the unmodeled M6 runs (0.08%) | release-1.1 b074ad8 |
+| flat timing: partition ports within 25 ps of their budgeted slack | all eight runs pass; worst hold at SS 7.4 ps below budget | release-1.1 b074ad8 |
+| partition-port registers within the budgets' skew of the partition's mean (15 ps) | 12.0 ps at SS, 12.8 ps at TT, 13.9 ps at FF | release-1.1 b074ad8 |
+| scan chains balanced within 10% of their mean | longest 1,520 against a mean of 1,519.8 | release-1.1 b074ad8 |
+| about 217,000 cells and 24 SRAMs | 398,103 logic cells (8 x 42,613 + 57,199) and 24 SRAMs | release-1.1 b074ad8 |
 
 The partition and the top are both well over the plan's cell estimates, with `MERGE_DEPTH` at 6,
 the least the specification allows (`runs/bank-trial-synthesis.rst`).
@@ -118,7 +110,7 @@ levels and the four-state reset simulation, and ends with a line `ci: N passed, 
 then on the top, and beside the top's run the scan shift through every chain, flat timing over
 all eight partition copies, the partition-port skew, the Vt mix and the four-state reset
 simulation. `make signoff SIGNOFF_ARGS=--record` also renews the figures of `runs/signoff.csv`.
-From a clean checkout it took 70 minutes on this machine's 15 cores (release 1.1 candidate).
+From a clean checkout it took 63 minutes on this machine's 15 cores (release 1.1).
 
 `make handoff` writes the hand-off views of both levels from their final routed databases, under
 `build/handoff/rop_bank/` and `build/handoff/bytom_rop/`, never into the repository:
@@ -135,7 +127,7 @@ From a clean checkout it took 70 minutes on this machine's 15 cores (release 1.1
 Each file is also a make target of its own. `make pin-plan` writes `doc/pin_plan.rst` from both
 final layouts, which the floorplan check then holds the placed pins to, and `make flat-excerpt`
 writes the excerpt of the flat timing reports (`build/own-checks/flat/excerpt.rst`), which each
-release record keeps under `runs/` (`runs/flat-timing-release-1.1.rst` for the 1.1 candidate).
+release record keeps under `runs/` (`runs/flat-timing-release-1.1.rst` for release 1.1).
 
 Layout targets by level: `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-` and `final-`
 with the suffix `bank` or `top`, then `bank-views`, `bank-skew` and `signoff-bank`. Own checks:
