@@ -34,7 +34,9 @@ Sign-off
   ir drop/VDD pass 1.0391 % (at most 2), 7.27 mV at u_bank7 (420.552, 52.833)
   ir drop/VSS pass 1.1011 % (at most 2), 7.71 mV at u_bank0 (72.792, 201.123)
 
-Release bars (``signoff run --release``, commit 1223ff1, same build)::
+Release bars (``signoff run --release`` on the same build, from commit
+1223ff1, whose changes against b074ad8 are documents, records, the pin plan and
+the renewed figures)::
 
   SIGNOFF PASS rop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS bytom_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
