@@ -114,7 +114,7 @@ $$($(1)_BUILD)/eqcheck/passed: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_NETLIST
 	@$(SYNTH) ref --top $(1) $$(foreach lib,$$(call corner_libs,SS),--lib $$(lib)) --remove-port scan_out \
 	  --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v $$($(1)_RTL) > $$(@D)/ref.log 2>&1 \
 	  || { tail -20 $$(@D)/ref.log; exit 1; }
-	cp -r $$($(1)_BUILD)/synth/stages $$(@D)/in/stages
+	cp -r $$($(1)_BUILD)/synth/hints $$(@D)/in/hints
 	@echo "laypnr: netlist of 3_3_place_gp.odb without scan_out"
 	@CORNER=slow ODB=3_3_place_gp.odb NETLIST=$$(abspath $$(@D))/in/net.v REMOVE_PORTS=scan_out \
 	  $$($(1)_SESSION) flow/common/write_netlist.tcl > $$(@D)/netlist.log 2>&1 \
@@ -131,7 +131,8 @@ $$($(1)_BUILD)/eqcheck/passed: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_NETLIST
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: 'report.json'"; } > $$(@D)/job.yaml

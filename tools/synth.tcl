@@ -27,9 +27,10 @@ foreach macro $::env(MACROS) {
 flow_source $platform/setRC.tcl
 
 # CELLS
-# DFFHQx4 has no scan twin, flops stay LVT, and scan flops and clock gates come only from the
-# RTL or the scan swap.
+# DFFHQx4 has no scan twin, flops stay LVT, scan flops come only from the scan swap, and the one
+# clock gate is the LVT ICGx1.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFF*_ASAP7_75t_SL SDF* ICG* DFFASRHQN*}
+unset_dont_use ICGx1_ASAP7_75t_L
 
 # THRESHOLDS
 # SLVT is capped at 32% of the cells. At the default price of 4% over LVT it takes about half,
@@ -41,6 +42,18 @@ set_layout_estimate -figures {leak_price 0.3}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# CLOCK GATES
+# LVT gates for every group of four or more registers that share an enable, and at most sixteen
+# behind one gate. Registers behind a gate of the RTL get no second one. Port data whose only
+# enable is the port's valid, valid bits, counters, pointers and state stay on the free clock.
+# Synthesis ties each gate's test enable low, and the floorplan step joins it to scan_en.
+set ungated [dict create \
+  rop_bank {u_input.port_op_q* u_input.read_pointer_q* u_input.write_pointer_q* u_window.match_valid_q
+    u_window.acc_pending_q* u_window.slot_valid_q* u_window.pointer_q* u_log.head_valid_q
+    u_log.head_complete_q u_log.stage_valid_q u_log.stage_cas_q u_drain.index_q* u_drain.done_q}]
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 16 -not_behind_gates \
+  -except [dict get $ungated $top]
 
 # DESIGN
 set sources {}
@@ -60,4 +73,5 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 4 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
+write_hints $out_dir/hints
 write_netlist $out_dir/$top.v

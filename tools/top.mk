@@ -26,7 +26,15 @@ TOP_VIEWS = $(BANK_VIEWS)/rop_bank.lef $(BANK_VIEWS)/rop_bank_slow.lib $(BANK_VI
 
 # SYNTHESIS
 # The partitions stay instances, timed by their slow view. The commands are those of
-# tools/synth.tcl with the partition's view read after the macros.
+# tools/synth.tcl with the partition's view read after the macros. TOP_UNGATED names the
+# registers whose only enable is a port in the same cycle, which keep a data select, and the
+# valid bits, counters, pointers and state that share an enable.
+TOP_UNGATED = u_texture_pipe.stage1_data* u_writeback.wb_data* u_writeback.wb_last u_writeback.out_valid \
+  u_return_fifo.ret_data* u_return_fifo.out_valid g_mouth*.u_mouth.return_data* \
+  g_mouth*.u_mouth.drain_write_slot* g_mouth*.u_mouth.drain_read_slot* \
+  g_mouth*.u_mouth.u_resolver.sample* g_mouth*.u_mouth.u_resolver.final_sample \
+  u_tile.clear_index* u_load.beat_count* u_writeback.beat_count*
+
 $(TOP_BUILD)/stamps/synth.md5: FORCE
 	$(call stamp,$(bytom_rop_RTL) $(bytom_rop_SDC) $(TOP_VIEWS) tools/top.mk,echo $(bytom_rop_RTL) $(THREADS); $(SYNTH) --version)
 
@@ -37,7 +45,9 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.md5 $(TOP_VIEWS)
 	  $(foreach lef,$(TOP_LEFS),'read_lef $(lef)') \
 	  'flow_source $(PLATFORM_DIR)/setRC.tcl' \
 	  'set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG* DFFASRHQN*}' \
+	  'unset_dont_use ICGx1_ASAP7_75t_L' \
 	  'set_register_policy keep' 'set_keep_registers' 'set_design_rules -same_polarity' \
+	  'set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 16 -not_behind_gates -except {$(TOP_UNGATED)}' \
 	  'read_rtl -top bytom_rop $(bytom_rop_RTL)' \
 	  'read_sdc -read_dir /opt/signoff $(bytom_rop_SDC)' \
 	  'synthesize -stages $(@D)/stages' \
@@ -46,6 +56,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.md5 $(TOP_VIEWS)
 	  'report_estimate > $(@D)/estimate.txt' \
 	  'report_checks -path_count 4 > $(@D)/paths.txt' \
 	  'write_register_record -flat $(@D)/registers.tsv' \
+	  'write_hints $(@D)/hints' \
 	  'write_netlist $@' > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst)' $(@D)/results.txt
 
