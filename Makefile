@@ -3,6 +3,7 @@
 rop_bank_RTL = rtl/common/rop_pkg.sv \
                rtl/common/rop_sram_128x64.sv \
                rtl/common/rop_sram_64x64.sv \
+               rtl/common/rop_clock_gate.sv \
                rtl/bank/rop_int_alu.sv \
                rtl/bank/rop_over_channel.sv \
                rtl/bank/rop_blend_alu.sv \
@@ -70,6 +71,7 @@ include tools/checks.mk
 include tools/scan.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/power.mk
 
 # FLOORPLAN CHECK OF THE PARTITION
 .PHONY: check-floorplan-bank

@@ -4,6 +4,7 @@
     "rtl/common/rop_pkg.sv",
     "rtl/common/rop_sram_128x64.sv",
     "rtl/common/rop_sram_64x64.sv",
+    "rtl/common/rop_clock_gate.sv",
     "rtl/bank/rop_int_alu.sv",
     "rtl/bank/rop_over_channel.sv",
     "rtl/bank/rop_blend_alu.sv",
@@ -33,7 +34,6 @@
     "top": "bytom_rop_tb",
     "files": [
       "rtl/common/rop_reset_sync.sv",
-      "rtl/common/rop_clock_gate.sv",
       "rtl/top/rop_reset_fanout.sv",
       "rtl/top/rop_ingress.sv",
       "rtl/top/rop_decode.sv",

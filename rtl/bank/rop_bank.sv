@@ -4,8 +4,8 @@ module rop_bank #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,    // chains are stitched after placement
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out,
@@ -101,6 +101,7 @@ module rop_bank #(
   ) u_window (
     .clk                     (clk),
     .reset_n                 (reset_n_q),
+    .scan_en                 (scan_en),
     .candidate_valid         (candidate_valid),
     .candidate_op            (candidate_op),
     .advance                 (advance),
@@ -156,6 +157,7 @@ module rop_bank #(
   rop_op_log u_log (
     .clk                 (clk),
     .reset_n             (reset_n_q),
+    .scan_en             (scan_en),
     .append_valid        (append_valid),
     .append_opcode       (append_opcode),
     .append_entry        (append_entry),
@@ -178,6 +180,7 @@ module rop_bank #(
   );
 
   // EXECUTE
+  logic             read_enable;
   logic [127:0]     read_data;
   logic             write_enable;
   logic [6:0]       write_address;
@@ -203,6 +206,7 @@ module rop_bank #(
     .issue_forward           (issue_forward),
     .issue_from_sram         (issue_from_sram),
     .issue_preselect         (issue_preselect),
+    .read_enable             (read_enable),
     .read_data               (read_data),
     .sram_data               (sram_data),
     .write_enable            (write_enable),
@@ -251,7 +255,6 @@ module rop_bank #(
 
   // DATA SRAM READ PORT
   // The read is made on the edge an op enters match and again on every edge it is held there.
-  logic       read_enable;
   logic [6:0] read_address;
 
   assign read_enable = drain_read || (advance ? candidate_valid : (match_valid && !drain_pending));
@@ -261,6 +264,7 @@ module rop_bank #(
   // Samples 0 and 1 sit in the low SRAM and samples 2 and 3 in the high one, at the same address.
   rop_sram_128x64 u_sram_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data[63:0]),
@@ -271,6 +275,7 @@ module rop_bank #(
 
   rop_sram_128x64 u_sram_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data[127:64]),

@@ -5,6 +5,7 @@ module rop_merge_window #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // OP ENTERING MATCH
   input  logic             candidate_valid,
@@ -89,21 +90,26 @@ module rop_merge_window #(
 
   // WINDOW ENTRIES
   logic [ENTRIES-1:0] valid_q;
-  logic [6:0]         pixel_q [ENTRIES];
   logic [127:0]       value_q [ENTRIES];
   logic [ENTRIES-1:0] acc_pending_q;
+  logic [3:0]         slot_valid_q [ENTRIES];
+  logic [6:0]         log_count_q [ENTRIES];
+
+  // The entries write these arrays element by element, each on its gated clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [6:0]         pixel_q [ENTRIES];
   logic [3:0]         acc_opcode_q [ENTRIES];
   logic [3:0]         acc_mask_q [ENTRIES];
   logic [127:0]       acc_q [ENTRIES];
-  logic [3:0]         slot_valid_q [ENTRIES];
   logic [3:0][15:0]   slot_tag_q [ENTRIES];
   logic [3:0][1:0]    slot_sample_q [ENTRIES];
   logic [3:0]         slot_prefix_valid_q [ENTRIES];
   logic [3:0][31:0]   slot_prefix_q [ENTRIES];
-  logic [6:0]         log_count_q [ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic               allocated_valid_q;  // an entry was allocated at the last edge
   logic [ENTRIES-1:0] allocated_q;
+  logic [ENTRIES-1:0] free_q;             // lowest free entry, one-hot
   logic               window_room_q;
   logic [3:0]         pointer_q;          // round-robin start
 
@@ -146,7 +152,7 @@ module rop_merge_window #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && candidate_valid) begin
       match_op_q <= candidate_op;
     end
   end
@@ -353,11 +359,23 @@ module rop_merge_window #(
   // so an op whose read was made on the write edge still finds it.
   logic [ENTRIES-1:0] release_entry;
   logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] free_next;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       release_entry[i] = valid_q[i] && !acc_pending_q[i] && (log_count_q[i] == '0) && !exec_onehot[i] && !result_onehot[i] && !(hit[i] && m_go);
       valid_next[i] = (valid_q[i] && !release_entry[i]) || (allocate && allocate_onehot[i]);
+    end
+  end
+
+  // NEXT FREE ENTRY
+  always_comb begin
+    free_next = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!valid_next[i]) begin
+        free_next = '0;
+        free_next[i] = 1'b1;
+      end
     end
   end
 
@@ -369,6 +387,7 @@ module rop_merge_window #(
       window_room_q <= 1'b1;
       allocated_valid_q <= 1'b0;
       allocated_q <= '0;
+      free_q <= ENTRIES'(1);
       for (int i = 0; i < ENTRIES; i++) begin
         slot_valid_q[i] <= '0;
         log_count_q[i] <= '0;
@@ -378,6 +397,7 @@ module rop_merge_window #(
       window_room_q <= valid_next != '1;
       allocated_valid_q <= allocate;
       allocated_q <= allocate_onehot;
+      free_q <= free_next;
       for (int i = 0; i < ENTRIES; i++) begin
         if (new_acc && target_onehot[i]) begin
           acc_pending_q[i] <= 1'b1;
@@ -394,8 +414,19 @@ module rop_merge_window #(
   end
 
   // ENTRY DATA
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
+  // An entry is clocked while it is valid and while it is the next free one, so the entry that
+  // a match allocates takes its fields on the allocating edge.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    rop_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_q[i] || free_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (allocate && allocate_onehot[i]) begin
         pixel_q[i] <= m_pixel;
       end
@@ -419,8 +450,13 @@ module rop_merge_window #(
           end
         end
       end
+    end
+  end
 
-      // The fill uses the read made for the allocating op, one edge after allocation.
+  // ENTRY VALUE
+  // The fill uses the read made for the allocating op, one edge after allocation.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (allocated_valid_q && allocated_q[i]) begin
         value_q[i] <= sram_data;
       end else if (result_onehot[i]) begin

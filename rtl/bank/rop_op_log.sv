@@ -2,6 +2,7 @@
 module rop_op_log (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        append_valid,
   input  logic [3:0]  append_opcode,
   input  logic [3:0]  append_entry,
@@ -166,6 +167,7 @@ module rop_op_log (
 
   rop_sram_64x64 u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_pointer_q),
     .read_data     (read_data),

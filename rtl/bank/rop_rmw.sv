@@ -21,6 +21,7 @@ module rop_rmw (
   input  logic [127:0]     issue_preselect,
 
   // DATA SRAM
+  input  logic             read_enable,
   input  logic [127:0]     read_data,
   output logic [127:0]     sram_data,
   output logic             write_enable,
@@ -40,10 +41,21 @@ module rop_rmw (
 );
 
   // REGISTERED SRAM DATA
+  logic         sram_read_q;   // a read was made at the last edge
   logic [127:0] sram_data_q;
 
   always_ff @(posedge clk) begin
-    sram_data_q <= read_data;
+    if (!reset_n) begin
+      sram_read_q <= 1'b0;
+    end else begin
+      sram_read_q <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sram_read_q) begin
+      sram_data_q <= read_data;
+    end
   end
 
   assign sram_data = sram_data_q;
@@ -94,12 +106,14 @@ module rop_rmw (
   logic [127:0] new_value;
 
   always_ff @(posedge clk) begin
-    if (issue_forward) begin
-      old_value <= new_value;
-    end else if (issue_from_sram) begin
-      old_value <= read_data;
-    end else begin
-      old_value <= issue_preselect;
+    if (issue_valid) begin
+      if (issue_forward) begin
+        old_value <= new_value;
+      end else if (issue_from_sram) begin
+        old_value <= read_data;
+      end else begin
+        old_value <= issue_preselect;
+      end
     end
   end
 
@@ -135,7 +149,6 @@ module rop_rmw (
   end
 
   // RESULT REGISTER
-  // Loaded on every edge to keep an enable mux off the execute loop. The valid bit qualifies it.
   logic [127:0] result_q;
   logic       result_valid_q;
   logic [3:0] result_entry_q;
@@ -150,9 +163,11 @@ module rop_rmw (
   end
 
   always_ff @(posedge clk) begin
-    result_q <= new_value;
-    result_entry_q <= exec_entry_q;
-    result_pixel_q <= exec_pixel_q;
+    if (exec_valid_q) begin
+      result_q <= new_value;
+      result_entry_q <= exec_entry_q;
+      result_pixel_q <= exec_pixel_q;
+    end
   end
 
   // OUTPUTS
