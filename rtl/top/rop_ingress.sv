@@ -38,9 +38,13 @@ module rop_ingress #(
   assign frag_ready = ready_q & rst_n;
   assign transfer = frag_valid & frag_ready;
 
+  // The port register loads whenever ready is high, so that frag_valid drives
+  // no clock gate.
   always_ff @(posedge clk) begin
-    port_data <= frag_data;
-    port_class <= frag_class;
+    if (ready_q) begin
+      port_data <= frag_data;
+      port_class <= frag_class;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -65,6 +65,7 @@ module rop_issue
   logic                               reserved_last;   // a reservation not yet in reserved
   logic                               reserve_free;
   logic                               reserve;
+  logic                               issue_load;      // a valid bit is set at this edge
 
   // ISSUE CHECK
   // Credit and reservation state is kept in flops that say "non-zero" and
@@ -125,8 +126,10 @@ module rop_issue
   end
 
   // ISSUE REGISTER
-  // Only the valid bits depend on the issue decision. The fields follow the
-  // head every cycle, and the mouths look at them only beside a valid bit.
+  // The mouths look at the fields only beside a valid bit, so they load only
+  // when a valid bit is set.
+  assign issue_load = frag_go | broadcast_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= 4'h0;
@@ -138,22 +141,24 @@ module rop_issue
   end
 
   always_ff @(posedge clk) begin
-    lane_bank <= frag_lane_bank;
-    lane_mask <= frag_coverage;
-    lane_return <= frag_atomic ? first_live : 4'h0;
-    op_full_mask <= broadcast_full;
-    if (broadcast_select) begin
-      op_opcode <= broadcast_opcode;
-      op_index <= broadcast_index;
-      op_tag <= 16'h0000;
-      op_operand <= broadcast_operand;
-      op_compare <= 32'h0000_0000;
-    end else begin
-      op_opcode <= frag_opcode;
-      op_index <= frag_index;
-      op_tag <= frag_tag;
-      op_operand <= frag_operand;
-      op_compare <= frag_compare;
+    if (issue_load) begin
+      lane_bank <= frag_lane_bank;
+      lane_mask <= frag_coverage;
+      lane_return <= frag_atomic ? first_live : 4'h0;
+      op_full_mask <= broadcast_full;
+      if (broadcast_select) begin
+        op_opcode <= broadcast_opcode;
+        op_index <= broadcast_index;
+        op_tag <= 16'h0000;
+        op_operand <= broadcast_operand;
+        op_compare <= 32'h0000_0000;
+      end else begin
+        op_opcode <= frag_opcode;
+        op_index <= frag_index;
+        op_tag <= frag_tag;
+        op_operand <= frag_operand;
+        op_compare <= frag_compare;
+      end
     end
   end
 

@@ -50,9 +50,13 @@ module rop_load
   assign load_ready = ready_q & rst_n;
   assign accept = load_valid & load_ready;
 
+  // The beat registers load whenever ready is high, so that load_valid drives
+  // no clock gate.
   always_ff @(posedge clk) begin
-    beat_data <= load_data;
-    beat_number <= number_next;
+    if (ready_q) begin
+      beat_data <= load_data;
+      beat_number <= number_next;
+    end
   end
 
   always_ff @(posedge clk) begin

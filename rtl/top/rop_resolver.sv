@@ -136,10 +136,11 @@ module rop_resolver #(
     end
   end
 
-  // The lane data loads every cycle, so send drives no data enables. The east
-  // FIFO writes it only beside lane_valid.
+  // The east FIFO writes the lane data only beside lane_valid.
   always_ff @(posedge clk) begin
-    lane_data <= value;
+    if (send) begin
+      lane_data <= value;
+    end
   end
 
   // WRITEBACK LANE CREDITS

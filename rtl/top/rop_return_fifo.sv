@@ -27,6 +27,7 @@ module rop_return_fifo
   logic [RANK_WIDTH-1:0]                arrivals;
   logic [RET_FIFO_DEPTH-1:0][BANKS-1:0] slot_select;
   logic [RET_FIFO_DEPTH-1:0][47:0]      slot_data;
+  logic [RET_FIFO_DEPTH-1:0]            slot_write;
   logic [47:0]                          first_data;
   logic                                 have_any;
   logic                                 out_valid;
@@ -80,9 +81,17 @@ module rop_return_fifo
     end
   end
 
+  // A slot's enable compares its distance from write_pointer with the number
+  // of arrivals, which keeps the ranks and the select off the gate's path.
+  always_comb begin
+    for (int slot = 0; slot < RET_FIFO_DEPTH; slot++) begin
+      slot_write[slot] = (POINTER_WIDTH'(slot) - write_pointer) < POINTER_WIDTH'(arrivals);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < RET_FIFO_DEPTH; slot++) begin
-      if (slot_select[slot] != '0) begin
+      if (slot_write[slot]) begin
         entry[slot] <= slot_data[slot];
       end
     end

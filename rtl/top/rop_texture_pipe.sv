@@ -10,26 +10,22 @@ module rop_texture_pipe (
 
   logic         stage1_valid;
   logic [255:0] stage1_data;
-  logic         stage1_clk;
   logic         stage2_clk;
 
   // These registers take no reset. The bus has no ready, so a reset would drop
   // beats in flight, and two valid cycles from the neighbor flush the stages.
 
   // STAGE 1
-  rop_clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (tex_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage1_clk)
-  );
-
+  // The valid selects the data on the free clock, because a gate enabled from
+  // the port would clock these registers early and eat into the port budget.
   always_ff @(posedge clk) begin
     stage1_valid <= tex_in_valid;
   end
 
-  always_ff @(posedge stage1_clk) begin
-    stage1_data <= tex_in_data;
+  always_ff @(posedge clk) begin
+    if (tex_in_valid) begin
+      stage1_data <= tex_in_data;
+    end
   end
 
   // STAGE 2

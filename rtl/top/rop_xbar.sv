@@ -35,6 +35,7 @@ module rop_xbar
   logic        west_return;
   logic [95:0] west_word;
   logic [95:0] load_word;
+  logic        op_load;
 
   // LANE SELECT
   // The four lanes of a footprint always name four different banks, so at
@@ -76,17 +77,21 @@ module rop_xbar
   // OP REGISTER
   // The west lanes and the load lane are never valid together, because the
   // west issue gives its credits to the load unit for the whole load phase.
-  // The word is loaded every cycle, so no enable sits on the long lane wires.
+  assign op_load = west_valid | load_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= west_valid | load_valid;
+      op_valid <= op_load;
     end
   end
 
+  // Word loads with the valid
   always_ff @(posedge clk) begin
-    op_data <= load_valid ? load_word : west_word;
+    if (op_load) begin
+      op_data <= load_valid ? load_word : west_word;
+    end
   end
 
 endmodule
