@@ -14,7 +14,12 @@ MODEL_PIPE_pixels := PIXELS=3 SAMPLES=1
 MODEL_PIPE_depth := PIXELS=1 SAMPLES=1 OPS=6
 MODEL_PIPE_live := SAMPLES=1 LOG_WORDS=3 OPS=3 CHECK_LIVENESS=true
 
-.PHONY: model model-python model-order model-pipe
+# The valid_gate run clocks each window entry from its valid alone, which
+# leaves a newly allocated entry with stale fields. It must end in a
+# counterexample, so it is not one of the runs above.
+MODEL_PIPE_valid_gate := GATE_FROM_VALID_ONLY=true
+
+.PHONY: model model-python model-order model-pipe model-pipe-valid-gate
 
 model: model-python model-order model-pipe
 
@@ -24,6 +29,8 @@ model-python:
 model-order: $(MODEL_BUILD)/rop_order.result
 
 model-pipe: $(foreach run,$(MODEL_PIPE_RUNS),$(MODEL_BUILD)/rop_bank_pipe_$(run).result)
+
+model-pipe-valid-gate: $(MODEL_BUILD)/rop_bank_pipe_valid_gate.result
 
 $(MODEL_BUILD)/rop_order.m: $(MODEL_MURPHI)/rop_order.m $(MODEL_ROOT)/model/model.mk
 	mkdir -p $(MODEL_BUILD)
@@ -55,7 +62,7 @@ model-force:
 $(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.bin model-force
 	@rm -f $@
 	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	grep -E 'No error found|error\(s\) found|not hit|states, .* rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'; \
+	grep -E 'No error found|error\(s\) found|Assertion failed|undefined value|invariant .* failed|deadlock|not hit|states, .* rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'; \
 	if [ $$status -eq 124 ]; then echo "$*: FAIL, ran past $(MODEL_SECONDS) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  echo "$*: FAIL, see $(MODEL_BUILD)/$*.log"; exit 1; fi; \

@@ -13,6 +13,7 @@ const
   CAS_COMPARE: 1;
   CAS_VALUE: 0;
   CHECK_LIVENESS: false;  -- checked on a smaller run, because it is slow
+  GATE_FROM_VALID_ONLY: false;  -- entry gate without the next-free pointer, must fail
 
 type
   Pixel: scalarset(PIXELS);
@@ -129,6 +130,7 @@ type
     entries: array[EntryId] of Entry;
     allocated_valid: boolean;
     allocated: EntryId;
+    next_free: 0..WINDOW;     -- next_free_q, WINDOW when every entry is in use
     window_room: boolean;
 
     -- LOG
@@ -237,6 +239,16 @@ begin
   return slots;
 end;
 
+function lowest_free(state: Bank): 0..WINDOW;
+begin
+  for e: EntryId do
+    if !state.entries[e].valid then
+      return e;
+    endif;
+  endfor;
+  return WINDOW;
+end;
+
 function exec_returns(state: Bank): SlotCount;
 begin
   if state.exec.valid then
@@ -305,6 +317,8 @@ var
   allocate: boolean;
   target: EntryId;
   release: array[EntryId] of boolean;
+  gate: array[EntryId] of boolean;
+  value_load: array[EntryId] of boolean;
   issue: Exec;
   issue_entry: EntryId;
   old: Word;
@@ -390,6 +404,7 @@ begin
   endif;
   allocate := go & !hit;
   assert allocate -> free != WINDOW "allocation with a full window";
+  assert allocate -> before.next_free = free "allocation misses the next-free pointer";
   if hit then
     target := hit_entry;
   elsif allocate then
@@ -402,6 +417,14 @@ begin
   if allocate then
     assert before.read_data = executed_value[op.pixel] "speculative read misses the last write of a freed entry";
   endif;
+
+  -- ENTRY CLOCK GATES
+  -- An entry's valid is still 0 in its allocation cycle, so the next-free pointer
+  -- opens the gate of the entry that will be allocated.
+  for e: EntryId do
+    gate[e] := before.entries[e].valid | (!GATE_FROM_VALID_ONLY & before.next_free = e);
+    value_load[e] := (before.allocated_valid & before.allocated = e) | (before.result.valid & before.result.entry = e);
+  endfor;
 
   -- ENTRY FREE DECISION
   for e: EntryId do
@@ -665,30 +688,40 @@ begin
   bank.log_room := bank.reserved <= LOG_WORDS - 2;
 
   -- WINDOW ENTRIES
+  -- Valid, acc_pending, the slot valids and log_count load on every edge. The
+  -- other fields keep their value while the entry's gate is shut.
   for e: EntryId do
     if allocate & free = e then
-      undefine bank.entries[e];
       bank.entries[e].valid := true;
-      bank.entries[e].pixel := op.pixel;
       bank.entries[e].acc_pending := false;
-      bank.entries[e].slots := no_slots();
+      for k: SlotId do
+        bank.entries[e].slots[k].valid := false;
+      endfor;
       bank.entries[e].log_count := 0;
+      if gate[e] then
+        bank.entries[e].pixel := op.pixel;
+      endif;
     endif;
 
     if (new_acc | combine) & target = e then
       assert op.opcode = ADD "order-dependent op in an accumulator";
     endif;
     if new_acc & target = e then
+      if gate[e] then
+        bank.entries[e].acc_opcode := op.opcode;
+        bank.entries[e].acc_mask := op.mask;
+        undefine bank.entries[e].acc;
+        for s: Sample do
+          if op.mask[s] then
+            bank.entries[e].acc[s] := op.operand;
+          endif;
+        endfor;
+        bank.entries[e].slots := single_slots(op);
+      endif;
       bank.entries[e].acc_pending := true;
-      bank.entries[e].acc_opcode := op.opcode;
-      bank.entries[e].acc_mask := op.mask;
-      undefine bank.entries[e].acc;
-      for s: Sample do
-        if op.mask[s] then
-          bank.entries[e].acc[s] := op.operand;
-        endif;
+      for k: SlotId do
+        bank.entries[e].slots[k].valid := op.ret & k = 0;
       endfor;
-      bank.entries[e].slots := single_slots(op);
       bank.entries[e].acc_first := op.seq;
       bank.entries[e].acc_count := 1;
     elsif combine & target = e then
@@ -697,25 +730,30 @@ begin
         k := free_slot(before.entries[e].slots);
         sample := lowest(op.mask);
         bank.entries[e].slots[k].valid := true;
-        bank.entries[e].slots[k].tag := op.tag;
-        bank.entries[e].slots[k].sample := sample;
-        bank.entries[e].slots[k].prefix_valid := before.entries[e].acc_mask[sample];
-        if before.entries[e].acc_mask[sample] then
-          bank.entries[e].slots[k].prefix := before.entries[e].acc[sample];
+        if gate[e] then
+          bank.entries[e].slots[k].tag := op.tag;
+          bank.entries[e].slots[k].sample := sample;
+          bank.entries[e].slots[k].prefix_valid := before.entries[e].acc_mask[sample];
+          if before.entries[e].acc_mask[sample] then
+            bank.entries[e].slots[k].prefix := before.entries[e].acc[sample];
+          endif;
         endif;
       endif;
-      for s: Sample do
-        if op.mask[s] then
-          if before.entries[e].acc_mask[s] then
-            bank.entries[e].acc[s] := apply(op.opcode, before.entries[e].acc[s], op.operand);
-          else
-            bank.entries[e].acc[s] := op.operand;
+      if gate[e] then
+        for s: Sample do
+          if op.mask[s] then
+            if before.entries[e].acc_mask[s] then
+              bank.entries[e].acc[s] := apply(op.opcode, before.entries[e].acc[s], op.operand);
+            else
+              bank.entries[e].acc[s] := op.operand;
+            endif;
+            bank.entries[e].acc_mask[s] := true;
           endif;
-          bank.entries[e].acc_mask[s] := true;
-        endif;
-      endfor;
+        endfor;
+      endif;
       bank.entries[e].acc_count := before.entries[e].acc_count + 1;
     elsif grant_entry & pick = e then
+      -- Only acc_pending and the slot valids are written. The rest is marked idle.
       bank.entries[e].acc_pending := false;
       undefine bank.entries[e].acc_opcode;
       undefine bank.entries[e].acc_mask;
@@ -733,11 +771,13 @@ begin
     endif;
 
     -- The fill uses the read made for the allocating op.
-    if before.allocated_valid & before.allocated = e then
-      assert before.entries[e].valid "fill of a free entry";
-      bank.entries[e].value := before.sram_data;
-    elsif before.result.valid & before.result.entry = e then
-      bank.entries[e].value := before.result.value;
+    if value_load[e] then
+      if before.allocated_valid & before.allocated = e then
+        assert before.entries[e].valid "fill of a free entry";
+        bank.entries[e].value := before.sram_data;
+      else
+        bank.entries[e].value := before.result.value;
+      endif;
     endif;
 
     if release[e] then
@@ -752,6 +792,7 @@ begin
   else
     undefine bank.allocated;
   endif;
+  bank.next_free := lowest_free(bank);
   bank.window_room := exists e: EntryId do !bank.entries[e].valid endexists;
 
   -- MATCH REGISTER AND OP BUFFER
@@ -810,6 +851,7 @@ begin
     bank.entries[e].valid := false;
   endfor;
   bank.allocated_valid := false;
+  bank.next_free := 0;
   bank.window_room := true;
   bank.head.valid := false;
   bank.read_valid := false;
@@ -1000,6 +1042,10 @@ cover "accumulator holds two ops"
 cover "return slot keeps a prefix"
   exists e: EntryId do bank.entries[e].valid & bank.entries[e].acc_pending
     & exists k: SlotId do bank.entries[e].slots[k].valid & bank.entries[e].slots[k].prefix_valid endexists endexists;
+cover "returning add meets the entry that a returning add allocated at the last edge"
+  bank.match_valid & bank.match_op.opcode = ADD & bank.match_op.ret & bank.allocated_valid
+  & bank.exec.valid & bank.exec.entry = bank.allocated & bank.exec.pixel = bank.match_op.pixel
+  & bank.exec.opcode = ADD & bank.exec.slots[0].valid;
 cover "execute forwards the result register" bank.exec.valid & bank.exec.forward;
 cover "execute takes the registered SRAM data" bank.exec.valid & bank.exec.from_sram;
 cover "CAS head waits for its compare word" bank.head.valid & !bank.head.complete;
