@@ -95,8 +95,8 @@ module rop_merge_window #(
   logic [3:0]         slot_valid_q [ENTRIES];
   logic [6:0]         log_count_q [ENTRIES];
 
-  // The entries write these arrays element by element, each on its gated clock.
-  /* verilator lint_off MULTIDRIVEN */
+  // Each entry's registers stand in its own block on its gated clock (ENTRY DATA); these arrays
+  // only gather their outputs.
   logic [6:0]         pixel_q [ENTRIES];
   logic [3:0]         acc_opcode_q [ENTRIES];
   logic [3:0]         acc_mask_q [ENTRIES];
@@ -105,7 +105,6 @@ module rop_merge_window #(
   logic [3:0][1:0]    slot_sample_q [ENTRIES];
   logic [3:0]         slot_prefix_valid_q [ENTRIES];
   logic [3:0][31:0]   slot_prefix_q [ENTRIES];
-  /* verilator lint_on MULTIDRIVEN */
 
   logic               allocated_valid_q;  // an entry was allocated at the last edge
   logic [ENTRIES-1:0] allocated_q;
@@ -426,31 +425,49 @@ module rop_merge_window #(
       .gated_clk   (entry_clk)
     );
 
+    logic [6:0]       entry_pixel_q;
+    logic [3:0]       entry_opcode_q;
+    logic [3:0]       entry_mask_q;
+    logic [127:0]     entry_acc_q;
+    logic [3:0][15:0] entry_slot_tag_q;
+    logic [3:0][1:0]  entry_slot_sample_q;
+    logic [3:0]       entry_prefix_valid_q;
+    logic [3:0][31:0] entry_prefix_q;
+
     always_ff @(posedge entry_clk) begin
       if (allocate && allocate_onehot[i]) begin
-        pixel_q[i] <= m_pixel;
+        entry_pixel_q <= m_pixel;
       end
 
       if (new_acc && target_onehot[i]) begin
-        acc_opcode_q[i] <= m_opcode;
-        acc_mask_q[i] <= m_mask;
-        acc_q[i] <= {4{m_operand}};
-        slot_tag_q[i][0] <= m_tag;
-        slot_sample_q[i][0] <= return_sample;
-        slot_prefix_valid_q[i][0] <= 1'b0;
+        entry_opcode_q <= m_opcode;
+        entry_mask_q <= m_mask;
+        entry_acc_q <= {4{m_operand}};
+        entry_slot_tag_q[0] <= m_tag;
+        entry_slot_sample_q[0] <= return_sample;
+        entry_prefix_valid_q[0] <= 1'b0;
       end else if (combine && target_onehot[i]) begin
-        acc_mask_q[i] <= acc_mask_q[i] | m_mask;
-        acc_q[i] <= merged;
+        entry_mask_q <= entry_mask_q | m_mask;
+        entry_acc_q <= merged;
         for (int k = 0; k < 4; k++) begin
           if (m_return && free_slot[k]) begin
-            slot_tag_q[i][k] <= m_tag;
-            slot_sample_q[i][k] <= return_sample;
-            slot_prefix_valid_q[i][k] <= hit_acc_mask[return_sample];
-            slot_prefix_q[i][k] <= hit_acc[32*return_sample +: 32];
+            entry_slot_tag_q[k] <= m_tag;
+            entry_slot_sample_q[k] <= return_sample;
+            entry_prefix_valid_q[k] <= hit_acc_mask[return_sample];
+            entry_prefix_q[k] <= hit_acc[32*return_sample +: 32];
           end
         end
       end
     end
+
+    assign pixel_q[i] = entry_pixel_q;
+    assign acc_opcode_q[i] = entry_opcode_q;
+    assign acc_mask_q[i] = entry_mask_q;
+    assign acc_q[i] = entry_acc_q;
+    assign slot_tag_q[i] = entry_slot_tag_q;
+    assign slot_sample_q[i] = entry_slot_sample_q;
+    assign slot_prefix_valid_q[i] = entry_prefix_valid_q;
+    assign slot_prefix_q[i] = entry_prefix_q;
   end
 
   // ENTRY VALUE
