@@ -72,6 +72,7 @@ include tools/scan.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/power.mk
+include tools/gating.mk
 
 # FLOORPLAN CHECK OF THE PARTITION
 .PHONY: check-floorplan-bank
@@ -105,6 +106,22 @@ flat-excerpt:
 	python3 scripts/flat_excerpt.py --dir $(FLAT_DIR) --runs "$(FLAT_RUNS)" --tolerance $(FLAT_TOLERANCE) \
 	  --output $(FLAT_EXCERPT)
 
+# CLOCK GATES
+# No gate enable may reach a port in the same cycle, and after the floorplan every test enable
+# comes from scan_en through buffers. gates-synth reads the synthesized netlists as they stand
+# and never starts a synthesis.
+BANK_FINAL_NETLIST = build/rop_bank/results/asap7/rop_bank/base/6_final.v
+TOP_FINAL_NETLIST = build/bytom_rop/results/asap7/bytom_rop/base/6_final.v
+
+.PHONY: gates-synth gates
+gates-synth:
+	python3 scripts/check_gates.py --netlist build/rop_bank/synth/rop_bank.v --top rop_bank
+	python3 scripts/check_gates.py --netlist build/bytom_rop/synth/bytom_rop.v --top bytom_rop
+
+gates: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds
+	python3 scripts/check_gates.py --netlist $(BANK_FINAL_NETLIST) --top rop_bank --joined
+	python3 scripts/check_gates.py --netlist $(TOP_FINAL_NETLIST) --top bytom_rop --joined
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -120,4 +137,4 @@ signoff-top: final-top
 
 signoff:
 	$(MAKE) signoff-bank final-top scan-bank
-	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim
+	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates

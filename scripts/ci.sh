@@ -35,7 +35,7 @@ signoff run signoff/rop_bank.toml --only lock,design,bench,coverage,mutants --ou
 bank_function=$!
 
 # REFERENCE MODEL
-step model python3 -m pytest -q tests/model tests/scripts tests/scan
+step model python3 -m pytest -q tests/model tests/scripts tests/scan tests/power
 
 # PARTITION FLOW THROUGH PLACEMENT
 step place-bank make place-bank
@@ -48,6 +48,9 @@ step views-bank make bank-placed-views
 step synth-top make synth-top BANK_VIEWS=build/rop_bank/placed-views
 step early-top signoff run signoff/bytom_rop.toml -D bank_views=build/rop_bank/placed-views \
   --early build/bytom_rop/synth/bytom_rop.v --out $OUT/top-early
+
+# CLOCK GATE ENABLES
+step gates make gates-synth
 
 # OWN SIMULATIONS
 step reset-four-state make reset-sim
