@@ -6,10 +6,11 @@ from pathlib import Path
 
 # TARGETS
 # The partition's core is sized for 54% at the floorplan, one grid step under it after snapping.
-# Placement adds buffers, and past 65% ASAP7 blocks lose time in legalization. The top's rows keep
-# a third free for the clock tree and the hold buffers that follow placement.
+# Clock gates took the enable multiplexers out of the netlist, which now fills 46 to 48% of the
+# same core. Placement adds buffers, and past 65% ASAP7 blocks lose time in legalization. The
+# top's rows keep a third free for the clock tree and the hold buffers that follow placement.
 PARTITION_UTILIZATION = 0.54
-PARTITION_UTILIZATION_BAND = (0.53, 0.65)
+PARTITION_UTILIZATION_BAND = (0.45, 0.65)
 TOP_ROW_UTILIZATION_MAX = 0.67
 CHANNEL_MAX_UM = 12.0
 MAX_ROUTING_LAYER = {"top": "M7", "partition": "M6"}
@@ -439,14 +440,17 @@ def check_texture(report, layout, masters, banks, spine_bottom, spine_top):
     for net, connections in layout["nets"].items():
         ports = [pin for owner, pin in connections if owner == "PIN"]
         if any(p.startswith("tex_in_") for p in ports):
-            queue = [net]
+            # Stage 1 data sits behind one data select of the valid.
+            hops = 1 if any(p.startswith("tex_in_data") for p in ports) else 0
+            queue = [(net, hops)]
             while queue:
-                current = queue.pop()
+                current, left = queue.pop()
                 for owner, pin in loads.get(current, []):
-                    if is_flop(owner) and pin == "D":
-                        stages[1].add(owner)
-                    elif is_pass(owner) and owner in output_of:
-                        queue.append(output_of[owner])
+                    if is_flop(owner):
+                        if pin == "D":
+                            stages[1].add(owner)
+                    elif owner in output_of and (is_pass(owner) or left > 0):
+                        queue.append((output_of[owner], left if is_pass(owner) else left - 1))
         if any(p.startswith("tex_out_") for p in ports):
             current = net
             while current in driver_of:

@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 source [file dirname [info script]]/summary.tcl
 write_timing_summary $::env(SUMMARY)
 write_layout_summary $::env(SUMMARY)
+write_gating_summary $::env(SUMMARY)
 
 # REPORTS
 set report [file rootname $::env(SUMMARY)]_timing.txt

@@ -2,6 +2,27 @@
 # Each SRAM gets a clock buffer of its own, a copy of the leaf buffer nearest to its clock
 # pins and driven by the same net, so that it is clocked at the depth of the registers. Hung
 # on a leaf net itself, an SRAM slowed the clock edges of that leaf's flops past 60 ps at TT.
+# Only leaves on the free clock serve: behind another register group's clock gate, an SRAM would
+# be clocked only when that group is.
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 940 "clock net [$net getName]: no root within 40 cells"
+}
+
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -10,7 +31,7 @@ foreach inst [$block getInsts] {
   set net [$clock_pin getNet]
   if {$net eq "NULL" || [dict exists $leaves $net]} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && ![behind_gate $net]} {
     dict set leaves $net [$driver getInst]
   }
 }
@@ -21,7 +42,7 @@ foreach inst [$block getInsts] {
 # beside the SRAM, it was the worst point of the static drop, because that rail end is fed
 # from one side only, by a via stack 1.7 um away. Each buffer is placed over the core M5
 # strap pair nearest to its pins instead, and held there once repair has sized it.
-proc place_on_strap {block buffer x y status} {
+proc place_on_strap {block buffer x y status {required 1}} {
   set best_row ""
   set best_distance inf
   foreach row [$block getRows] {
@@ -83,30 +104,58 @@ proc place_on_strap {block buffer x y status} {
       $buffer setOrient [$best_row getOrient]
       $buffer setLocation $left [$row_box yMin]
       $buffer setPlacementStatus $status
-      return
+      return 1
     }
   }
-  utl::error FLW 933 "no free sites over the strap pair at [expr {double($pair_center) / [$block getDefUnits]}] um for [$buffer getName]"
+  set message "no free sites over the strap pair at [expr {double($pair_center) / [$block getDefUnits]}] um for [$buffer getName]"
+  if {$required} {
+    utl::error FLW 933 $message
+  }
+  utl::warn FLW 936 "$message, left in place"
+  return 0
 }
 
 set macro_pins {}
 foreach entry $::macro_clock_pins {
-  lassign $entry inst pin
-  dict lappend macro_pins $inst [$inst findITerm $pin]
+  lassign $entry macro inst pin
+  dict lappend macro_pins $macro [$inst findITerm $pin]
 }
 
+# An SRAM whose clocks come through gates has them hung where the buffer would be, on the net
+# that drives the nearest leaf buffer, so that the gate takes the leaf buffer's place in the
+# tree. Each SRAM clock pin loads 25 fF, on which the inferred ICGx1 clocked the SRAMs 150 ps
+# after the registers at SS; the gates are sized below, once the tree is timed. They switch the
+# SRAM's clock pins, so they take the buffer's place over the straps.
 set count 0
 set buffer_pins {}
+set ::sram_gates {}
 dict for {macro iterms} $macro_pins {
+  set gates {}
+  foreach iterm $iterms {
+    if {[$iterm getInst] ne $macro} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  set pins $iterms
+  if {[llength $gates]} {
+    set pins {}
+    foreach gate $gates {
+      foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$pin getInst] eq $macro} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
   set x 0
   set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
     incr x $pin_x
     incr y $pin_y
   }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
 
   set best ""
   set best_distance inf
@@ -115,8 +164,24 @@ dict for {macro iterms} $macro_pins {
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $leaf
+      set best_net $net
       set best_distance $distance
     }
+  }
+
+  if {[llength $gates]} {
+    foreach iterm $iterms {
+      $iterm connect [[$best findITerm A] getNet]
+    }
+    foreach gate $gates {
+      dict set ::sram_gates $gate $best_net
+    }
+    foreach gate $gates {
+      place_on_strap $block $gate $x $y PLACED
+      dict set buffer_pins $gate [list $x $y]
+    }
+    utl::info FLW 937 "[$macro getName]: clock gates [join [lmap gate $gates {$gate getName}] {, }] on the net of leaf [$best getName]"
+    continue
   }
 
   set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_buffer_$count"]
@@ -158,9 +223,10 @@ foreach inst [$block getInsts] {
   }
   set straps [lsort -integer $straps]
   if {$straps eq "" || ($center_x > [lindex $straps 0] && $center_x < [lindex $straps end])} continue
-  place_on_strap $block $inst $center_x $center_y PLACED
-  dict set buffer_pins $inst [list $center_x $center_y]
-  utl::info FLW 935 "[$inst getName] moved from a rail end onto the strap pair"
+  if {[place_on_strap $block $inst $center_x $center_y PLACED 0]} {
+    dict set buffer_pins $inst [list $center_x $center_y]
+    utl::info FLW 935 "[$inst getName] moved from a rail end onto the strap pair"
+  }
 }
 
 # CONSTRAINTS
@@ -171,10 +237,71 @@ foreach sdc $::env(FLOW_SDC) {
 }
 estimate_parasitics -placement
 
+# SRAM CLOCK GATES
+# Each gate takes the size, and the net among the leaf buffer's input and the input of the buffer
+# ahead of it, whose SRAM clock pin comes nearest the mean late arrival of the flops on that leaf
+# at the slow corner. On the leaf buffer's input the largest gate still clocked the SRAMs 20 to
+# 28 ps after the registers, and the timing view's insertion delay, which the top balances the
+# partition by, follows the latest clock pin.
+set gate_masters [lmap name {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+dict for {gate leaf_net} $::sram_gates {
+  set sum 0.0
+  set flops 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+        incr flops
+      }
+    }
+  }
+  if {!$flops} {
+    utl::error FLW 938 "[$gate getName]: no flops on leaf net [$leaf_net getName]"
+  }
+  set target [expr {$sum / $flops}]
+  set sram_pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set nets {}
+  set net $leaf_net
+  foreach level {1 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {[behind_gate $net] || [$net getFirstOutput] eq "NULL"} break
+    lappend nets $net
+  }
+  set clock_pin [$gate findITerm CLK]
+  set best ""
+  foreach net $nets {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    foreach master $gate_masters {
+      $gate swapMaster $master
+      set arrival [get_property [lindex $sram_pins 0] arrival_max_rise]
+      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set best [list $net $master]
+        set best_arrival $arrival
+      }
+    }
+  }
+  lassign $best net master
+  $clock_pin disconnect
+  $clock_pin connect $net
+  $gate swapMaster $master
+  estimate_parasitics -placement
+  utl::info FLW 939 [format "%s: %s on %s, SRAM clock at %.1f ps against the leaf's flops at %.1f ps" \
+    [$gate getName] [$master getName] [$net getName] $best_arrival $target]
+}
+
 # REPAIR
 repair_timing_helper
 dict for {buffer pins} $buffer_pins {
-  place_on_strap $block $buffer {*}$pins FIRM
+  if {![place_on_strap $block $buffer {*}$pins FIRM 0]} continue
   lassign [$buffer getLocation] buffer_x buffer_y
   utl::info FLW 934 [format "%s (%s) at %.3f %.3f over the strap pair" [$buffer getName] \
     [[$buffer getMaster] getName] [expr {double($buffer_x) / [$block getDefUnits]}] [expr {double($buffer_y) / [$block getDefUnits]}]]

@@ -33,3 +33,32 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 920 "$swapped flops swapped for scan flops"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers. Each gate takes scan_en instead, so
+# that every flop is clocked in shift, and a tie cell that drives nothing else goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 971 "[$inst getName]: test enable on [$net getName], neither tied low nor scan_en"
+    }
+    $test_enable disconnect
+    dict set ties [$driver getInst] $net
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+dict for {tie net} $ties {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 970 "$gates clock gate test enables joined to $::env(SCAN_ENABLE_PORT), [dict size $ties] tie cells freed"
