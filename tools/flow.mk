@@ -158,8 +158,11 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/stamps/c
 cts-$(2): $$($(1)_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
-# Detailed routing starts only from a global route without overflow whose setup and hold,
-# as the hook measured them on the global routes, miss by no more than ROUTE_GATE_PS.
+# Detailed routing starts only from a global route with no gcell edge beyond its real tracks,
+# and whose setup and hold, as the hook measured them on the global routes, miss by no more
+# than ROUTE_GATE_PS. An edge over the capacity that the layer adjustments leave (the congestion
+# report's overflow) passes only where laypnr's GRT-9010 says that every such edge still has free
+# tracks, and the report's overflow is shown.
 ROUTE_GATE_PS ?= 15
 $$($(1)_BUILD)/stamps/grt.md5: FORCE
 	$$(call stamp,$$($(1)_GRT_TCL),$$(call config_sections,$$($(1)_CONFIG),GLOBAL))
@@ -174,7 +177,11 @@ $$($(1)_BUILD)/route_gate.passed: $$($(1)_RESULTS)/5_1_grt.odb
 	@cat $$($(1)_BUILD)/grt_congestion.txt $$($(1)_REPORTS)/5_1_grt_summary.txt
 	@overflow=$$$$(awk '$$$$1 == "Total" { print $$$$NF }' $$($(1)_BUILD)/grt_congestion.txt); \
 	  test -n "$$$$overflow" || { echo "global route gate: no congestion report in the log"; exit 1; }; \
-	  test "$$$$overflow" -eq 0 || { echo "global route gate: overflow $$$$overflow"; exit 1; }
+	  test "$$$$overflow" -eq 0 || ! grep 'GRT-9010' $$($(1)_LOGS)/5_1_grt.log | grep -qv 'all have free tracks' \
+	    || { echo "global route gate: overflow $$$$overflow, edges beyond their tracks"; exit 1; }; \
+	  test "$$$$overflow" -eq 0 || grep -q 'GRT-9010' $$($(1)_LOGS)/5_1_grt.log \
+	    || { echo "global route gate: overflow $$$$overflow and no GRT-9010 account of it"; exit 1; }; \
+	  echo "global route: overflow $$$$overflow over the adjusted capacity, $$$$(grep -c 'GRT-9010' $$($(1)_LOGS)/5_1_grt.log) GRT-9010 lines, all with free tracks"
 	@awk -v limit=-$(ROUTE_GATE_PS) '$$$$1 ~ /_slack_ps$$$$/ && $$$$2 < limit { print "global route gate: " $$$$0; bad = 1 } \
 	  END { exit bad }' $$($(1)_REPORTS)/5_1_grt_summary.txt
 	touch $$@
