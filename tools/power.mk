@@ -12,6 +12,9 @@ POWER_CYCLES ?= 2000
 POWER_MIN_CYCLES = 2000
 POWER_SEED ?= 1
 POWER_JOBS ?= 4
+# The release whose idle figures the run is judged against, with the largest ratio allowed.
+POWER_BASELINE ?= runs/idle-power-release-1.1.json
+POWER_MAX_RATIO ?= 0.5
 FLOW_HOME ?= /opt/orfs/flow
 
 POWER_BANK_NETLIST ?= $(POWER_BUILD)/rop_bank/results/asap7/rop_bank/base/6_final.v
@@ -68,7 +71,8 @@ idle-power: idle-sim
 	  $(foreach file,$(POWER_SRAM_LIBERTY),--sram-liberty $(file)) \
 	  --top bytom_rop=$(POWER_TOP_NETLIST),$(POWER_TOP_SPEF) \
 	  --partition rop_bank=$(POWER_BANK_NETLIST),$(POWER_BANK_SPEF),$(POWER_BANK_VIEW) \
-	  --jobs $(POWER_JOBS) --run "$(POWER_RUN)" --out $(POWER_DIR)
+	  --jobs $(POWER_JOBS) --run "$(POWER_RUN)" --out $(POWER_DIR) \
+	  $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE) --max-ratio $(POWER_MAX_RATIO))
 
 idle-power-tests:
 	python3 -m pytest -q tests/power

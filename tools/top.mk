@@ -125,12 +125,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/stamps/cts.md5
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
-# Detailed routing starts only from a global route whose overflow is at most TOP_ROUTE_OVERFLOW,
-# whose last incremental route after repair leaves no gcell edge beyond its real tracks
-# (laypnr's GRT-9010 then ends "all have free tracks"), and whose slacks on the global routes miss
-# by no more than TOP_ROUTE_GATE_PS.
+# Detailed routing starts only from a global route with no gcell edge beyond its real tracks, at
+# the first route and after repair, and whose slacks on the global routes miss by no more than
+# TOP_ROUTE_GATE_PS. As in the partition, an edge over the capacity that the layer adjustments
+# leave (the congestion report's overflow) passes only where laypnr's GRT-9010 says that every
+# such edge still has free tracks.
 TOP_ROUTE_GATE_PS ?= 15
-TOP_ROUTE_OVERFLOW ?= 0
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/bytom_rop/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/bytom_rop/base
 $(TOP_BUILD)/stamps/grt.md5: FORCE
@@ -146,7 +146,11 @@ $(TOP_BUILD)/route_gate.passed: $(TOP_RESULTS)/5_1_grt.odb
 	@cat $(TOP_BUILD)/grt_congestion.txt $(TOP_REPORTS)/5_1_grt_summary.txt
 	@overflow=$$(awk '$$1 == "Total" { print $$NF }' $(TOP_BUILD)/grt_congestion.txt | tail -1); \
 	  test -n "$$overflow" || { echo "global route gate: no congestion report in the log"; exit 1; }; \
-	  test "$$overflow" -le $(TOP_ROUTE_OVERFLOW) || { echo "global route gate: overflow $$overflow"; exit 1; }
+	  test "$$overflow" -eq 0 || ! grep 'GRT-9010' $(TOP_LOGS)/5_1_grt.log | grep -qv 'all have free tracks' \
+	    || { echo "global route gate: overflow $$overflow, edges beyond their tracks"; exit 1; }; \
+	  test "$$overflow" -eq 0 || grep -q 'GRT-9010' $(TOP_LOGS)/5_1_grt.log \
+	    || { echo "global route gate: overflow $$overflow and no GRT-9010 account of it"; exit 1; }; \
+	  echo "global route: overflow $$overflow over the adjusted capacity"
 	@last=$$(grep 'GRT-9010' $(TOP_LOGS)/5_1_grt.log | tail -1); echo "after repair: $${last:-no edge over its adjusted capacity}"; \
 	  test -z "$$last" || echo "$$last" | grep -q 'all have free tracks' || { echo "global route gate: edges beyond their tracks after repair"; exit 1; }
 	@awk -v limit=-$(TOP_ROUTE_GATE_PS) '$$1 ~ /_slack_ps$$/ && $$2 < limit { print "global route gate: " $$0; bad = 1 } \
