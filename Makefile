@@ -122,6 +122,25 @@ gates: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/re
 	python3 scripts/check_gates.py --netlist $(BANK_FINAL_NETLIST) --top rop_bank --joined
 	python3 scripts/check_gates.py --netlist $(TOP_FINAL_NETLIST) --top bytom_rop --joined
 
+# REGISTER GROUPS
+# The specification's register-group tables, with the clock duty of every group on the sustained
+# workload (the sign-off runs' activity) and on the idle bench (make idle-power), and the share
+# of each level's flops behind a gate, which must reach GATED_MIN_PERCENT. Run after both.
+GATED_MIN_PERCENT ?= 85
+
+.PHONY: gating-tables
+gating-tables:
+	python3 scripts/gating_report.py --netlist build/rop_bank/synth/rop_bank.v \
+	  --registers build/rop_bank/synth/registers.tsv --workload build/signoff/rop_bank/activity/activity.tcl \
+	  --idle $(POWER_DIR)/activity/u_bank0.tcl --idle-netlist $(BANK_FINAL_NETLIST) \
+	  --table doc/register_groups.tsv --level rop_bank --rst doc/register_groups_rop_bank.rst \
+	  --json $(POWER_DIR)/gating_rop_bank.json --min-gated $(GATED_MIN_PERCENT)
+	python3 scripts/gating_report.py --netlist build/bytom_rop/synth/bytom_rop.v \
+	  --registers build/bytom_rop/synth/registers.tsv --workload build/signoff/bytom_rop/activity/activity.tcl \
+	  --idle $(POWER_DIR)/activity/bytom_rop.tcl --idle-netlist $(TOP_FINAL_NETLIST) \
+	  --table doc/register_groups.tsv --level bytom_rop --rst doc/register_groups_bytom_rop.rst \
+	  --json $(POWER_DIR)/gating_bytom_rop.json --min-gated $(GATED_MIN_PERCENT)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -130,11 +149,16 @@ ci:
 # WHOLE SIGN-OFF
 # Both levels to GDS and the partition's run first, since the top's run reads the partition's.
 # The own checks need only the two layouts, so they run beside the top's run, and each of them
-# runs even when another fails.
+# runs even when another fails. The power targets follow the top's run.
 .PHONY: signoff signoff-top
 signoff-top: final-top
 	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) signoff-bank final-top scan-bank
-	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates
+	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates power-targets
+
+# The idle bench reads the top's sign-off parasitics, and the group tables its activity.
+.PHONY: power-targets
+power-targets: signoff-top
+	$(MAKE) -k idle-power gating-tables

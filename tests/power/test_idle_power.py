@@ -15,7 +15,7 @@ sys.path.insert(0, str(SCRIPT.parent))
 import idle_power  # noqa: E402
 
 
-def run(tmp_path, activity="idle.saif", log="idle_pass.log", bank_spef="tiny_bank.spef"):
+def run(tmp_path, activity="idle.saif", log="idle_pass.log", bank_spef="tiny_bank.spef", baseline=None):
     command = [
         sys.executable, str(SCRIPT),
         "--activity", str(CASES / activity),
@@ -33,6 +33,8 @@ def run(tmp_path, activity="idle.saif", log="idle_pass.log", bank_spef="tiny_ban
         "--run", "test case",
         "--out", str(tmp_path),
     ]
+    if baseline:
+        command += ["--baseline", str(CASES / baseline)]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -102,3 +104,19 @@ def test_report_cut_short_fails():
     text = (CASES / "timer_without_clock_row.log").read_text()
     with pytest.raises(idle_power.PowerError, match="missing or cut short"):
         idle_power.parse_report(text, ["u_bank0"])
+
+
+def test_half_of_the_baseline_passes(tmp_path):
+    result = run(tmp_path, baseline="baseline_high.json")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Against an earlier tiny run" in (tmp_path / "idle_power.rst").read_text()
+
+
+def test_more_than_half_of_the_baseline_fails(tmp_path):
+    line = failure(run(tmp_path, baseline="baseline_low.json"))
+    assert "against a later tiny run" in line and "(target at most 50%)" in line
+
+
+def test_baseline_without_block_fails(tmp_path):
+    line = failure(run(tmp_path, baseline="baseline_no_block.json"))
+    assert "no logic figures" in line
