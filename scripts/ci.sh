@@ -54,6 +54,7 @@ step gates make gates-synth
 
 # OWN SIMULATIONS
 step reset-four-state make reset-sim
+step gating-rtl make gating-rtl
 
 for job in top-function:$top_function bank-function:$bank_function; do
   name=${job%%:*}

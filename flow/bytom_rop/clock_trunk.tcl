@@ -86,7 +86,8 @@ foreach half {0 1} {
     set tap_net [trunk_buffer $trunk_master clk_tap_$column [lindex $columns $column] $spine_y $half_net]
     foreach iterm [dict get $sinks $column] {
       $iterm disconnect
-      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] && [string match u_texture_pipe.* [$inst getName]]} {
         $iterm connect $half_net
       } else {
         $iterm connect $tap_net
@@ -98,17 +99,270 @@ foreach half {0 1} {
 }
 
 # TREES
-# The tree builder builds only the nets that it is given, so the gated nets of the clock gates
-# are listed with the taps. Among a tap's sinks the gates drew the partitions' clock pins a level
-# deeper into the tree, 17 ps late, so they wait on the trunk until post_cts.tcl gives them their
-# own branch.
+# Synthesis gives each clock gate that it infers 4 to 16 registers of one group, spread over up
+# to 190 um. Built by the tree builder as trees of their own, such gates' nets got one to five
+# buffer levels each, and the registers below the taps spread over 43 ps at SS; hold repair then
+# took 16,000 buffers and global routing overflowed. Driving its registers itself, even the
+# largest ICG left edges of 27 to 128 ps. So each such gate drives leaf buffers, one for each
+# cluster of its registers whose clock pins span at most ::leaf_span_um, and the gate stands at
+# the centre of its leaves: every gated register is then one gate and one buffer below its tap.
+# The tree builder balances a gate by the tree that stands behind it, and leaves a gated net
+# that it is not given as it stands. Only a gate with more registers, the texture stage 2 gate
+# with 256, gets a tree of its own, built first. The taps' trees are then built once, the gates
+# and leaves are sized, the mean lead of the free registers over the gated ones in each tap is
+# measured, and the flow builds the taps' trees again with that much latency asked of each tap's
+# free registers and partition clock pins, which the tree builder builds as skew. Among a tap's
+# sinks the texture gate drew the partitions' clock pins a level deeper into the tree, 17 ps late,
+# so it waits on the trunk until post_cts.tcl gives it its own branch.
+set ::gate_slew_ps 30.0
+set ::leaf_span_um 20.0
+set split_gates {}
+# The registers of a gate in clusters whose clock pins span at most span database units (width
+# plus height), each split at its median across its longer side.
+proc leaf_clusters {pins span} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $pins] < 2} {
+    return [list $pins]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] [leaf_clusters [lrange $sorted $half end] $span]
+}
+
+set leaf_masters [lmap name {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
 set gated_nets {}
+set leaves {}
+set index 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    incr sinks
+  }
+  if {$sinks > 16} {
+    lappend gated_nets [$net getName]
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  set groups [leaf_clusters $pins [expr {$::leaf_span_um * [$block getDbUnitsPerMicron]}]]
+  set leaf_net [odb::dbNet_create $block clk_gate_leaf_${index}_in]
+  $leaf_net setSigType CLOCK
+  $output disconnect
+  $output connect $leaf_net
+  set gate_x 0
+  set gate_y 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+    set leaf [odb::dbInst_create $block [lindex $leaf_masters 2] clk_gate_leaf_$index]
+    [$leaf findITerm A] connect $leaf_net
+    if {[llength $groups] == 1} {
+      set leaf_output $net
+    } else {
+      set leaf_output [odb::dbNet_create $block clk_gate_leaf_${index}_out]
+      $leaf_output setSigType CLOCK
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $leaf_output
+      }
+    }
+    [$leaf findITerm Y] connect $leaf_output
+    $leaf setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] [expr {$y - [[$leaf getMaster] getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+    lappend leaves $leaf
+    incr gate_x $x
+    incr gate_y $y
+    incr index
+  }
+  set gate_x [expr {$gate_x / [llength $groups]}]
+  set gate_y [expr {$gate_y / [llength $groups]}]
+  $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth]}] [expr {$gate_y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  if {[llength $groups] > 1} {
+    odb::dbNet_destroy $net
+    lappend split_gates $inst
   }
 }
-foreach net $gated_nets {
-  lappend tap_nets [$net getName]
+global_connect
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+utl::info FLW 33 "[llength $gated_nets] gated trees built ahead of the taps"
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tap_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Gate and leaf buffer sizes, with the taps' trees standing so that each gate sees a real edge.
+# A gate with several leaf buffers takes the smallest ICG whose edge at them stays within
+# ::gate_slew_ps.
+set gate_masters [lmap name {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+set gate_sizes {}
+foreach gate $split_gates {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach master $gate_masters {
+    $gate swapMaster $master
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::gate_slew_ps} break
+  }
+  dict incr gate_sizes [[$gate getMaster] getName]
 }
+set sizes {}
+foreach leaf $leaves {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach master $leaf_masters {
+    $leaf swapMaster $master
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::gate_slew_ps} break
+  }
+  dict incr sizes [[$leaf getMaster] getName]
+}
+
+# Leaf delays. Sized for their edges alone, the leaves put their registers 15 to 40 ps after
+# their gates' clock pins, and the mouth registers of one partition spread over 21 ps at SS,
+# against 15 ps allowed each side of the partition's mean. Each leaf then takes the size, among
+# those that keep its edges within ::gate_slew_ps, whose registers' mean arrival after the gate's
+# clock pin comes nearest the median over all leaves.
+proc leaf_delay {leaf pins} {
+  set gate [[[$leaf findITerm A] getNet] getFirstOutput]
+  set start [get_property [get_pins "[[$gate getInst] getName]/CLK"] arrival_max_rise]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins] - $start}
+}
+set leaf_pins {}
+set delays {}
+foreach leaf $leaves {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  dict set leaf_pins $leaf $pins
+  lappend delays [leaf_delay $leaf $pins]
+}
+set delays [lsort -real $delays]
+set median [lindex $delays [expr {[llength $delays] / 2}]]
+set before [format "%.1f to %.1f ps" [lindex $delays 0] [lindex $delays end]]
+set delays {}
+set sizes {}
+foreach leaf $leaves {
+  set pins [dict get $leaf_pins $leaf]
+  set best [$leaf getMaster]
+  set best_error inf
+  foreach master $leaf_masters {
+    $leaf swapMaster $master
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $::gate_slew_ps && $master ne [lindex $leaf_masters end]} continue
+    set error [expr {abs([leaf_delay $leaf $pins] - $median)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $leaf swapMaster $best
+  lappend delays [leaf_delay $leaf $pins]
+  dict incr sizes [$best getName]
+}
+set delays [lsort -real $delays]
+utl::info FLW 40 [format "leaf delays after their gates %s, now %.1f to %.1f ps against a median of %.1f ps" \
+  $before [lindex $delays 0] [lindex $delays end] $median]
+utl::info FLW 35 "[llength $leaves] leaf buffers below the inferred clock gates: [join [lmap {master count} $sizes {list $count $master}] {, }]"
+utl::info FLW 38 "[llength $split_gates] gates with more than one leaf buffer: [join [lmap {master count} $gate_sizes {list $count $master}] {, }]"
+
+# The clock pins below each tap, free (flops and partitions) and behind a gate.
+proc tap_sinks {tap_net} {
+  set free {}
+  set gated {}
+  set queue [list [list [[ord::get_db_block] findNet $tap_net] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net behind
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match *DF* $master]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$behind} {
+          lappend gated $pin
+        } elseif {[[$inst getMaster] isBlock]} {
+          lappend free [list $pin partition]
+        } else {
+          lappend free [list $pin flop]
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+        lappend queue [list [[$inst findITerm Y] getNet] $behind]
+      }
+    }
+  }
+  return [list $free $gated]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+foreach tap_net $tap_nets {
+  lassign [tap_sinks $tap_net] free gated
+  set free_flops [lmap entry $free {if {[lindex $entry 1] ne "flop"} continue; lindex $entry 0}]
+  set lead [expr {[mean_arrival $gated] - [mean_arrival $free_flops]}]
+  if {![llength $gated] || $lead < 0.0} {
+    set lead 0.0
+  }
+  foreach entry $free {
+    lassign $entry pin kind
+    set latency $lead
+    if {$kind eq "partition"} {
+      set latency [expr {$latency + $::partition_pin_latency}]
+    }
+    set_clock_latency $latency $pin
+  }
+  utl::info FLW 34 [format "%s: %d free and %d gated sinks, free registers asked for %.1f ps" $tap_net \
+    [llength $free] [llength $gated] $lead]
+}
+unset_propagated_clock [all_clocks]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"

@@ -4,10 +4,16 @@
 set_wire_rc -clock -layer M5
 
 # PARTITION CLOCK PINS
-# The tree balances a partition's clock pin by the late insertion delay of its timing view, about
-# 12 ps over the mean arrival at the partition's boundary registers (189 against 178 ps at SS), so
-# the boundary registers ran 8 to 14 ps ahead of the mouth registers. Each pin is asked for 12 ps
-# more, which the tree builds as skew, with the tree builder's own option from CTS_TOOL_ARGS.
-set_clock_latency 12 [get_pins u_bank*/clk]
+# The tree balances a partition's clock pin by the late insertion delay of its timing view. In
+# release 1.1 that was about 12 ps over the mean arrival at the partition's boundary registers,
+# and each pin was asked for 12 ps more. With the partition's clock gates the view's delay lies
+# about 10 ps under that mean (the tree placed the pins 203.5 ps ahead of the top's registers
+# against a mean of 213.5 ps at SS), and with 12 ps more the boundary registers ran 17 to 33 ps
+# after the mouth registers; with 10 ps less they stood 0 to 15 ps early, by partition. Each pin
+# is now asked for 15 ps less, which the tree builds as skew with the tree builder's own option
+# from CTS_TOOL_ARGS, so that every partition stands early, and post_cts.tcl delays each pin to
+# the middle of its mouth registers.
+set ::partition_pin_latency -15
+set_clock_latency $::partition_pin_latency [get_pins u_bank*/clk]
 
 source [file join [file dirname [info script]] clock_trunk.tcl]

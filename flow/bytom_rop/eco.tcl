@@ -37,12 +37,14 @@ proc misses {side margin} {
 }
 
 # TAP BALANCE
-# post_cts.tcl sizes a buffer below each tap so that the taps' mean flop arrivals meet, on the
-# placement's wire estimates. The trunk's routes then decide: on one layout its east half
+# post_cts.tcl sizes a driver and delay stages below each tap so that the taps' mean flop
+# arrivals meet, on the placement's wire estimates. The trunk's routes then decide: on one layout its east half
 # reached taps 2 and 3 10 ps after taps 0 and 1, and a mouth register that hangs on another
 # partition's tap stood up to 27 ps from its partition's mean arrival at SS. Here the buffers of
 # each branch that stands more than 3 ps off are sized again, together, so that the mean late
-# arrival of its flops at SS on the extracted layout comes nearest the mean over the four taps.
+# arrival of its flops at SS on the extracted layout comes nearest the mean over the four taps:
+# the driver within its edge limit and the delay stages ahead of it, with one more delay stage
+# where sizing leaves the branch more than 3 ps early (clock_taps.tcl).
 source [file join [file dirname [info script]] clock_taps.tcl]
 proc late_mean {pins} {
   set sum 0.0
@@ -66,23 +68,59 @@ foreach root $::tap_roots {
   }
 }
 
-# The sizes of a branch's buffers that bring its mean nearest the target, tried together.
-proc size_stages {stages pins target best_name} {
-  upvar $best_name best
-  if {![llength $stages]} {
-    set error [expr {[late_mean $pins] - $target}]
-    if {abs($error) < abs([lindex $best 0])} {
-      set best [list $error [lmap stage $::sizing {$stage getMaster}]]
+# PARTITION CLOCK PINS
+# cts_pre.tcl asks the partitions' clock pins to be early. On the extracted layout their boundary
+# registers then stood 5 to 25 ps before the middle of their mouth registers' arrivals, by
+# partition, and the skew rule allows 15 ps each side. Each partition more than 2 ps early gets
+# a delay buffer at its clock pin, the size whose pin arrival plus the partition's own mean
+# register arrival (from its views) comes nearest that middle at SS, unless even the fastest
+# buffer would leave it farther off than it stands.
+set clock_file [open $::env(BANK_VIEWS)/rop_bank_slow_clock.txt]
+set bank_mean [dict get [read $clock_file] register_clock_late_mean_ps]
+close $clock_file
+
+# Both corners are loaded here, so a pin's early arrival is the fast corner's, and the offsets are
+# taken on the slow corner's late arrivals, the partition's mean included. With the same 5%
+# derates on both sides they are the rule's midway offsets times 1.05.
+proc late_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# The clock pins of the top's flops on a partition's port paths, through any logic, as the skew
+# rule takes them.
+proc port_register_clocks {bank} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells [$bank getName]]] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk scan_en} || [string match scan_* $port]} continue
+    if {[get_property $pin direction] eq "output"} {
+      set cells [get_fanout -from $pin -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $pin -startpoints_only -only_cells]
     }
-    return
+    foreach cell $cells {
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      if {![get_property $cell is_sequential]} continue
+      dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "is_clock == 1"]
+    }
   }
-  set stage [lindex $stages 0]
-  set original [$stage getMaster]
-  foreach master $::stage_masters {
-    $stage swapMaster $master
-    size_stages [lrange $stages 1 end] $pins $target best
+  dict values $found
+}
+
+set early_banks {}
+foreach bank [[ord::get_db_block] getInsts] {
+  if {![[$bank getMaster] isBlock]} continue
+  set times [lmap pin [port_register_clocks $bank] {late_arrival $pin}]
+  if {![llength $times]} {
+    utl::error FLW 956 "ECO: no top register on the port paths of [$bank getName]"
   }
-  $stage swapMaster $original
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  set offset [expr {$middle - [late_arrival [get_pins [$bank getName]/clk]] - $bank_mean}]
+  utl::info FLW 954 [format "ECO: %s boundary registers %+.1f ps from the middle of its %d port registers" \
+    [$bank getName] [expr {-$offset}] [llength $times]]
+  if {$offset > 2.0} {
+    dict set early_banks $bank $offset
+  }
 }
 
 set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
@@ -90,34 +128,72 @@ set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
 utl::info FLW 950 "ECO: setup misses $setup_misses, hold misses $hold_misses on the extracted layout"
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 
-if {$setup_misses || $hold_misses || [llength $rebalance]} {
+if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_banks]} {
   remove_fillers
   global_route -start_incremental
-  foreach root $rebalance {
-    set pins [dict get $branch_pins $root]
-    set ::sizing {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match ${root}_stage_* [$inst getName]]} {
-        lappend ::sizing $inst
+  dict for {bank offset} $early_banks {
+    set iterm [$bank findITerm clk]
+    set net [$iterm getNet]
+    set clock_pin [get_pins [$bank getName]/clk]
+    set target [expr {[late_arrival $clock_pin] + $offset}]
+    set delay_net [odb::dbNet_create [ord::get_db_block] "clk_delay_[$bank getName]"]
+    $delay_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $delay_net
+    set stage [odb::dbInst_create [ord::get_db_block] [lindex $::delay_masters 0] "clk_delay_[$bank getName]"]
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $delay_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $stage setLocation $pin_x $pin_y
+    $stage setPlacementStatus PLACED
+    set best ""
+    foreach master $::delay_masters {
+      $stage swapMaster $master
+      set error [expr {abs([late_arrival $clock_pin] - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
       }
     }
-    set before [lmap stage $::sizing {[$stage getMaster] getName}]
-    set best [list [expr {[late_mean $pins] - $tap_target}] [lmap stage $::sizing {$stage getMaster}]]
-    size_stages $::sizing $pins $tap_target best
-    foreach stage $::sizing master [lindex $best 1] {
-      if {[$stage getMaster] ne $master} {
-        $stage swapMaster $master
-        foreach iterm [$stage getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
+    if {$best_error >= $offset} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $delay_net
+      utl::info FLW 955 [format "ECO: %s clock pin kept, since the fastest delay buffer would leave it %.1f ps off" \
+        [$bank getName] $best_error]
+      continue
+    }
+    $stage swapMaster $best
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 955 [format "ECO: %s clock pin behind %s, %+.1f ps from its target" [$bank getName] \
+      [$best getName] [expr {[late_arrival $clock_pin] - $target}]]
+  }
+  global_connect
+  foreach root $rebalance {
+    set pins [dict get $branch_pins $root]
+    lassign [branch_stages $root] driver delays
+    set before [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}]
+    set error [size_branch $root $pins $tap_target late_mean]
+    if {$error < -3.0 && [llength $delays] < 2} {
+      add_delay $root [expr {[llength $delays] + 1}]
+      detailed_placement
+      global_connect
+      set error [size_branch $root $pins $tap_target late_mean]
+    }
+    lassign [branch_stages $root] driver delays
+    foreach stage [concat $delays [list $driver]] {
+      foreach iterm [$stage getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
         }
       }
     }
-    utl::info FLW 952 [format "ECO: %s now %.1f ps against %.1f ps, %s from %s to %s" $root \
-      [late_mean $pins] $tap_target [join [lmap stage $::sizing {$stage getName}] " and "] [join $before " and "] \
-      [join [lmap stage $::sizing {[$stage getMaster] getName}] " and "]]
+    utl::info FLW 952 [format "ECO: %s now %.1f ps against %.1f ps, %s from %s" $root [late_mean $pins] $tap_target \
+      [join [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}] " > "] [join $before " > "]]
   }
   set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
   set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
@@ -138,6 +214,15 @@ if {$setup_misses || $hold_misses || [llength $rebalance]} {
   read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
 }
 write_timing_summary $::env(REPORTS_DIR)/5_4_eco_after.txt
+
+# The branches as they stand on the extracted layout, with their edges at SS.
+set report [open $::env(REPORTS_DIR)/5_4_eco_tap_branches.txt w]
+foreach root $::tap_roots {
+  set line [branch_line $root [dict get $branch_pins $root] late_mean $tap_target]
+  utl::info FLW 953 "ECO: $line"
+  puts $report $line
+}
+close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

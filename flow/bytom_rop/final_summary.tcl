@@ -15,6 +15,7 @@ foreach corner $::env(CORNER) {
 source [file dirname [info script]]/../common/summary.tcl
 write_timing_summary $::env(SUMMARY)
 write_layout_summary $::env(SUMMARY)
+write_gating_summary $::env(SUMMARY)
 
 # REPORTS
 set report [file rootname $::env(SUMMARY)]_timing.txt

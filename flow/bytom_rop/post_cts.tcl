@@ -1,13 +1,13 @@
-# TEXTURE CLOCK GATES
-# The tree builder balances the texture stages' clock gates as if they were registers, which put
-# the gated registers about 150 ps after the others at SS. The gates take a copy of the buffer
-# that drives the partitions' clock pins in their tap. That branch is early by the partition's
+# TEXTURE CLOCK GATE
+# The tree builder balances the texture stage 2 clock gate as if it were a register, which put
+# its 256 registers about 150 ps after the others at SS. The gate takes a copy of the buffer
+# that drives the partitions' clock pins in its tap. That branch is early by the partition's
 # insertion delay, which the gate and its own tree take up to within about 10 ps, and the copy
-# keeps the gates' load off the partitions' pins.
+# keeps the gate's load off the partitions' pins.
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_texture_pipe.* [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -56,12 +56,12 @@ estimate_parasitics -placement
 # The tree builder builds each tap's tree on its own, with no common latency. One rebuild left
 # the taps' mean flop arrivals 25 ps apart at SS (518 to 543 ps), and each partition's pins
 # follow their tap, so a mouth register on another tap stood that far from its partition's mean.
-# Each tap, and the texture gates' branch, gets a buffer below its root, sized so that the mean
-# arrival of its flops meets that of the latest tap. A branch that the slowest size leaves more
-# than 4 ps early gets a second buffer.
+# Each tap, and the texture gates' branch, gets a driver below its root, and the latest of the
+# four taps with a BUFx12 there sets the target. Each branch's driver is then sized within its
+# edge limit, and a branch left more than 4 ps early gets a delay stage ahead of its driver, up
+# to two (clock_taps.tcl). The branches' edges at SS are reported.
 source [file join [file dirname [info script]] clock_taps.tcl]
 set roots $::tap_roots
-set stage_masters $::stage_masters
 
 proc branch_mean {pins} {
   set sum 0.0
@@ -71,11 +71,11 @@ proc branch_mean {pins} {
   expr {$sum / [llength $pins]}
 }
 
-proc add_stage {root master index} {
+proc add_driver {root master} {
   set block [ord::get_db_block]
   set output [$root findITerm Y]
   set net [$output getNet]
-  set name "[$root getName]_stage_$index"
+  set name "[$root getName]_stage_1"
   set stage_net [odb::dbNet_create $block ${name}_in]
   $stage_net setSigType CLOCK
   $output disconnect
@@ -89,9 +89,10 @@ proc add_stage {root master index} {
 }
 
 set branch_pins [branch_flop_pins $roots]
+set nominal [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach root $roots {
   dict set before $root [branch_mean [dict get $branch_pins $root]]
-  dict set stages $root [list [add_stage [$block findInst $root] [lindex $stage_masters 0] 1]]
+  add_driver [$block findInst $root] $nominal
 }
 global_connect
 estimate_parasitics -placement
@@ -100,29 +101,22 @@ set target 0.0
 foreach root [lrange $roots 0 3] {
   set target [expr {max($target, [branch_mean [dict get $branch_pins $root]])}]
 }
+set report [open $::env(REPORTS_DIR)/4_tap_branches.txt w]
 foreach root $roots {
   set pins [dict get $branch_pins $root]
-  while 1 {
-    set stage [lindex [dict get $stages $root] end]
-    set best ""
-    foreach master $stage_masters {
-      $stage swapMaster $master
-      set error [expr {[branch_mean $pins] - $target}]
-      if {$best eq "" || abs($error) < abs($best_error)} {
-        set best $master
-        set best_error $error
-      }
-    }
-    $stage swapMaster $best
-    if {$best_error > -4.0 || [llength [dict get $stages $root]] >= 2} break
-    dict lappend stages $root [add_stage $stage [lindex $stage_masters 0] 2]
+  set error [size_branch $root $pins $target branch_mean]
+  foreach index {1 2} {
+    if {$error > -4.0} break
+    add_delay $root $index
     global_connect
     estimate_parasitics -placement
+    set error [size_branch $root $pins $target branch_mean]
   }
-  utl::info FLW 37 [format "%s: %d flops, mean arrival %.1f ps, %.1f ps after %s, against %.1f ps" $root \
-    [llength $pins] [dict get $before $root] [branch_mean $pins] \
-    [join [lmap stage [dict get $stages $root] {[$stage getMaster] getName}] " and "] $target]
+  set line [branch_line $root $pins branch_mean $target]
+  utl::info FLW 37 "[format %.1f [dict get $before $root]] ps before: $line"
+  puts $report $line
 }
+close $report
 
 # REPAIR
 repair_timing_helper

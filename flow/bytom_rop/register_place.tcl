@@ -163,12 +163,17 @@ utl::info FLW 27 "$held registers of [join $west_stages {, }] held at the west e
 
 # TEXTURE STAGES
 # Stage 1 is found forward from tex_in, stage 2 backward from tex_out, each register with the x of
-# its pin, so that the columns below keep the bit order of the pins.
+# its pin, so that the columns below keep the bit order of the pins. Stage 1 data sits behind the
+# valid's data select.
 set stage1 {}
 set stage2 {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[string match tex_in_* $name]} {
+  if {[string match tex_in_data* $name]} {
+    foreach inst [registers_behind_cell [$bterm getNet] $registers] {
+      dict set stage1 [$inst getName] [list [lindex [pin_center $bterm] 0] $inst]
+    }
+  } elseif {[string match tex_in_* $name]} {
     foreach inst [registers_after [$bterm getNet] $registers] {
       dict set stage1 [$inst getName] [list [lindex [pin_center $bterm] 0] $inst]
     }

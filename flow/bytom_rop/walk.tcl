@@ -42,6 +42,29 @@ proc registers_after {net registers} {
   return $found
 }
 
+# Registers behind one logic cell that a net reaches through buffers and inverters, such as the
+# data select in front of a register.
+proc registers_behind_cell {net registers} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $registers [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      set outputs [signal_iterms $inst OUTPUT]
+      if {[llength $outputs] != 1} continue
+      if {[is_pass_through $inst]} {
+        lappend queue [[lindex $outputs 0] getNet]
+      } else {
+        lappend found {*}[registers_after [[lindex $outputs 0] getNet] $registers]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # The register that drives a net through buffers and inverters, or nothing.
 proc register_before {net registers} {
   while {$net ne "NULL"} {

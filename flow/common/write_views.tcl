@@ -34,3 +34,23 @@ if {$::env(CORNER) eq "slow"} {
   }
   close $pins
 }
+
+# CLOCK ARRIVAL
+# The mean arrival at the registers' clock pins, midway between early and late and late alone, to
+# which the top balances the partition's boundary registers. It is measured with the partition's own
+# constraints, whose driving cell on the clock port stands for the top's clock buffer, as the
+# partition's skew check measures it.
+foreach sdc $::env(CLOCK_SDC) {
+  read_sdc $sdc
+}
+set sum 0.0
+set late_sum 0.0
+set pins [all_registers -clock_pins -edge_triggered]
+foreach pin $pins {
+  set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+}
+set clock_file [open $::env(VIEWS)/${design}_$::env(CORNER)_clock.txt w]
+puts $clock_file [format "register_clock_mean_ps %.1f" [expr {$sum / [llength $pins]}]]
+puts $clock_file [format "register_clock_late_mean_ps %.1f" [expr {$late_sum / [llength $pins]}]]
+close $clock_file
