@@ -246,7 +246,7 @@ $$($(1)_BUILD)/views/$(1).lef: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/stamp
 	@for corner in fast typical slow; do \
 	  echo "laypnr: $(1) views, $$$$corner corner"; \
 	  CORNER=$$$$corner ODB=6_final.odb SPEF=$$($(1)_RESULTS)/6_final.spef VIEWS=$$(@D) SDC=$$(@D)/$(1)_views.sdc \
-	    $$($(1)_SESSION) flow/common/write_views.tcl > $$(@D)/$$$$corner.log 2>&1 \
+	    CLOCK_SDC="$$(abspath $$($(1)_MODE_SDC_func))" $$($(1)_SESSION) flow/common/write_views.tcl > $$(@D)/$$$$corner.log 2>&1 \
 	    || { tail -20 $$(@D)/$$$$corner.log; exit 1; }; \
 	done
 
@@ -271,7 +271,7 @@ $$($(1)_BUILD)/placed-views/$(1).lef: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD
 	@for corner in fast typical slow; do \
 	  echo "laypnr: $(1) placed views, $$$$corner corner"; \
 	  CORNER=$$$$corner ODB=3_place.odb SPEF= VIEWS=$$(@D) SDC=$$(@D)/$(1)_views.sdc \
-	    $$($(1)_SESSION) flow/common/write_views.tcl > $$(@D)/$$$$corner.log 2>&1 \
+	    CLOCK_SDC="$$(abspath $$($(1)_MODE_SDC_func))" $$($(1)_SESSION) flow/common/write_views.tcl > $$(@D)/$$$$corner.log 2>&1 \
 	    || { tail -20 $$(@D)/$$$$corner.log; exit 1; }; \
 	done
 

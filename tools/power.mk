@@ -4,7 +4,7 @@
 # and the sign-off command's TT parasitics are read and never rebuilt from here.
 POWER_BUILD ?= build
 POWER_DIR ?= $(POWER_BUILD)/own-checks/power
-POWER_RUN ?= build folder $(POWER_BUILD)
+POWER_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null), build folder $(POWER_BUILD)
 POWER_PERIOD_PS ?= 889
 POWER_WINDOW_CYCLE ?= 512
 POWER_CYCLES ?= 2000
