@@ -136,7 +136,7 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
     set net [$iterm getNet]
     set clock_pin [get_pins [$bank getName]/clk]
     set target [expr {[late_arrival $clock_pin] + $offset}]
-    set delay_net [odb::dbNet_create [ord::get_db_block] "clk_delay_[$bank getName]"]
+    set delay_net [odb::dbNet_create [ord::get_db_block] "clk_delay_[$bank getName]_out"]
     $delay_net setSigType CLOCK
     $iterm disconnect
     $iterm connect $delay_net
