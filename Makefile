@@ -158,7 +158,8 @@ signoff:
 	$(MAKE) signoff-bank final-top scan-bank
 	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates power-targets
 
-# The idle bench reads the top's sign-off parasitics, and the group tables its activity.
+# The idle bench reads the top's sign-off parasitics, and the group tables the bench's activity,
+# so they run in turn, and the tables run even when the idle target is missed.
 .PHONY: power-targets
 power-targets: signoff-top
-	$(MAKE) -k idle-power gating-tables
+	@status=0; $(MAKE) idle-power || status=1; $(MAKE) gating-tables || status=1; exit $$status

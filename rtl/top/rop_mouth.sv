@@ -61,6 +61,9 @@ module rop_mouth
   logic                                   drain_full;     // every slot holds a pixel
   logic                                   empty_next;
   logic                                   single_next;
+  logic                                   draining;       // a tile's drain beats are on their way
+  logic                                   draining_next;
+  logic                                   pixel_expected; // a pixel may reach the resolver in this cycle
   logic [6:0]                             drain_beats;
   logic                                   drain_last_beat; // drain_beats is 127
   logic                                   drain_pop;
@@ -129,9 +132,11 @@ module rop_mouth
   // is full, so it loads the bank port on every edge while the buffer is not
   // full, whether a beat arrives or not. Its enable then comes from flops
   // alone, and bank_drain_valid drives no data enables.
+  // The slots load only while the tile drains, so that they hold still
+  // between tiles.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DRAIN_SLOTS_AT_MOUTH; slot++) begin
-      if (drain_write_slot[slot] && !drain_full) begin
+      if (drain_write_slot[slot] && !drain_full && draining) begin
         drain_entry[slot] <= bank_drain_data;
       end
     end
@@ -209,6 +214,23 @@ module rop_mouth
     end
   end
 
+  // DRAIN WINDOW
+  // draining is set by the DRAIN operation that leaves for the bank, some
+  // cycles before its first beat can return, and cleared by the tile's last
+  // beat. pixel_expected also covers the pixels still waiting in the slots.
+  assign draining_next = (bank_op_valid && bank_op_data[OPW_OPCODE_LSB +: 4] == OP_DRAIN)
+                         || (draining && !(bank_drain_valid && drain_last_beat));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      pixel_expected <= 1'b0;
+    end else begin
+      draining <= draining_next;
+      pixel_expected <= draining_next || (drain_count_next != '0);
+    end
+  end
+
   // DRAIN COUNT
   // The last beat of a tile is flagged as the count reaches 127, so the bank's
   // drain valid reaches drained through one gate.
@@ -244,8 +266,9 @@ module rop_mouth
     .clk         (clk),
     .rst_n       (rst_n),
     .sample_mode (mode),
-    .pixel_valid (pixel_valid),
-    .pixel_data  (pixel_data),
+    .pixel_valid    (pixel_valid),
+    .pixel_expected (pixel_expected),
+    .pixel_data     (pixel_data),
     .pop         (drain_pop),
     .lane_valid  (lane_out_valid),
     .lane_data   (lane_out_data),

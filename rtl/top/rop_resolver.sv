@@ -6,6 +6,7 @@ module rop_resolver #(
   input  logic         rst_n,
   input  logic         sample_mode,
   input  logic         pixel_valid,
+  input  logic         pixel_expected, // registered: a pixel may arrive in this cycle
   input  logic [127:0] pixel_data,   // sample s in [32 s +: 32]
   output logic         pop,          // the pixel is done with
   output logic         lane_valid,
@@ -83,8 +84,9 @@ module rop_resolver #(
     end
   end
 
+  // Between tiles no pixel can arrive, and the stage holds still.
   always_ff @(posedge clk) begin
-    if (stage_open) begin
+    if (stage_open && pixel_expected) begin
       for (int channel = 0; channel < 4; channel++) begin
         for (int index = 0; index < 4; index++) begin
           if (channel_mode[channel]) begin
