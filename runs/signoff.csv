@@ -8,19 +8,19 @@ bytom_rop,bench_tile_turnaround_cycles,272
 bytom_rop,bench_workload_end_ns,2810
 bytom_rop,bench_workload_start_ns,15
 bytom_rop,bench_writeback_rate,1
-bytom_rop,cell_area_um2,8840.71
+bytom_rop,cell_area_um2,8790.62
 bytom_rop,core_area_um2,125224
 bytom_rop,die_area_um2,125491
 bytom_rop,excepted_endpoints,2
 bytom_rop,exceptions,4
-bytom_rop,hold_slack_ns,0.008899
+bytom_rop,hold_slack_ns,0.009639
 bytom_rop,max_delays_ns,0.3
 bytom_rop,period_ns,0.889
-bytom_rop,power_mw,364.57
-bytom_rop,setup_slack_ns,0.031121
-bytom_rop,synth_cells,44020
-bytom_rop,timed_endpoints,63570
-bytom_rop,wire_length_um,811952
+bytom_rop,power_mw,198.501
+bytom_rop,setup_slack_ns,0.028148
+bytom_rop,synth_cells,31363
+bytom_rop,timed_endpoints,65472
+bytom_rop,wire_length_um,766712
 rop_bank,bench_atomic_latency_cycles,10
 rop_bank,bench_atomic_stream_rate,0.557
 rop_bank,bench_cycles,5341
@@ -30,15 +30,15 @@ rop_bank,bench_tile_turnaround_cycles,272
 rop_bank,bench_workload_end_ns,2810
 rop_bank,bench_workload_start_ns,15
 rop_bank,bench_writeback_rate,1
-rop_bank,cell_area_um2,5966.02
+rop_bank,cell_area_um2,5721.25
 rop_bank,core_area_um2,10749.5
 rop_bank,die_area_um2,11202.1
 rop_bank,excepted_endpoints,0
 rop_bank,exceptions,3
-rop_bank,hold_slack_ns,0.013019
+rop_bank,hold_slack_ns,0.013754
 rop_bank,period_ns,0.889
-rop_bank,power_mw,41.4312
-rop_bank,setup_slack_ns,0.026187
-rop_bank,synth_cells,35489
-rop_bank,timed_endpoints,22129
-rop_bank,wire_length_um,240849
+rop_bank,power_mw,22.1266
+rop_bank,setup_slack_ns,0.010461
+rop_bank,synth_cells,31678
+rop_bank,timed_endpoints,22529
+rop_bank,wire_length_um,226396
