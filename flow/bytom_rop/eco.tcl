@@ -73,8 +73,9 @@ foreach root $::tap_roots {
 # registers then stood 5 to 25 ps before the middle of their mouth registers' arrivals, by
 # partition, and the skew rule allows 15 ps each side. Each partition more than 2 ps early gets
 # a delay buffer at its clock pin, the size whose pin arrival plus the partition's own mean
-# register arrival (from its views) comes nearest that middle at SS, unless even the fastest
-# buffer would leave it farther off than it stands.
+# register arrival (from its views) comes nearest that middle at SS, or the pin moves to the net
+# ahead of its leaf buffer, alone or behind such a buffer, or stays, whichever comes nearest.
+set ::partition_delay_masters [concat $::delay_masters $::driver_masters]
 set clock_file [open $::env(BANK_VIEWS)/rop_bank_slow_clock.txt]
 set bank_mean [dict get [read $clock_file] register_clock_late_mean_ps]
 close $clock_file
@@ -131,47 +132,6 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_banks]} {
   remove_fillers
   global_route -start_incremental
-  dict for {bank offset} $early_banks {
-    set iterm [$bank findITerm clk]
-    set net [$iterm getNet]
-    set clock_pin [get_pins [$bank getName]/clk]
-    set target [expr {[late_arrival $clock_pin] + $offset}]
-    set delay_net [odb::dbNet_create [ord::get_db_block] "clk_delay_[$bank getName]_out"]
-    $delay_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $delay_net
-    set stage [odb::dbInst_create [ord::get_db_block] [lindex $::delay_masters 0] "clk_delay_[$bank getName]"]
-    [$stage findITerm A] connect $net
-    [$stage findITerm Y] connect $delay_net
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    $stage setLocation $pin_x $pin_y
-    $stage setPlacementStatus PLACED
-    set best ""
-    foreach master $::delay_masters {
-      $stage swapMaster $master
-      set error [expr {abs([late_arrival $clock_pin] - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $master
-        set best_error $error
-      }
-    }
-    if {$best_error >= $offset} {
-      $iterm disconnect
-      $iterm connect $net
-      odb::dbInst_destroy $stage
-      odb::dbNet_destroy $delay_net
-      utl::info FLW 955 [format "ECO: %s clock pin kept, since the fastest delay buffer would leave it %.1f ps off" \
-        [$bank getName] $best_error]
-      continue
-    }
-    $stage swapMaster $best
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 955 [format "ECO: %s clock pin behind %s, %+.1f ps from its target" [$bank getName] \
-      [$best getName] [expr {[late_arrival $clock_pin] - $target}]]
-  }
-  global_connect
   foreach root $rebalance {
     set pins [dict get $branch_pins $root]
     lassign [branch_stages $root] driver delays
@@ -195,6 +155,70 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
     utl::info FLW 952 [format "ECO: %s now %.1f ps against %.1f ps, %s from %s" $root [late_mean $pins] $tap_target \
       [join [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}] " > "] [join $before " > "]]
   }
+  # The partition pins, once the taps' buffers are sized. A buffer alone adds at least 19 ps, so
+  # the pin may also move to the net ahead of its leaf buffer, alone or behind a buffer: the
+  # choice that comes nearest the target is kept.
+  dict for {bank offset} $early_banks {
+    set times [lmap pin [port_register_clocks $bank] {late_arrival $pin}]
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    set clock_pin [get_pins [$bank getName]/clk]
+    set offset [expr {$middle - [late_arrival $clock_pin] - $bank_mean}]
+    if {$offset <= 2.0} continue
+    set target [expr {[late_arrival $clock_pin] + $offset}]
+    set iterm [$bank findITerm clk]
+    set net [$iterm getNet]
+    set nets [list $net]
+    set leaf [[$net getFirstOutput] getInst]
+    if {[$leaf findITerm A] ne "NULL" && ![string match clk_tap_* [$leaf getName]]} {
+      lappend nets [[$leaf findITerm A] getNet]
+    }
+    set delay_net [odb::dbNet_create [ord::get_db_block] "clk_delay_[$bank getName]_out"]
+    $delay_net setSigType CLOCK
+    set stage [odb::dbInst_create [ord::get_db_block] [lindex $::partition_delay_masters 0] "clk_delay_[$bank getName]"]
+    [$stage findITerm Y] connect $delay_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $stage setLocation $pin_x $pin_y
+    $stage setPlacementStatus PLACED
+    set best [list [expr {abs($offset)}] $net ""]
+    foreach source $nets {
+      $iterm disconnect
+      $iterm connect $source
+      set error [expr {abs([late_arrival $clock_pin] - $target)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $source ""]
+      }
+      $iterm disconnect
+      $iterm connect $delay_net
+      [$stage findITerm A] connect $source
+      foreach master $::partition_delay_masters {
+        $stage swapMaster $master
+        set error [expr {abs([late_arrival $clock_pin] - $target)}]
+        if {$error < [lindex $best 0]} {
+          set best [list $error $source $master]
+        }
+      }
+      [$stage findITerm A] disconnect
+    }
+    lassign $best error source master
+    $iterm disconnect
+    if {$master eq ""} {
+      $iterm connect $source
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $delay_net
+    } else {
+      [$stage findITerm A] connect $source
+      $stage swapMaster $master
+      $iterm connect $delay_net
+    }
+    foreach changed [list $net $source] {
+      if {[$changed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
+    utl::info FLW 955 [format "ECO: %s clock pin %.1f ps early, now on %s%s, %+.1f ps from its target" [$bank getName] \
+      $offset [$source getName] [expr {$master eq "" ? "" : " behind [$master getName]"}] [expr {[late_arrival $clock_pin] - $target}]]
+  }
+  global_connect
   set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
   set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
   if {$setup_misses} {
