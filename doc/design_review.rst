@@ -10,7 +10,12 @@ of the top, which went to a reviewer with no part in the change, given only
 the requirements and the changed plan. Rows U1 to U6 come from a review of the
 rewritten partition-port skew rule, given in the same way to a reviewer with
 no part in it, with only the requirements and the changed section of the
-specification. Every fix below is now part of the
+specification. Rows P1 to P4 come from the review of the release 1.2 plan for
+clock power, and rows G1 to G16 from a review of the specification's clock
+gating section before the RTL was changed, given to a reviewer with no part in
+it, with only the requirements and that section. The G rows give each finding
+in short, as it was taken into the section; the review graded no severity for
+them, so that column is left empty. Every fix below is now part of the
 specification.
 
 Runs named ``test=...`` are runs of the top-level testbench, named by their
@@ -367,3 +372,175 @@ routed design that has not been made yet.
        are timed in shift by the partition's shift budgets (minimum delays of
        -15 ps) and by flat timing in shift at SS and FF.
      - Flat timing in shift mode (release 1.1 run).
+   * - P1
+     - An atomic add of +1 to a pixel holding 10, then +2 to the same pixel a
+       cycle later. The first allocates a free entry at the end of its match
+       cycle, but an entry gated only by its registered valid is not clocked
+       then, so it turns valid with stale fields. Returns 10 and 10 and a
+       final 12, against 10, 11 and 13.
+     - high
+     - An entry is gated from its registered valid or the registered next
+       free pointer ``free_q``, chosen a cycle ahead, so the entry being
+       allocated is clocked. Hit, allocate and combine stay data selects. The
+       specification lists every entry field with its clock, writer and
+       cycle.
+     - ``test=hazards`` and ``test=atomics``; the directed gating tests
+       ``p1_pair``, ``p1_chain`` and ``p1_window`` on the RTL and both
+       netlists (a copy of the RTL with each entry gated from its valid
+       alone fails the directed tests with 1,608 errors, the first an
+       unknown ``op_credit`` while the pixels are written); the pipeline
+       Murphi model with the entry enables, whose variant gated from the
+       valid alone fails in 4 rules.
+   * - P2
+     - An isolated add on a pixel holding 5 after an empty cycle. A data
+       register gated by the valid that it is later read behind keeps the
+       previous pixel's 9, so execute returns 9 and writes 10, against 5 and
+       6.
+     - high
+     - Each data group is enabled by the valid loaded into its stage with it
+       (the D input of the stage's valid flop, qualified by advance), named in
+       the register-group tables.
+     - ``test=atomics`` and ``test=reset``; the directed gating tests
+       ``p2_isolated`` and ``p2_reset`` on the RTL and both netlists.
+   * - P3
+     - Gating the mouths' return and drain data by the valid that arrives with
+       them ends ``ret_valid`` and ``drain_valid`` at gate enables, whose clock
+       pins lead their registers by 40 to 60 ps, which the partition's own
+       run cannot see.
+     - medium
+     - No gate enable comes from a port in the same cycle. Those registers
+       keep a data select.
+     - ``make gates-synth`` in CI and ``make gates`` on the final netlists
+       (no enable reaches an input port); flat timing in all eight contexts.
+   * - P4
+     - The plan's scan line still gave the first estimate of four top chains
+       of about 1,200 flops.
+     - low
+     - Gates are not scan flops, so the chains keep their built lengths, 36
+       of about 1,520 at the top and four of about 1,330 in each partition.
+     - The scan shift simulation through every chain, with the gates' test
+       enables on ``scan_en``.
+   * - G1
+     - The section did not say where each SRAM port's enable comes from, nor
+       how much of the cycle it has ahead of a gate's early clock.
+     -
+     - The SRAM port table names each enable and its source registers (the
+       data read from the drain, the op buffer and match through the advance
+       decision, the writes from ``result_valid_q`` and ``stage_valid_q``, the
+       log read from its count and the head's issue grant). The worst enable
+       slack at every gate is reported for each corner.
+     - The partition's final summary (gating setup and hold slack) and its
+       sign-off timing.
+   * - G2
+     - The entry value's enable must cover the result write-back as well as
+       the fill, and the fill must come exactly one edge after allocation.
+     -
+     - ``value`` has its own gate, enabled by the registered fill
+       (``allocated_valid_q`` with ``allocated_q[i]``) or the registered
+       result (``result_valid_q`` with ``result_entry_q``).
+     - ``test=hazards``; the directed gating tests ``p1_window`` and
+       ``s2_held``.
+   * - G3
+     - ``free_q`` adds a path from the allocation decision to a register
+       that feeds the entry gates, which the budget did not cover.
+     -
+     - ``free_q`` is a register computed from registered state and this
+       cycle's allocation, and its gate enables are timed like any other.
+     - Partition setup at SS in the flow and in sign-off.
+   * - G4
+     - ``free_q`` after reset was not given, and an all-zero pointer would
+       leave no entry clocked for the first allocation.
+     -
+     - ``free_q`` resets to entry 0, one-hot.
+     - ``test=reset``; the directed gating test ``p2_reset``; the four-state
+       reset simulation.
+   * - G5
+     - The gates add clock latency in the partition, which moves the port
+       budgets' reference and the top's balance.
+     -
+     - Latency and skew are reported against release 1.1 in the run record,
+       and the top's tree asks the partition pins for the offset that the
+       new view gives.
+     - The skew rule and flat timing in all eight contexts.
+   * - G6
+     - The tree below the entry gates and the balance of gated against free
+       registers were not described.
+     -
+     - The partition's tree is built by the tree builder from the clock port
+       with every gate in it; the spread of the registers' arrival and the
+       gates' lead are reported.
+     - The partition's sign-off clocks check and final summary.
+   * - G7
+     - The port rule and the data-enable rule overlap for the port registers;
+       the section did not say which wins, nor give the enable as a formula.
+     -
+     - The port rule comes first. Elsewhere a stage's enable is its advance
+       and the valid loaded with the data. ``scripts/check_gates.py`` checks
+       the port rule on both netlists.
+     - ``make gates-synth`` and ``make gates``.
+   * - G8
+     - Registers that keep their value by a select inside a loop (the old
+       value) and the execute registers gated by ``issue_valid`` were not
+       named.
+     -
+     - Both are named in the register-group table with their enables.
+     - The partition's setup at SS.
+   * - G9
+     - Gated data registers have no reset, so an enable must never be
+       unknown after reset.
+     -
+     - Every enable comes from registers that are reset, and the section says
+       so.
+     - The four-state reset simulation.
+   * - G10
+     - Gates inferred by synthesis have their test enable tied, which would
+       leave their registers unclocked in shift.
+     -
+     - The floorplan joins every gate's test enable to ``scan_en``.
+     - ``make gates`` (every test enable from ``scan_en`` through buffers)
+       and the scan shift simulation through every chain.
+   * - G11
+     - Data ports that now hold their last value between valids change what
+       the ports show when no valid is set.
+     -
+     - The port contract stays: control signals are exact each cycle, and
+       data is defined only while its valid is set, as the interface note
+       says.
+     - The locked bench's twelve runs.
+   * - G12
+     - The targets and the expected saving were not derived, and the SRAM
+       figure is an estimate of the model.
+     -
+     - The section derives the saving from the group table and states the
+       SRAM figure as an estimate.
+     - The sign-off power at both levels and the idle bench.
+   * - G13
+     - No sequential comparison of release 1.1 and 1.2 shows that gating
+       changed no function.
+     -
+     - Equivalence of each netlist against its own RTL (gates as enables),
+       the locked bench on both levels and the directed gating tests. A
+       sequential comparison of the two releases' RTL was not made and is
+       listed as open.
+     - Open.
+   * - G14
+     - The SRAM macros' own enable pins must keep their enables when the
+       clock pins are gated.
+     -
+     - Each port's enable drives both its gate and the macro's enable pin.
+       Both gates of an SRAM hang on one net of the free clock.
+     - ``make gates`` (no gate behind another) and gate-level simulation in
+       sign-off.
+   * - G15
+     - A changed RTL needs every level rebuilt and signed off again.
+     -
+     - Release 1.2 is built and signed off from a clean clone.
+     - The release run.
+   * - G16
+     - The gates' lead was given as a single figure; the section should give
+       the worst case, count in flops, list the RTL gates, and say how the
+       test enable is budgeted.
+     -
+     - The section gives the measured mean lead, the gated share in flops and
+       the RTL gates, and times the test enables with the enables.
+     - The final summaries of both levels.

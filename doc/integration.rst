@@ -9,17 +9,15 @@ one reset ``rst_n``. What is seen at the ports is specified in the Bytom-ROP
 interface note, and these notes give what the chip needs to place, feed,
 clock and time the block.
 
-The figures are from the release 1.1 run of commit b074ad8 (run record
-"Release 1.1"), which built partition layout 5 (the flow of layout 4 with the
--30 ps port budgets of commit 6caf01d) and the top from a clean checkout. The
-top's layout of that run has the power grid, clock trunk, texture band and
-balanced scan chains of the specification, with narrow M7 straps between the
-texture tracks, writeback and tile load pins alternating on the east edge, M5
-straps every 5.13 um and the clock taps balanced again on the extracted layout.
-Each figure names its run, by run record and
-commit, or by the report of that layout. A few figures come only from a whole
-sign-off run of the top, and those are taken from the release 1.1 run, which
-rebuilds both levels from a clean checkout.
+Release 1.2 (commit 73eb4ce) adds clock gates at both levels and changes no
+port, pin, outline, power grid or level name. Every figure that release 1.2
+moved is taken from the release 1.2 run of commit 73eb4ce (run record
+"Release 1.2"), which rebuilt both levels from a clean checkout. The outline,
+pins and power grid are those of the release 1.1 run of commit b074ad8 (run
+record "Release 1.1"), which built partition layout 5 and the top with the
+power grid, clock trunk, texture band and balanced scan chains of the
+specification, and their figures keep that run. Each figure names its run, by
+run record and commit, or by the report of that layout.
 
 Outline and orientation
 -----------------------
@@ -48,7 +46,7 @@ partition die                      105.840 x 105.840 um (11,202.1 um2)         r
 partition core                     103.680 um square, 4 rows (1.08 um) inside  release 1.1 run, b074ad8 (layout 5)
                                    the die on every side
 partition rows                     384 rows of 1,920 sites                     release 1.1 run, b074ad8 (layout 5)
-partition utilization              53.0% at the start, 63.5% placed            release 1.1 run, b074ad8 (layout 5)
+partition utilization              48.9% at the start, 61.2% placed            release 1.2 run, 73eb4ce
 top utilization                    78.7%, partitions included                  release 1.1 run, b074ad8
 =================================  ==========================================  ====================================
 
@@ -63,18 +61,19 @@ south, y = 0.270 um    ``u_bank4``  ``u_bank5``  ``u_bank6``  ``u_bank7``  MX
 x (um)                 19.872       135.648      251.856      367.632
 =====================  ===========  ===========  ===========  ===========  ===========
 
-Hold buffers are counted by instance in each final layout. Hold repair put
-2,856 into the top after the clock tree and 2,218 at global route. The ECO
-stage on the routed layout found no hold miss (hold at FF read +9.1 ps on the
-extracted layout) and added none, and the final layout keeps 5,073, against
-4,796 in release 1.0. The partition's flow repairs hold to a 15 ps margin,
-and layout 5 keeps 2,857, against 1,506 on layout 3 in release 1.0.
+Hold buffers are counted by instance in each final layout. In the release
+1.2 run hold repair put 7,004 into the top after the clock tree and 3,856 at
+global route. The ECO stage found one hold miss on the extracted layout,
+repaired hold there to a 10 ps margin (407 endpoints) and added 4,225, and
+the final layout keeps 14,999, against 5,073 in release 1.1. The partition's
+flow repairs hold to a 15 ps margin, and its final layout keeps 6,040,
+against 2,857 on layout 5 in release 1.1.
 
 =======================  ============  ============  ==============================================
 Level                    Placed cells  Hold buffers  Run
 =======================  ============  ============  ==============================================
-top, its own cells       57,199        5,073         release 1.1 run, b074ad8
-partition, each copy     42,613        2,857         release 1.1 run, b074ad8 (layout 5)
+top, its own cells       54,681        14,999        release 1.2 run, 73eb4ce
+partition, each copy     41,081        6,040         release 1.2 run, 73eb4ce
 =======================  ============  ============  ==============================================
 
 Pin plan
@@ -167,15 +166,15 @@ below no longer hold. (Bump feed points of the release 1.1 run, commit b074ad8.)
 The sign-off power check runs the testbench's sustained workload at the
 typical corner. The supply is 0.70 V, as the drop analysis states. Currents
 are power divided by that voltage. The top's power check counts each
-partition at the 41.43 mW of the partition's own sign-off run, so the top's
+partition at the 22.13 mW of the partition's own sign-off run, so the top's
 own cells and clock tree are the whole block less the eight partitions.
 
 ===========================================  ===========  ==============  =====================================
 Part                                         Power        Current a rail  Run
 ===========================================  ===========  ==============  =====================================
-whole block                                  364.6 mW     521 mA          release 1.1 run, b074ad8
-each partition (eight in the block)          41.4 mW      59 mA           release 1.1 run, b074ad8 (layout 5)
-top's own cells and clock tree (the rest)    33.1 mW      47 mA           release 1.1 run, b074ad8
+whole block                                  198.5 mW     284 mA          release 1.2 run, 73eb4ce
+each partition (eight in the block)          22.1 mW      32 mA           release 1.2 run, 73eb4ce
+top's own cells and clock tree (the rest)    21.5 mW      31 mA           release 1.2 run, 73eb4ce
 ===========================================  ===========  ==============  =====================================
 
 The specification allows 2.5% static drop on each rail in all. The drops of
@@ -187,12 +186,12 @@ of its 20 M6 straps of a rail.
 ==============================  ======  ================  ================  ==================================
 Level                           Limit   VDD               VSS               Run
 ==============================  ======  ================  ================  ==================================
-top, worst at the center line   2.0%    1.04% (7.27 mV)   1.10% (7.71 mV)   release 1.1 run, b074ad8
-of ``u_bank7`` (VDD) and
-``u_bank0`` (VSS)
-partition, worst at the log     0.5%    0.340% (2.38 mV)  0.357% (2.50 mV)  release 1.1 run, b074ad8
-SRAM                                                                        (layout 5)
-sum of the two levels           2.5%    1.38%             1.46%             release 1.1 run, b074ad8
+top, worst in the east end      2.0%    0.735% (5.14 mV)  0.884% (6.19 mV)  release 1.2 run, 73eb4ce
+region, at the clock buffers
+of tap 3 (x = 492.858 um)
+partition, worst at clock leaf  0.5%    0.362% (2.53 mV)  0.258% (1.81 mV)  release 1.2 run, 73eb4ce
+buffers
+sum of the two levels           2.5%    1.10%             1.14%             release 1.2 run, 73eb4ce
 ==============================  ======  ================  ================  ==================================
 
 The sum adds the two worst figures, which lie at different places, so it is
@@ -215,7 +214,9 @@ VSS             1.065%          0.890%          0.954%          0.811%
 ==============  ==============  ==============  ==============  ==============
 
 Release 1.0 is the release run of commit 7849e78 and release 1.1 the release
-1.1 run of commit b074ad8. The top's worst nodes stay outside the band, in
+1.1 run of commit b074ad8. In the release 1.2 run (commit 73eb4ce) the top's
+worst nodes lie in the east end region, at y = 94.5 um (VDD) and 108.81 um
+(VSS), and the worst nodes over the partitions stay outside the band, in
 ``u_bank7`` on VDD and ``u_bank0`` on VSS.
 
 Clock
@@ -226,40 +227,82 @@ along the spine's center line to the middle of the die and splits twice, with
 equal wire on each side, into four taps in the spine, one under the clock pins
 of each partition column. Each tap drives both partitions of its column and
 the top registers nearest to that column, and each partition has its own tree
-below its clock pin. The texture stages' two clock gates are clocked from a
-copy of the buffer that drives the partition clock pins in the tap of
-``u_bank1`` and ``u_bank5``. The trunk's nets are routed on M6 and M7 only,
-and its two halves are matched in length within 5 um. After the tree is
-built, one or two sized buffers below the root of each tap, and one on the
-texture gates' branch, bring the mean arrival of their flops to that of the
-latest tap. The ECO sizes these buffers again on the extracted layout, so that
-each branch more than 3 ps off comes nearest the mean of the four taps' mean
-late arrivals at SS. In the release 1.1 run it resized the buffers of taps 0,
-2 and 3, and the taps' mean late arrivals moved from 569.5 to 593.0 ps to
-578.3 to 583.0 ps against 583.1 ps (its log). The budgets
-of every top port count from the mean clock arrival at the top's registers,
-so the chip's clock tree must balance that mean against the registers of the
-neighbours at every corner.
+below its clock pin. Each clock gate that synthesis inferred drives one leaf
+buffer for each cluster of its registers within 20 um, and the gate and its
+buffers stand among those registers, so every gated register is one gate and
+one buffer below its tap. The texture stage 2 clock gate, the only gate of
+the texture pipe, has its own tree and is clocked from a copy of the buffer
+that drives the partition clock pins in the tap of ``u_bank1`` and
+``u_bank5``. The trunk's nets are routed on M6 and M7 only, and its two
+halves are matched in length within 5 um.
+
+After the tree is built, each tap and the texture gate's branch is driven by
+a buffer sized for its load, with up to two delay stages ahead of it where
+the branch must be later, so that the mean arrival of its flops meets that of
+the latest tap. The ECO sizes these buffers again on the extracted layout, so
+that each branch more than 3 ps off comes nearest the mean of the four taps'
+mean late arrivals at SS. In the release 1.2 run the taps stood at 648.5 to
+656.3 ps and the texture gate's branch at 643.6 ps against 653.2 ps, and the
+ECO resized the buffers of taps 1 and 3 and of the texture gate's branch. Its
+report gives the branches as they were left (release 1.2 run, 73eb4ce):
+
+======================  =====  ======================  ============  ===========  ==========
+Branch                  Flops  Buffers, from the root  Mean late     Driver edge  Worst flop
+                                                       arrival, SS                edge
+======================  =====  ======================  ============  ===========  ==========
+tap 0                   4,053  BUFx2, BUFx8            652.2 ps      13.2 ps      33.6 ps
+tap 1                   1,941  BUFx5, BUFx8            653.0 ps      13.9 ps      31.4 ps
+tap 2                   2,385  BUFx12                  655.8 ps      13.1 ps      30.7 ps
+tap 3                   3,504  BUFx10                  653.1 ps      11.9 ps      29.5 ps
+texture stage 2 gate    256    BUFx4, BUFx4, BUFx8     648.7 ps      22.7 ps      29.2 ps
+======================  =====  ======================  ============  ===========  ==========
+
+In the tree each partition's clock pin is asked for 15 ps earlier than the
+insertion delay of the partition's timing view, so that every partition
+stands early of its mouth registers. The ECO then measures on the extracted
+layout how far each partition's boundary registers stand from the middle of
+the top registers on its port paths, and puts a delay buffer ahead of the
+clock pin where one brings the partition nearer. In the release 1.2 run every
+partition stood early, and four of them got a buffer. The other four stood
+about 5 ps early and kept their pins, since even the fastest delay buffer
+would have left them 16.7 to 17.7 ps off (its log):
+
+===========  ========  ============  ===============================
+Partition    Early by  Delay buffer  Off the target
+===========  ========  ============  ===============================
+``u_bank0``  5.3 ps    none          16.7 ps with the fastest buffer
+``u_bank1``  5.2 ps    none          17.4 ps with the fastest buffer
+``u_bank2``  24.6 ps   BUFx6f        -2.0 ps
+``u_bank3``  14.6 ps   BUFx6f        +8.4 ps
+``u_bank4``  4.8 ps    none          17.1 ps with the fastest buffer
+``u_bank5``  4.9 ps    none          17.7 ps with the fastest buffer
+``u_bank6``  24.2 ps   BUFx4f        +0.6 ps
+``u_bank7``  11.7 ps   BUFx6f        +10.0 ps
+===========  ========  ============  ===============================
+
+The budgets of every top port count from the mean clock arrival at the top's
+registers, so the chip's clock tree must balance that mean against the
+registers of the neighbours at every corner.
 
 =======  ===================  ===================  =======================  ====================
 Corner   Mean at the top's    Range over the       Partition mean           Partition's own tree
          registers            top's registers      arrival, eight copies    (port registers)
 =======  ===================  ===================  =======================  ====================
-SS       546.9 ps             540.0 to 555.8 ps    545.0 to 552.1 ps        168.8 ps
-TT       407.5 ps             400.6 to 416.1 ps    402.2 to 412.6 ps        124.4 ps
-FF       328.1 ps             320.4 to 336.3 ps    321.3 to 333.0 ps        99.1 ps
+SS       613.9 ps             603.6 to 626.4 ps    608.5 to 616.7 ps        212.8 ps
+TT       457.5 ps             448.0 to 469.1 ps    452.2 to 460.9 ps        156.8 ps
+FF       368.0 ps             358.8 to 379.2 ps    363.3 to 372.0 ps        125.1 ps
 =======  ===================  ===================  =======================  ====================
 
 The first three columns are the means and ranges of the project's skew
-script (``make top-skew``) in the release 1.1 run (commit b074ad8), over the
+script (``make top-skew``) in the release 1.2 run (commit 73eb4ce), over the
 top's 12,139 registers, and the mean arrival of each partition copy, which is
 the arrival at its clock pin plus the mean insertion delay of its own flops.
-The script reads the router's own extraction, which puts the top's mean 18 to
-20 ps below the mean of the sign-off report. The parent tree should therefore
+The script reads the router's own extraction, which puts the top's mean 12 to
+14 ps below the mean of the sign-off report. The parent tree should therefore
 take the clock arrival figures of the top's sign-off report, which follow. The
 last column is the mean clock arrival at the partition's port registers from
-its own clock pin, from its sign-off report (release 1.1 run, commit b074ad8,
-layout 5).
+its own clock pin, from its sign-off report (release 1.2 run, commit
+73eb4ce).
 
 The sign-off run gives these mean clock arrivals at the top's 12,139
 registers. The ranges are the midpoints of each register's early and late
@@ -269,34 +312,35 @@ arrival, timed on the sign-off parasitics of the same run:
 Corner   Mean at the top's registers     Range over the       Run
          (sign-off)                      top's registers
 =======  ==============================  ===================  ========================
-SS       566.6 ps                        561.0 to 574.7 ps    release 1.1 run, b074ad8
-TT       425.7 ps                        422.4 to 431.2 ps    release 1.1 run, b074ad8
-FF       345.6 ps                        342.4 to 349.6 ps    release 1.1 run, b074ad8
+SS       628.0 ps                        614.6 to 645.1 ps    release 1.2 run, 73eb4ce
+TT       470.5 ps                        461.1 to 482.9 ps    release 1.2 run, 73eb4ce
+FF       380.5 ps                        371.7 to 392.7 ps    release 1.2 run, 73eb4ce
 =======  ==============================  ===================  ========================
 
 =============================================  ===========  ===========  ===========  ========  ==================================
 Skew figure                                    SS           TT           FF           Limit     Run
 =============================================  ===========  ===========  ===========  ========  ==================================
-port registers, farthest from the mean         8.2 ps       5.4 ps       3.9 ps       44.45 ps  release 1.1 run, b074ad8
+port registers, farthest from the mean         17.1 ps      12.4 ps      12.2 ps      44.45 ps  release 1.2 run, 73eb4ce
 (sign-off, 12,137 registers)
-top port registers, farthest from the mean     8.9 ps       6.4 ps       7.0 ps       30 ps     skew script, release 1.1 run,
-(skew script, 1,194 registers)                                                                  b074ad8
-top port registers, spread (skew script)       14.1 ps      12.8 ps      13.9 ps      60 ps     skew script, release 1.1 run,
-                                                                                                b074ad8
-registers on partition-port paths, farthest    12.0 ps      12.8 ps      13.9 ps      15 ps     skew script, release 1.1 run,
-from their partition's mean arrival                                                             b074ad8
-clock skew, whole tree (sign-off)              13.5 ps                                          release 1.1 run, b074ad8
-clock slew, worst (sign-off, TT)                            26.4 ps                   60 ps     release 1.1 run, b074ad8
+top port registers, farthest from the mean     12.5 ps      8.1 ps       8.0 ps       30 ps     skew script, release 1.2 run,
+(skew script, 1,194 registers)                                                                  73eb4ce
+top port registers, spread (skew script)       17.3 ps      13.7 ps      13.6 ps      60 ps     skew script, release 1.2 run,
+                                                                                                73eb4ce
+registers on partition-port paths, farthest    14.0 ps      14.3 ps      13.7 ps      15 ps     skew script, release 1.2 run,
+from their partition's mean arrival                                                             73eb4ce
+clock skew, whole tree (sign-off)              30.4 ps                                          release 1.2 run, 73eb4ce
+clock slew, worst (sign-off, TT)                            22.5 ps                   60 ps     release 1.2 run, 73eb4ce
 =============================================  ===========  ===========  ===========  ========  ==================================
 
 In the functional mode the sign-off clock check counts 12,137 of the top's
 registers as port registers, so its skew figure is that of the register
 farthest from the mean in the whole tree and not of the 1,194 that the skew
-script takes. That register is ``u_texture_pipe.tex_out_data[168]``, the
-latest, at SS and TT and ``u_load.beat_data[80]``, the latest, at FF. The
-whole-tree skew is the widest spread of the top's registers over the three
-corners, at SS, from ``tex_out_data[168]`` to the earliest register, which on
-the sign-off parasitics is ``g_mouth[3].u_mouth.u_resolver.stage_pixel[115]``.
+script takes. That register is ``g_mouth[3].u_mouth.u_xbar.op_data[95]``,
+the latest, at SS and ``g_mouth[6].u_mouth.drain_entry[112]``, the latest, at
+TT and FF. The whole-tree skew is the widest spread of the top's registers
+over the three corners, at SS, from ``op_data[95]`` in the mouth of
+``u_bank3`` to the earliest register, which on the sign-off parasitics is
+``g_mouth[7].u_mouth.drain_entry[286]``.
 
 The partition budgets count from the partition's mean register arrival.
 Their minimum delays of -30 ps carry 15 ps of skew, by which a top register
@@ -304,24 +348,26 @@ on a port path may be clocked from that mean, and 15 ps of clock variation
 for the derates on the top's clock below the trunk. The skew script therefore
 holds every top register that launches into a data port of a partition, or
 captures from one, within 15 ps of that partition's mean arrival, early or
-late (specification, section "Skew and flat timing"). In the release 1.1 run
-every such register passes. The farthest at SS is
-``g_mouth[6].u_mouth.return_data[38]``, 12.0 ps before the mean of
-``u_bank6``, and at TT and FF ``g_mouth[0].u_mouth.u_xbar.op_data[59]``, 12.8
-and 13.9 ps after the mean of ``u_bank0``. The plan's first rule held these
+late (specification, section "Skew and flat timing"). In the release 1.2 run
+every such register passes. The farthest at SS are
+``g_mouth[2].u_mouth.u_resolver.stage_pixel[30]`` and
+``g_mouth[5].u_mouth.u_xbar.op_data[42]``, 14.0 ps after the means of
+``u_bank2`` and ``u_bank5``, and at TT and FF
+``g_mouth[1].u_mouth.u_xbar.op_data[46]``, 14.3 and 13.7 ps after the mean of
+``u_bank1``. The plan's first rule held these
 registers within 10 ps of each other together with the partition's boundary
 registers, and so counted the partition's own boundary spread a second time.
-The script still prints that spread, 12.9 to 15.7 ps at SS over the eight
+The script still prints that spread, 16.5 to 18.7 ps at SS over the eight
 partitions.
 
 Flat timing judges setup and hold at SS and at FF in both modes, eight runs
 over 2,296 partition ports (2,288 in shift), and a port fails when its flat
-slack falls more than 25 ps below its budgeted slack. In the release 1.1 run
-every run passes. The worst setup port is ``drain_valid`` of ``u_bank5`` at
-SS, 19.1 ps below its budgeted slack (58.0 against 77.1 ps). Hold at SS
-passes in both modes with the worst port 7.4 ps below its budgeted slack
-(``ret_data[20]`` of ``u_bank4``), and at FF every flat hold slack is at least
-7.3 ps above its budgeted slack.
+slack falls more than 25 ps below its budgeted slack. In the release 1.2 run
+every run passes. Every flat setup slack at SS is above its budgeted slack,
+and the nearest is ``drain_valid`` of ``u_bank5``, 77.1 ps above it (122.5
+against 45.4 ps). Hold at SS passes in both modes with the worst port 15.3 ps
+below its budgeted slack (``ret_data[47]`` of ``u_bank4``), and at FF every
+flat hold slack is at least 4.2 ps above its budgeted slack.
 
 Reset
 -----
@@ -332,8 +378,8 @@ its release act synchronously from there. It must be low for at least 8
 consecutive rising edges of ``clk``. With E0 the first edge that samples it at
 0 and R0 the first edge after that which samples it at 1, R0 is at least
 E0 + 8. The functional constraints bound the wire from the pin to the
-synchronizer at 300 ps, which the layout of the release 1.1 run (commit
-b074ad8) meets with 272.1 ps to spare at SS by the router's own extraction
+synchronizer at 300 ps, which the layout of the release 1.2 run (commit
+73eb4ce) meets with 271.3 ps to spare at SS by the router's own extraction
 (its final timing report). During scan shift ``rst_n`` is held at 1.
 
 ====================================  ============================================  ===============================
@@ -374,34 +420,35 @@ two flops of the reset synchronizer are left out of the chains.
 ==========================  ==========  =========  ===============  ========  ========
 Chains                      Ports       Top flops  Partition flops  Flops     Output
 ==========================  ==========  =========  ===============  ========  ========
-top 0, 1 and 2              0 to 2      1,518                       1,518     true
-top 3                       3           1,519                       1,519     inverted
-``u_bank<b>``, c = 0 and 2  4 + 4b + c  190        1,330            1,520     true
-``u_bank<b>``, c = 1 and 3  4 + 4b + c  189        1,331            1,520     true
+top 0, 1 and 2              0 to 2      1,516                       1,516     true
+top 3                       3           1,517                       1,517     inverted
+``u_bank<b>``, c = 0 to 2   4 + 4b + c  190        1,332            1,522     true
+``u_bank<b>``, c = 3        4 + 4b + c  189        1,333            1,522     true
 ==========================  ==========  =========  ===============  ========  ========
 
-The lengths are those that the stitch gave in the placement of the release
-1.1 run (commit b074ad8), with the partition chains traced in the final
-netlist of layout 5. The longest chain sets one load at 1,520 cycles, about
-15.2 us at 100 MHz, against 3,035 cycles on F7 (run record "Balanced scan
-chains at the top"). ``make scan-top`` traces every chain and simulates a shift through all
-36. In the release 1.1 run it passes on the final netlists of both levels in
-1,584 cycles at 10 ns. Every chain has the length in the table, its output is
-known after as many edges as it has flops, and it compares 65 to 67 bits with
-no mismatch.
+The lengths are those that the scan check traced in the final netlists of
+the release 1.2 run (commit 73eb4ce). The partition's own chains hold 1,332,
+1,332, 1,332 and 1,333 flops, and the top flops of each partition chain are
+the rest of its traced length. The longest chain sets one load at 1,522
+cycles, about 15.2 us at 100 MHz, against 3,035 cycles on F7 (run record
+"Balanced scan chains at the top"). ``make scan-top`` traces every chain and
+simulates a shift through all 36. In the release 1.2 run it passes on the
+final netlists of both levels in 1,586 cycles at 10 ns. Every chain has the
+length in the table, its output is known after as many edges as it has flops,
+and it compares 65 to 71 bits with no mismatch.
 
 Shift runs at 10 ns with ``scan_en`` at 1 and ``rst_n`` at 1. ``scan_in`` and
 ``scan_out`` have 2 ns outside the block in shift. The layout of the release
-1.1 run meets them with 7,263.0 ps of setup slack at SS by the router's own
-extraction (``scan_out[3]``, from a top flop in the mouth of ``u_bank7``). In
+1.2 run meets them with 7,353.0 ps of setup slack at SS by the router's own
+extraction (``scan_out[3]``, from a top flop of the writeback unit). In
 functional operation ``scan_en`` must be 0 and the scan ports hold still. The sign-off run gives
 these worst slacks in shift:
 
 ==============  ====================================  ==================================  ========================
 Ports           Setup slack, SS                       Hold slack, FF                      Run
 ==============  ====================================  ==================================  ========================
-``scan_in``     7,428.4 ps (``scan_in[2]``)           14.3 ps (``scan_in[26]``)           release 1.1 run, b074ad8
-``scan_out``    7,287.5 ps (``scan_out[3]``, from a   74.6 ps (``scan_out[0]``, from a    release 1.1 run, b074ad8
+``scan_in``     7,342.5 ps (``scan_in[2]``)           19.6 ps (``scan_in[8]``)            release 1.2 run, 73eb4ce
+``scan_out``    7,363.0 ps (``scan_out[2]``, from a   74.4 ps (``scan_out[0]``, from a    release 1.2 run, 73eb4ce
                 top flop)                             top flop)
 ==============  ====================================  ==================================  ========================
 
@@ -445,15 +492,19 @@ has these slacks in the sign-off run:
 =========================  =================  ================  ==================================
 Hop                        Setup slack, SS    Hold slack, FF    Run
 =========================  =================  ================  ==================================
-``tex_in`` to stage 1      244.9 ps           35.3 ps           release 1.1 run, b074ad8
-stage 2 to ``tex_out``     308.6 ps           67.1 ps           release 1.1 run, b074ad8
+``tex_in`` to stage 1      43.1 ps            18.5 ps           release 1.2 run, 73eb4ce
+stage 2 to ``tex_out``     316.7 ps           59.3 ps           release 1.2 run, 73eb4ce
 =========================  =================  ================  ==================================
 
-The worst setup path of the input hop ends at the enable of stage 1's clock
-gate (``tex_in_valid``), and the data bits have at least 258.2 ps
-(``tex_in_data[104]``). The worst hold paths are ``tex_in_data[143]`` into
-stage 1 and ``tex_out_valid`` out of stage 2, and the worst setup path out
-of stage 2 is ``tex_out_data[221]``.
+Stage 1 has no clock gate and loads through a data select on
+``tex_in_valid``, so the worst setup path of the input hop runs from
+``tex_in_valid`` to a stage 1 data register (``stage1_data[240]``). That run
+keeps one path for each endpoint, and every stage 1 data register's worst
+path starts at ``tex_in_valid``, so it gives no setup figure for the data
+bits alone. The worst hold paths are ``tex_in_valid`` into stage 1's valid
+and ``tex_out_valid`` out of stage 2, and the data bits have at least 26.8 ps
+of hold slack (``tex_in_data[0]``). The worst setup path out of stage 2 is
+``tex_out_data[247]``.
 
 Neighbours' port delays
 -----------------------
@@ -463,33 +514,34 @@ from the mean clock arrival at our registers, in the functional mode. Our side
 includes the 27 ps setup and 8 ps hold uncertainty and 5% on-chip variation.
 Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with
 5 fF. The minimum delay of every port is 0 ps. The slacks are the worst of
-each interface at our pins in the sign-off of the release 1.1 run (commit
-b074ad8), in the shift mode for the scan ports. That run keeps one path, the
+each interface at our pins in the sign-off of the release 1.2 run (commit
+73eb4ce), in the shift mode for the scan ports. That run keeps one path, the
 worst, for each endpoint, so an input's figure is that of the worst endpoint
 whose worst path starts at one of the interface's pins.
 
 ================  =====  =============================================  ============  ===========  ===========
 Interface         Edge   Ports                                          Outside (ps)  Setup, SS    Hold, FF
 ================  =====  =============================================  ============  ===========  ===========
-fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           40.0 ps      22.5 ps
-atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           31.1 ps      52.9 ps
-writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           37.5 ps      20.3 ps
+fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           28.7 ps      19.3 ps
+atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           28.1 ps      38.5 ps
+writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           32.8 ps      26.2 ps
                          ``wb_data``
-tile load         east   ``load_valid``, ``load_ready``,                490           41.5 ps      13.9 ps
+tile load         east   ``load_valid``, ``load_ready``,                490           34.2 ps      11.0 ps
                          ``load_last``, ``load_data``
-texture in        south  ``tex_in_valid``, ``tex_in_data``              310           244.9 ps     35.3 ps
-texture out       north  ``tex_out_valid``, ``tex_out_data``            310           308.6 ps     67.1 ps
-scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,287.5 ps   14.3 ps
+texture in        south  ``tex_in_valid``, ``tex_in_data``              310           43.1 ps      18.5 ps
+texture out       north  ``tex_out_valid``, ``tex_out_data``            310           316.7 ps     59.3 ps
+scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,342.5 ps   19.6 ps
 ================  =====  =============================================  ============  ===========  ===========
 
 The west links come from the shader core and the east links cross the memory
 fabric. By the router's own extraction the worst setup path of the whole top
-on the layout of the release 1.1 run (commit b074ad8) runs from
-``ret_ready`` into bit 47 of the return FIFO's output register, with 27.4 ps
-at SS, and the worst hold slack is 8.0 ps at FF (its final report). The
-sign-off of that run gives 31.1 ps for that path, also its worst setup slack,
-and its worst hold slack, 8.9 ps at FF, lies between two scan flops inside the
-top (in the mouth of ``u_bank6``).
+on the layout of the release 1.2 run (commit 73eb4ce) runs from
+``ret_ready`` into bit 14 of the return FIFO's output register, with 21.3 ps
+at SS, and the worst hold slack is 10.6 ps at FF (its final report). The
+sign-off of that run gives 31.0 ps for that path. Its worst setup slack,
+28.1 ps, runs from ``ret_ready`` into the FIFO's output valid, and its worst
+hold slack, 9.6 ps at FF, lies between two scan flops inside the top (from
+the writeback unit into the tile load unit).
 
 Placement keep-outs
 -------------------

@@ -49,6 +49,10 @@ ANDed with the reset of its region, with no other logic. Once ``ret_valid`` or
 ``wb_valid`` is 1, the design holds it and its data at the same value until
 the beat transfers, except when a reset clears it. A sender may lower
 ``frag_valid`` or ``load_valid`` without a transfer, and nothing is taken.
+The valids and readys are defined in every cycle. A data port (``frag_data``,
+``ret_data``, ``wb_data``, ``wb_last``, ``load_data``, ``load_last``,
+``tex_in_data`` and ``tex_out_data``) is defined only in a cycle in which its
+valid is 1, and its value in other cycles is not specified.
 
 The texture bus has no ready. ``scan_en`` is 0 in the functional mode. In the
 shift mode (10 ns clock) ``scan_en`` is 1 and ``rst_n`` is held at 1, so
@@ -376,7 +380,9 @@ Partition ports
 
 Each of the eight partitions ``u_bank0`` to ``u_bank7`` is one ``rop_bank``.
 Every port is registered inside the partition, and flow control is by credit
-pulses, so no combinational path crosses its boundary.
+pulses, so no combinational path crosses its boundary. ``op_data``,
+``ret_data`` and ``drain_data`` are defined only in a cycle in which their
+valid is 1.
 
 ==================  ====  =====  ============================================
 Port                Dir   Width  Use

@@ -53,8 +53,9 @@ bank mouths, and each mouth drives the op port of its bank. Returns travel
 back west, and drained pixels are resolved at the mouths and travel east to
 the writeback port. No repeater stage is used on the spine.
 
-#. Ingress (``rop_ingress``). A port register captures ``frag_data`` every
-   cycle, backed by a two-entry skid buffer that is bypassed when empty.
+#. Ingress (``rop_ingress``). A port register captures ``frag_data`` in every
+   cycle in which ``frag_ready`` is 1, backed by a two-entry skid buffer that
+   is bypassed when empty.
    ``frag_ready`` is a flop that is 1 only while there is room for the packet
    in the port register and one more.
 #. Decode and dispatch (``rop_decode``, ``rop_issue``). Decode, expansion and
@@ -91,12 +92,20 @@ the writeback port. No repeater stage is used on the spine.
    channel with two rows of full adders and adds with the rounding
    constant. In sample mode the resolver passes one sample per cycle. The
    slot under the write pointer loads the bank port on every edge while the
-   buffer is not full, so the bank's ``drain_valid`` drives no data enables,
-   and the mouth's return register loads every cycle for the same reason. The 32-bit lanes
+   buffer is not full and the tile drains, so the bank's ``drain_valid``
+   drives no data enables, and the mouth's return register loads every cycle
+   for the same reason. A drain window flag in each mouth is set by the
+   ``DRAIN`` operation that leaves its op register for the bank, cycles
+   before the first beat can return, and cleared by the tile's last beat.
+   The resolver's first stage loads only while a pixel may arrive (the
+   window, or pixels still in the slots), so neither holds a clock between
+   tiles. The 32-bit lanes
    go east into a four-entry FIFO per lane, and the east end assembles them
    into ``wb_data``.
-#. Texture pipe (``rop_texture_pipe``). Two register stages, clock gated by
-   valid, with no reset.
+#. Texture pipe (``rop_texture_pipe``). Two register stages with no reset.
+   Stage 1 loads ``tex_in_data`` through a data select on ``tex_in_valid``,
+   since a port may not enable a clock gate, and stage 2 sits behind a clock
+   gate enabled by stage 1's valid.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -447,8 +456,6 @@ Known limits
   in the return queue, so single-return work can take the places first for a
   long time. It cannot wait for ever, because the top limits the atomics in
   flight.
-* ``scan_en`` is not yet used in the bank, because no clock gate is
-  instantiated there.
 
 Sizing parameters
 ~~~~~~~~~~~~~~~~~
@@ -1085,30 +1092,53 @@ spine, one under the clock pins of each partition column. Each tap drives both
 partitions of its column and every top register nearer to that column than
 to any other, and the tree builder builds one tree under each tap. In that
 tree the partitions' clock pins come early by the insertion delay of the
-partition's timing view, less 12 ps asked of each pin, because
-the view's late insertion delay is about 12 ps over the mean arrival at the
-partition's boundary registers. A partition and its mouth registers thus
-share the trunk and the tap, and differ only below the tap, where OCV
-applies.
+partition's timing view, and 15 ps more is asked of each pin, so that every
+partition stands before its mouth registers. The view's late insertion
+delay lies about 10 ps under the mean arrival at the partition's boundary
+registers (it lay 12 ps over it in release 1.1, before the partition had
+clock gates). The ECO on the extracted layout then gives each partition's
+clock pin a delay buffer, the size that brings the partition's mean register
+arrival (its pin's arrival plus the mean insertion delay in the partition's
+views) nearest the middle of the top registers on its port paths, or moves
+the pin to the net ahead of its leaf buffer, alone or behind such a buffer,
+or leaves it, whichever comes nearest. A buffer alone adds at least 19 ps at
+SS, and release 1.2 (73eb4ce) had only the buffer: it left four partitions
+5 ps early, and on the layout of 46c3d70 all eight about 10 ps early, which
+broke the skew rule there. With the net ahead as well, a trial of that
+layout brought the farthest mouth register from 22.7 to 19.6 ps, still over
+the 15 ps of the rule. A partition and its mouth
+registers thus share the trunk and the tap, and differ only below the tap,
+where OCV applies.
 
-* The texture stages' two clock gates would be balanced by the tree builder
-  as if they were registers, which left the gated registers about 150 ps late
-  at SS, and as sinks of tap 1 they drew that tap's partition clock pins a
-  level deeper. They are kept out of the taps' trees and, once the trees are
-  built, clocked from a copy of the buffer that drives the partitions' clock
-  pins in tap 1. The gate and its own tree then make up most of the
-  partition's insertion delay.
+* Each clock gate that synthesis inferred drives a leaf buffer of its own,
+  one for each cluster of its registers whose clock pins span at most 20 um
+  (width plus height), and the gate and its buffers stand at the centre of
+  those registers. Every gated register is then one gate and one buffer below
+  its tap, and the tree builder, which balances a gate by the tree that stands
+  behind it, builds the taps' trees around them (section "Clock gating").
+* The texture stage 2 clock gate, with 256 registers, would be balanced by
+  the tree builder as if it were a register, which left its registers about
+  150 ps late at SS, and as a sink of tap 1 it drew that tap's partition
+  clock pins a level deeper. Its own tree is built first, it is kept out of
+  the taps' trees, and once they are built it is clocked from a copy of the
+  buffer that drives the partitions' clock pins in tap 1. The gate and its
+  tree then make up most of the partition's insertion delay.
 * The trunk's nets are routed on M6 and M7 only, each within a fifth of its
   pins' span, and its two halves are matched in length within 5 um. Left to
   the router, the east half wound through the busy middle of the spine and
   reached taps 2 and 3 15 ps after taps 0 and 1 (run record "Spine
   congestion and clock taps with the variation budgets").
-* After the tree, each tap and the texture gates' branch gets one or two
-  buffers below its root, sized on the placement's wire estimates so that the
-  mean arrival of its flops meets that of the latest tap. The ECO on the
-  routed layout sizes those buffers again, together, on the extracted wires,
-  so that each branch more than 3 ps off comes nearest the mean of the four
-  taps' mean late arrivals at SS. A mouth register that the placer puts nearer
+* After the tree, each tap and the texture gate's branch gets a driver below
+  its root, sized for its load (BUFx8 to BUFx24, its edge within 30 ps at
+  SS), and a branch that must be later gets up to two delay stages ahead of
+  the driver (BUFx2 to BUFx6f), each driving only the next stage. They are
+  sized on the placement's wire estimates so that the mean arrival of the
+  branch's flops meets that of the latest tap. The ECO on the routed layout
+  sizes them again, together, on the extracted wires, so that each branch
+  more than 3 ps off comes nearest the mean of the four taps' mean late
+  arrivals at SS, and it reports each branch's driver edge and worst register
+  edge at SS. Release 1.1 balanced tap 0 by shrinking its only buffer from
+  BUFx24 to BUFx2, which left the whole tap on a starved driver. A mouth register that the placer puts nearer
   another column hangs on that column's tap, 106 to 450 of each mouth's 1,014
   registers, so the taps must meet for the skew rule to hold.
 * Port registers stay within 30 ps of their mean clock arrival.
@@ -1116,7 +1146,8 @@ applies.
   their partition's mean arrival (skew rule above).
 
 The insertion delay at the top's registers cannot fall much below the
-partition's own, about 177 ps at SS, plus the time to reach the farthest
+partition's own, about 213 ps at SS with its clock gates (169 ps in release
+1.1), plus the time to reach the farthest
 partition clock pin, about 420 um of trunk from the port.
 
 Modes
@@ -1152,8 +1183,11 @@ partition and 60 mW for all 24.
 Top grid
 ~~~~~~~~
 
-A partition draws 41.5 mW in its own passing run, 59 mA on each rail at
-0.70 V, and the eight of them are 91% of the top's 364 mW. The drop
+A partition drew 41.5 mW in its own passing run of release 1.0, 59 mA on
+each rail at 0.70 V, and the eight of them were 91% of the top's 364 mW,
+from which we sized the grid. With clock gates a partition draws 22.1 mW and
+the block 198.5 mW (release 1.2, section "Clock gating"), so the grid below
+has more margin than it was sized for. The drop
 analysis feeds each partition at its vertical center line, on each of its
 20 M6 straps of a rail, about 3 mA a strap. The layer sheet resistances are
 0.38 ohm/sq on M6 and 0.40 ohm/sq on M7 to M9. We size the grid from the
@@ -1212,19 +1246,318 @@ others"). The band's columns are therefore fed no worse than the others
 (plan review T3).
 
 The worst rail over both levels is the sum of each level's measured worst,
-from release 1.1 (run record "Release 1.1", commit b074ad8):
+from release 1.2 (run record "Release 1.2", commit 73eb4ce):
 
 ======  ===============  ================  =====  ==================
 rail    top (worst)      partition         sum    with the M6 runs
 ======  ===============  ================  =====  ==================
-VDD     1.039%           0.340%            1.38%  1.46%
-VSS     1.101%           0.357%            1.46%  1.54%
+VDD     0.735%           0.362%            1.10%  1.18%
+VSS     0.884%           0.258%            1.14%  1.22%
 ======  ===============  ================  =====  ==================
 
-Both stay within the 2.5% of the requirements. In the band's columns the
-top's worst nodes are 0.784% (VDD) and 0.890% (VSS) at ``u_bank1`` and 0.857%
-and 0.811% at ``u_bank5``, against 0.882%, 1.065%, 1.005% and 0.954% in
-release 1.0.
+Both stay within the 2.5% of the requirements (1.38% and 1.46% in release
+1.1). In release 1.1 the band's columns held the top's worst nodes of
+0.784% (VDD) and 0.890% (VSS) at ``u_bank1`` and 0.857% and 0.811% at
+``u_bank5``, against 0.882%, 1.065%, 1.005% and 0.954% in release 1.0. In
+release 1.2 the top's worst nodes lie at tree buffers of tap 3 in the east
+end region.
+
+Clock gating
+------------
+
+Release 1.2 gates the clocks of registers that hold their value. It changes
+no function, port, level, clock, mode, pin or outline, and the partition
+budgets, margins and uncertainties stay as above. In release 1.1 no partition
+register sat behind a clock gate, so each copy's flops and the top's took
+every edge.
+
+Release 1.1 power
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's breakdown of release 1.1 on the sustained workload at
+TT, from its power check on a rebuild of commit b074ad8 (figures in mW, the
+leakage included in each group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+     - Leakage
+     - Total
+   * - ``rop_bank``, each
+     - 3.33
+     - 8.05
+     - 3.95
+     - 26.10
+     - 0.46
+     - 41.43
+   * - ``bytom_rop``, own cells
+     - 9.53
+     - 17.99
+     - 5.60
+     - 0
+     - 0.09
+     - 33.12
+   * - block, the top and eight partitions
+     - 36.19
+     - 82.36
+     - 37.23
+     - 208.79
+     - 3.79
+     - 364.57
+
+The partition's macro group is the three SRAMs: the 2.5 mW that the
+sign-off configuration gives each, and the internal power of their clock
+pins. The SRAM model charges 1.345 pJ on each clock edge whether the port is
+enabled or not, so the six clock pins drew 18.6 mW of each partition's
+41.4 mW. On the workload the log SRAM is never accessed, and the data SRAMs
+read in 62% of cycles and write in 43%. Gating the SRAM clocks by their
+enables therefore saves about 11.8 mW a partition, or 94 mW over the block,
+an estimate from those duties. Clocking the flops is most of the rest: an LVT
+scan flop's clock pin, with its share of the leaf buffers and clock wire,
+takes about 1.4 uW at 1.125 GHz.
+
+Rules
+~~~~~
+
+* Synthesis infers an LVT clock gate (``ICGx1_ASAP7_75t_L``) for each group
+  of 4 to 16 registers that share an enable. A gate that a whole unit needs
+  is instantiated through ``rop_clock_gate``: the SRAM ports and the window
+  entries in the partition, and texture stage 2 at the top.
+* Every gate's test enable is ``scan_en``, so every flop is clocked in
+  shift. Synthesis ties the test enables of the gates that it infers, and
+  the floorplan joins each of them to ``scan_en``, which reaches them through
+  the same buffer tree as the scan flops. Gates are not scan flops, so they
+  add nothing to the chains, which grow only by the new registers (section
+  "Scan").
+* A data register that loads every cycle but is read only behind a valid
+  gets an enable. The enable is the value loaded into the stage's valid flop
+  together with the data (its D input, with the stage's advance where the
+  stage can stall). It is never the valid that the data is later read
+  behind, which is one cycle late.
+* A window entry is clocked while its registered valid is set and while it
+  is the registered next free entry (``free_q``), which is chosen a cycle
+  ahead from registered state. The entry that a match allocates is
+  therefore clocked on its allocating edge. Hit, allocate and combine stay
+  data selects inside the entry, and the match and hit-select loop keeps its
+  one-cycle budget.
+* No gate enable comes from a top or partition input port in the same cycle
+  (``op_valid``, ``ret_valid``, ``drain_valid``, ``frag_valid``,
+  ``load_valid``, ``tex_in_valid`` and their data). A gate's clock pin leads
+  its registers, which the port budgets do not allow for, so such registers
+  keep their enable as a data select.
+* No gate sits on the trunk or at a partition's clock pin, since the budgets
+  count from the partition's mean register arrival.
+* Valid bits, counters, credits, pointers and state machines stay ungated.
+
+``make gates-synth`` checks the first, fifth and sixth rules on both
+synthesized netlists and ``make gates`` on both final netlists, where every
+test enable must also come from ``scan_en`` through buffers and no gate may
+be clocked through another.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+The tables give every register group of each unit with its enable, the
+cycle in which the enable is valid, and the mean clock duty of its flops (the
+share of clock edges that reach them) on the sustained workload and on the
+idle bench. Both duties are read from the final netlists: the workload's from
+the sign-off command's activity, the idle bench's from the project's own
+idle run. A row with no gated bits gives the reason. The tables are written
+by ``scripts/gating_report.py`` from ``doc/register_groups.tsv``
+(``make gating-tables``), here from the release 1.2 run of commit 73eb4ce.
+Since commit 46c3d70 the mouths' drain slots and resolver stage also wait for
+the drain window flags, which the table file names and these tables do not
+yet show.
+
+Partition, ``rop_bank``:
+
+.. include:: register_groups_rop_bank.rst
+
+Top, ``bytom_rop``:
+
+.. include:: register_groups_bytom_rop.rst
+
+The partition gates 4,921 of its 5,329 flops (92.3%) with 190 gates, and the
+top 10,358 of its 12,155 (85.2%) with 636. Of the partition's 408 ungated
+flops, 128 hold the old value, which synthesis keeps as a select inside the
+execute loop, 96 are the op port register, whose only enable would be the
+port ``op_valid``, and the rest are valid bits, counts, pointers and state.
+Of the top's 1,797, 384 are the mouths' return registers, 256 the texture
+stage 1 data and 305 the writeback and return FIFO outputs, whose only
+enables would be ports, and the rest are valid bits, selects, counts,
+credits, pointers and state. ``make gating-tables`` fails a level under
+85%.
+
+Merge-window entries
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Clock
+     - Written when
+     - Cycle
+   * - ``pixel``
+     - entry gate
+     - allocate and this entry is the lowest free one
+     - match
+   * - ``acc_opcode``, ``acc``, slot 0 of ``slot_tag`` and ``slot_sample``,
+       ``slot_prefix_valid[0]`` cleared
+     - entry gate
+     - a new accumulator is started in this entry (allocation, or a hit on
+       an entry whose accumulator has left for execute)
+     - match
+   * - ``acc_mask``, ``acc``, free slots of ``slot_tag``, ``slot_sample``,
+       ``slot_prefix_valid``, ``slot_prefix``
+     - entry gate
+     - a combining operation hits this entry
+     - match
+   * - ``value``
+     - own gate
+     - the edge after allocation (fill from the registered SRAM data), or the
+       edge after the result register holds this entry's result
+     - match + 1, or write-back
+   * - ``valid``, ``acc_pending``, ``slot_valid``, ``log_count``
+     - free
+     - every edge
+     - every cycle
+
+The entry gate's enable is ``valid_q[i] | free_q[i]``. ``free_q`` is reset
+to entry 0 and then holds the lowest entry that will be free after the
+current edge, so the entry that the next match allocates is always clocked.
+Hit, allocate and combine are selects inside the gated entry. ``value`` has
+a gate of its own, enabled by the registered fill (``allocated_valid_q``
+and ``allocated_q[i]``) or by the registered result (``result_valid_q`` and
+``result_entry_q`` = i). The gated data registers have no reset, and every
+enable comes from registers that are reset, so the four-state reset
+simulation sees no unknown enable.
+
+SRAM ports
+~~~~~~~~~~
+
+Each SRAM clock pin sits behind a gate in the SRAM wrapper, enabled by that
+port's enable, which also drives the macro's own enable pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Enable
+     - Source
+   * - data SRAMs, read
+     - ``drain_read``, or ``candidate_valid`` when the op buffer advances,
+       or ``match_valid`` without a pending drain
+     - registers of the drain, the op buffer and match, through the advance
+       decision
+   * - data SRAMs, write
+     - ``result_valid_q``
+     - a register
+   * - log SRAM, read
+     - a nonzero count and either no registered read or a consumed one
+     - ``count_q``, ``read_valid_q`` and the head's issue grant
+   * - log SRAM, write
+     - ``stage_valid_q``
+     - a register
+
+In the layout each SRAM's two gates stand over the strap pair nearest the
+SRAM's clock pins and take the place of the 1.1 macro clock buffer: they hang
+on the input net of the nearest leaf buffer on the free clock, or on the net
+ahead of it, with the ICG size whose SRAM clock arrival comes nearest the
+mean arrival of that leaf's flops (1.7 ps apart at most at SS in the
+release 1.2 run, commit 73eb4ce). A leaf behind another group's gate is never
+used.
+
+Enable budget
+~~~~~~~~~~~~~
+
+A gate's latch closes on the rising edge at its own clock pin, which leads
+its registers by the gate and the tree below it. An enable launched from a
+register at the mean arrival therefore has the period less that lead, the
+gate's setup and the setup uncertainty. In the partition the gates lead the
+registers by 60.9 ps on average at SS, so an enable has about
+889 - 60.9 - 27 = 801 ps less the gate's setup. At the top each inferred gate
+drives one leaf buffer per cluster of its registers and the gates lead the
+registers by 66.0 ps, which leaves about 796 ps (release 1.2 run, commit
+73eb4ce, from the flow's final summaries). The test enable has the same
+budget against the functional clock in the flow. Clock-gating setup and hold are timed at every gate's ``ENA``
+and ``SE`` pins like any other check, at SS and FF in both modes, with no
+exception (worst figures in the results table below).
+
+Layout
+~~~~~~
+
+In the partition the tree builder builds the whole tree from the clock port,
+with every gate in it, and balances each gate by the tree behind it. The SRAM
+gates are held off the tree while it is built and then take the place of the
+release 1.1 macro clock buffers (above).
+
+At the top each gate that synthesis inferred drives one leaf buffer for each
+cluster of its registers whose clock pins span at most 20 um, and the gate
+stands at the centre of its leaves. A gate's registers spread over as much
+as 190 um, and built as trees of their own such gates' nets got one to five
+buffer levels, which spread the top's registers over 43 ps at SS and took
+16,000 hold buffers. A gate with several leaves takes the smallest ICG that
+keeps its edge at them within 30 ps at SS, and each leaf takes the size that
+keeps its registers' edges within 30 ps and brings their arrival after the
+gate's clock pin nearest the median over all leaves. The tree builder then
+balances each gate by the gate and leaf behind it, and the flow asks each
+tap's free registers for the mean lead of the gated ones over them. In the
+release 1.2 run the gated registers' mean stood at or before the free ones'
+in every tap, so nothing was asked. The texture stage 2 gate keeps a tree of its own
+(section "Clocking").
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The targets of release 1.2 are held here and not in the locked limits. Every
+figure is from the release 1.2 run of commit 73eb4ce (run record "Release
+1.2"), power at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Release 1.2
+   * - block power on the sustained workload, at most 328 mW (10% below
+       364.6 mW)
+     - 364.6 mW
+     - 198.5 mW: partition 22.13 mW (clock 2.67, sequential 2.85,
+       combinational 2.27, macro 14.33), top 21.49 mW (clock 9.43,
+       sequential 7.51, combinational 4.55)
+   * - idle logic power, partition, at least 50% below release 1.1
+     - 10.420 mW
+     - 2.881 mW (-72.4%)
+   * - idle logic power, top, at least 50% below release 1.1
+     - 24.613 mW
+     - 13.673 mW (-44.4%), missed
+   * - idle logic power, block, at least 50% below release 1.1
+     - 107.971 mW
+     - 36.718 mW (-66.0%)
+   * - flops behind a gate, at least 85% of each level
+     - 0% and 4.2%
+     - 92.3% and 85.3%
+
+The partition's saving is mostly its SRAM clocks. The model charges 1.345 pJ
+on each edge of an SRAM clock pin, enabled or not, and the port gates cut
+the macro group from 26.10 to 14.33 mW, close to the estimate from the
+SRAMs' duties above. The flops' share follows the register-group duties:
+on the workload 31.6% of the partition's clock edges and 38.2% of the top's
+reach a flop, at idle 14.2% and 32.4%.
+
+The top misses its idle target. At idle its taps still clock 1,781 free
+registers and 636 gates, and in the release 1.2 layout the slot under each
+mouth's drain write pointer and the resolver's first stage, 2,048 registers,
+loaded on every edge between tiles. Commit 46c3d70 adds the drain window
+flag (section "Top pipeline"), with which a trial top read 8.569 mW at idle
+(-65.2%), but the layout of that commit missed the partition-port skew rule,
+so it is not the release. The miss is listed in ``signoff/pending``.
 
 Threshold voltage
 -----------------
@@ -1240,13 +1573,14 @@ Scan
 
 SDFH flops (QN output only) replace the plain flops after the floorplan and
 are stitched by location after global placement. Each partition has four
-chains of 1,330 or 1,331 flops. At the top, 36 chains each have a pair of
+chains of 1,332 or 1,333 flops. At the top, 36 chains each have a pair of
 top ports. The top's 12,137 scan flops are shared out so that every chain
-has about the mean of 1,519.8: the 32 chains that pass through a partition
+has about the mean of 1,521.4: the 32 chains that pass through a partition
 take the 189 or 190 top flops nearest to that partition's scan pins first,
-and the four top-only chains take the rest, 1,518 or 1,519 each. The longest
-chain sets the time of one load, 1,520 cycles or about 15.2 us at 100 MHz,
-against 3,035 cycles before the top's flops were shared out. The reset
+and the four top-only chains take the rest, 1,516 or 1,517 each. The longest
+chain sets the time of one load, 1,522 cycles or about 15.2 us at 100 MHz,
+against 3,035 cycles before the top's flops were shared out. Clock gates are
+not scan flops, and every gate's test enable is ``scan_en``. The reset
 synchronizer stays out of the chains. In the RTL ``scan_en`` drives only the
 test enable of the clock gates.
 
@@ -1263,7 +1597,14 @@ note. The model prints SRAM contents that it cannot know as unknown.
 
 Two Murphi models check the per-pixel ordering of the bank: one at message
 level and one cycle by cycle. ``make model`` runs them with the reference
-model's tests, outside CI, and fails a model that runs past 300 s.
+model's tests, outside CI, and fails a model that runs past 300 s. Since
+release 1.2 the pipeline model changes each window entry's fields only while
+its gate is open (its registered valid or the registered next free entry),
+and its value only on its fill or its result, and it covers a returning add
+that meets the entry allocated at the last edge. ``make
+model-pipe-valid-gate`` runs a copy that gates each entry from its valid
+alone, which must end in a counterexample, and did (4 rules fail after
+reset, commit 1dbda5e).
 
 .. list-table::
    :header-rows: 1
