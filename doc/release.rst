@@ -149,6 +149,109 @@ partition-port register skew passes. The block is therefore not signed off:
 the skew item stays open after four clock-tree layouts, and the release is
 made from the best routed database with the item listed.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 73eb4ce. It gates the clocks of registers that hold
+their value, at both levels, and changes no function, port, level name,
+clock, mode, pin or outline. Release 1.1 stays buildable from commit b074ad8.
+Release 1.2 is not signed off: the sign-off command passes at both levels
+and both release bars pass, and every own script passes but the idle power target at
+the top (13.673 mW, 44.4% below release 1.1, against at least 50%). That miss
+stands in ``signoff/pending``.
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock gates. Synthesis infers an LVT gate for each group of 4 to 16
+  registers that share an enable, and the RTL gates the SRAM ports, the merge
+  window entries and texture stage 2 through ``rop_clock_gate``: 190 gates
+  in each partition and 636 at the top, with 4,921 of the partition's 5,329
+  flops and 10,358 of the top's 12,139 behind a gate. The rules, the
+  register-group tables and the enable budget are in the specification's
+  section "Clock gating". Every gate's test enable is ``scan_en``.
+* RTL. Data registers that loaded every cycle but are read only behind a
+  valid take the valid loaded with them as their enable. Registers whose only
+  enable would be a port keep a data select. A merge-window entry is clocked
+  while it is valid and while it is the registered next free entry. The
+  entry registers stand in each entry's own block.
+* Partition layout. The SRAM gates take the place of the 1.1 macro clock
+  buffers, sized so that each SRAM is clocked with its leaf's flops. The
+  partition's clock insertion delay rose from 168.8 to 212.8 ps at SS, and
+  its timing views now carry its mean register arrival.
+* Top clock tree. Each inferred gate drives one leaf buffer for each cluster
+  of its registers within 20 um. Each tap is driven by a buffer sized for its
+  load, with delay stages ahead of it where it must be later, in place of
+  release 1.1's single resized buffer. The partitions' clock pins are asked
+  to be 15 ps early in the tree, and the ECO delays each pin that stands
+  early of its mouth registers on the extracted layout.
+* Both route gates judge gcell edges against their real tracks: an edge over
+  its adjusted capacity passes only where the router reports free tracks.
+* New own checks: the clock gate check on both netlists (``make gates``), the
+  idle power bench against release 1.1 (``make idle-power``), and the
+  register-group tables with the gated share (``make gating-tables``), all in
+  ``make signoff``. CI runs the gate check on the synthesized netlists and the
+  partition's directed gating tests on its RTL.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 73eb4ce with an
+empty build folder, beside the lock, then ``make gating-tables``, ``make
+flat-excerpt``, ``make pin-plan`` and ``make handoff`` on that build, and
+``signoff run --release`` on each level of it (run record "Release 1.2").
+
+==================================  ======================================================
+Check                               Result
+==================================  ======================================================
+sign-off, partition                 SIGNOFF PASS, 28 checks passed, ``lock`` judged
+sign-off, top                       SIGNOFF PASS, 29 checks passed, ``lock`` judged
+setup slack at SS, 5% OCV           partition +10.5 ps, top +28.1 ps
+hold slack at FF                    partition +13.8 ps, top +9.6 ps
+static IR drop                      partition 0.362% (VDD) and 0.258% (VSS), top 0.735%
+                                    and 0.884%
+power, workload at TT               198.5 mW for the block (364.6 mW in release 1.1)
+idle logic power at TT              partition 2.881 mW (-72.4%), top 13.673 mW (-44.4%,
+                                    target missed), block 36.718 mW (-66.0%)
+flops behind a clock gate           partition 92.3%, top 85.3%
+partition-port skew                 PASS, 14.0 ps at SS, 14.3 ps at TT, 13.7 ps at FF
+                                    against 15 ps
+flat timing                         PASS, all eight runs; worst hold at SS 15.3 ps below
+                                    budget against 25 ps
+scan shift simulation               SCAN PASS, 36 chains of the top and 4 of the partition
+four-state reset simulation         RESET PASS
+clock gate check                    GATES PASS at both levels
+SLVT share                          partition 4.2%, top 3.0%, overall 4.0%
+hand-off                            all 13 views of each level written
+release bars, partition             SIGNOFF PASS, 29 checks passed
+release bars, top                   SIGNOFF PASS, 30 checks passed
+==================================  ======================================================
+
+What was not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No sequential comparison of the release 1.1 and 1.2 RTL was made. Each
+  level's netlist is proven equal to its own RTL with the gates taken as
+  enables, and the locked testbench and the directed gating tests pass.
+* The directed gating tests were run in the four-state simulator on the RTL
+  and both partition netlists. Their Verilator build was stopped after 35
+  minutes of compilation and was not run.
+* The SRAMs have no layout and typical-only views, so their timing, the power
+  and both IR drops are estimates, as in 1.0. The SRAM model charges its
+  clock pins on every edge, which is why gating their clocks saves so much.
+
+Open items
+~~~~~~~~~~
+
+* The SRAM models, as in 1.0.
+* Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to
+  14,999 at the top, which the plan for this release left out of scope.
+* The top's idle power target. Commit 46c3d70 after the release gives the
+  mouths' drain slots and resolver stage a drain window flag, with which a
+  trial top met the target (-65.2%), but the layout of a whole ``make
+  signoff`` run of that commit missed the partition-port skew rule and flat
+  hold on four ports, so it is not released.
+
 Release 1.1
 -----------
 
