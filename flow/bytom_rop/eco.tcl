@@ -77,7 +77,7 @@ foreach root $::tap_roots {
 # ahead of its leaf buffer, alone or behind such a buffer, or stays, whichever comes nearest.
 set ::partition_delay_masters [concat $::delay_masters $::driver_masters]
 set clock_file [open $::env(BANK_VIEWS)/rop_bank_slow_clock.txt]
-set bank_mean [dict get [read $clock_file] register_clock_late_mean_ps]
+set ::bank_mean [dict get [read $clock_file] register_clock_late_mean_ps]
 close $clock_file
 
 # Both corners are loaded here, so a pin's early arrival is the fast corner's, and the offsets are
@@ -108,17 +108,29 @@ proc port_register_clocks {bank} {
   dict values $found
 }
 
-set early_banks {}
-foreach bank [[ord::get_db_block] getInsts] {
-  if {![[$bank getMaster] isBlock]} continue
+# How far a partition's boundary registers stand before the middle of its port registers, in ps
+# of late arrival at SS: positive where the partition is early.
+proc partition_offset {bank} {
   set times [lmap pin [port_register_clocks $bank] {late_arrival $pin}]
   if {![llength $times]} {
     utl::error FLW 956 "ECO: no top register on the port paths of [$bank getName]"
   }
   set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-  set offset [expr {$middle - [late_arrival [get_pins [$bank getName]/clk]] - $bank_mean}]
-  utl::info FLW 954 [format "ECO: %s boundary registers %+.1f ps from the middle of its %d port registers" \
-    [$bank getName] [expr {-$offset}] [llength $times]]
+  expr {$middle - [late_arrival [get_pins [$bank getName]/clk]] - $::bank_mean}
+}
+
+proc partitions {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+  }
+}
+
+set early_banks {}
+foreach bank [partitions] {
+  set offset [partition_offset $bank]
+  utl::info FLW 954 [format "ECO: %s boundary registers %+.1f ps from the middle of its port registers" \
+    [$bank getName] [expr {-$offset}]]
   if {$offset > 2.0} {
     dict set early_banks $bank $offset
   }
@@ -159,10 +171,8 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
   # the pin may also move to the net ahead of its leaf buffer, alone or behind a buffer: the
   # choice that comes nearest the target is kept.
   dict for {bank offset} $early_banks {
-    set times [lmap pin [port_register_clocks $bank] {late_arrival $pin}]
-    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
     set clock_pin [get_pins [$bank getName]/clk]
-    set offset [expr {$middle - [late_arrival $clock_pin] - $bank_mean}]
+    set offset [partition_offset $bank]
     if {$offset <= 2.0} continue
     set target [expr {[late_arrival $clock_pin] + $offset}]
     set iterm [$bank findITerm clk]
@@ -215,8 +225,12 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
         odb::dbWire_destroy [$changed getWire]
       }
     }
+    set behind ""
+    if {$master ne ""} {
+      set behind " behind [$master getName]"
+    }
     utl::info FLW 955 [format "ECO: %s clock pin %.1f ps early, now on %s%s, %+.1f ps from its target" [$bank getName] \
-      $offset [$source getName] [expr {$master eq "" ? "" : " behind [$master getName]"}] [expr {[late_arrival $clock_pin] - $target}]]
+      $offset [$source getName] $behind [expr {[late_arrival $clock_pin] - $target}]]
   }
   global_connect
   set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
@@ -237,6 +251,134 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
   global_connect
   read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
 }
+
+# PARTITION PINS ON THE ROUTED WIRES
+# The pins are placed above before their new wires exist. On one layout the reroute then left the
+# partitions' boundary registers 0.6 to 7.7 ps earlier against their port registers than
+# chosen, since a delay buffer's wire loads the tap net that it hangs on. Each partition that
+# stands more than 2 ps off on the extraction gets the delay buffer size that comes nearest
+# there, or two buffers in series where one cannot delay it enough, and the changed nets are
+# routed and extracted again, for at most two rounds.
+proc trim_partition_pin {bank} {
+  set offset [partition_offset $bank]
+  if {abs($offset) <= 2.0} {
+    return 0
+  }
+  set clock_pin [get_pins [$bank getName]/clk]
+  set target [expr {[late_arrival $clock_pin] + $offset}]
+  set stage [[[[$bank findITerm clk] getNet] getFirstOutput] getInst]
+  if {[$stage getName] ne "clk_delay_[$bank getName]"} {
+    utl::info FLW 957 [format "ECO: %s clock pin %+.1f ps from its target, with no delay buffer to size" \
+      [$bank getName] [expr {-$offset}]]
+    return 0
+  }
+  set before [$stage getMaster]
+  set best [list [expr {abs($offset)}] $before]
+  foreach master $::partition_delay_masters {
+    $stage swapMaster $master
+    set error [expr {abs([late_arrival $clock_pin] - $target)}]
+    if {$error < [lindex $best 0] - 0.5} {
+      set best [list $error $master]
+    }
+  }
+  lassign $best error master
+  $stage swapMaster $master
+  set stages [list $stage]
+  set names [list [$master getName]]
+
+  # Where the slowest size still leaves the partition early, a second stage ahead of the first may
+  # close the rest, each stage of any size. It stays only where it comes nearer by 0.5 ps.
+  set block [ord::get_db_block]
+  if {$error > 2.0 && [late_arrival $clock_pin] < $target
+      && [$block findInst "clk_delay_[$bank getName]_ahead"] eq "NULL"} {
+    set source [[$stage findITerm A] getNet]
+    set ahead_net [odb::dbNet_create $block "clk_delay_[$bank getName]_ahead_out"]
+    $ahead_net setSigType CLOCK
+    set ahead [odb::dbInst_create $block [lindex $::partition_delay_masters 0] "clk_delay_[$bank getName]_ahead"]
+    lassign [[$stage findITerm A] getAvgXY] found x y
+    $ahead setLocation $x $y
+    $ahead setPlacementStatus PLACED
+    [$stage findITerm A] disconnect
+    [$stage findITerm A] connect $ahead_net
+    [$ahead findITerm Y] connect $ahead_net
+    [$ahead findITerm A] connect $source
+    set pair_best [list $error "" ""]
+    foreach first $::partition_delay_masters {
+      $ahead swapMaster $first
+      foreach second $::partition_delay_masters {
+        $stage swapMaster $second
+        set pair_error [expr {abs([late_arrival $clock_pin] - $target)}]
+        if {$pair_error < [lindex $pair_best 0] - 0.5} {
+          set pair_best [list $pair_error $first $second]
+        }
+      }
+    }
+    lassign $pair_best pair_error first second
+    if {$first eq ""} {
+      [$ahead findITerm A] disconnect
+      [$stage findITerm A] disconnect
+      odb::dbInst_destroy $ahead
+      odb::dbNet_destroy $ahead_net
+      [$stage findITerm A] connect $source
+      $stage swapMaster $master
+    } else {
+      $ahead swapMaster $first
+      $stage swapMaster $second
+      set stages [list $ahead $stage]
+      set names [list [$first getName] [$second getName]]
+      if {[$source getWire] ne "NULL"} {
+        odb::dbWire_destroy [$source getWire]
+      }
+    }
+  }
+  utl::info FLW 958 [format "ECO: %s clock pin %+.1f ps from its target on the extraction, %s from %s, now %+.1f ps" \
+    [$bank getName] [expr {-$offset}] [join $names " > "] [$before getName] [expr {[late_arrival $clock_pin] - $target}]]
+  if {[llength $stages] == 1 && $master eq $before} {
+    return 0
+  }
+  foreach changed $stages {
+    foreach iterm [$changed getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return 1
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set off_banks [lmap bank [partitions] {
+    if {abs([partition_offset $bank]) <= 2.0} continue
+    set bank
+  }]
+  if {![llength $off_banks]} break
+  remove_fillers
+  global_route -start_incremental
+  set changed 0
+  foreach bank $off_banks {
+    incr changed [trim_partition_pin $bank]
+  }
+  detailed_placement
+  global_route -end_incremental
+  if {$changed} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_trim$round.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  if {!$changed} break
+  read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+
+set report [open $::env(REPORTS_DIR)/5_4_eco_partition_pins.txt w]
+foreach bank [partitions] {
+  set line [format "%s boundary registers %+.1f ps from the middle of their port registers (late, SS)" \
+    [$bank getName] [expr {-[partition_offset $bank]}]]
+  utl::info FLW 959 "ECO: $line"
+  puts $report $line
+}
+close $report
 write_timing_summary $::env(REPORTS_DIR)/5_4_eco_after.txt
 
 # The branches as they stand on the extracted layout, with their edges at SS.
