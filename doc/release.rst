@@ -152,13 +152,15 @@ made from the best routed database with the item listed.
 Release 1.2
 -----------
 
-Release 1.2 is commit 73eb4ce. It gates the clocks of registers that hold
+Release 1.2 is commit af64093, signed off: the sign-off command passes at
+both levels, both release bars pass, and every own script passes, the power
+targets of the release included. It gates the clocks of registers that hold
 their value, at both levels, and changes no function, port, level name,
 clock, mode, pin or outline. Release 1.1 stays buildable from commit b074ad8.
-Release 1.2 is not signed off: the sign-off command passes at both levels
-and both release bars pass, and every own script passes but the idle power target at
-the top (13.673 mW, 44.4% below release 1.1, against at least 50%). That miss
-stands in ``signoff/pending``.
+A first candidate, commit 73eb4ce, passed the sign-off command and both bars
+but missed the top's idle power target (13.673 mW, 44.4% below release 1.1,
+against at least 50%) and was not declared (run record "Release 1.2, first
+candidate").
 
 What changed against 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,14 +169,16 @@ What changed against 1.1
   registers that share an enable, and the RTL gates the SRAM ports, the merge
   window entries and texture stage 2 through ``rop_clock_gate``: 190 gates
   in each partition and 636 at the top, with 4,921 of the partition's 5,329
-  flops and 10,358 of the top's 12,139 behind a gate. The rules, the
+  flops and 10,358 of the top's 12,155 behind a gate. The rules, the
   register-group tables and the enable budget are in the specification's
   section "Clock gating". Every gate's test enable is ``scan_en``.
 * RTL. Data registers that loaded every cycle but are read only behind a
   valid take the valid loaded with them as their enable. Registers whose only
   enable would be a port keep a data select. A merge-window entry is clocked
   while it is valid and while it is the registered next free entry. The
-  entry registers stand in each entry's own block.
+  entry registers stand in each entry's own block. Each mouth's drain slots
+  and the resolver's first stage load only while a tile drains, behind a
+  drain window flag.
 * Partition layout. The SRAM gates take the place of the 1.1 macro clock
   buffers, sized so that each SRAM is clocked with its leaf's flops. The
   partition's clock insertion delay rose from 168.8 to 212.8 ps at SS, and
@@ -183,8 +187,10 @@ What changed against 1.1
   of its registers within 20 um. Each tap is driven by a buffer sized for its
   load, with delay stages ahead of it where it must be later, in place of
   release 1.1's single resized buffer. The partitions' clock pins are asked
-  to be 15 ps early in the tree, and the ECO delays each pin that stands
-  early of its mouth registers on the extracted layout.
+  to be 15 ps early in the tree. The ECO moves each pin that stands early of
+  its mouth registers to the net ahead of its leaf buffer, behind a delay
+  buffer, then measures it again on the extraction of its own reroute and
+  resizes the buffer there (two in series for ``u_bank1``).
 * Both route gates judge gcell edges against their real tracks: an edge over
   its adjusted capacity passes only where the router reports free tracks.
 * New own checks: the clock gate check on both netlists (``make gates``), the
@@ -196,32 +202,33 @@ What changed against 1.1
 What was run
 ~~~~~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 73eb4ce with an
-empty build folder, beside the lock, then ``make gating-tables``, ``make
-flat-excerpt``, ``make pin-plan`` and ``make handoff`` on that build, and
-``signoff run --release`` on each level of it (run record "Release 1.2").
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of af64093 with an
+empty build folder, beside the lock, which also ran the idle bench and the
+register-group tables, then ``make flat-excerpt``, ``make pin-plan`` and
+``make handoff`` on that build, and ``signoff run --release`` on each level
+of it (run record "Release 1.2").
 
 ==================================  ======================================================
 Check                               Result
 ==================================  ======================================================
 sign-off, partition                 SIGNOFF PASS, 28 checks passed, ``lock`` judged
 sign-off, top                       SIGNOFF PASS, 29 checks passed, ``lock`` judged
-setup slack at SS, 5% OCV           partition +10.5 ps, top +28.1 ps
-hold slack at FF                    partition +13.8 ps, top +9.6 ps
-static IR drop                      partition 0.362% (VDD) and 0.258% (VSS), top 0.735%
-                                    and 0.884%
-power, workload at TT               198.5 mW for the block (364.6 mW in release 1.1)
-idle logic power at TT              partition 2.881 mW (-72.4%), top 13.673 mW (-44.4%,
-                                    target missed), block 36.718 mW (-66.0%)
-flops behind a clock gate           partition 92.3%, top 85.3%
-partition-port skew                 PASS, 14.0 ps at SS, 14.3 ps at TT, 13.7 ps at FF
+setup slack at SS, 5% OCV           partition +10.5 ps, top +34.4 ps
+hold slack at FF                    partition +13.8 ps, top +3.7 ps
+static IR drop                      partition 0.362% (VDD) and 0.258% (VSS), top 0.555%
+                                    and 0.588%
+power, workload at TT               194.4 mW for the block (364.6 mW in release 1.1)
+idle logic power at TT              partition 2.881 mW (-72.4%), top 8.591 mW (-65.1%),
+                                    block 31.635 mW (-70.7%)
+flops behind a clock gate           partition 92.3%, top 85.2%
+partition-port skew                 PASS, 14.0 ps at SS, 11.9 ps at TT, 11.3 ps at FF
                                     against 15 ps
-flat timing                         PASS, all eight runs; worst hold at SS 15.3 ps below
+flat timing                         PASS, all eight runs; worst hold at SS 17.2 ps below
                                     budget against 25 ps
 scan shift simulation               SCAN PASS, 36 chains of the top and 4 of the partition
 four-state reset simulation         RESET PASS
 clock gate check                    GATES PASS at both levels
-SLVT share                          partition 4.2%, top 3.0%, overall 4.0%
+SLVT share                          partition 4.2%, top 3.6%, overall 4.1%
 hand-off                            all 13 views of each level written
 release bars, partition             SIGNOFF PASS, 29 checks passed
 release bars, top                   SIGNOFF PASS, 30 checks passed
@@ -245,12 +252,11 @@ Open items
 
 * The SRAM models, as in 1.0.
 * Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to
-  14,999 at the top, which the plan for this release left out of scope.
-* The top's idle power target. Commit 46c3d70 after the release gives the
-  mouths' drain slots and resolver stage a drain window flag, with which a
-  trial top met the target (-65.2%), but the layout of a whole ``make
-  signoff`` run of that commit missed the partition-port skew rule and flat
-  hold on four ports, so it is not released.
+  11,535 at the top, which the plan for this release left out of scope. The
+  top's hold slack at FF fell from +9.6 ps on the first candidate to +3.7 ps.
+* The texture gates' clock branch stands 26 ps before the taps at SS, the
+  most that the ECO's two delay stages allow, and sets the top's sign-off
+  skew of 40.9 ps (30.4 ps on the first candidate).
 
 Release 1.1
 -----------

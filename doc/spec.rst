@@ -1101,12 +1101,17 @@ clock pin a delay buffer, the size that brings the partition's mean register
 arrival (its pin's arrival plus the mean insertion delay in the partition's
 views) nearest the middle of the top registers on its port paths, or moves
 the pin to the net ahead of its leaf buffer, alone or behind such a buffer,
-or leaves it, whichever comes nearest. A buffer alone adds at least 19 ps at
-SS, and release 1.2 (73eb4ce) had only the buffer: it left four partitions
-5 ps early, and on the layout of 46c3d70 all eight about 10 ps early, which
-broke the skew rule there. With the net ahead as well, a trial of that
-layout brought the farthest mouth register from 22.7 to 19.6 ps, still over
-the 15 ps of the rule. A partition and its mouth
+or leaves it, whichever comes nearest. That choice is made before the
+buffer's wires exist, and they load the tap net that it hangs on, so the ECO
+measures each partition again on the extraction of its own reroute. One that
+stands more than 2 ps off there takes the buffer size that comes nearest, or
+two buffers in series where the slowest size still leaves it early, for at
+most two rounds. In the release 1.2 run (commit af64093) all eight pins moved
+to the net ahead of their leaf buffers, the reroute left seven of them 4.7
+to 7.6 ps early again, and after the new rounds every partition stood within
+2.5 ps of its target (``u_bank1`` behind two buffers). The farthest mouth
+register then stood 14.0 ps from its partition's mean at SS, where the
+layout of 46c3d70 without those rounds had 22.7 ps. A partition and its mouth
 registers thus share the trunk and the tap, and differ only below the tap,
 where OCV applies.
 
@@ -1186,7 +1191,7 @@ Top grid
 A partition drew 41.5 mW in its own passing run of release 1.0, 59 mA on
 each rail at 0.70 V, and the eight of them were 91% of the top's 364 mW,
 from which we sized the grid. With clock gates a partition draws 22.1 mW and
-the block 198.5 mW (release 1.2, section "Clock gating"), so the grid below
+the block 194.4 mW (release 1.2, section "Clock gating"), so the grid below
 has more margin than it was sized for. The drop
 analysis feeds each partition at its vertical center line, on each of its
 20 M6 straps of a rail, about 3 mA a strap. The layer sheet resistances are
@@ -1246,21 +1251,23 @@ others"). The band's columns are therefore fed no worse than the others
 (plan review T3).
 
 The worst rail over both levels is the sum of each level's measured worst,
-from release 1.2 (run record "Release 1.2", commit 73eb4ce):
+from release 1.2 (run record "Release 1.2", commit af64093):
 
 ======  ===============  ================  =====  ==================
 rail    top (worst)      partition         sum    with the M6 runs
 ======  ===============  ================  =====  ==================
-VDD     0.735%           0.362%            1.10%  1.18%
-VSS     0.884%           0.258%            1.14%  1.22%
+VDD     0.555%           0.362%            0.92%  1.00%
+VSS     0.588%           0.258%            0.85%  0.93%
 ======  ===============  ================  =====  ==================
 
 Both stay within the 2.5% of the requirements (1.38% and 1.46% in release
 1.1). In release 1.1 the band's columns held the top's worst nodes of
 0.784% (VDD) and 0.890% (VSS) at ``u_bank1`` and 0.857% and 0.811% at
 ``u_bank5``, against 0.882%, 1.065%, 1.005% and 0.954% in release 1.0. In
-release 1.2 the top's worst nodes lie at tree buffers of tap 3 in the east
-end region.
+release 1.2 the top's worst nodes lie at the feeds of ``u_bank7`` (VDD) and
+``u_bank0`` (VSS). On the first candidate (73eb4ce), whose top clocked the
+mouths' drain slots between tiles, they lay at tree buffers of tap 3 and
+read 0.735% and 0.884%.
 
 Clock gating
 ------------
@@ -1369,10 +1376,7 @@ idle bench. Both duties are read from the final netlists: the workload's from
 the sign-off command's activity, the idle bench's from the project's own
 idle run. A row with no gated bits gives the reason. The tables are written
 by ``scripts/gating_report.py`` from ``doc/register_groups.tsv``
-(``make gating-tables``), here from the release 1.2 run of commit 73eb4ce.
-Since commit 46c3d70 the mouths' drain slots and resolver stage also wait for
-the drain window flags, which the table file names and these tables do not
-yet show.
+(``make gating-tables``), here from the release 1.2 run of commit af64093.
 
 Partition, ``rop_bank``:
 
@@ -1470,7 +1474,7 @@ SRAM's clock pins and take the place of the 1.1 macro clock buffer: they hang
 on the input net of the nearest leaf buffer on the free clock, or on the net
 ahead of it, with the ICG size whose SRAM clock arrival comes nearest the
 mean arrival of that leaf's flops (1.7 ps apart at most at SS in the
-release 1.2 run, commit 73eb4ce). A leaf behind another group's gate is never
+release 1.2 run, commit af64093). A leaf behind another group's gate is never
 used.
 
 Enable budget
@@ -1483,8 +1487,8 @@ gate's setup and the setup uncertainty. In the partition the gates lead the
 registers by 60.9 ps on average at SS, so an enable has about
 889 - 60.9 - 27 = 801 ps less the gate's setup. At the top each inferred gate
 drives one leaf buffer per cluster of its registers and the gates lead the
-registers by 66.0 ps, which leaves about 796 ps (release 1.2 run, commit
-73eb4ce, from the flow's final summaries). The test enable has the same
+registers by 65.6 ps, which leaves about 796 ps (release 1.2 run, commit
+af64093, from the flow's final summaries). The test enable has the same
 budget against the functional clock in the flow. Clock-gating setup and hold are timed at every gate's ``ENA``
 and ``SE`` pins like any other check, at SS and FF in both modes, with no
 exception (worst figures in the results table below).
@@ -1508,15 +1512,16 @@ keeps its registers' edges within 30 ps and brings their arrival after the
 gate's clock pin nearest the median over all leaves. The tree builder then
 balances each gate by the gate and leaf behind it, and the flow asks each
 tap's free registers for the mean lead of the gated ones over them. In the
-release 1.2 run the gated registers' mean stood at or before the free ones'
-in every tap, so nothing was asked. The texture stage 2 gate keeps a tree of its own
+release 1.2 run the free registers were asked for 3.4 ps at tap 1 and 0.1 ps
+at tap 2, and nothing at taps 0 and 3, where the gated registers' mean stood
+at or before the free ones'. The texture stage 2 gate keeps a tree of its own
 (section "Clocking").
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 The targets of release 1.2 are held here and not in the locked limits. Every
-figure is from the release 1.2 run of commit 73eb4ce (run record "Release
+figure is from the release 1.2 run of commit af64093 (run record "Release
 1.2"), power at TT.
 
 .. list-table::
@@ -1528,36 +1533,35 @@ figure is from the release 1.2 run of commit 73eb4ce (run record "Release
    * - block power on the sustained workload, at most 328 mW (10% below
        364.6 mW)
      - 364.6 mW
-     - 198.5 mW: partition 22.13 mW (clock 2.67, sequential 2.85,
-       combinational 2.27, macro 14.33), top 21.49 mW (clock 9.43,
-       sequential 7.51, combinational 4.55)
+     - 194.4 mW: partition 22.13 mW (clock 2.67, sequential 2.85,
+       combinational 2.27, macro 14.33), top 17.40 mW (clock 7.53,
+       sequential 5.43, combinational 4.45)
    * - idle logic power, partition, at least 50% below release 1.1
      - 10.420 mW
      - 2.881 mW (-72.4%)
    * - idle logic power, top, at least 50% below release 1.1
      - 24.613 mW
-     - 13.673 mW (-44.4%), missed
+     - 8.591 mW (-65.1%)
    * - idle logic power, block, at least 50% below release 1.1
      - 107.971 mW
-     - 36.718 mW (-66.0%)
+     - 31.635 mW (-70.7%)
    * - flops behind a gate, at least 85% of each level
      - 0% and 4.2%
-     - 92.3% and 85.3%
+     - 92.3% and 85.2%
 
 The partition's saving is mostly its SRAM clocks. The model charges 1.345 pJ
 on each edge of an SRAM clock pin, enabled or not, and the port gates cut
 the macro group from 26.10 to 14.33 mW, close to the estimate from the
 SRAMs' duties above. The flops' share follows the register-group duties:
-on the workload 31.6% of the partition's clock edges and 38.2% of the top's
-reach a flop, at idle 14.2% and 32.4%.
+on the workload 31.6% of the partition's clock edges and 24.8% of the top's
+reach a flop, at idle 14.2% and 15.6%.
 
-The top misses its idle target. At idle its taps still clock 1,781 free
-registers and 636 gates, and in the release 1.2 layout the slot under each
-mouth's drain write pointer and the resolver's first stage, 2,048 registers,
-loaded on every edge between tiles. Commit 46c3d70 adds the drain window
-flag (section "Top pipeline"), with which a trial top read 8.569 mW at idle
-(-65.2%), but the layout of that commit missed the partition-port skew rule,
-so it is not the release. The miss is listed in ``signoff/pending``.
+The top meets its idle target with the mouths' drain window flags (section
+"Top pipeline"). At idle its taps still clock the 1,797 registers that no
+gate holds and the 636 gates. The first candidate of the release (commit
+73eb4ce) had no drain window: the slot under each mouth's drain write pointer
+and the resolver's first stage, 2,048 registers, loaded on every edge between
+tiles, and the top read 13.673 mW at idle (-44.4%).
 
 Threshold voltage
 -----------------

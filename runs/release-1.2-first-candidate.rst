@@ -1,7 +1,9 @@
-Release 1.2: clock gating, make signoff from a clean checkout of 73eb4ce
-========================================================================
+Release 1.2, first candidate: make signoff from a clean checkout of 73eb4ce
+===========================================================================
 
-Commit 73eb4ce is release 1.2. It gates the clocks of registers that hold
+Commit 73eb4ce was the first candidate of release 1.2 and was declared
+release 1.2 until commit af64093 met the top's idle power target (run record
+"Release 1.2"). It gates the clocks of registers that hold
 their value at both levels and changes no function, port, level name, clock,
 mode, pin or outline. Release 1.1 stays buildable from commit b074ad8.
 
@@ -16,12 +18,12 @@ took 52 minutes and ended with status 2, because the idle power script
 failed the top's target (below). The register-group tables were then
 written by ``make gating-tables`` on the same build, since the run had
 started them beside the idle bench, before its activity existed (fixed in
-46c3d70). ``make flat-excerpt`` wrote ``runs/flat-timing-release-1.2.rst``
+46c3d70). ``make flat-excerpt`` wrote ``runs/flat-timing-release-1.2-first-candidate.rst``
 and ``make pin-plan`` the pin plan from the run's layouts, unchanged but
 for its source line. ``signoff run --release`` ran on each level on that
 build with the renewed ``runs/signoff.csv``.
 
-.. image:: pictures/top-release-1.2.png
+.. image:: pictures/top-release-1.2-first-candidate.png
    :width: 100%
 
 .. image:: pictures/bank-release-1.2.png
