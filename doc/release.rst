@@ -257,6 +257,8 @@ Open items
 * The texture gates' clock branch stands 26 ps before the taps at SS, the
   most that the ECO's two delay stages allow, and sets the top's sign-off
   skew of 40.9 ps (30.4 ps on the first candidate).
+* The four leaf buffers that clocked the partitions' pins before the ECO
+  moved them are left with no load, and still load the taps' first nets.
 
 Release 1.1
 -----------

@@ -212,6 +212,10 @@ Open
 
 * Hold buffers, above, out of the plan's scope for this release.
 * The texture gates' clock branch, 26 ps before the taps (above).
+* The four leaf buffers that clocked the partitions' pins before the ECO
+  moved them (``clkbuf_leaf_0_clk_tap_0_out`` to ``_3_out``, BUFx16f and
+  BUFx24) are left with no load in the final netlist. They still load the
+  taps' first nets and draw clock power.
 * The top's hold slack at FF is +3.7 ps, against +9.6 ps on the first
   candidate.
 * No sequential comparison of the 1.1 and 1.2 RTL was made (plan review

@@ -49,6 +49,9 @@ Open:
 - The texture gates' clock branch stands 26 ps before the four taps at SS, the most that the
   ECO's two delay stages allow, and sets the top's sign-off skew of 40.9 ps. Every clock, slack
   and skew check passes with it.
+- The ECO moves every partition's clock pin off its leaf net and leaves the four leaf buffers that
+  served them (`clkbuf_leaf_0_clk_tap_0_out` to `_3_out`, BUFx16f and BUFx24) with no load. They
+  still load the taps' first nets and draw clock power.
 - No sequential comparison of the 1.1 and 1.2 RTL was made; each netlist is proven equal to its
   own RTL with the gates as enables.
 - The directed gating tests of the partition pass in the four-state simulator on the RTL and both
