@@ -22,7 +22,7 @@ proc branch_stages {root} {
   set block [ord::get_db_block]
   set driver [$block findInst ${root}_stage_1]
   set delays {}
-  foreach index {1 2} {
+  foreach index {1 2 3} {
     set stage [$block findInst ${root}_delay_$index]
     if {$stage ne "NULL"} {
       lappend delays $stage

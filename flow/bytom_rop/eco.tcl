@@ -44,7 +44,7 @@ proc misses {side margin} {
 # each branch that stands more than 3 ps off are sized again, together, so that the mean late
 # arrival of its flops at SS on the extracted layout comes nearest the mean over the four taps:
 # the driver within its edge limit and the delay stages ahead of it, with one more delay stage
-# where sizing leaves the branch more than 3 ps early (clock_taps.tcl).
+# where sizing leaves the branch more than 3 ps early, up to three (clock_taps.tcl).
 source [file join [file dirname [info script]] clock_taps.tcl]
 proc late_mean {pins} {
   set sum 0.0
@@ -136,6 +136,31 @@ foreach bank [partitions] {
   }
 }
 
+# Sizes a branch's driver and delay stages for the target, with one more delay stage, up to three,
+# where sizing leaves it more than 3 ps early, and frees their nets for the router.
+proc rebalance_branch {root pins target} {
+  lassign [branch_stages $root] driver delays
+  set before [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}]
+  set error [size_branch $root $pins $target late_mean]
+  if {$error < -3.0 && [llength $delays] < 3} {
+    add_delay $root [expr {[llength $delays] + 1}]
+    detailed_placement
+    global_connect
+    set error [size_branch $root $pins $target late_mean]
+  }
+  lassign [branch_stages $root] driver delays
+  foreach stage [concat $delays [list $driver]] {
+    foreach iterm [$stage getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::info FLW 952 [format "ECO: %s now %.1f ps against %.1f ps, %s from %s" $root [late_mean $pins] $target \
+    [join [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}] " > "] [join $before " > "]]
+}
+
 set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
 set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
 utl::info FLW 950 "ECO: setup misses $setup_misses, hold misses $hold_misses on the extracted layout"
@@ -145,31 +170,12 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
   remove_fillers
   global_route -start_incremental
   foreach root $rebalance {
-    set pins [dict get $branch_pins $root]
-    lassign [branch_stages $root] driver delays
-    set before [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}]
-    set error [size_branch $root $pins $tap_target late_mean]
-    if {$error < -3.0 && [llength $delays] < 2} {
-      add_delay $root [expr {[llength $delays] + 1}]
-      detailed_placement
-      global_connect
-      set error [size_branch $root $pins $tap_target late_mean]
-    }
-    lassign [branch_stages $root] driver delays
-    foreach stage [concat $delays [list $driver]] {
-      foreach iterm [$stage getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    utl::info FLW 952 [format "ECO: %s now %.1f ps against %.1f ps, %s from %s" $root [late_mean $pins] $tap_target \
-      [join [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}] " > "] [join $before " > "]]
+    rebalance_branch $root [dict get $branch_pins $root] $tap_target
   }
   # The partition pins, once the taps' buffers are sized. A buffer alone adds at least 19 ps, so
   # the pin may also move to the net ahead of its leaf buffer, alone or behind a buffer: the
   # choice that comes nearest the target is kept.
+  set left_nets {}
   dict for {bank offset} $early_banks {
     set clock_pin [get_pins [$bank getName]/clk]
     set offset [partition_offset $bank]
@@ -177,6 +183,7 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
     set target [expr {[late_arrival $clock_pin] + $offset}]
     set iterm [$bank findITerm clk]
     set net [$iterm getNet]
+    lappend left_nets $net
     set nets [list $net]
     set leaf [[$net getFirstOutput] getInst]
     if {[$leaf findITerm A] ne "NULL" && ![string match clk_tap_* [$leaf getName]]} {
@@ -232,6 +239,26 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
     utl::info FLW 955 [format "ECO: %s clock pin %.1f ps early, now on %s%s, %+.1f ps from its target" [$bank getName] \
       $offset [$source getName] $behind [expr {[late_arrival $clock_pin] - $target}]]
   }
+
+  # A leaf buffer that served only the partitions' clock pins drives nothing once they move, and
+  # would still load its tap and draw clock power.
+  foreach net [lsort -unique $left_nets] {
+    set sinks [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $sinks] || [llength [$net getBTerms]]} continue
+    set leaf [[$net getFirstOutput] getInst]
+    set name [$leaf getName]
+    set master [[$leaf getMaster] getName]
+    set input [[$leaf findITerm A] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    utl::info FLW 960 "ECO: $name ($master) drove nothing once the clock pins moved, and was removed"
+  }
   global_connect
   set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
   set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
@@ -255,10 +282,11 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
 # PARTITION PINS ON THE ROUTED WIRES
 # The pins are placed above before their new wires exist. On one layout the reroute then left the
 # partitions' boundary registers 0.6 to 7.7 ps earlier against their port registers than
-# chosen, since a delay buffer's wire loads the tap net that it hangs on. Each partition that
-# stands more than 2 ps off on the extraction gets the delay buffer size that comes nearest
-# there, or two buffers in series where one cannot delay it enough, and the changed nets are
-# routed and extracted again, for at most two rounds.
+# chosen, since a delay buffer's wire loads the tap net that it hangs on, and the taps 6 to 11 ps
+# after the texture gates' branch. On the extraction each branch more than 3 ps from the taps'
+# mean is sized again, then each partition that stands more than 2 ps off gets the delay buffer
+# size that comes nearest there, or two buffers in series where one cannot delay it enough, and
+# the changed nets are routed and extracted again, for at most two rounds.
 proc trim_partition_pin {bank} {
   set offset [partition_offset $bank]
   if {abs($offset) <= 2.0} {
@@ -348,15 +376,26 @@ proc trim_partition_pin {bank} {
 }
 
 for {set round 1} {$round <= 2} {incr round} {
+  set tap_target 0.0
+  foreach root [lrange $::tap_roots 0 3] {
+    set tap_target [expr {$tap_target + [late_mean [dict get $branch_pins $root]] / 4.0}]
+  }
+  set off_roots [lmap root $::tap_roots {
+    if {abs([late_mean [dict get $branch_pins $root]] - $tap_target) <= 3.0} continue
+    set root
+  }]
   set off_banks [lmap bank [partitions] {
     if {abs([partition_offset $bank]) <= 2.0} continue
     set bank
   }]
-  if {![llength $off_banks]} break
+  if {![llength $off_roots] && ![llength $off_banks]} break
   remove_fillers
   global_route -start_incremental
-  set changed 0
-  foreach bank $off_banks {
+  set changed [llength $off_roots]
+  foreach root $off_roots {
+    rebalance_branch $root [dict get $branch_pins $root] $tap_target
+  }
+  foreach bank [partitions] {
     incr changed [trim_partition_pin $bank]
   }
   detailed_placement
