@@ -8,19 +8,19 @@ bytom_rop,bench_tile_turnaround_cycles,272
 bytom_rop,bench_workload_end_ns,2810
 bytom_rop,bench_workload_start_ns,15
 bytom_rop,bench_writeback_rate,1
-bytom_rop,cell_area_um2,8554.65
+bytom_rop,cell_area_um2,8875.14
 bytom_rop,core_area_um2,125224
 bytom_rop,die_area_um2,125491
 bytom_rop,excepted_endpoints,2
 bytom_rop,exceptions,4
-bytom_rop,hold_slack_ns,0.003654
+bytom_rop,hold_slack_ns,0.010014
 bytom_rop,max_delays_ns,0.3
 bytom_rop,period_ns,0.889
-bytom_rop,power_mw,194.417
-bytom_rop,setup_slack_ns,0.034367
+bytom_rop,power_mw,194.552
+bytom_rop,setup_slack_ns,0.032216
 bytom_rop,synth_cells,31466
 bytom_rop,timed_endpoints,65552
-bytom_rop,wire_length_um,765532
+bytom_rop,wire_length_um,770609
 rop_bank,bench_atomic_latency_cycles,10
 rop_bank,bench_atomic_stream_rate,0.557
 rop_bank,bench_cycles,5341
