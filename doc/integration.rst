@@ -9,13 +9,15 @@ one reset ``rst_n``. What is seen at the ports is specified in the Bytom-ROP
 interface note, and these notes give what the chip needs to place, feed,
 clock and time the block.
 
-Release 1.2 (commit af64093) adds clock gates at both levels and changes no
+Release 1.2 (commit 31291ee) adds clock gates at both levels and changes no
 port, pin, outline, power grid or level name. Every figure that release 1.2
-moved is taken from the release 1.2 run of commit af64093 (run record
+moved is taken from the release 1.2 run of commit 31291ee (run record
 "Release 1.2"), which rebuilt both levels from a clean checkout. Against the
 first candidate of the release (commit 73eb4ce) it adds a drain window flag
-in each mouth of the top and places the partitions' clock pins more finely
-in the ECO, and the partition's layout is unchanged. The outline, pins and
+in each mouth of the top, and the top's ECO places the partitions' clock
+pins more finely, balances the clock branches again on the extraction of its
+own reroute and removes the leaf buffers that the moved clock pins leave
+without load. The partition's layout is unchanged. The outline, pins and
 power grid are those of the release 1.1 run of commit b074ad8 (run record
 "Release 1.1"), which built partition layout 5 and the top with the power
 grid, clock trunk, texture band and balanced scan chains of the
@@ -49,8 +51,8 @@ partition die                      105.840 x 105.840 um (11,202.1 um2)         r
 partition core                     103.680 um square, 4 rows (1.08 um) inside  release 1.1 run, b074ad8 (layout 5)
                                    the die on every side
 partition rows                     384 rows of 1,920 sites                     release 1.1 run, b074ad8 (layout 5)
-partition utilization              48.9% at the start, 61.2% placed            release 1.2 run, af64093
-top utilization                    78.5%, partitions included                  release 1.2 run, af64093
+partition utilization              48.9% at the start, 61.2% placed            release 1.2 run, 31291ee
+top utilization                    78.8%, partitions included                  release 1.2 run, 31291ee
 =================================  ==========================================  ====================================
 
 The partitions are placed at these origins (lower-left corner of the placed
@@ -66,16 +68,19 @@ x (um)                 19.872       135.648      251.856      367.632
 
 Hold buffers are counted by instance in each final layout. In the release
 1.2 run hold repair put 7,295 into the top after the clock tree and 4,246 at
-global route. The ECO stage found no setup or hold miss on the extracted
-layout and added none, and the final layout keeps 11,535, against 5,073 in
-release 1.1. The partition's flow repairs hold to a 15 ps margin, and its
-final layout keeps 6,040, against 2,857 on layout 5 in release 1.1.
+global route. The ECO found no setup or hold miss on the routed layout. Once
+it had given the texture gates' branch a third delay stage (section Clock),
+the scan path into ``u_texture_pipe.tex_out_data[237]`` missed hold by
+1.7 ps, and the repair, which works to the flow's 10 ps margin, added 4,142
+over 50 endpoints. The final layout keeps 15,677, against 5,073 in release 1.1. The partition's flow
+repairs hold to a 15 ps margin, and its final layout keeps 6,040, against
+2,857 on layout 5 in release 1.1.
 
 =======================  ============  ============  ==============================================
 Level                    Placed cells  Hold buffers  Run
 =======================  ============  ============  ==============================================
-top, its own cells       51,247        11,535        release 1.2 run, af64093
-partition, each copy     41,081        6,040         release 1.2 run, af64093
+top, its own cells       55,385        15,677        release 1.2 run, 31291ee
+partition, each copy     41,081        6,040         release 1.2 run, 31291ee
 =======================  ============  ============  ==============================================
 
 Pin plan
@@ -174,9 +179,9 @@ own cells and clock tree are the whole block less the eight partitions.
 ===========================================  ===========  ==============  =====================================
 Part                                         Power        Current a rail  Run
 ===========================================  ===========  ==============  =====================================
-whole block                                  194.4 mW     278 mA          release 1.2 run, af64093
-each partition (eight in the block)          22.1 mW      32 mA           release 1.2 run, af64093
-top's own cells and clock tree (the rest)    17.4 mW      25 mA           release 1.2 run, af64093
+whole block                                  194.6 mW     278 mA          release 1.2 run, 31291ee
+each partition (eight in the block)          22.1 mW      32 mA           release 1.2 run, 31291ee
+top's own cells and clock tree (the rest)    17.5 mW      25 mA           release 1.2 run, 31291ee
 ===========================================  ===========  ==============  =====================================
 
 The specification allows 2.5% static drop on each rail in all. The drops of
@@ -188,11 +193,11 @@ of its 20 M6 straps of a rail.
 ==============================  ======  ================  ================  ==================================
 Level                           Limit   VDD               VSS               Run
 ==============================  ======  ================  ================  ==================================
-top, worst over ``u_bank7``     2.0%    0.555% (3.88 mV)  0.588% (4.12 mV)  release 1.2 run, af64093
+top, worst over ``u_bank7``     2.0%    0.555% (3.88 mV)  0.588% (4.12 mV)  release 1.2 run, 31291ee
 (VDD) and ``u_bank0`` (VSS)
-partition, worst at clock leaf  0.5%    0.362% (2.53 mV)  0.258% (1.81 mV)  release 1.2 run, af64093
+partition, worst at clock leaf  0.5%    0.362% (2.53 mV)  0.258% (1.81 mV)  release 1.2 run, 31291ee
 buffers
-sum of the two levels           2.5%    0.92%             0.85%             release 1.2 run, af64093
+sum of the two levels           2.5%    0.92%             0.85%             release 1.2 run, 31291ee
 ==============================  ======  ================  ================  ==================================
 
 The sum adds the two worst figures, which lie at different places, so it is
@@ -215,7 +220,7 @@ VSS             1.065%          0.890%          0.954%          0.811%
 ==============  ==============  ==============  ==============  ==============
 
 Release 1.0 is the release run of commit 7849e78 and release 1.1 the release
-1.1 run of commit b074ad8. In the release 1.2 run (commit af64093) the top's
+1.1 run of commit b074ad8. In the release 1.2 run (commit 31291ee) the top's
 worst nodes lie over partitions outside the band, in ``u_bank7`` on VDD
 (x = 420.552, y = 52.833 um) and in ``u_bank0`` on VSS (x = 72.792,
 y = 201.123 um).
@@ -242,26 +247,32 @@ a buffer sized for its load, with up to two delay stages ahead of it where
 the branch must be later, so that the mean arrival of its flops meets that of
 the latest tap. The ECO sizes these buffers again on the extracted layout, so
 that each branch more than 3 ps off comes nearest the mean of the four taps'
-mean late arrivals at SS. In the release 1.2 run the taps stood at 662.3 to
-668.2 ps and the texture gate's branch at 638.6 ps against 665.7 ps. The ECO
-resized the buffer of tap 1 and kept those of the texture gate's branch,
-which already had two delay stages, the most that it adds. The partitions'
-delay buffers then went onto the first net below each tap (below). On the
-final extraction the four taps stand within 5.1 ps of each other but 5.8 to
-10.9 ps after that target, and the texture gate's branch stands 22.4 to
-27.5 ps before them. The ECO's report gives the branches as they were left
-(release 1.2 run, af64093):
+mean late arrivals at SS, and adds a third delay stage where sizing leaves a
+branch more than 3 ps early. The partitions' delay buffers then go onto the
+first net below each tap (below) and load it, so the ECO measures the
+branches again on the extraction of each of its own reroutes and sizes every
+branch more than 3 ps off once more, before it trims the partitions' pins.
 
-======================  =====  ======================  ============  ===========  ==========
-Branch                  Flops  Buffers, from the root  Mean late     Driver edge  Worst flop
-                                                       arrival, SS                edge
-======================  =====  ======================  ============  ===========  ==========
-tap 0                   3,985  BUFx5, BUFx6f, BUFx10   676.6 ps      11.7 ps      32.0 ps
-tap 1                   1,925  BUFx8                   675.3 ps      22.0 ps      30.6 ps
-tap 2                   2,468  BUFx4, BUFx16f          675.4 ps      9.7 ps       31.3 ps
-tap 3                   3,521  BUFx4, BUFx24           671.5 ps      12.8 ps      30.5 ps
-texture stage 2 gate    256    BUFx4, BUFx4, BUFx24    649.1 ps      15.0 ps      20.2 ps
-======================  =====  ======================  ============  ===========  ==========
+In the release 1.2 run the taps stood at 662.3 to 668.2 ps on the routed
+layout and the texture gate's branch at 638.6 ps, against 665.7 ps. The ECO
+resized the buffer of tap 1 and gave the texture gate's branch a third delay
+stage. On the extraction of its first reroute the taps' mean had moved to
+673.1 ps, and the ECO sized the buffers of tap 0 and of the texture gate's
+branch again. On the final extraction the four taps stand within 2.1 ps of
+each other and the texture gate's branch 1.9 ps after their mean, so all five
+branches lie within 2.8 ps. The ECO's report gives the branches as they were
+left (release 1.2 run, 31291ee):
+
+======================  =====  ==========================  ============  ===========  ==========
+Branch                  Flops  Buffers, from the root      Mean late     Driver edge  Worst flop
+                                                           arrival, SS                edge
+======================  =====  ==========================  ============  ===========  ==========
+tap 0                   3,985  BUFx4f, BUFx3, BUFx10       671.2 ps      11.6 ps      32.4 ps
+tap 1                   1,925  BUFx8                       671.0 ps      21.6 ps      30.8 ps
+tap 2                   2,468  BUFx4, BUFx16f              672.4 ps      9.7 ps       31.3 ps
+tap 3                   3,521  BUFx4, BUFx24               670.3 ps      12.8 ps      30.6 ps
+texture stage 2 gate    256    BUFx2, BUFx4, BUFx4, BUFx8  673.1 ps      19.9 ps      20.2 ps
+======================  =====  ==========================  ============  ===========  ==========
 
 In the tree each partition's clock pin is asked for 15 ps earlier than the
 insertion delay of the partition's timing view, so that every partition
@@ -269,33 +280,38 @@ stands early of its mouth registers. The ECO then measures on the extracted
 layout how far each partition's boundary registers stand from the middle of
 the top registers on its port paths. A partition more than 2 ps early gets a
 delay buffer at its clock pin, or its pin moves to the net ahead of its leaf
-buffer, alone or behind a delay buffer, whichever comes nearest. That choice
-is made before the new wires exist, and their load moves the partition
-again, so the ECO measures every partition once more on the extraction of
-its own reroute. It resizes the buffer of each partition more than 2 ps off
-there, with two buffers in series where the slowest single size still leaves
-it early, for at most two rounds.
+buffer, alone or behind a delay buffer, whichever comes nearest. A leaf
+buffer that served only partitions' clock pins then drives nothing, and the
+ECO removes it. The choice is made before the new wires exist, and their
+load moves the partition again, so the ECO measures every partition once
+more on the extraction of its own reroute. It resizes the buffer of each
+partition more than 2 ps off there, with two buffers in series where the
+slowest single size still leaves it early, for at most two rounds.
 
 In the release 1.2 run every partition stood 8.5 to 14.8 ps early, and every
 clock pin moved behind a delay buffer on the net ahead of its leaf buffer,
-which is the output of the first buffer below the tap of its column. After
-the reroute seven partitions stood 4.7 to 7.6 ps early again, and the two
-rounds resized their buffers, with two in series for ``u_bank1``. The pins
-stand as follows (the ECO's log and its report of the partition pins):
+which is the output of the first buffer below the tap of its column. The
+four leaf buffers below the taps (``clkbuf_leaf_0_clk_tap_0_out`` to
+``clkbuf_leaf_0_clk_tap_3_out``) were left without load and removed. After
+the reroute six partitions stood 3.3 to 7.1 ps early, and the first round
+resized their buffers. The second round found ``u_bank0`` 2.0 ps late and
+``u_bank7`` 2.6 ps early, but no other size came nearer, so it changed
+nothing. The pins stand as follows (the ECO's log and its report of the
+partition pins):
 
-===========  ===========  ==========================  =================  ===============
-Partition    Early at     Clock pin on                Delay buffers,     At the end
-             first                                    from the net
-===========  ===========  ==========================  =================  ===============
-``u_bank0``  9.9 ps       ``clknet_0_clk_tap_0_out``  BUFx3              2.5 ps early
-``u_bank1``  14.4 ps      ``clknet_0_clk_tap_1_out``  BUFx2, BUFx6f      0.1 ps early
-``u_bank2``  9.8 ps       ``clknet_0_clk_tap_2_out``  BUFx4              0.5 ps late
-``u_bank3``  8.5 ps       ``clknet_0_clk_tap_3_out``  BUFx3              1.2 ps early
-``u_bank4``  10.6 ps      ``clknet_0_clk_tap_0_out``  BUFx4              2.2 ps late
-``u_bank5``  14.8 ps      ``clknet_0_clk_tap_1_out``  BUFx2              1.3 ps early
-``u_bank6``  10.7 ps      ``clknet_0_clk_tap_2_out``  BUFx4              0.6 ps early
-``u_bank7``  10.4 ps      ``clknet_0_clk_tap_3_out``  BUFx4              2.3 ps late
-===========  ===========  ==========================  =================  ===============
+===========  ===========  ==========================  ============  ===============
+Partition    Early at     Clock pin on                Delay buffer  At the end
+             first
+===========  ===========  ==========================  ============  ===============
+``u_bank0``  9.9 ps       ``clknet_0_clk_tap_0_out``  BUFx4         2.0 ps late
+``u_bank1``  14.4 ps      ``clknet_0_clk_tap_1_out``  BUFx4         1.1 ps late
+``u_bank2``  9.8 ps       ``clknet_0_clk_tap_2_out``  BUFx4         0.6 ps early
+``u_bank3``  8.5 ps       ``clknet_0_clk_tap_3_out``  BUFx3         1.4 ps early
+``u_bank4``  10.6 ps      ``clknet_0_clk_tap_0_out``  BUFx4         1.4 ps late
+``u_bank5``  14.8 ps      ``clknet_0_clk_tap_1_out``  BUFx5         1.1 ps late
+``u_bank6``  10.7 ps      ``clknet_0_clk_tap_2_out``  BUFx2         1.1 ps early
+``u_bank7``  10.4 ps      ``clknet_0_clk_tap_3_out``  BUFx3         2.6 ps early
+===========  ===========  ==========================  ============  ===============
 
 The budgets of every top port count from the mean clock arrival at the top's
 registers, so the chip's clock tree must balance that mean against the
@@ -305,13 +321,13 @@ registers of the neighbours at every corner.
 Corner   Mean at the top's    Range over the       Partition mean           Partition's own tree
          registers            top's registers      arrival, eight copies    (port registers)
 =======  ===================  ===================  =======================  ====================
-SS       633.2 ps             610.6 to 648.8 ps    626.5 to 636.0 ps        212.8 ps
-TT       471.3 ps             454.3 to 481.7 ps    464.7 to 471.3 ps        156.8 ps
-FF       379.1 ps             365.3 to 387.1 ps    372.6 to 377.9 ps        125.1 ps
+SS       630.6 ps             615.1 to 643.7 ps    625.5 to 630.4 ps        212.8 ps
+TT       469.4 ps             457.8 to 478.1 ps    464.5 to 469.4 ps        156.8 ps
+FF       377.5 ps             368.2 to 384.8 ps    371.9 to 378.1 ps        125.1 ps
 =======  ===================  ===================  =======================  ====================
 
 The first three columns are the means and ranges of the project's skew
-script (``make top-skew``) in the release 1.2 run (commit af64093), over the
+script (``make top-skew``) in the release 1.2 run (commit 31291ee), over the
 top's 12,155 registers, and the mean arrival of each partition copy, which is
 the arrival at its clock pin plus the mean insertion delay of its own flops.
 The script reads the router's own extraction, which puts the top's mean 11 to
@@ -319,7 +335,7 @@ The script reads the router's own extraction, which puts the top's mean 11 to
 take the clock arrival figures of the top's sign-off report, which follow. The
 last column is the mean clock arrival at the partition's port registers from
 its own clock pin, from its sign-off report (release 1.2 run, commit
-af64093).
+31291ee).
 
 The sign-off run gives these mean clock arrivals at the top's 12,155
 registers. The ranges are the midpoints of each register's early and late
@@ -329,35 +345,35 @@ arrival, timed on the sign-off parasitics of the same run:
 Corner   Mean at the top's registers     Range over the       Run
          (sign-off)                      top's registers
 =======  ==============================  ===================  ========================
-SS       646.5 ps                        619.9 to 660.8 ps    release 1.2 run, af64093
-TT       483.8 ps                        464.1 to 493.0 ps    release 1.2 run, af64093
-FF       390.5 ps                        374.8 to 398.9 ps    release 1.2 run, af64093
+SS       643.9 ps                        631.7 to 656.0 ps    release 1.2 run, 31291ee
+TT       481.9 ps                        471.7 to 489.9 ps    release 1.2 run, 31291ee
+FF       388.8 ps                        380.2 to 396.8 ps    release 1.2 run, 31291ee
 =======  ==============================  ===================  ========================
 
 =============================================  ===========  ===========  ===========  ========  ==================================
 Skew figure                                    SS           TT           FF           Limit     Run
 =============================================  ===========  ===========  ===========  ========  ==================================
-port registers, farthest from the mean         26.6 ps      19.7 ps      15.7 ps      44.45 ps  release 1.2 run, af64093
+port registers, farthest from the mean         12.2 ps      10.1 ps      8.7 ps       44.45 ps  release 1.2 run, 31291ee
 (sign-off, 12,153 registers)
-top port registers, farthest from the mean     22.6 ps      17.0 ps      13.8 ps      30 ps     skew script, release 1.2 run,
-(skew script, 1,194 registers)                                                                  af64093
-top port registers, spread (skew script)       38.2 ps      27.4 ps      21.3 ps      60 ps     skew script, release 1.2 run,
-                                                                                                af64093
-registers on partition-port paths, farthest    14.0 ps      11.9 ps      11.3 ps      15 ps     skew script, release 1.2 run,
-from their partition's mean arrival                                                             af64093
-clock skew, whole tree (sign-off)              40.9 ps                                          release 1.2 run, af64093
-clock slew, worst (sign-off, TT)                            21.0 ps                   60 ps     release 1.2 run, af64093
+top port registers, farthest from the mean     13.1 ps      8.7 ps       6.9 ps       30 ps     skew script, release 1.2 run,
+(skew script, 1,194 registers)                                                                  31291ee
+top port registers, spread (skew script)       18.4 ps      12.7 ps      10.8 ps      60 ps     skew script, release 1.2 run,
+                                                                                                31291ee
+registers on partition-port paths, farthest    13.8 ps      12.4 ps      12.9 ps      15 ps     skew script, release 1.2 run,
+from their partition's mean arrival                                                             31291ee
+clock skew, whole tree (sign-off)              24.3 ps                                          release 1.2 run, 31291ee
+clock slew, worst (sign-off, TT)                            21.3 ps                   60 ps     release 1.2 run, 31291ee
 =============================================  ===========  ===========  ===========  ========  ==================================
 
 In the functional mode the sign-off clock check counts 12,153 of the top's
 registers as port registers, so its skew figure is that of the register
 farthest from the mean in the whole tree and not of the 1,194 that the skew
-script takes. At every corner that register is one of the texture pipe's
-stage 2 registers, the earliest of the top, ``tex_out_data[43]`` at SS and
-``tex_out_data[94]`` at TT and FF, since the texture gate's branch stands
-before the taps. The whole-tree skew is the widest spread of the top's
-registers over the three corners, at SS, from ``tex_out_data[43]`` to the
-latest register, ``u_ingress.port_class[6]``.
+script takes. At every corner that register is the earliest of the top,
+``g_mouth[5].u_mouth.u_xbar.op_data[56]`` at SS and
+``g_mouth[1].u_mouth.drain_entry[221]`` at TT and FF. The whole-tree skew is
+the widest spread of the top's registers over the three corners, at SS, from
+``g_mouth[5].u_mouth.u_xbar.op_data[56]`` to the latest register,
+``u_ingress.port_class[6]``.
 
 The partition budgets count from the partition's mean register arrival.
 Their minimum delays of -30 ps carry 15 ps of skew, by which a top register
@@ -367,22 +383,23 @@ holds every top register that launches into a data port of a partition, or
 captures from one, within 15 ps of that partition's mean arrival, early or
 late (specification, section "Skew and flat timing"). In the release 1.2 run
 every such register passes. The farthest is
-``g_mouth[5].u_mouth.drain_entry[176]``, 14.0 ps after the mean of
-``u_bank5`` at SS and 11.9 ps at TT, and at FF
-``g_mouth[5].u_mouth.pixel_expected``, 11.3 ps after the same mean. The
+``g_mouth[6].u_mouth.drain_entry[18]``, 13.8 ps after the mean of
+``u_bank6`` at SS and 12.4 ps at TT, and at FF
+``g_mouth[6].u_mouth.drain_entry[205]``, 12.9 ps after the same mean. The
 plan's first rule held these registers within 10 ps of each other together
 with the partition's boundary registers, and so counted the partition's own
 boundary spread a second time. The script still prints that spread, 11.1 to
-22.8 ps at SS over the eight partitions.
+21.9 ps at SS over the eight partitions.
 
 Flat timing judges setup and hold at SS and at FF in both modes, eight runs
 over 2,296 partition ports (2,288 in shift), and a port fails when its flat
 slack falls more than 25 ps below its budgeted slack. In the release 1.2 run
 every run passes. Every flat setup slack at SS is above its budgeted slack,
-and the nearest is ``op_credit`` of ``u_bank0``, 111.2 ps above it (176.0
-against 64.8 ps). Hold at SS passes in both modes with the worst port 17.2 ps
-below its budgeted slack (``drain_data[97]`` of ``u_bank5``), and at FF the
-worst port is 0.4 ps below it (``drain_data[48]`` of ``u_bank5``).
+and the nearest is ``op_credit`` of ``u_bank0``, 112.5 ps above it (177.3
+against 64.8 ps). Hold at SS passes in both modes with the worst port 19.8 ps
+below its budgeted slack (``drain_data[97]`` of ``u_bank5``). At FF no port
+falls below its budgeted slack, and the nearest is ``ret_data[38]`` of
+``u_bank4``, 0.1 ps above it (41.7 against 41.6 ps).
 
 Reset
 -----
@@ -394,7 +411,7 @@ consecutive rising edges of ``clk``. With E0 the first edge that samples it at
 0 and R0 the first edge after that which samples it at 1, R0 is at least
 E0 + 8. The functional constraints bound the wire from the pin to the
 synchronizer at 300 ps, which the layout of the release 1.2 run (commit
-af64093) meets with 270.0 ps to spare at SS by the router's own extraction
+31291ee) meets with 269.8 ps to spare at SS by the router's own extraction
 (its final timing report). During scan shift ``rst_n`` is held at 1.
 
 ====================================  ============================================  ===============================
@@ -442,7 +459,7 @@ top 3                       3           1,521                       1,521     in
 ==========================  ==========  =========  ===============  ========  ========
 
 The lengths are those that the scan check traced in the final netlists of
-the release 1.2 run (commit af64093). The partition's own chains hold 1,332,
+the release 1.2 run (commit 31291ee). The partition's own chains hold 1,332,
 1,332, 1,332 and 1,333 flops, and the top flops of each partition chain are
 the rest of its traced length. The longest chain sets one load at 1,522
 cycles, about 15.2 us at 100 MHz, against 3,035 cycles on F7 (run record
@@ -454,16 +471,16 @@ and it compares 65 to 67 bits with no mismatch.
 
 Shift runs at 10 ns with ``scan_en`` at 1 and ``rst_n`` at 1. ``scan_in`` and
 ``scan_out`` have 2 ns outside the block in shift. The layout of the release
-1.2 run meets them with 7,352.4 ps of setup slack at SS by the router's own
-extraction (``scan_in[3]``, into a top flop in the mouth of ``u_bank7``). In
+1.2 run meets them with 7,337.8 ps of setup slack at SS by the router's own
+extraction (``scan_out[1]``, from a top flop of the tile load unit). In
 functional operation ``scan_en`` must be 0 and the scan ports hold still.
 The sign-off run gives these worst slacks in shift:
 
 ==============  ====================================  ==================================  ========================
 Ports           Setup slack, SS                       Hold slack, FF                      Run
 ==============  ====================================  ==================================  ========================
-``scan_in``     7,326.2 ps (``scan_in[3]``)           20.8 ps (``scan_in[8]``)            release 1.2 run, af64093
-``scan_out``    7,405.4 ps (``scan_out[1]``, from a   73.4 ps (``scan_out[0]``, from a    release 1.2 run, af64093
+``scan_in``     7,325.4 ps (``scan_in[3]``)           22.2 ps (``scan_in[8]``)            release 1.2 run, 31291ee
+``scan_out``    7,406.6 ps (``scan_out[1]``, from a   72.4 ps (``scan_out[0]``, from a    release 1.2 run, 31291ee
                 top flop)                             top flop)
 ==============  ====================================  ==================================  ========================
 
@@ -507,8 +524,8 @@ has these slacks in the sign-off run:
 =========================  =================  ================  ==================================
 Hop                        Setup slack, SS    Hold slack, FF    Run
 =========================  =================  ================  ==================================
-``tex_in`` to stage 1      60.5 ps            18.9 ps           release 1.2 run, af64093
-stage 2 to ``tex_out``     323.8 ps           54.6 ps           release 1.2 run, af64093
+``tex_in`` to stage 1      56.6 ps            21.2 ps           release 1.2 run, 31291ee
+stage 2 to ``tex_out``     300.2 ps           65.7 ps           release 1.2 run, 31291ee
 =========================  =================  ================  ==================================
 
 Stage 1 has no clock gate and loads through a data select on
@@ -517,9 +534,9 @@ Stage 1 has no clock gate and loads through a data select on
 keeps one path for each endpoint, and every stage 1 data register's worst
 path starts at ``tex_in_valid``, so it gives no setup figure for the data
 bits alone. The worst hold path of the input hop is ``tex_in_valid`` into
-stage 1's valid, and the data bits in have at least 36.7 ps of hold slack
+stage 1's valid, and the data bits in have at least 39.0 ps of hold slack
 (``tex_in_data[193]``). The worst paths out of stage 2 are
-``tex_out_data[243]`` for setup and ``tex_out_data[36]`` for hold.
+``tex_out_data[243]`` for setup and ``tex_out_valid`` for hold.
 
 Neighbours' port delays
 -----------------------
@@ -530,35 +547,33 @@ includes the 27 ps setup and 8 ps hold uncertainty and 5% on-chip variation.
 Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with
 5 fF. The minimum delay of every port is 0 ps. The slacks are the worst of
 each interface at our pins in the sign-off of the release 1.2 run (commit
-af64093), in the shift mode for the scan ports. That run keeps one path, the
+31291ee), in the shift mode for the scan ports. That run keeps one path, the
 worst, for each endpoint, so an input's figure is that of the worst endpoint
 whose worst path starts at one of the interface's pins.
 
 ================  =====  =============================================  ============  ===========  ===========
 Interface         Edge   Ports                                          Outside (ps)  Setup, SS    Hold, FF
 ================  =====  =============================================  ============  ===========  ===========
-fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           44.2 ps      22.3 ps
-atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           39.7 ps      14.8 ps
-writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           44.1 ps      11.9 ps
+fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           38.7 ps      23.7 ps
+atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           35.1 ps      34.1 ps
+writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           32.2 ps      15.8 ps
                          ``wb_data``
-tile load         east   ``load_valid``, ``load_ready``,                490           52.2 ps      11.2 ps
+tile load         east   ``load_valid``, ``load_ready``,                490           42.9 ps      10.3 ps
                          ``load_last``, ``load_data``
-texture in        south  ``tex_in_valid``, ``tex_in_data``              310           60.5 ps      18.9 ps
-texture out       north  ``tex_out_valid``, ``tex_out_data``            310           323.8 ps     54.6 ps
-scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,326.2 ps   20.8 ps
+texture in        south  ``tex_in_valid``, ``tex_in_data``              310           56.6 ps      21.2 ps
+texture out       north  ``tex_out_valid``, ``tex_out_data``            310           300.2 ps     65.7 ps
+scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,325.4 ps   22.2 ps
 ================  =====  =============================================  ============  ===========  ===========
 
 The west links come from the shader core and the east links cross the memory
 fabric. By the router's own extraction the worst setup path of the whole top
-on the layout of the release 1.2 run (commit af64093) lies inside the
-resolver of the mouth of ``u_bank5``, from ``stage_pixel[9]`` into
-``lane_data[14]``, with 28.6 ps at SS, and the worst hold slack is 7.5 ps at
-FF (its final report). The sign-off of that run gives 34.4 ps for that path,
-which is also its worst setup slack. The worst path from a port runs from
-``ret_ready`` into bit 0 of the return FIFO's output register, with 43.2 ps
-by the router's extraction and 39.7 ps in the sign-off. The sign-off's worst
-hold slack, 3.7 ps at FF, lies between two scan flops inside the top (from
-stage 2 of the texture pipe into the mouth of ``u_bank2``).
+on the layout of the release 1.2 run (commit 31291ee) runs from ``wb_ready``
+into bit 82 of the writeback output register (``u_writeback.wb_data[82]``),
+with 26.1 ps at SS, and the worst hold slack is 10.5 ps at FF (its final
+report). The sign-off of that run gives 32.2 ps for that path, which is also
+its worst setup slack. The sign-off's worst hold slack, 10.0 ps at FF, lies
+between two scan flops inside the top (from the writeback unit into the tile
+load unit).
 
 Placement keep-outs
 -------------------

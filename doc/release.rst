@@ -152,7 +152,7 @@ made from the best routed database with the item listed.
 Release 1.2
 -----------
 
-Release 1.2 is commit af64093, signed off: the sign-off command passes at
+Release 1.2 is commit 31291ee, signed off: the sign-off command passes at
 both levels, both release bars pass, and every own script passes, the power
 targets of the release included. It gates the clocks of registers that hold
 their value, at both levels, and changes no function, port, level name,
@@ -160,7 +160,10 @@ clock, mode, pin or outline. Release 1.1 stays buildable from commit b074ad8.
 A first candidate, commit 73eb4ce, passed the sign-off command and both bars
 but missed the top's idle power target (13.673 mW, 44.4% below release 1.1,
 against at least 50%) and was not declared (run record "Release 1.2, first
-candidate").
+candidate"). A second, commit af64093, passed everything but its ECO left
+four leaf clock buffers without load and the texture gates' clock branch
+26 ps before the taps (run record "Release 1.2, second candidate"), which
+31291ee corrects.
 
 What changed against 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +192,9 @@ What changed against 1.1
   release 1.1's single resized buffer. The partitions' clock pins are asked
   to be 15 ps early in the tree. The ECO moves each pin that stands early of
   its mouth registers to the net ahead of its leaf buffer, behind a delay
-  buffer, then measures it again on the extraction of its own reroute and
-  resizes the buffer there (two in series for ``u_bank1``).
+  buffer, and removes the leaf buffers left without load. On the extraction
+  of its own reroute it then sizes the clock branches again (a third delay
+  stage for the texture gates' branch) and resizes the pins' buffers.
 * Both route gates judge gcell edges against their real tracks: an edge over
   its adjusted capacity passes only where the router reports free tracks.
 * New own checks: the clock gate check on both netlists (``make gates``), the
@@ -202,7 +206,7 @@ What changed against 1.1
 What was run
 ~~~~~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` on a clean clone of af64093 with an
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 31291ee with an
 empty build folder, beside the lock, which also ran the idle bench and the
 register-group tables, then ``make flat-excerpt``, ``make pin-plan`` and
 ``make handoff`` on that build, and ``signoff run --release`` on each level
@@ -213,22 +217,22 @@ Check                               Result
 ==================================  ======================================================
 sign-off, partition                 SIGNOFF PASS, 28 checks passed, ``lock`` judged
 sign-off, top                       SIGNOFF PASS, 29 checks passed, ``lock`` judged
-setup slack at SS, 5% OCV           partition +10.5 ps, top +34.4 ps
-hold slack at FF                    partition +13.8 ps, top +3.7 ps
+setup slack at SS, 5% OCV           partition +10.5 ps, top +32.2 ps
+hold slack at FF                    partition +13.8 ps, top +10.0 ps
 static IR drop                      partition 0.362% (VDD) and 0.258% (VSS), top 0.555%
                                     and 0.588%
-power, workload at TT               194.4 mW for the block (364.6 mW in release 1.1)
-idle logic power at TT              partition 2.881 mW (-72.4%), top 8.591 mW (-65.1%),
-                                    block 31.635 mW (-70.7%)
+power, workload at TT               194.6 mW for the block (364.6 mW in release 1.1)
+idle logic power at TT              partition 2.881 mW (-72.4%), top 8.517 mW (-65.4%),
+                                    block 31.561 mW (-70.8%)
 flops behind a clock gate           partition 92.3%, top 85.2%
-partition-port skew                 PASS, 14.0 ps at SS, 11.9 ps at TT, 11.3 ps at FF
+partition-port skew                 PASS, 13.8 ps at SS, 12.4 ps at TT, 12.9 ps at FF
                                     against 15 ps
-flat timing                         PASS, all eight runs; worst hold at SS 17.2 ps below
+flat timing                         PASS, all eight runs; worst hold at SS 19.8 ps below
                                     budget against 25 ps
 scan shift simulation               SCAN PASS, 36 chains of the top and 4 of the partition
 four-state reset simulation         RESET PASS
 clock gate check                    GATES PASS at both levels
-SLVT share                          partition 4.2%, top 3.6%, overall 4.1%
+SLVT share                          partition 4.2%, top 3.4%, overall 4.1%
 hand-off                            all 13 views of each level written
 release bars, partition             SIGNOFF PASS, 29 checks passed
 release bars, top                   SIGNOFF PASS, 30 checks passed
@@ -252,13 +256,10 @@ Open items
 
 * The SRAM models, as in 1.0.
 * Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to
-  11,535 at the top, which the plan for this release left out of scope. The
-  top's hold slack at FF fell from +9.6 ps on the first candidate to +3.7 ps.
-* The texture gates' clock branch stands 26 ps before the taps at SS, the
-  most that the ECO's two delay stages allow, and sets the top's sign-off
-  skew of 40.9 ps (30.4 ps on the first candidate).
-* The four leaf buffers that clocked the partitions' pins before the ECO
-  moved them are left with no load, and still load the taps' first nets.
+  15,677 at the top, which the plan for this release left out of scope. The
+  ECO's hold repair works to the flow's 10 ps margin once any endpoint
+  misses, and one miss of 1.7 ps on a scan path into the texture stage took
+  4,142 of them.
 
 Release 1.1
 -----------

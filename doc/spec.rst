@@ -1106,12 +1106,13 @@ buffer's wires exist, and they load the tap net that it hangs on, so the ECO
 measures each partition again on the extraction of its own reroute. One that
 stands more than 2 ps off there takes the buffer size that comes nearest, or
 two buffers in series where the slowest size still leaves it early, for at
-most two rounds. In the release 1.2 run (commit af64093) all eight pins moved
-to the net ahead of their leaf buffers, the reroute left seven of them 4.7
-to 7.6 ps early again, and after the new rounds every partition stood within
-2.5 ps of its target (``u_bank1`` behind two buffers). The farthest mouth
-register then stood 14.0 ps from its partition's mean at SS, where the
-layout of 46c3d70 without those rounds had 22.7 ps. A partition and its mouth
+most two rounds. A leaf buffer that served only partition pins drives nothing
+once they move, and is removed. In the release 1.2 run (commit 31291ee) all
+eight pins moved to the net ahead of their leaf buffers, the reroute left six
+of them 3.3 to 7.1 ps early again, and after the new rounds every partition
+stood within 2.6 ps of its target. The farthest mouth register then stood
+13.8 ps from its partition's mean at SS, where the layout of 46c3d70 without
+those rounds had 22.7 ps. A partition and its mouth
 registers thus share the trunk and the tap, and differ only below the tap,
 where OCV applies.
 
@@ -1125,8 +1126,8 @@ where OCV applies.
   the tree builder as if it were a register, which left its registers about
   150 ps late at SS, and as a sink of tap 1 it drew that tap's partition
   clock pins a level deeper. Its own tree is built first, it is kept out of
-  the taps' trees, and once they are built it is clocked from a copy of the
-  buffer that drives the partitions' clock pins in tap 1. The gate and its
+  the taps' trees, and once they are built it is clocked from the first net
+  below tap 1, on which the partitions of that column hang. The gate and its
   tree then make up most of the partition's insertion delay.
 * The trunk's nets are routed on M6 and M7 only, each within a fifth of its
   pins' span, and its two halves are matched in length within 5 um. Left to
@@ -1141,8 +1142,11 @@ where OCV applies.
   branch's flops meets that of the latest tap. The ECO on the routed layout
   sizes them again, together, on the extracted wires, so that each branch
   more than 3 ps off comes nearest the mean of the four taps' mean late
-  arrivals at SS, and it reports each branch's driver edge and worst register
-  edge at SS. Release 1.1 balanced tap 0 by shrinking its only buffer from
+  arrivals at SS, with a third delay stage where two leave it more than 3 ps
+  early. The partitions' clock pins then move (above), and their buffers load
+  the taps' first nets, so the ECO sizes the branches once more on the
+  extraction of its own reroute, before it trims the pins. It reports each
+  branch's driver edge and worst register edge at SS. Release 1.1 balanced tap 0 by shrinking its only buffer from
   BUFx24 to BUFx2, which left the whole tap on a starved driver. A mouth register that the placer puts nearer
   another column hangs on that column's tap, 106 to 450 of each mouth's 1,014
   registers, so the taps must meet for the skew rule to hold.
@@ -1191,7 +1195,7 @@ Top grid
 A partition drew 41.5 mW in its own passing run of release 1.0, 59 mA on
 each rail at 0.70 V, and the eight of them were 91% of the top's 364 mW,
 from which we sized the grid. With clock gates a partition draws 22.1 mW and
-the block 194.4 mW (release 1.2, section "Clock gating"), so the grid below
+the block 194.6 mW (release 1.2, section "Clock gating"), so the grid below
 has more margin than it was sized for. The drop
 analysis feeds each partition at its vertical center line, on each of its
 20 M6 straps of a rail, about 3 mA a strap. The layer sheet resistances are
@@ -1251,7 +1255,7 @@ others"). The band's columns are therefore fed no worse than the others
 (plan review T3).
 
 The worst rail over both levels is the sum of each level's measured worst,
-from release 1.2 (run record "Release 1.2", commit af64093):
+from release 1.2 (run record "Release 1.2", commit 31291ee):
 
 ======  ===============  ================  =====  ==================
 rail    top (worst)      partition         sum    with the M6 runs
@@ -1376,7 +1380,7 @@ idle bench. Both duties are read from the final netlists: the workload's from
 the sign-off command's activity, the idle bench's from the project's own
 idle run. A row with no gated bits gives the reason. The tables are written
 by ``scripts/gating_report.py`` from ``doc/register_groups.tsv``
-(``make gating-tables``), here from the release 1.2 run of commit af64093.
+(``make gating-tables``), here from the release 1.2 run of commit 31291ee.
 
 Partition, ``rop_bank``:
 
@@ -1474,7 +1478,7 @@ SRAM's clock pins and take the place of the 1.1 macro clock buffer: they hang
 on the input net of the nearest leaf buffer on the free clock, or on the net
 ahead of it, with the ICG size whose SRAM clock arrival comes nearest the
 mean arrival of that leaf's flops (1.7 ps apart at most at SS in the
-release 1.2 run, commit af64093). A leaf behind another group's gate is never
+release 1.2 run, commit 31291ee). A leaf behind another group's gate is never
 used.
 
 Enable budget
@@ -1487,8 +1491,8 @@ gate's setup and the setup uncertainty. In the partition the gates lead the
 registers by 60.9 ps on average at SS, so an enable has about
 889 - 60.9 - 27 = 801 ps less the gate's setup. At the top each inferred gate
 drives one leaf buffer per cluster of its registers and the gates lead the
-registers by 65.6 ps, which leaves about 796 ps (release 1.2 run, commit
-af64093, from the flow's final summaries). The test enable has the same
+registers by 66.1 ps, which leaves about 796 ps (release 1.2 run, commit
+31291ee, from the flow's final summaries). The test enable has the same
 budget against the functional clock in the flow. Clock-gating setup and hold are timed at every gate's ``ENA``
 and ``SE`` pins like any other check, at SS and FF in both modes, with no
 exception (worst figures in the results table below).
@@ -1521,7 +1525,7 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 The targets of release 1.2 are held here and not in the locked limits. Every
-figure is from the release 1.2 run of commit af64093 (run record "Release
+figure is from the release 1.2 run of commit 31291ee (run record "Release
 1.2"), power at TT.
 
 .. list-table::
@@ -1533,18 +1537,18 @@ figure is from the release 1.2 run of commit af64093 (run record "Release
    * - block power on the sustained workload, at most 328 mW (10% below
        364.6 mW)
      - 364.6 mW
-     - 194.4 mW: partition 22.13 mW (clock 2.67, sequential 2.85,
-       combinational 2.27, macro 14.33), top 17.40 mW (clock 7.53,
-       sequential 5.43, combinational 4.45)
+     - 194.6 mW: partition 22.13 mW (clock 2.67, sequential 2.85,
+       combinational 2.27, macro 14.33), top 17.54 mW (clock 7.45,
+       sequential 5.43, combinational 4.66)
    * - idle logic power, partition, at least 50% below release 1.1
      - 10.420 mW
      - 2.881 mW (-72.4%)
    * - idle logic power, top, at least 50% below release 1.1
      - 24.613 mW
-     - 8.591 mW (-65.1%)
+     - 8.517 mW (-65.4%)
    * - idle logic power, block, at least 50% below release 1.1
      - 107.971 mW
-     - 31.635 mW (-70.7%)
+     - 31.561 mW (-70.8%)
    * - flops behind a gate, at least 85% of each level
      - 0% and 4.2%
      - 92.3% and 85.2%

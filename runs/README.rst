@@ -35,8 +35,10 @@ release-1.1, bank      b074ad8  GDS, sign-off  +26.2     0         +13.0      0 
 release-1.1, top       b074ad8  GDS, sign-off  +31.1     0         +8.9       0         0    n/a
 1.2 candidate 1, bank  73eb4ce  GDS, sign-off  +10.5     0         +13.8      0         0    6,517
 1.2 candidate 1, top   73eb4ce  GDS, sign-off  +28.1     0         +9.6       0         0    n/a
-release-1.2, bank      af64093  GDS, sign-off  +10.5     0         +13.8      0         0    6,517
-release-1.2, top       af64093  GDS, sign-off  +34.4     0         +3.7       0         0    n/a
+1.2 candidate 2, bank  af64093  GDS, sign-off  +10.5     0         +13.8      0         0    6,517
+1.2 candidate 2, top   af64093  GDS, sign-off  +34.4     0         +3.7       0         0    n/a
+release-1.2, bank      31291ee  GDS, sign-off  +10.5     0         +13.8      0         0    6,517
+release-1.2, top       31291ee  GDS, sign-off  +32.2     0         +10.0      0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -55,7 +57,8 @@ term, ``spine-congestion-and-taps.rst`` the causes of the spine's overflow
 and of the skew misses that followed it, and ``flat-timing-release-1.1.rst``
 the flat timing excerpt of release 1.1 (``flat-timing-release-1.1-first-candidate.rst``
 for its first candidate) and ``flat-timing-release-1.2.rst`` that of release
-1.2 (``flat-timing-release-1.2-first-candidate.rst`` for its first candidate). ``idle-power-release-1.1.rst`` and its ``.json`` have the idle bench on
+1.2 (``flat-timing-release-1.2-first-candidate.rst`` and
+``flat-timing-release-1.2-second-candidate.rst`` for its first two candidates). ``idle-power-release-1.1.rst`` and its ``.json`` have the idle bench on
 a rebuild of release 1.1, the baseline of the idle power target. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
 scan shift, flat timing, skew and Vt results. ``scan-balance.rst`` has the
 chain lengths before and after the top's flops were shared out.

@@ -10,48 +10,45 @@ partition `rop_bank`, each with three SRAM macros.
 
 <img src="runs/pictures/top-release-1.2.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5, writeback and tile load pins alternating on the east edge">
 
-The picture is the routed top of release 1.2 (run record `runs/release-1.2.rst`, commit af64093).
+The picture is the routed top of release 1.2 (run record `runs/release-1.2.rst`, commit 31291ee).
 
 ## Status
 
-**Release 1.2 is commit af64093 (run record `runs/release-1.2.rst`), signed off: the sign-off command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29 checks, `bytom_rop` 30), and every own script passes, the power targets of the release included.**
+**Release 1.2 is commit 31291ee (run record `runs/release-1.2.rst`), signed off: the sign-off command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29 checks, `bytom_rop` 30), and every own script passes, the power targets of the release included.**
 Release 1.2 gates the clocks of registers that hold their value, at both levels (specification,
-section "Clock gating"). One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of af64093 with
+section "Clock gating"). One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of 31291ee with
 an empty build folder, beside the lock, gave **SIGNOFF PASS** at both levels (`rop_bank` 28 checks,
 `bytom_rop` 29, `lock` judged and passing), and the scan shift through all 4 partition and 36 top
 chains, the four-state reset simulation, flat timing in all eight runs, the partition-port skew
 rule, the Vt mix, the clock gate check, the idle power targets and the gated share passed. The
-renewed `runs/signoff.csv` is in the record commit that follows af64093. The first candidate,
+renewed `runs/signoff.csv` is in the record commit that follows 31291ee. The first candidate,
 commit 73eb4ce, passed the sign-off command and both bars but missed the top's idle power target
-(`runs/release-1.2-first-candidate.rst`). Release 1.1 is commit b074ad8 (`runs/release-1.1.rst`),
+(`runs/release-1.2-first-candidate.rst`). The second, af64093, passed everything but left four
+clock buffers without load and the texture gates' clock branch 26 ps before the taps
+(`runs/release-1.2-second-candidate.rst`); 31291ee changes only the top's ECO against it. Release 1.1 is commit b074ad8 (`runs/release-1.1.rst`),
 signed off, and stays buildable from that commit, as does release 1.0 (7849e78).
 
-Power of release 1.2 (run record `runs/release-1.2.rst`, af64093), at TT:
+Power of release 1.2 (run record `runs/release-1.2.rst`, 31291ee), at TT:
 
 | figure | release 1.1 | release 1.2 | target |
 |---|---|---|---|
-| block, sustained workload | 364.6 mW | 194.4 mW (-46.7%) | at most 328 mW, met |
+| block, sustained workload | 364.6 mW | 194.6 mW (-46.6%) | at most 328 mW, met |
 | partition, sustained workload | 41.43 mW | 22.13 mW | |
-| top's own cells, sustained workload | 33.12 mW | 17.40 mW | |
+| top's own cells, sustained workload | 33.12 mW | 17.54 mW | |
 | idle logic power, partition | 10.420 mW | 2.881 mW (-72.4%) | at least 50% below, met |
-| idle logic power, top | 24.613 mW | 8.591 mW (-65.1%) | at least 50% below, met |
-| idle logic power, block | 107.971 mW | 31.635 mW (-70.7%) | at least 50% below, met |
+| idle logic power, top | 24.613 mW | 8.517 mW (-65.4%) | at least 50% below, met |
+| idle logic power, block | 107.971 mW | 31.561 mW (-70.8%) | at least 50% below, met |
 | flops behind a clock gate | 0% and 4.2% | 92.3% (partition) and 85.2% (top) | at least 85% each, met |
 
 The idle target at the top took three attempts: 73eb4ce (-44.4%, the mouths' drain slots clocked
 between tiles), 46c3d70 (the drain window, whose layout missed the partition-port skew rule), and
-af64093, which measures each partition's clock pin again after the ECO's reroute.
+af64093, which measures each partition's clock pin again after the ECO's reroute (kept in 31291ee).
 
 Open:
 
-- Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to 11,535 at the top
-  (out of scope for this release). The top's hold slack at FF is +3.7 ps.
-- The texture gates' clock branch stands 26 ps before the four taps at SS, the most that the
-  ECO's two delay stages allow, and sets the top's sign-off skew of 40.9 ps. Every clock, slack
-  and skew check passes with it.
-- The ECO moves every partition's clock pin off its leaf net and leaves the four leaf buffers that
-  served them (`clkbuf_leaf_0_clk_tap_0_out` to `_3_out`, BUFx16f and BUFx24) with no load. They
-  still load the taps' first nets and draw clock power.
+- Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to 15,677 at the top
+  (out of scope for this release). The ECO's hold repair works to the flow's 10 ps margin once any
+  endpoint misses: one miss of 1.7 ps on a scan path into the texture stage took 4,142 of them.
 - No sequential comparison of the 1.1 and 1.2 RTL was made; each netlist is proven equal to its
   own RTL with the gates as enables.
 - The directed gating tests of the partition pass in the four-state simulator on the RTL and both
@@ -61,25 +58,25 @@ Open:
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +10.5 ps; top +34.4 ps | release-1.2 af64093 |
-| hold at FF, 8 ps uncertainty | partition +13.8 ps (budgets at -30 ps); top +3.7 ps | release-1.2 af64093 |
-| clock gating checks at every gate, SS and FF, both modes | setup +94.6 ps (partition) and +81.1 ps (top) at SS, hold +76.7 and +63.7 ps at FF (flow) | release-1.2 af64093 |
-| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.2 af64093 |
-| atomic return at most 12 cycles | 10 | release-1.2 af64093 |
-| texture bus exactly 2 cycles | 2 | release-1.2 af64093 |
-| writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.2 af64093 |
-| SLVT at most 32% of cells, each level and overall | partition 4.2%, top 3.6%, overall 4.1% | release-1.2 af64093 |
-| partition at 54% start utilization, about 1:1 | 105.84 um square, fixed since release 1.0 (53.8% at the start then); the release 1.2 netlist fills 48.9% of it, since clock gates replaced the enable multiplexers | release-1.2 af64093 |
-| outline fixed at RTL freeze (die area goals) | top 125,490.8 um2 (limit 125,500), partition 11,202.1 um2 (limit 11,203) | release-1.2 af64093 |
+| clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +10.5 ps; top +32.2 ps | release-1.2 31291ee |
+| hold at FF, 8 ps uncertainty | partition +13.8 ps (budgets at -30 ps); top +10.0 ps | release-1.2 31291ee |
+| clock gating checks at every gate, SS and FF, both modes | setup +94.6 ps (partition) and +81.1 ps (top) at SS, hold +76.7 and +64.6 ps at FF (flow) | release-1.2 31291ee |
+| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.2 31291ee |
+| atomic return at most 12 cycles | 10 | release-1.2 31291ee |
+| texture bus exactly 2 cycles | 2 | release-1.2 31291ee |
+| writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.2 31291ee |
+| SLVT at most 32% of cells, each level and overall | partition 4.2%, top 3.4%, overall 4.1% | release-1.2 31291ee |
+| partition at 54% start utilization, about 1:1 | 105.84 um square, fixed since release 1.0 (53.8% at the start then); the release 1.2 netlist fills 48.9% of it, since clock gates replaced the enable multiplexers | release-1.2 31291ee |
+| outline fixed at RTL freeze (die area goals) | top 125,490.8 um2 (limit 125,500), partition 11,202.1 um2 (limit 11,203) | release-1.2 31291ee |
 | channels at most 12 um | 9.94 to 10.37 um | release-1.0 7849e78 |
-| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations, no gcell edge beyond its tracks | release-1.2 af64093 |
-| static IR drop 0.5% in the partition | 0.362% | release-1.2 af64093 |
-| static IR drop 2.0% at the top | 0.555% VDD, 0.588% VSS | release-1.2 af64093 |
-| static IR drop 2.5% per rail over both levels | 0.92% VDD, 0.85% VSS as sums of measured figures | release-1.2 af64093 |
-| flat timing: partition ports within 25 ps of their budgeted slack | all eight runs pass; worst hold at SS 17.2 ps below budget | release-1.2 af64093 |
-| partition-port registers within the budgets' skew of the partition's mean (15 ps) | 14.0 ps at SS, 11.9 ps at TT, 11.3 ps at FF | release-1.2 af64093 |
-| scan chains balanced within 10% of their mean | longest 1,522 against a mean of 1,521.8 | release-1.2 af64093 |
-| about 217,000 cells and 24 SRAMs | 379,895 logic cells (8 x 41,081 + 51,247) and 24 SRAMs | release-1.2 af64093 |
+| top signals on M1 to M7, M8 and M9 power | routed so, 0 router violations, no gcell edge beyond its tracks | release-1.2 31291ee |
+| static IR drop 0.5% in the partition | 0.362% | release-1.2 31291ee |
+| static IR drop 2.0% at the top | 0.555% VDD, 0.588% VSS | release-1.2 31291ee |
+| static IR drop 2.5% per rail over both levels | 0.92% VDD, 0.85% VSS as sums of measured figures | release-1.2 31291ee |
+| flat timing: partition ports within 25 ps of their budgeted slack | all eight runs pass; worst hold at SS 19.8 ps below budget | release-1.2 31291ee |
+| partition-port registers within the budgets' skew of the partition's mean (15 ps) | 13.8 ps at SS, 12.4 ps at TT, 12.9 ps at FF | release-1.2 31291ee |
+| scan chains balanced within 10% of their mean | longest 1,522 against a mean of 1,521.8 | release-1.2 31291ee |
+| about 217,000 cells and 24 SRAMs | 384,033 logic cells (8 x 41,081 + 55,385) and 24 SRAMs | release-1.2 31291ee |
 
 The partition and the top are both well over the plan's cell estimates, with `MERGE_DEPTH` at 6,
 the least the specification allows (`runs/bank-trial-synthesis.rst`).
@@ -123,7 +120,7 @@ all eight partition copies, the partition-port skew, the Vt mix, the four-state 
 simulation and the clock gate check, and after the top's run the idle power bench against
 release 1.1 (`make idle-power`) and the register-group tables with each level's gated share
 (`make gating-tables`). `make signoff SIGNOFF_ARGS=--record` also renews the figures of
-`runs/signoff.csv`. From a clean checkout it took 44 minutes on this machine's 15 cores
+`runs/signoff.csv`. From a clean checkout it took 51 minutes on this machine's 15 cores
 (release 1.2).
 
 `make handoff` writes the hand-off views of both levels from their final routed databases, under
