@@ -73,6 +73,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/power.mk
 include tools/gating.mk
+include tools/compare.mk
 
 # FLOORPLAN CHECK OF THE PARTITION
 .PHONY: check-floorplan-bank
