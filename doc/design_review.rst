@@ -519,10 +519,12 @@ routed design that has not been made yet.
        changed no function.
      -
      - Equivalence of each netlist against its own RTL (gates as enables),
-       the locked bench on both levels and the directed gating tests. A
-       sequential comparison of the two releases' RTL was not made and is
-       listed as open.
-     - Open.
+       the locked bench on both levels and the directed gating tests. The
+       release 1.1 RTL runs in lockstep with the current RTL at both
+       levels, controls compared every cycle and data under its valid. This
+       is random simulation, not a proof.
+     - ``make compare`` (run record "Release 1.1 against release 1.2 in
+       lockstep"), with three gate-enable mutants that must fail it.
    * - G14
      - The SRAM macros' own enable pins must keep their enables when the
        clock pins are gated.

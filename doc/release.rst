@@ -241,9 +241,12 @@ release bars, top                   SIGNOFF PASS, 30 checks passed
 What was not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* No sequential comparison of the release 1.1 and 1.2 RTL was made. Each
-  level's netlist is proven equal to its own RTL with the gates taken as
-  enables, and the locked testbench and the directed gating tests pass.
+* No sequential comparison of the release 1.1 and 1.2 RTL was made in the
+  release run. Each level's netlist is proven equal to its own RTL with the
+  gates taken as enables, and the locked testbench and the directed gating
+  tests pass. After the release, a lockstep random simulation of the two
+  releases' RTL at both levels found no difference (run record "Release 1.1
+  against release 1.2 in lockstep", commit 26b4cef); it is no proof.
 * The directed gating tests were run in the four-state simulator on the RTL
   and both partition netlists. Their Verilator build was stopped after 35
   minutes of compilation and was not run.

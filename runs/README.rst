@@ -51,7 +51,8 @@ flow's own slacks on its extraction (hold at FF), and attempts 2 and 3 have no
 recorded slack.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
-runs, with no layout. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
+runs, with no layout, and ``compare-1.1-1.2.rst`` the lockstep comparison
+of the release 1.1 and 1.2 RTL. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
 ``budget-variation-trial.rst`` the trial of budgets with a clock variation
 term, ``spine-congestion-and-taps.rst`` the causes of the spine's overflow
 and of the skew misses that followed it, and ``flat-timing-release-1.1.rst``

@@ -49,8 +49,10 @@ Open:
 - Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to 15,677 at the top
   (out of scope for this release). The ECO's hold repair works to the flow's 10 ps margin once any
   endpoint misses: one miss of 1.7 ps on a scan path into the texture stage took 4,142 of them.
-- No sequential comparison of the 1.1 and 1.2 RTL was made; each netlist is proven equal to its
-  own RTL with the gates as enables.
+- The 1.1 and 1.2 RTL were compared by lockstep random simulation only (`make compare`, five
+  seeds of 100,000 cycles a level, no difference, run record `runs/compare-1.1-1.2.rst`, commit
+  26b4cef), not by a sequential equivalence proof. Each netlist is proven equal to its own RTL
+  with the gates as enables.
 - The directed gating tests of the partition pass in the four-state simulator on the RTL and both
   netlists; their Verilator build was stopped after 35 minutes of compilation and not run.
 - The SRAM models are typical-only and have no layout, so every figure that rests on them is an
@@ -93,7 +95,7 @@ the least the specification allows (`runs/bank-trial-synthesis.rst`).
 | `flow/` | floorplan, power grid, placement, clock tree and routing scripts and settings by level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | own checks (floorplan and scan targets, port-register skew, scan chain trace, flat timing, Vt mix, clock gates, register groups) and the CI driver |
-| `tests/` | tests of the reference model and of the own scripts, the four-state reset simulation, the scan shift bench, the idle power bench (`power/`) and the partition's directed gating tests (`gating/`) |
+| `tests/` | tests of the reference model and of the own scripts, the four-state reset simulation, the scan shift bench, the idle power bench (`power/`) and the partition's directed gating tests (`gating/`), the lockstep comparison with release 1.1 (`compare/`) |
 | `runs/` | the run table and records |
 | `tools/` | everything specific to the EDA programs in use; see `tools/README.rst` |
 
@@ -113,6 +115,10 @@ with its fatal checks, the equivalence of the placed partition with the RTL (wit
 gating hints), the floorplan check, the early sign-off of both levels, the clock gate check on
 both synthesized netlists, the four-state reset simulation and the partition's directed gating
 tests, and ends with a line `ci: N passed, N failed`.
+
+`make compare` runs the release 1.1 RTL, taken from the repository's history, in lockstep with
+the current RTL at both levels, and three mutants that must fail it. It takes about half a minute
+and is not in CI, whose checkout may not carry the history.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and
 then on the top, and beside the top's run the scan shift through every chain, flat timing over
