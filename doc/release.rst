@@ -249,7 +249,9 @@ What was not run or not checked
   against release 1.2 in lockstep", commit 26b4cef); it is no proof.
 * The directed gating tests were run in the four-state simulator on the RTL
   and both partition netlists. Their Verilator build was stopped after 35
-  minutes of compilation and was not run.
+  minutes of compilation and was not run. After the release the bench was
+  restructured (commit deb8b24) so that Verilator builds it in about 15 s, and
+  the same 528 variants pass there on the release RTL, in CI too.
 * The SRAMs have no layout and typical-only views, so their timing, the power
   and both IR drops are estimates, as in 1.0. The SRAM model charges its
   clock pins on every edge, which is why gating their clocks saves so much.

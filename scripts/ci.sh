@@ -55,6 +55,7 @@ step gates make gates-synth
 # OWN SIMULATIONS
 step reset-four-state make reset-sim
 step gating-rtl make gating-rtl
+step gating-verilator make gating-verilator
 
 for job in top-function:$top_function bank-function:$bank_function; do
   name=${job%%:*}

@@ -53,8 +53,6 @@ Open:
   seeds of 100,000 cycles a level, no difference, run record `runs/compare-1.1-1.2.rst`, commit
   26b4cef), not by a sequential equivalence proof. Each netlist is proven equal to its own RTL
   with the gates as enables.
-- The directed gating tests of the partition pass in the four-state simulator on the RTL and both
-  netlists; their Verilator build was stopped after 35 minutes of compilation and not run.
 - The SRAM models are typical-only and have no layout, so every figure that rests on them is an
   estimate, the SRAM clock saving above all.
 
@@ -114,7 +112,7 @@ reference model's tests and the tests of the own scripts, the partition's flow t
 with its fatal checks, the equivalence of the placed partition with the RTL (with synthesis's
 gating hints), the floorplan check, the early sign-off of both levels, the clock gate check on
 both synthesized netlists, the four-state reset simulation and the partition's directed gating
-tests, and ends with a line `ci: N passed, N failed`.
+tests in both simulators, and ends with a line `ci: N passed, N failed`.
 
 `make compare` runs the release 1.1 RTL, taken from the repository's history, in lockstep with
 the current RTL at both levels, and three mutants that must fail it. It takes about half a minute
