@@ -39,6 +39,8 @@ release-1.1, top       b074ad8  GDS, sign-off  +31.1     0         +8.9       0 
 1.2 candidate 2, top   af64093  GDS, sign-off  +34.4     0         +3.7       0         0    n/a
 release-1.2, bank      31291ee  GDS, sign-off  +10.5     0         +13.8      0         0    6,517
 release-1.2, top       31291ee  GDS, sign-off  +32.2     0         +10.0      0         0    n/a
+scan order, bank       n/c      GDS, partial   +13.7     0         +13.1      0         n/r  n/a
+scan order, top        n/c      GDS, partial   +22.2     0         +13.1      0         n/r  n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -48,11 +50,13 @@ the flow's cells, taps and macros of the partition. Layouts marked n/c were
 built from a working tree that was not committed as such; the record says how
 each differed from the commit that followed. The clock-trunk rows give the
 flow's own slacks on its extraction (hold at FF), and attempts 2 and 3 have no
-recorded slack.
+recorded slack. Partial rows ran only some of the sign-off checks, and n/r
+marks one not run.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
 runs, with no layout, and ``compare-1.1-1.2.rst`` the lockstep comparison
-of the release 1.1 and 1.2 RTL. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
+of the release 1.1 and 1.2 RTL, and ``scan-order-trial.rst`` where the hold buffers
+sit and a trial of scan order by leaf clock. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
 ``budget-variation-trial.rst`` the trial of budgets with a clock variation
 term, ``spine-congestion-and-taps.rst`` the causes of the spine's overflow
 and of the skew misses that followed it, and ``flat-timing-release-1.1.rst``

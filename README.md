@@ -47,8 +47,14 @@ af64093, which measures each partition's clock pin again after the ECO's reroute
 Open:
 
 - Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to 15,677 at the top
-  (out of scope for this release). The ECO's hold repair works to the flow's 10 ps margin once any
-  endpoint misses: one miss of 1.7 ps on a scan path into the texture stage took 4,142 of them.
+  (out of scope for this release). Two thirds of the partition's and 60% of the top's delay scan
+  inputs, on hops between flops behind different clock gates. A trial that orders each chain by
+  leaf clock after the tree (run record `runs/scan-order-trial.rst`, working tree of bb37b1c) took
+  them to 2,608 and 10,137 with setup and hold still met, but the top, placed again, then missed
+  the partition-port skew rule at FF by up to 2.7 ps, since the ECO does not balance the gates
+  below a tap. The scan order is not in the flow. The ECO's hold repair also works to the flow's
+  10 ps margin once any endpoint misses: one miss of 1.7 ps on a scan path into the texture stage
+  took 4,142 buffers.
 - The 1.1 and 1.2 RTL were compared by lockstep random simulation only (`make compare`, five
   seeds of 100,000 cycles a level, no difference, run record `runs/compare-1.1-1.2.rst`, commit
   26b4cef), not by a sequential equivalence proof. Each netlist is proven equal to its own RTL
