@@ -92,10 +92,43 @@ Not measured: power and IR drop of the trial, DRC, and the ECO's second
 hold repair, which again added 1,572 buffers for 17 endpoints after a setup
 repair (the open item of release 1.2).
 
+A second trial added that balance to the ECO on the same layout (not
+committed): each gate whose port registers' mean late arrival at SS stood
+more than 4 ps from the median of its partition's port registers took the
+gate size, and a common shift of its leaf buffers' sizes, that came nearest
+the median, measured on the extraction before the reroute. It sized 79 gates
+in the eight partitions, but the rule then failed at all three corners, by
+up to 6.2 ps (``u_bank3``'s crossbar registers -18.4 to +21.2 ps from the
+partition's mean at SS)::
+
+  [FLW-0964] ECO: clockgate$_44 now +11.2 ps from its partition's port registers, ICGx5 BUFx6f x6 from ICGx5 BUFx6f x6
+  [FLW-0964] ECO: clockgate$_205 now -5.9 ps from its partition's port registers, ICGx1 BUFx24 from ICGx1 BUFx24
+  slow     partition u_bank3: mean arrival 664.4 ps, 100 launch registers -18.4 to +21.2 ps ... FAIL
+
+The sizes were chosen on the old wires, and a new size moves the cell and
+its wires in the reroute, the gate's clock input on a tap's shared leaf net
+included. A gate already at its slowest size (ICGx1 with a BUFx24 leaf)
+cannot be delayed, nor one at its fastest hastened.
+
+Two more trials moved the balance into the ECO's rounds on the extraction
+of each reroute (three rounds), leaving the gates and their shared input
+nets alone. The first shifted each off gate's leaf sizes together, with a
+delay stage between an early gate and its leaves. The rule then failed only
+at ``u_bank2`` and ``u_bank3``, by up to 2.1 ps (at FF), but three rounds
+left the crossbar gates of ``u_bank3`` with a 29 ps spread that no size
+closed. The second sized each off leaf buffer on its own. It trimmed 167
+leaves in the first round, and the rule failed in four partitions by up to
+14.1 ps (``u_bank7``'s crossbar register ``op_data[87]`` at +29.1 ps at SS),
+since a leaf sized on one round's wires could stand far off after the next
+reroute (``u_bank3``'s latest port register went from 712.0 to 748.1 ps). Neither converged, and we stopped there.
+
 What follows
 ------------
 
-The scan order stays out of the flow until the top's ECO also balances the
-mouth registers' gates on the extraction, since any change to the partition
-places the top again and can move those gates by more than the rule's
-margin. Both belong to one change, to be signed off together.
+The scan order stays out of the flow until the top holds the skew rule
+on any placement. Any change to the partition places the top again, and
+release 1.2's own margin (13.8 ps against 15 at SS) rests on where its
+placement happened to put the mouth registers' gates. The gates' leaf
+buffers are sized after the tree on estimated wires, and sizing them again
+in the ECO, as tried here, did not converge. Both belong to one change, to
+be signed off together.

@@ -52,13 +52,18 @@ Open:
   leaf clock after the tree (run record `runs/scan-order-trial.rst`, working tree of bb37b1c) took
   them to 2,608 and 10,137 with setup and hold still met, but the top, placed again, then missed
   the partition-port skew rule at FF by up to 2.7 ps, since the ECO does not balance the gates
-  below a tap. The scan order is not in the flow. The ECO's hold repair also works to the flow's
+  below a tap. Three ways of balancing them in the ECO did not converge, and the scan order is not
+  in the flow. The ECO's hold repair also works to the flow's
   10 ps margin once any endpoint misses: one miss of 1.7 ps on a scan path into the texture stage
   took 4,142 buffers.
 - The 1.1 and 1.2 RTL were compared by lockstep random simulation only (`make compare`, five
   seeds of 100,000 cycles a level, no difference, run record `runs/compare-1.1-1.2.rst`, commit
   26b4cef), not by a sequential equivalence proof. Each netlist is proven equal to its own RTL
   with the gates as enables.
+- The partition-port skew rule holds on release 1.2 with 13.8 ps at SS against 15 ps, but that
+  margin rests on where the top's placement put the mouth registers' clock gates: the trial above,
+  placed again, spread one partition's crossbar registers over 27 ps at SS behind gates of unequal
+  delay. A rebuild of the top after any change to the partition can break the rule.
 - The SRAM models are typical-only and have no layout, so every figure that rests on them is an
   estimate, the SRAM clock saving above all.
 
