@@ -15,8 +15,10 @@ clock power, and rows G1 to G16 from a review of the specification's clock
 gating section before the RTL was changed, given to a reviewer with no part in
 it, with only the requirements and that section. The G rows give each finding
 in short, as it was taken into the section; the review graded no severity for
-them, so that column is left empty. Every fix below is now part of the
-specification.
+them, so that column is left empty. Rows Q1 to Q5 come from a review of the
+release 1.3 plan (hold buffers and the mouth clocks), given to a reviewer with
+no part in it, with the requirements and the whole plan. Every fix below is
+now part of the specification.
 
 Runs named ``test=...`` are runs of the top-level testbench, named by their
 arguments. Rows marked "first full layout pass" are covered by a run of the
@@ -546,3 +548,71 @@ routed design that has not been made yet.
      - The section gives the measured mean lead, the gated share in flops and
        the RTL gates, and times the test enables with the enables.
      - The final summaries of both levels.
+   * - Q1
+     - A mouth branch with 10 ps more wire and 10 ps less cell delay than its
+       partition's pin and internal tree balances to 0 ps at SS. At FF the
+       cell delay falls by about half and the wire delay hardly at all, so
+       the mouth arrives about 5 ps late from its make-up alone, and the ECO
+       can move only one offset for the whole mouth. The release 1.2 scan
+       order trial missed the skew rule at FF (17.7 ps against 15).
+     - high
+     - The mouth's gates and leaf buffers are built from the buffer cells and
+       Vt of the partition's own tree, with a bound on leaf wire. Each
+       mouth's offset from its partition's mean is measured at SS and FF
+       after the tree, at global route and on the extraction, and the
+       partition pin's delay buffers are chosen for the worse of the two
+       corners.
+     - The skew rule at SS, TT and FF on the release layout and on a second
+       top layout with one placement setting changed.
+   * - Q2
+     - Release 1.2's ECO starts its hold repair on any miss and then raises
+       every endpoint below 10 ps to 10 ps. A rule of "the endpoints below the
+       margin, each to the margin" with the margin at 10 ps is the same set
+       with the same end. 4,142 buffers over about 50 endpoints is far more
+       than a few picoseconds need.
+     - medium
+     - The ECO pads only the endpoints that miss on the extraction in some
+       mode and corner, each to its level's margin, which is derived from
+       the measured difference between the flow's and the sign-off's hold
+       slack. An endpoint that needs more than three delay cells is reported
+       by name as a clock or constraint fault.
+     - The ECO's log per round (endpoints, slack before and after, cells)
+       and the top's hold buffer count.
+   * - Q3
+     - The scan order trial took the top from 15,677 to 10,137 hold buffers,
+       1,572 of them from its ECO. With no ECO repair 8,565 would remain
+       against 5,073, and the trial's leaf order still left 2,653 hops
+       between leaves, many of them between taps with trunk variation in
+       their hold check.
+     - medium
+     - The top orders each chain segment by tap, then by leaf with the latest
+       leaf first, so that a hop between leaves runs from a later clock to
+       an earlier one, then by position. A lockup latch may stand at a tap
+       crossing that buffers cannot close. The expected count by class is
+       derived from the measurement before the layout changes.
+     - The hold buffer count by class in the release record and the scan
+       shift simulation through every chain.
+   * - Q4
+     - The plan's clock line still gave the first skew rule (mouth and
+       boundary registers within 10 ps of each other), so a release figure
+       of 12 or 15 ps read as beyond the budgets. As built since release 1.1
+       (T2), each top register stands within the budgets' 15 ps of its
+       partition's mean arrival, and the budgets' minimum delays are -30 ps
+       (15 ps skew and 15 ps variation).
+     - low
+     - The plan states the rule as built. The 12 ps target is that quantity,
+       inside the 15 ps that the budgets carry. No budget or target moves.
+     - The skew script at three corners and flat timing in all eight runs.
+   * - Q5
+     - A drain slot of ``u_bank0`` placed beside the column 1 tap and hung on
+       column 0's tap feeds a resolver register beside it on column 1's tap,
+       so a 128-bit path that shared one tap in release 1.2 gets trunk
+       variation in its hold check at FF, and the far register's leaf wire
+       spoils the balance of Q1.
+     - medium
+     - The mouth is the whole stage of its partition at the top (op
+       register, return register, drain slots and the resolver's first
+       stage). Each mouth is held in a placement region over its column's
+       stretch of the spine, and all of it hangs on that column's tap.
+     - The hold buffer count on functional paths at the top and the skew
+       rule.

@@ -47,20 +47,116 @@ proc trunk_buffer {master name x y input_net} {
 }
 
 # SINKS BY COLUMN
-# Every clock pin on the port's net goes to the tap of the nearest column.
-set sinks [dict create]
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+# A mouth register, any other register on the port paths of one partition, and a gate whose
+# registers are all of one mouth, goes to the tap of its partition's column wherever it was
+# placed, so that a partition and its mouth share the whole trunk. Every other clock pin on the
+# port's net goes to the tap of the nearest column.
+proc nearest_column {x columns} {
   set nearest 0
-  for {set index 1} {$index < 4} {incr index} {
+  for {set index 1} {$index < [llength $columns]} {incr index} {
     if {abs($x - [lindex $columns $index]) < abs($x - [lindex $columns $nearest])} {
       set nearest $index
     }
   }
+  return $nearest
+}
+
+# The mouth (g_mouth[b]) that an instance belongs to, by its name, or nothing. Names keep the
+# hierarchy's escaped brackets.
+proc name_mouth {name} {
+  if {[regexp {^g_mouth\\\[(\d+)\\\]\.} $name -> index]} {
+    return $index
+  }
+  return ""
+}
+
+# Top registers on a partition's port paths, through any logic, by instance name, with the index
+# of the one partition that they serve. These hang on that partition's tap too.
+proc partition_port_registers {} {
+  set found {}
+  foreach bank [get_cells u_bank*] {
+    regexp {^u_bank(\d+)$} [get_full_name $bank] -> index
+    foreach pin [get_pins -of_objects $bank] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {clk scan_en} || [string match scan_* $port]} continue
+      if {[get_property $pin direction] eq "output"} {
+        set cells [get_fanout -from $pin -endpoints_only -only_cells]
+      } else {
+        set cells [get_fanin -to $pin -startpoints_only -only_cells]
+      }
+      foreach cell $cells {
+        if {[get_property $cell is_macro] || ![get_property $cell is_sequential]} continue
+        dict set found [get_full_name $cell] $index 1
+      }
+    }
+  }
+  set ::port_register_bank {}
+  dict for {name banks} $found {
+    if {[dict size $banks] == 1} {
+      dict set ::port_register_bank [string map {[ \\[ ] \\]} $name] [dict keys $banks]
+    }
+  }
+}
+partition_port_registers
+
+proc register_mouth {inst} {
+  if {[dict exists $::port_register_bank [$inst getName]]} {
+    return [dict get $::port_register_bank [$inst getName]]
+  }
+  name_mouth [$inst getName]
+}
+
+proc mouth_of {inst} {
+  set mouth [register_mouth $inst]
+  if {$mouth ne "" || ![string match ICG* [[$inst getMaster] getName]]} {
+    return $mouth
+  }
+  set found {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set mouth [register_mouth [$iterm getInst]]
+    if {$mouth eq ""} {
+      return ""
+    }
+    dict set found $mouth 1
+  }
+  if {[dict size $found] != 1} {
+    return ""
+  }
+  return [dict keys $found]
+}
+
+set mouth_columns {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {^u_bank(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  dict set mouth_columns $index [nearest_column [expr {([$box xMin] + [$box xMax]) / 2}] $columns]
+}
+if {[dict size $mouth_columns] != 8} {
+  utl::error FLW 84 "Expected eight partitions on the clock, found [dict size $mouth_columns]."
+}
+
+set sinks [dict create]
+set moved 0
+set mouth_sinks 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set nearest [nearest_column [expr {([$box xMin] + [$box xMax]) / 2}] $columns]
+  set mouth [mouth_of $inst]
+  if {$mouth ne ""} {
+    set column [dict get $mouth_columns $mouth]
+    incr mouth_sinks
+    if {$column != $nearest} {
+      incr moved
+    }
+    set nearest $column
+  }
   dict lappend sinks $nearest $iterm
 }
+utl::info FLW 85 "$mouth_sinks mouth clock pins on their partition's tap, $moved of them nearer another column"
 
 # TRUNK
 # Repeaters every 80 um or less from the port to the middle, then one split to the middle of each
@@ -346,6 +442,12 @@ proc mean_arrival {pins} {
   expr {$sum / max(1, [llength $pins])}
 }
 
+# A mouth's free registers are asked for the lead of that mouth's own gated registers, so that the
+# mouth stands together, and the rest for the lead over the tap.
+proc pin_mouth {pin} {
+  register_mouth [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+}
+
 foreach tap_net $tap_nets {
   lassign [tap_sinks $tap_net] free gated
   set free_flops [lmap entry $free {if {[lindex $entry 1] ne "flop"} continue; lindex $entry 0}]
@@ -353,13 +455,40 @@ foreach tap_net $tap_nets {
   if {![llength $gated] || $lead < 0.0} {
     set lead 0.0
   }
+  set mouth_gated {}
+  foreach pin $gated {
+    set mouth [pin_mouth $pin]
+    if {$mouth ne ""} {
+      dict lappend mouth_gated $mouth $pin
+    }
+  }
+  set mouth_free {}
+  foreach pin $free_flops {
+    set mouth [pin_mouth $pin]
+    if {$mouth ne ""} {
+      dict lappend mouth_free $mouth $pin
+    }
+  }
+  set mouth_leads {}
+  dict for {mouth pins} $mouth_free {
+    if {![dict exists $mouth_gated $mouth]} continue
+    dict set mouth_leads $mouth [expr {max(0.0, [mean_arrival [dict get $mouth_gated $mouth]] - [mean_arrival $pins])}]
+  }
   foreach entry $free {
     lassign $entry pin kind
     set latency $lead
     if {$kind eq "partition"} {
       set latency [expr {$latency + $::partition_pin_latency}]
+    } else {
+      set mouth [pin_mouth $pin]
+      if {[dict exists $mouth_leads $mouth]} {
+        set latency [dict get $mouth_leads $mouth]
+      }
     }
     set_clock_latency $latency $pin
+  }
+  dict for {mouth mouth_lead} $mouth_leads {
+    utl::info FLW 91 [format "%s: free registers of mouth %d asked for %.1f ps" $tap_net $mouth $mouth_lead]
   }
   utl::info FLW 34 [format "%s: %d free and %d gated sinks, free registers asked for %.1f ps" $tap_net \
     [llength $free] [llength $gated] $lead]

@@ -4,16 +4,14 @@
 set_wire_rc -clock -layer M5
 
 # PARTITION CLOCK PINS
-# The tree balances a partition's clock pin by the late insertion delay of its timing view. In
-# release 1.1 that was about 12 ps over the mean arrival at the partition's boundary registers,
-# and each pin was asked for 12 ps more. With the partition's clock gates the view's delay lies
-# about 10 ps under that mean (the tree placed the pins 203.5 ps ahead of the top's registers
-# against a mean of 213.5 ps at SS), and with 12 ps more the boundary registers ran 17 to 33 ps
-# after the mouth registers; with 10 ps less they stood 0 to 15 ps early, by partition. Each pin
-# is now asked for 15 ps less, which the tree builds as skew with the tree builder's own option
-# from CTS_TOOL_ARGS, so that every partition stands early, and post_cts.tcl delays each pin to
-# the middle of its mouth registers.
-set ::partition_pin_latency -15
+# The tree balances a partition's clock pin by the late insertion delay of its timing view, which
+# lies about 10 ps under the partition's mean register arrival since the partition has clock
+# gates. Each pin is asked for 25 ps less, which the tree builds as skew with the tree builder's
+# own option from CTS_TOOL_ARGS, so that every partition stands early, and post_cts.tcl gives each
+# pin the delay buffers that bring the partition's mean to the middle of its port registers
+# (partition_pins.tcl). Asked for 15 ps less, two of the eight stood 5 to 7 ps late after the tree,
+# where a delay buffer cannot help.
+set ::partition_pin_latency -25
 set_clock_latency $::partition_pin_latency [get_pins u_bank*/clk]
 
 source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -1,6 +1,30 @@
 # TIMING ON GLOBAL ROUTES
 # The make rule reads these figures before it lets detailed routing start.
 estimate_parasitics -global_routing
+
+# PARTITION CLOCK PINS ON GLOBAL ROUTES
+# The pins' delay buffers are chosen again on the global routes' wires for any partition that
+# stands off its port registers (partition_pins.tcl), ahead of detailed routing.
+source [file join [file dirname [info script]] clock_taps.tcl]
+source [file join [file dirname [info script]] partition_pins.tcl]
+set off_banks [off_partitions]
+if {[llength $off_banks]} {
+  global_route -start_incremental
+  foreach bank $off_banks {
+    trim_partition_pin $bank
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set report [open $::env(REPORTS_DIR)/5_1_grt_partition_pins.txt w]
+foreach bank [partitions] {
+  set line [partition_line $bank]
+  utl::info FLW 88 $line
+  puts $report $line
+}
+close $report
 source $::env(PROJECT_ROOT)/flow/common/summary.tcl
 write_timing_summary $::env(REPORTS_DIR)/5_1_grt_summary.txt
 write_layout_summary $::env(REPORTS_DIR)/5_1_grt_summary.txt

@@ -118,6 +118,29 @@ foreach root $roots {
 }
 close $report
 
+# PARTITION CLOCK PINS
+# Each partition's pin gets the delay buffers that bring its registers nearest the middle of its
+# port registers over SS and FF (partition_pins.tcl), ahead of repair so that hold is repaired on
+# the clocks that stay.
+source [file join [file dirname [info script]] partition_pins.tcl]
+foreach round {1 2} {
+  foreach bank [partitions] {
+    balance_mouth_gates $bank
+  }
+}
+foreach bank [partitions] {
+  trim_partition_pin $bank
+}
+global_connect
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/4_partition_pins.txt w]
+foreach bank [partitions] {
+  set line [partition_line $bank]
+  utl::info FLW 87 $line
+  puts $report $line
+}
+close $report
+
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -230,3 +230,7 @@ proc place_stage {stage center_y} {
 
 place_stage $stage1 [expr {($spine_bottom + $spine_middle) / 2}]
 place_stage $stage2 [expr {($spine_middle + $spine_top) / 2}]
+
+# MOUTHS
+source [file join [file dirname [info script]] mouth_regions.tcl]
+mouth_regions

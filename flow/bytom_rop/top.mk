@@ -19,6 +19,7 @@ bytom_rop_FLOORPLAN_TCL = flow/bytom_rop/outline.tcl \
                           flow/common/checks.tcl \
                           flow/common/step_setup.tcl
 bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
+                      flow/bytom_rop/mouth_regions.tcl \
                       flow/bytom_rop/scan_balance.tcl \
                       flow/bytom_rop/texture_band.tcl \
                       flow/bytom_rop/walk.tcl \
@@ -30,13 +31,17 @@ bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
                       flow/common/scan_stitch.tcl \
                       flow/common/checks.tcl
 bytom_rop_CTS_TCL = flow/bytom_rop/cts_pre.tcl flow/bytom_rop/clock_trunk.tcl flow/bytom_rop/post_cts.tcl \
+                    flow/bytom_rop/partition_pins.tcl \
                     flow/bytom_rop/clock_taps.tcl
 bytom_rop_GRT_TCL = flow/bytom_rop/global_route_pre.tcl \
                     flow/bytom_rop/global_route_post.tcl \
+                    flow/bytom_rop/clock_taps.tcl \
+                    flow/bytom_rop/partition_pins.tcl \
                     flow/common/summary.tcl
 bytom_rop_DRT_TCL =
 bytom_rop_ECO_TCL = flow/bytom_rop/eco.tcl \
                     flow/bytom_rop/clock_taps.tcl \
+                    flow/bytom_rop/partition_pins.tcl \
                     flow/common/summary.tcl
 bytom_rop_FINAL_TCL = flow/bytom_rop/final_report_pre.tcl \
                       flow/bytom_rop/final_summary.tcl \

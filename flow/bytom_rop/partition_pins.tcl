@@ -1,0 +1,318 @@
+# PARTITION CLOCK PINS
+# cts_pre.tcl asks the tree for each partition's clock pin early, and a delay buffer at the pin
+# (clk_delay_u_bankN) then brings the partition's mean register arrival to the middle of its
+# port registers at the top. The buffer's size is chosen on the worst of the slow and the fast
+# corner, because a trim chosen at SS alone left the mouth 5 ps off at FF. With both corners
+# loaded, a late arrival is the slow corner's and an early arrival the fast corner's, and the
+# partition's own mean register arrival comes from its views of those corners. Needs
+# clock_taps.tcl. The flow sources these files inside procedures, so shared names are global.
+set ::partition_delay_masters [concat $::delay_masters $::driver_masters]
+
+proc read_clock_view {corner} {
+  set file [open $::env(BANK_VIEWS)/rop_bank_${corner}_clock.txt]
+  set values [read $file]
+  close $file
+  return $values
+}
+set ::bank_late_mean [dict get [read_clock_view slow] register_clock_late_mean_ps]
+set fast_view [read_clock_view fast]
+set ::bank_early_mean [expr {2.0 * [dict get $fast_view register_clock_mean_ps] \
+  - [dict get $fast_view register_clock_late_mean_ps]}]
+
+proc partitions {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+  }
+}
+
+# The clock pins of the top's flops on a partition's port paths, through any logic, as the skew
+# rule takes them.
+proc port_register_clocks {bank} {
+  set name [$bank getName]
+  if {[info exists ::port_register_cache($name)]} {
+    return $::port_register_cache($name)
+  }
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk scan_en} || [string match scan_* $port]} continue
+    if {[get_property $pin direction] eq "output"} {
+      set cells [get_fanout -from $pin -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $pin -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      if {![get_property $cell is_sequential]} continue
+      dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "is_clock == 1"]
+    }
+  }
+  if {![dict size $found]} {
+    utl::error FLW 956 "no top register on the port paths of $name"
+  }
+  set ::port_register_cache($name) [dict values $found]
+  return $::port_register_cache($name)
+}
+
+# The middle of a partition's port registers and half their spread, late at SS and early at FF.
+proc port_register_window {bank} {
+  set late [lmap pin [port_register_clocks $bank] {get_property $pin arrival_max_rise}]
+  set early [lmap pin [port_register_clocks $bank] {get_property $pin arrival_min_rise}]
+  set window {}
+  foreach times [list $late $early] {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend window [expr {($low + $high) / 2.0}] [expr {($high - $low) / 2.0}]
+  }
+  return $window
+}
+
+# How far the partition's mean register arrival stands from the middle of its port registers, at
+# SS and at FF: positive where the partition is early.
+proc partition_offsets {bank {window {}}} {
+  if {$window eq ""} {
+    set window [port_register_window $bank]
+  }
+  lassign $window slow_middle - fast_middle -
+  set pin [get_pins [$bank getName]/clk]
+  list [expr {$slow_middle - [get_property $pin arrival_max_rise] - $::bank_late_mean}] \
+    [expr {$fast_middle - [get_property $pin arrival_min_rise] - $::bank_early_mean}]
+}
+
+# The farthest port register from the partition's mean over both corners, the rule's quantity.
+proc partition_cost {bank window} {
+  lassign $window - slow_half - fast_half
+  lassign [partition_offsets $bank $window] slow fast
+  expr {max($slow_half + abs($slow), $fast_half + abs($fast))}
+}
+
+proc partition_line {bank} {
+  set window [port_register_window $bank]
+  lassign [partition_offsets $bank $window] slow fast
+  set stage [[ord::get_db_block] findInst "clk_delay_[$bank getName]"]
+  set cell [expr {$stage eq "NULL" ? "no delay buffer" : [[$stage getMaster] getName]}]
+  format "%s boundary registers %+.1f ps (SS) and %+.1f ps (FF) from the middle of its %d port registers, which spread %.1f and %.1f ps; worst register %.1f ps from the mean; %s" \
+    [$bank getName] [expr {-$slow}] [expr {-$fast}] [llength [port_register_clocks $bank]] \
+    [expr {2 * [lindex $window 1]}] [expr {2 * [lindex $window 3]}] [partition_cost $bank $window] $cell
+}
+
+# Gives a partition's clock pin the delay buffer, up to two in series, or none, whose worst port
+# register over both corners comes nearest the partition's mean. A new buffer stands at the pin
+# on the pin's net. The buffers are built anew, so the result is 1 wherever a buffer stood before
+# or stands now, and their nets need routing.
+proc trim_partition_pin {bank} {
+  set block [ord::get_db_block]
+  set name [$bank getName]
+  set window [port_register_window $bank]
+  set iterm [$bank findITerm clk]
+  set stage [$block findInst "clk_delay_$name"]
+  set ahead [$block findInst "clk_delay_${name}_ahead"]
+  set before [partition_cost $bank $window]
+  set before_cells [lmap inst [list $ahead $stage] {
+    if {$inst eq "NULL"} continue
+    [$inst getMaster] getName
+  }]
+
+  # The net that feeds the partition's delay buffers, and the buffers taken out for the search.
+  if {$stage eq "NULL"} {
+    set source [$iterm getNet]
+  } elseif {$ahead eq "NULL"} {
+    set source [[$stage findITerm A] getNet]
+  } else {
+    set source [[$ahead findITerm A] getNet]
+  }
+  $iterm disconnect
+  foreach inst [list $ahead $stage] {
+    if {$inst eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  $iterm connect $source
+  set best [list [partition_cost $bank $window] {}]
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set delay_net [odb::dbNet_create $block "clk_delay_${name}_out"]
+  $delay_net setSigType CLOCK
+  set stage [odb::dbInst_create $block [lindex $::partition_delay_masters 0] "clk_delay_$name"]
+  $stage setLocation $pin_x $pin_y
+  $stage setPlacementStatus PLACED
+  [$stage findITerm A] connect $source
+  [$stage findITerm Y] connect $delay_net
+  $iterm disconnect
+  $iterm connect $delay_net
+  foreach master $::partition_delay_masters {
+    $stage swapMaster $master
+    set cost [partition_cost $bank $window]
+    if {$cost < [lindex $best 0] - 0.5} {
+      set best [list $cost [list $master]]
+    }
+  }
+
+  # A second buffer ahead of the first only where one alone leaves the partition early.
+  lassign [partition_offsets $bank $window] slow fast
+  if {[llength [lindex $best 1]] && $slow > 2.0} {
+    set ahead_net [odb::dbNet_create $block "clk_delay_${name}_ahead_out"]
+    $ahead_net setSigType CLOCK
+    set ahead [odb::dbInst_create $block [lindex $::partition_delay_masters 0] "clk_delay_${name}_ahead"]
+    $ahead setLocation $pin_x $pin_y
+    $ahead setPlacementStatus PLACED
+    [$stage findITerm A] disconnect
+    [$ahead findITerm A] connect $source
+    [$ahead findITerm Y] connect $ahead_net
+    [$stage findITerm A] connect $ahead_net
+    foreach first $::partition_delay_masters {
+      $ahead swapMaster $first
+      foreach second $::partition_delay_masters {
+        $stage swapMaster $second
+        set cost [partition_cost $bank $window]
+        if {$cost < [lindex $best 0] - 0.5} {
+          set best [list $cost [list $first $second]]
+        }
+      }
+    }
+    if {[llength [lindex $best 1]] < 2} {
+      [$stage findITerm A] disconnect
+      odb::dbInst_destroy $ahead
+      odb::dbNet_destroy $ahead_net
+      [$stage findITerm A] connect $source
+    } else {
+      lassign [lindex $best 1] first second
+      $ahead swapMaster $first
+      $stage swapMaster $second
+    }
+  }
+  lassign $best cost masters
+  if {![llength $masters]} {
+    $iterm disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $delay_net
+    $iterm connect $source
+  } elseif {[llength $masters] == 1} {
+    $stage swapMaster [lindex $masters 0]
+  }
+  set after_cells [lmap master $masters {$master getName}]
+  if {[$source getWire] ne "NULL"} {
+    odb::dbWire_destroy [$source getWire]
+  }
+  set from [expr {[llength $before_cells] ? [join $before_cells " > "] : "none"}]
+  set to [expr {[llength $after_cells] ? [join $after_cells " > "] : "none"}]
+  utl::info FLW 86 [format "%s clock pin: worst port register %.1f ps from the mean with %s, %.1f ps with %s" \
+    $name $before $from $cost $to]
+  expr {[llength $before_cells] || [llength $after_cells]}
+}
+
+# The partitions that stand more than 2 ps further from the middle of their port registers, at SS
+# or at FF, than the difference between the two corners forces.
+proc off_partitions {} {
+  lmap bank [partitions] {
+    lassign [partition_offsets $bank] slow fast
+    if {max(abs($slow), abs($fast)) <= abs($slow - $fast) / 2.0 + 2.0} continue
+    set bank
+  }
+}
+
+# MOUTH GATES
+# The tree builder balances a clock gate by the tree behind it only coarsely: after the tree the
+# port registers of one mouth spread over 12 to 50 ps at SS, in clusters one tree level (about
+# 24 ps) apart, and the skew rule leaves each side 15 ps. So each gate in front of a partition's
+# port registers is sized again together with its leaf buffers, one size for all of its leaves,
+# for the arrival of its port registers nearest the median of all of them, on the worse of SS
+# (late) and FF (early), keeping the leaves' edges within ::gate_slew_ps at SS.
+proc gate_of_register {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc balance_mouth_gates {bank} {
+  set pins [port_register_clocks $bank]
+  set slow_target [median [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set fast_target [median [lmap pin $pins {get_property $pin arrival_min_rise}]]
+  set by_gate {}
+  foreach pin $pins {
+    set gate [gate_of_register $pin]
+    if {$gate ne ""} {
+      dict lappend by_gate $gate $pin
+    }
+  }
+  set gate_masters [lmap name {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+  set leaf_masters [lmap name {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+  set before {}
+  set after {}
+  dict for {gate gate_pins} $by_gate {
+    set leaves {}
+    set leaf_loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set leaf [$iterm getInst]
+      if {[$leaf findITerm Y] eq "NULL"} continue
+      lappend leaves $leaf
+      foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend leaf_loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+    }
+    if {![llength $leaves]} continue
+    set cost_of {apply {{pins slow_target fast_target} {
+      set slow 0.0
+      set fast 0.0
+      foreach pin $pins {
+        set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+        set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+      }
+      set count [llength $pins]
+      expr {max(abs($slow / $count - $slow_target), abs($fast / $count - $fast_target))}
+    }}}
+    lappend before [{*}$cost_of $gate_pins $slow_target $fast_target]
+    set best [list inf [$gate getMaster] [[lindex $leaves 0] getMaster]]
+    foreach gate_master $gate_masters {
+      $gate swapMaster $gate_master
+      foreach leaf_master $leaf_masters {
+        foreach leaf $leaves {
+          $leaf swapMaster $leaf_master
+        }
+        set worst 0.0
+        foreach load $leaf_loads {
+          set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+        if {$worst > $::gate_slew_ps} continue
+        set cost [{*}$cost_of $gate_pins $slow_target $fast_target]
+        if {$cost < [lindex $best 0]} {
+          set best [list $cost $gate_master $leaf_master]
+        }
+      }
+    }
+    lassign $best cost gate_master leaf_master
+    $gate swapMaster $gate_master
+    foreach leaf $leaves {
+      $leaf swapMaster $leaf_master
+    }
+    lappend after [{*}$cost_of $gate_pins $slow_target $fast_target]
+  }
+  utl::info FLW 90 [format "%s: %d gates in front of its port registers, worst gate %.1f ps from their median before, %.1f ps after" \
+    [$bank getName] [dict size $by_gate] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after]]
+}
