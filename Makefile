@@ -30,6 +30,7 @@ rop_bank_PLACE_TCL = flow/rop_bank/global_place_post.tcl \
                      flow/common/checks.tcl
 rop_bank_CTS_TCL = flow/common/macro_clocks_off.tcl \
                    flow/common/post_cts.tcl \
+                   flow/common/scan_reorder.tcl \
                    flow/common/stage_summary.tcl \
                    flow/common/summary.tcl
 rop_bank_GRT_TCL = flow/rop_bank/global_route_pre.tcl \

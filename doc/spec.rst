@@ -1592,6 +1592,27 @@ not scan flops, and every gate's test enable is ``scan_en``. The reset
 synchronizer stays out of the chains. In the RTL ``scan_en`` drives only the
 test enable of the clock gates.
 
+After the clock tree, and before its timing repair, each chain segment is
+ordered again by clock. A segment is the run of scan flops between a scan
+input port's buffer and either a scan output port's buffer or, at the top, the
+scan input pin of the partition that the chain enters. It keeps its flops,
+ends and length, so the lengths and balance above do not change. Within a
+segment the flops are grouped by the top's clock tap that they hang on (the
+texture gates' branch counts as a tap of its own), then by leaf clock net
+with the latest leaf first, and within a leaf they follow their nearest
+neighbour. The latest leaf is the one whose flops have the latest mean
+arrival at SS on the placement's wire estimates. A hop between leaves of one
+tap therefore runs from a later clock to an earlier one, which helps its hold
+check. A tap is entered at its latest leaf and left at its earliest, and the
+taps are taken in the order that gives the shortest walk from the segment's
+head through those leaves to its tail. The first leaf is entered at the flop
+nearest the head and the last leaf is left at the flop nearest the tail. In
+the partition, which has one tree, the first and last leaves are set by their
+arrival alone, so the first and last hops can be long (30 to 141 um on the
+current layout), and the repair after global routing buffers them. A hop
+between taps can run from an earlier clock to a later one. Such hops take
+ordinary hold buffers, and no chain has a lockup latch.
+
 Models
 ------
 

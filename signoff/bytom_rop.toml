@@ -44,7 +44,7 @@ reason = "the external reset is asynchronous to clk and is sampled as data by a 
 hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement, and each partition's scan inputs are rewired from the top's scan ports to the last top flop of their chain, which the partition ignores while scan_en is 0"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement, and each partition's scan inputs are rewired from the top's scan ports to the last top flop of their chain, which the partition ignores while scan_en is 0. After the clock tree the top flops of each chain segment are ordered by clock tap, then by leaf clock with the latest leaf first, then by position"
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S TABLE
 # The scan ports feed only scan flops, so in func mode they carry a token budget of 10 ps that

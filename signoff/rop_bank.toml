@@ -59,4 +59,4 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement. After the clock tree each chain is ordered by leaf clock, latest leaf first, and by position within a leaf"

@@ -118,6 +118,9 @@ foreach root $roots {
 }
 close $report
 
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+order_scan_chains $::tap_roots
+
 # REPAIR
 repair_timing_helper
 detailed_placement

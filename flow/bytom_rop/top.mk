@@ -30,7 +30,7 @@ bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
                       flow/common/scan_stitch.tcl \
                       flow/common/checks.tcl
 bytom_rop_CTS_TCL = flow/bytom_rop/cts_pre.tcl flow/bytom_rop/clock_trunk.tcl flow/bytom_rop/post_cts.tcl \
-                    flow/bytom_rop/clock_taps.tcl
+                    flow/bytom_rop/clock_taps.tcl flow/common/scan_reorder.tcl
 bytom_rop_GRT_TCL = flow/bytom_rop/global_route_pre.tcl \
                     flow/bytom_rop/global_route_post.tcl \
                     flow/common/summary.tcl

@@ -298,6 +298,12 @@ dict for {gate leaf_net} $::sram_gates {
     [$gate getName] [$master getName] [$net getName] $best_arrival $target]
 }
 
+# SCAN ORDER
+# The chains were stitched by location before the tree, so most hops joined flops behind
+# different clock gates and took hold buffers. With the tree built they are ordered by leaf.
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+order_scan_chains {}
+
 # REPAIR
 repair_timing_helper
 dict for {buffer pins} $buffer_pins {
