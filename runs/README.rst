@@ -41,6 +41,8 @@ release-1.2, bank      31291ee  GDS, sign-off  +10.5     0         +13.8      0 
 release-1.2, top       31291ee  GDS, sign-off  +32.2     0         +10.0      0         0    n/a
 scan order, bank       n/c      GDS, partial   +13.7     0         +13.1      0         n/r  n/a
 scan order, top        n/c      GDS, partial   +22.2     0         +13.1      0         n/r  n/a
+scan-order, bank       a5d5cc7  GDS           +7.7      0         +14.1      0         0    n/a
+scan-order, top        a5d5cc7  GDS           +16.6     0         +3.1       0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -56,7 +58,9 @@ The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
 runs, with no layout, and ``compare-1.1-1.2.rst`` the lockstep comparison
 of the release 1.1 and 1.2 RTL, and ``scan-order-trial.rst`` where the hold buffers
-sit and a trial of scan order by leaf clock. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
+sit and a trial of scan order by leaf clock. ``scan-order.rst`` has the scan
+order after the clock tree as the flow now builds it, with the hold buffers
+by stage at both levels. ``skew-rule.rst`` has the partition-port skew rule written from the budgets,
 ``budget-variation-trial.rst`` the trial of budgets with a clock variation
 term, ``spine-congestion-and-taps.rst`` the causes of the spine's overflow
 and of the skew misses that followed it, and ``flat-timing-release-1.1.rst``

@@ -52,8 +52,10 @@ Open:
   leaf clock after the tree (run record `runs/scan-order-trial.rst`, working tree of bb37b1c) took
   them to 2,608 and 10,137 with setup and hold still met, but the top, placed again, then missed
   the partition-port skew rule at FF by up to 2.7 ps, since the ECO does not balance the gates
-  below a tap. Three ways of balancing them in the ECO did not converge, and the scan order is not
-  in the flow. The ECO's hold repair also works to the flow's
+  below a tap. Three ways of balancing them in the ECO did not converge. The flow now orders
+  the chains after the tree by tap, leaf and position (run record `runs/scan-order.rst`, commit
+  a5d5cc7), which left 2,222 and 7,464 on layouts built from the tree stage on, the top on release
+  1.2's placement, and is not yet signed off. The ECO's hold repair also works to the flow's
   10 ps margin once any endpoint misses: one miss of 1.7 ps on a scan path into the texture stage
   took 4,142 buffers.
 - The 1.1 and 1.2 RTL were compared by lockstep random simulation only (`make compare`, five
