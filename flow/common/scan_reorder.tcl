@@ -54,7 +54,11 @@ proc scan_segments {block} {
         set head $net
         if {[llength $passed]} {
           set head [[[lindex $passed end] findITerm Y] getNet]
+          incr inversions -[string match INV* [[[lindex $passed end] getMaster] getName]]
           set passed [lrange $passed 0 end-1]
+        }
+        if {$inversions % 2} {
+          utl::error FLW 982 "scan chain $chain: an odd number of inverters after its scan input buffer"
         }
         lappend chain_segments [dict create chain $chain head $head tail $tail flops [lreverse $flops] passed $passed]
         break
@@ -69,6 +73,9 @@ proc scan_segments {block} {
         set net [[$inst findITerm SI] getNet]
         set inversions 0
       } elseif {[[$inst getMaster] isBlock]} {
+        if {$inversions % 2} {
+          utl::error FLW 982 "scan chain $chain: an odd number of inverters after [$inst getName]"
+        }
         lappend chain_segments [dict create chain $chain head $net tail $tail flops [lreverse $flops] passed $passed]
         set pin [[$driver getMTerm] getName]
         regsub {scan_out} $pin scan_in input
@@ -76,6 +83,7 @@ proc scan_segments {block} {
         set net [$tail getNet]
         set flops {}
         set passed {}
+        set inversions 0
       } elseif {[scan_passes $master]} {
         lappend passed $inst
         incr inversions [string match INV* $master]
