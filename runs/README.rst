@@ -41,8 +41,8 @@ release-1.2, bank      31291ee  GDS, sign-off  +10.5     0         +13.8      0 
 release-1.2, top       31291ee  GDS, sign-off  +32.2     0         +10.0      0         0    n/a
 scan order, bank       n/c      GDS, partial   +13.7     0         +13.1      0         n/r  n/a
 scan order, top        n/c      GDS, partial   +22.2     0         +13.1      0         n/r  n/a
-scan-order, bank       a5d5cc7  GDS           +7.7      0         +14.1      0         0    n/a
-scan-order, top        a5d5cc7  GDS           +16.6     0         +3.1       0         0    n/a
+scan-order, bank       d0b091d  GDS           +7.7      0         +14.1      0         0    n/a
+scan-order, top        d0b091d  GDS           +16.6     0         +3.1       0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the

@@ -5,7 +5,7 @@ Release 1.2 stitches the chains by location after global placement, before
 the clock tree exists, and two thirds of the partition's hold buffers and
 60% of the top's sat on scan inputs (``scan-order-trial.rst``). The flow now
 orders the chains again after the tree and ahead of the post-tree timing
-repair, at both levels (``flow/common/scan_reorder.tcl``, commit a5d5cc7).
+repair, at both levels (``flow/common/scan_reorder.tcl``, commit d0b091d).
 Each chain segment keeps its flops, its two ends and its length: the four
 chains of the partition, the four top-only chains, and each partition
 chain's prefix of top flops, which still ends at the partition's scan input
@@ -39,7 +39,7 @@ the extracted parasitics).
 
 ==============================  ============  ============  ============  ============
 figure                          rop_bank 1.2  rop_bank      bytom_rop     bytom_rop
-                                              a5d5cc7       1.2           a5d5cc7
+                                              d0b091d       1.2           d0b091d
 ==============================  ============  ============  ============  ============
 hold buffers                    6,040         2,222         15,677        7,464
   at placement                  10            10            0             0
@@ -113,6 +113,9 @@ Checks
   at worst 12.5, 11.8 and 12.0 ps against 15 (``u_bank1``'s drain slots).
 - Detailed routing ended with 0 violations at both levels, and the global
   route gates passed.
+- The step stops with FLW-0982 on ``tests/cases/scan_order/odd_inverter.tcl``,
+  two flops joined through one inverter, which bypassing would turn into a
+  chain of the other polarity.
 
 Not run: the sign-off command at either level, flat timing, power and IR
 drop. The top was not placed again from its floorplan, as a full rebuild

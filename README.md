@@ -54,7 +54,7 @@ Open:
   the partition-port skew rule at FF by up to 2.7 ps, since the ECO does not balance the gates
   below a tap. Three ways of balancing them in the ECO did not converge. The flow now orders
   the chains after the tree by tap, leaf and position (run record `runs/scan-order.rst`, commit
-  a5d5cc7), which left 2,222 and 7,464 on layouts built from the tree stage on, the top on release
+  d0b091d), which left 2,222 and 7,464 on layouts built from the tree stage on, the top on release
   1.2's placement, and is not yet signed off. The ECO's hold repair also works to the flow's
   10 ps margin once any endpoint misses: one miss of 1.7 ps on a scan path into the texture stage
   took 4,142 buffers.
