@@ -141,6 +141,10 @@ foreach bank [partitions] {
 }
 close $report
 
+# SCAN ORDER
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+order_scan_chains $::tap_roots
+
 # REPAIR
 repair_timing_helper
 detailed_placement
