@@ -75,9 +75,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
 
 # ECO
-# Margins in ps under which the ECO repairs a check on the extracted layout.
+# Margins in ps under which the ECO repairs a check on the extracted layout. An endpoint below
+# ECO_HOLD_MARGIN at some corner gets delay cells up to ECO_HOLD_TARGET, which rests on the
+# largest difference yet measured between the flow's worst hold at FF and sign-off's, 5.8 ps
+# on partition layout 3 (0.5 ps on the release 1.2 top), until it is measured endpoint by
+# endpoint. ECO_HOLD_KNOWN_FAULTS names endpoints that need more than three cells and are left
+# as they stand until their clock or constraint is mended.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_TARGET = 6
+export ECO_HOLD_KNOWN_FAULTS =
 
 # FINISH
 # The partition comes as its own GDS. The SRAMs inside it have no layout.

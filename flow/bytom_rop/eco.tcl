@@ -27,6 +27,7 @@ write_timing_summary $::env(REPORTS_DIR)/5_4_eco_before.txt
 # input paths 2.5 ps later than this one, so the setup margin is ECO_SETUP_MARGIN. A round
 # repairs on the extracted wires with the fillers out, legalizes, and routes again only the nets
 # that changed.
+source $::env(PROJECT_ROOT)/flow/common/hold_repair.tcl
 proc misses {side margin} {
   foreach corner [sta::corners] {
     if {[sta::worst_slack -$side -corner [$corner name]] < $margin} {
@@ -261,15 +262,12 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [dict size $early_b
   }
   global_connect
   set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
-  set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
   if {$setup_misses} {
     repair_timing_helper -setup
   }
 
-  # Setup repair can take out hold buffers, so hold is looked at again after it.
-  if {$hold_misses || [misses min $::env(ECO_HOLD_MARGIN)]} {
-    repair_timing_helper -hold
-  }
+  # Setup repair can take out hold buffers or make new misses, so the hold set is taken after it.
+  repair_hold_misses
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1

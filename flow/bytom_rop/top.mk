@@ -37,6 +37,7 @@ bytom_rop_GRT_TCL = flow/bytom_rop/global_route_pre.tcl \
 bytom_rop_DRT_TCL =
 bytom_rop_ECO_TCL = flow/bytom_rop/eco.tcl \
                     flow/bytom_rop/clock_taps.tcl \
+                    flow/common/hold_repair.tcl \
                     flow/common/summary.tcl
 bytom_rop_FINAL_TCL = flow/bytom_rop/final_report_pre.tcl \
                       flow/bytom_rop/final_summary.tcl \

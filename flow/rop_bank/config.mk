@@ -75,3 +75,15 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route_post.tcl
+
+# ECO
+# Margins in ps on the extracted layout: setup is repaired below ECO_SETUP_MARGIN, and an endpoint
+# below ECO_HOLD_MARGIN at some corner gets delay cells up to ECO_HOLD_TARGET. The target rests on
+# the largest difference yet measured between the flow's worst hold at FF and sign-off's, 5.8 ps
+# on partition layout 3, until it is measured endpoint by endpoint. ECO_HOLD_KNOWN_FAULTS names
+# endpoints that need more than three cells and are left as they stand until their clock or
+# constraint is mended.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_TARGET = 6
+export ECO_HOLD_KNOWN_FAULTS =

@@ -23,10 +23,13 @@ write_timing_summary $::env(REPORTS_DIR)/5_4_eco_before.txt
 
 # REPAIR
 # Only a check that misses at some corner on the routed layout is repaired, so that a clean
-# layout stays as it is and a hold miss does not resize the setup paths. Hold counts as missed
-# below the flow's hold margin, which the partition keeps for its placed contexts. Each round
-# takes the fillers out, repairs on global-route wires, legalizes, and routes again the nets
-# that moved.
+# layout stays as it is and a hold miss does not resize the setup paths. Setup misses below
+# ECO_SETUP_MARGIN and hold below ECO_HOLD_MARGIN, and only the endpoints that miss hold get
+# delay cells (hold_repair.tcl). The repair works on the extracted wires, where only the nets
+# that it changes are estimated, so that the hold set is the extraction's. Each round takes the
+# fillers out, repairs, legalizes, and routes again the nets that moved.
+source $::env(PROJECT_ROOT)/flow/common/hold_repair.tcl
+
 proc misses {side limit} {
   foreach corner [sta::corners] {
     if {[sta::worst_slack -$side -corner [$corner name]] < $limit} {
@@ -35,20 +38,20 @@ proc misses {side limit} {
   }
   return 0
 }
-set setup_misses [misses max 0]
-set hold_misses [misses min $::env(HOLD_SLACK_MARGIN)]
+set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
+set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
 utl::info FLW 940 "ECO: setup misses $setup_misses, hold misses $hold_misses on the routed layout"
 
 if {$setup_misses || $hold_misses} {
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -global_routing
   if {$setup_misses} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
     repair_timing_helper -setup
   }
-  if {$hold_misses} {
-    repair_timing_helper -hold
-  }
+
+  # After setup repair, so that a hold miss that it makes is taken too.
+  repair_hold_misses
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
