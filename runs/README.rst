@@ -41,6 +41,9 @@ release-1.2, bank      31291ee  GDS, sign-off  +10.5     0         +13.8      0 
 release-1.2, top       31291ee  GDS, sign-off  +32.2     0         +10.0      0         0    n/a
 scan order, bank       n/c      GDS, partial   +13.7     0         +13.1      0         n/r  n/a
 scan order, top        n/c      GDS, partial   +22.2     0         +13.1      0         n/r  n/a
+ECO hold, bank         76253e1  ECO            +10.7     0         +13.8      n/a       n/r  n/a
+ECO hold, top          76253e1  ECO            +28.8     0         -2.8       n/a       0    n/a
+ECO hold, top, second  n/c      ECO            +28.8     0         +0.3       n/a       0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -67,3 +70,6 @@ for its first candidate) and ``flat-timing-release-1.2.rst`` that of release
 a rebuild of release 1.1, the baseline of the idle power target. ``own-checks-first-pass.rst`` and ``own-checks-second-pass.rst`` have the
 scan shift, flat timing, skew and Vt results. ``scan-balance.rst`` has the
 chain lengths before and after the top's flops were shared out.
+``eco-hold-repair.rst`` has the ECO stage alone on release 1.2's routed
+layouts with the hold repair that pads only the endpoints that miss, whose
+rows give the flow's hold at FF on the extraction.
