@@ -174,6 +174,23 @@ for {set round 1} {$round <= 2} {incr round} {
   read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
 }
 
+# HOLD AFTER THE TRIMS
+# The branch and pin trims move clocks after the first hold repair. On release 1.2's layout they
+# left three texture scan inputs up to 2.8 ps short, so the endpoints that miss on the last
+# extraction are repaired once more, alone.
+if {[misses min $::env(ECO_HOLD_MARGIN)]} {
+  remove_fillers
+  global_route -start_incremental
+  repair_hold_misses
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_hold.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+
 set report [open $::env(REPORTS_DIR)/5_4_eco_partition_pins.txt w]
 foreach bank [partitions] {
   set line [partition_line $bank]

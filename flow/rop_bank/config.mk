@@ -60,10 +60,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 10 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/macro_clocks_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-# Hold is repaired to 15 ps beyond the budgets. In the top's flat timing a partition port lost up
-# to 7.4 ps of hold at FF against the partition alone, and sign-off read the partition's hold
-# 5.8 ps below the flow's own final report.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 3 ps, the flow's measured optimism against sign-off (runs/release-1.3-measure.rst:
+# at most 2.04 ps over the sign-off's 100 worst hold endpoints at FF on release 1.2). At 15 ps,
+# the margin of release 1.2, the input paths kept 5 to 7 hold buffers a bit and 29 ps of hold at
+# FF, and those buffers were most of the partition's loss of setup slack.
+export HOLD_SLACK_MARGIN = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -77,13 +78,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route_post.tcl
 
 # ECO
-# Margins in ps on the extracted layout: setup is repaired below ECO_SETUP_MARGIN, and an endpoint
-# below ECO_HOLD_MARGIN at some corner gets delay cells up to ECO_HOLD_TARGET. The target rests on
-# the largest difference yet measured between the flow's worst hold at FF and sign-off's, 5.8 ps
-# on partition layout 3, until it is measured endpoint by endpoint. ECO_HOLD_KNOWN_FAULTS names
-# endpoints that need more than three cells and are left as they stand until their clock or
-# constraint is mended.
+# Setup is repaired below ECO_SETUP_MARGIN on the extracted layout. An endpoint whose hold falls
+# below ECO_HOLD_MARGIN at some corner gets delay cells up to ECO_HOLD_TARGET, both the flow's
+# measured optimism against sign-off (3 ps, as HOLD_SLACK_MARGIN above). ECO_HOLD_KNOWN_FAULTS
+# names endpoints that need more than three cells and are left as they stand until their clock
+# or constraint is mended.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 0
-export ECO_HOLD_TARGET = 6
+export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_TARGET = 3
 export ECO_HOLD_KNOWN_FAULTS =
