@@ -793,18 +793,18 @@ setup slack fell to +2.5 ps. With the whole cycle the top missed setup by
 66 ps on its path from ``scan_en`` into the partitions (run record
 "Partition layout 4: the flow held to the sign-off budgets").
 
-The flow keeps one margin of its own. Hold is repaired to 15 ps beyond the
-budgets, after the clock tree and again on the routed layout, where the ECO
-stage repairs any corner whose hold slack is below that margin. The margin is
-the sum of two measured losses:
-
-* In the top's flat timing of release 1.0 a partition port lost up to 7.4 ps
-  of hold at FF against the partition alone (``ret_data`` in ``u_bank4``).
-* On layout 3 the partition's sign-off read its hold at FF 5.8 ps below the
-  flow's own final report (+3.2 ps against +9.0 ps).
-
-Together they come to 13.2 ps, which we round up to 15 ps. Setup has no target
-beyond the budgets.
+The flow keeps one margin of its own, for hold. Since release 1.3 hold is
+repaired to 3 ps beyond the budgets at both levels, after the clock tree, at
+global route and in the ECO, a margin derived from the flow's measured
+optimism against sign-off (subsection "Hold repair" of "Clocking"). Release
+1.2 repaired the partition to 15 ps, the sum of two losses rounded up: a
+partition port lost up to 7.4 ps of hold at FF in the top's flat timing of
+release 1.0 against the partition alone (``ret_data`` in ``u_bank4``), and on
+layout 3 the partition's sign-off read its hold at FF 5.8 ps below the flow's
+own final report. Flat timing judges the first kind of loss against its 25 ps,
+and the budgets have carried 15 ps of variation for it since release 1.1, so
+the flow's margin no longer counts it. The second is the flow's optimism, now
+measured on the final layouts. Setup has no target beyond the budgets.
 
 The first budgets gave the top 490 ps. The first flat timing of the routed top
 showed its side at up to 580 ps on registered crossings whose flat slack was
@@ -1085,79 +1085,384 @@ carries only the top's power straps and this bus.
 Clocking
 --------
 
-``clk`` enters at the west end on the spine's center line. A trunk of
-BUFx12 buffers runs along that line to the middle of the die, at most 80 um
-apart, and splits twice with equal wire on each side, to four taps in the
-spine, one under the clock pins of each partition column. Each tap drives both
-partitions of its column and every top register nearer to that column than
-to any other, and the tree builder builds one tree under each tap. In that
-tree the partitions' clock pins come early by the insertion delay of the
-partition's timing view, and 15 ps more is asked of each pin, so that every
-partition stands before its mouth registers. The view's late insertion
-delay lies about 10 ps under the mean arrival at the partition's boundary
-registers (it lay 12 ps over it in release 1.1, before the partition had
-clock gates). The ECO on the extracted layout then gives each partition's
-clock pin a delay buffer, the size that brings the partition's mean register
-arrival (its pin's arrival plus the mean insertion delay in the partition's
-views) nearest the middle of the top registers on its port paths, or moves
-the pin to the net ahead of its leaf buffer, alone or behind such a buffer,
-or leaves it, whichever comes nearest. That choice is made before the
-buffer's wires exist, and they load the tap net that it hangs on, so the ECO
-measures each partition again on the extraction of its own reroute. One that
-stands more than 2 ps off there takes the buffer size that comes nearest, or
-two buffers in series where the slowest size still leaves it early, for at
-most two rounds. A leaf buffer that served only partition pins drives nothing
-once they move, and is removed. In the release 1.2 run (commit 31291ee) all
-eight pins moved to the net ahead of their leaf buffers, the reroute left six
-of them 3.3 to 7.1 ps early again, and after the new rounds every partition
-stood within 2.6 ps of its target. The farthest mouth register then stood
-13.8 ps from its partition's mean at SS, where the layout of 46c3d70 without
-those rounds had 22.7 ps. A partition and its mouth
-registers thus share the trunk and the tap, and differ only below the tap,
-where OCV applies.
+``clk`` enters at the west end on the spine's center line. A trunk of BUFx12
+buffers runs along that line to the middle of the die, at most 80 um apart,
+and splits twice with equal wire on each side, to four taps in the spine,
+one under the clock pins of each partition column. Each tap drives both
+partitions of its column, their mouths and the other top registers on their
+port paths, and the remaining top registers that lie nearer to that column
+than to any other. The tree builder builds one tree under each tap. A
+partition and its mouth therefore share the trunk, the tap and the tap's
+branch driver, and differ only below the driver, where OCV applies. Inside
+the partition the tree builder builds one tree from the clock port with all
+of its gates in it (section "Clock gating").
 
-* Each clock gate that synthesis inferred drives a leaf buffer of its own,
-  one for each cluster of its registers whose clock pins span at most 20 um
-  (width plus height), and the gate and its buffers stand at the centre of
-  those registers. Every gated register is then one gate and one buffer below
-  its tap, and the tree builder, which balances a gate by the tree that stands
-  behind it, builds the taps' trees around them (section "Clock gating").
-* The texture stage 2 clock gate, with 256 registers, would be balanced by
-  the tree builder as if it were a register, which left its registers about
-  150 ps late at SS, and as a sink of tap 1 it drew that tap's partition
-  clock pins a level deeper. Its own tree is built first, it is kept out of
-  the taps' trees, and once they are built it is clocked from the first net
-  below tap 1, on which the partitions of that column hang. The gate and its
-  tree then make up most of the partition's insertion delay.
 * The trunk's nets are routed on M6 and M7 only, each within a fifth of its
   pins' span, and its two halves are matched in length within 5 um. Left to
   the router, the east half wound through the busy middle of the spine and
   reached taps 2 and 3 15 ps after taps 0 and 1 (run record "Spine
   congestion and clock taps with the variation budgets").
-* After the tree, each tap and the texture gate's branch gets a driver below
+* After the tree, each tap and the texture gates' branch gets a driver below
   its root, sized for its load (BUFx8 to BUFx24, its edge within 30 ps at
-  SS), and a branch that must be later gets up to two delay stages ahead of
-  the driver (BUFx2 to BUFx6f), each driving only the next stage. They are
-  sized on the placement's wire estimates so that the mean arrival of the
-  branch's flops meets that of the latest tap. The ECO on the routed layout
-  sizes them again, together, on the extracted wires, so that each branch
-  more than 3 ps off comes nearest the mean of the four taps' mean late
-  arrivals at SS, with a third delay stage where two leave it more than 3 ps
-  early. The partitions' clock pins then move (above), and their buffers load
-  the taps' first nets, so the ECO sizes the branches once more on the
-  extraction of its own reroute, before it trims the pins. It reports each
-  branch's driver edge and worst register edge at SS. Release 1.1 balanced tap 0 by shrinking its only buffer from
-  BUFx24 to BUFx2, which left the whole tap on a starved driver. A mouth register that the placer puts nearer
-  another column hangs on that column's tap, 106 to 450 of each mouth's 1,014
-  registers, so the taps must meet for the skew rule to hold.
-* Port registers stay within 30 ps of their mean clock arrival.
-* Top registers on partition-port paths are held within the budgets' skew of
-  their partition's mean arrival (skew rule above).
+  SS). A branch that must be later gets up to two delay stages ahead of the
+  driver (BUFx2 to BUFx6f), each driving only the next stage. They are sized
+  on the placement's wire estimates so that the mean arrival of the branch's
+  flops meets that of the latest tap. The ECO sizes them again on the
+  extracted wires for each branch that stands more than 3 ps from the mean
+  of the four taps' mean late arrivals at SS, with a third delay stage where
+  two leave it more than 3 ps early. The edge limit is there because release
+  1.1 balanced tap 0 by shrinking its only buffer from BUFx24 to BUFx2, which
+  left the whole tap on a starved driver.
+* The texture stage 2 clock gate, with 256 registers, would be balanced by
+  the tree builder as if it were a register, which left its registers about
+  150 ps late at SS, and as a sink of tap 1 it drew that tap's partition
+  clock pins a level deeper. Its own tree is built first and it is kept out
+  of the taps' trees. Once they are built it is clocked from a copy of the
+  buffer that drives the nearest partition's clock pin, on the same net, so
+  that its load stays off that pin. The gate and its tree then make up most
+  of the partition's insertion delay.
 
-The insertion delay at the top's registers cannot fall much below the
-partition's own, about 213 ps at SS with its clock gates (169 ps in release
-1.1), plus the time to reach the farthest
-partition clock pin, about 420 um of trunk from the port.
+Mouths
+~~~~~~
+
+A partition's mouth is its whole stage at the top, ``g_mouth[b]``: the op
+register, the return register, the drain slots and the resolver's first
+stage (plan review Q5). The mouth and every other top register on the port
+paths of that one partition hang on the partition's column tap, whatever the
+placement. The flow finds them by query when it builds the trunk, the mouth
+by its instance names and the other registers through any logic from the
+partition's pins other than ``clk``, ``scan_en`` and the scan ports. A clock
+gate goes with them when all of its registers do. A register on the port
+paths of more than one partition stays on its nearest tap. In release 1.2
+each register hung on the tap nearest to it, and 35 to 407 of each mouth's
+1,016 registers sat on another column's tap (run record "Release 1.3
+measurements on the release 1.2 layouts", on the layouts of commit 31291ee).
+
+During placement each mouth is held in a placement region, a band of the
+spine 14 um deep along its partition's pin edge. The band runs over the
+column's stretch of the spine, out to the middle of the channel on either
+side, and the outer columns reach as far out as the inner ones. The bands of
+a north and a south partition take 28 um of the spine's 42 um, and the
+legalizer keeps other movable cells out of them. The regions are made before
+global placement and removed once detailed placement is done, so that clock
+and repair buffers can stand among the mouth registers.
+
+Gates, leaves and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate that synthesis inferred at the top drives one leaf buffer for
+each cluster of its registers whose clock pins span at most 20 um (width
+plus height), and the gate stands at the centre of its leaves. A gated
+register is then one gate and one leaf below its tap's tree, and the 20 um
+bound keeps its leaf wire short. Like the partition's own tree, the mouth
+branch uses only LVT BUFx buffers and ICGx gates: BUFx12 tree buffers,
+ICGx1 to ICGx5 gates and BUFx4 to BUFx24 leaves. The platform's delay cells
+are barred at both levels, so the mouth branch, like the path through the
+partition's pin, is made of buffers and gates alone, and the two scale alike
+from SS to FF (plan review Q1). Until they are routed, clock wires are
+estimated with the resistance and capacitance of M5, where the routed trees
+run at about 19 ohm/um. Balanced against the platform's estimate of
+51 ohm/um, the mouth registers spread apart once routed.
+
+The taps' trees are built twice:
+
+#. The texture gate's tree is built, then one tree under each tap. The gates
+   and leaves are sized for their edges and for the leaf delay after the
+   gate (section "Clock gating").
+#. In each tap the flow measures how much later the gated registers arrive
+   on average than the free ones, and builds the taps' trees again with that
+   much latency asked of the free registers, which the tree builder builds
+   as skew. A mouth's free registers are asked for the difference to that
+   mouth's own gated registers instead, so that each mouth stands together.
+   A partition's clock pin is asked for the tap's figure less 25 ps (below).
+
+The tree builder balances a gate only by the tree behind it, which leaves the
+port registers of one mouth in clusters about one tree level apart. After
+the second build each gate in front of a partition's port registers is
+therefore sized again together with its leaves, one ICG size for the gate
+and one buffer size for all of its leaves. The flow takes the pair that
+brings the mean arrival of the gate's port registers nearest the median
+arrival of all of that partition's port registers, on the worse of SS (late
+arrivals) and FF (early arrivals), with the leaves' edges within 30 ps at
+SS. It does this twice over the eight partitions, before it chooses the
+pins' delay buffers. The gates and leaves are not sized again after this
+step, and later steps move only the tap branches and the partition pins.
+
+After the tree, and ahead of its timing repair, each scan chain segment is
+ordered by tap, then by leaf clock with the latest leaf first, then by
+position, so that a hop between leaves runs from a later clock to an earlier
+one (section "Scan").
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances a partition's clock pin by the late insertion
+delay of the partition's timing view. With the partition's clock gates that
+delay lies about 10 ps under its mean register arrival (it lay 12 ps over it
+in release 1.1). Each pin is asked to arrive 25 ps before that, so that each
+partition stands early after the tree and a delay buffer at its pin can
+bring it to its port registers. With the 15 ps of release 1.2 some
+partitions stood late after the tree, which no buffer at the pin can mend.
+
+A partition's mean arrival at the top is its pin's arrival plus the mean
+insertion delay of its flops in the partition's timing view of the same
+corner, late at SS and early at FF. After the tree each pin gets a delay
+buffer (BUFx2 to BUFx24), two in series, or none, placed at the pin. The
+flow takes the choice that makes the largest distance of a port register
+from the partition's mean smallest, over SS and FF together. A second buffer
+is tried only where one leaves the partition more than 2 ps early at SS, and
+a change must gain at least 0.5 ps. At global route, and again in the ECO on
+the extracted layout, the choice is made afresh for each partition that
+stands more than 2 ps further from the middle of its port registers, at SS
+or at FF, than the difference between the two corners forces. A new buffer's
+wires load the tap net, so the ECO measures again on the extraction of that
+reroute and sizes the tap branches and trims the pins once more, for at most
+two rounds.
+
+The flow loads only the slow and fast corners, so it does not compute TT.
+TT lies between them, and the skew script measures it on the routed top
+together with SS and FF (section "Skew and flat timing").
+
+Skew rule
+~~~~~~~~~
+
+The rule as built since release 1.1 holds every top register on a
+partition-port path within the budgets' skew of 15 ps of its partition's
+mean arrival, early or late, at SS, TT and FF (section "Skew and flat
+timing"). The pin trims above work on that quantity at SS and FF. Release 1.3
+aims at 12 ps on its release layout, and at 15 ps on a second top layout
+from the same commit with one named placement setting changed. The 12 ps
+target is the rule's own quantity, the offset from the partition's mean,
+inside the 15 ps that the budgets carry, so no budget changes (plan review
+Q4). Release 1.2 held 13.8 ps at SS, 12.4 ps at TT and 12.9 ps at FF (run
+record "Release 1.2", commit 31291ee). Port registers stay within 30 ps of
+their mean clock arrival.
+
+Mouth latency
+~~~~~~~~~~~~~
+
+The table splits the late clock arrival of ``u_bank0`` and its mouth
+``g_mouth[0]`` by segment, as measured on release 1.2's final extraction
+(run record "Release 1.3 measurements on the release 1.2 layouts", on the
+layouts of commit 31291ee). The segments at TT and FF and the edges of this
+pair come from the same measurement's clock table, of which the record
+prints the segments at SS. The common part is ``u_bank0``'s trunk, tap and
+branch. 896 of the mouth's 1,016 registers shared them in release 1.2, and
+the other 120 hung on another tap. The non-common part on the partition side
+is the pin's arrival less the common part, plus the partition's mean. On the
+mouth side it is the mouth's mean arrival less the common part. The mouth's
+tree, gate and leaf rows are means over the registers that pass through each
+segment, so they do not add up to its mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Release 1.2, late arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - trunk, 5 BUFx12
+     - 267.1
+     - 198.9
+     - 160.2
+   * - tap, BUFx12
+     - 41.2
+     - 32.0
+     - 26.5
+   * - branch driver and delay stages, BUFx4f, BUFx3, BUFx10
+     - 58.8
+     - 43.0
+     - 33.7
+   * - common to pin and mouth
+     - 367.1
+     - 273.9
+     - 220.4
+   * - partition side: tap tree, 1 BUFx12
+     - 29.5
+     - 21.5
+     - 16.9
+   * - partition side: pin delay buffer, BUFx4, and wire
+     - 44.5
+     - 32.8
+     - 26.1
+   * - ``u_bank0/clk`` arrival
+     - 441.1
+     - 328.2
+     - 263.4
+   * - partition's mean register arrival below its pin
+     - 230.7
+     - 169.2
+     - 134.5
+   * - non-common, partition side
+     - 304.7
+     - 223.5
+     - 177.5
+   * - mouth: tap tree, 7 or 8 BUFx12
+     - 242.6
+     - 179.7
+     - 143.8
+   * - mouth: gate, ICGx1 to ICGx3
+     - 34.2
+     - 24.9
+     - 19.9
+   * - mouth: leaf, BUFx4, BUFx16f or BUFx24
+     - 33.4
+     - 24.1
+     - 18.9
+   * - ``g_mouth[0]``, mean arrival
+     - 670.7
+     - 498.0
+     - 399.6
+   * - non-common, mouth side
+     - 303.6
+     - 224.1
+     - 179.2
+   * - mouth's mean from the partition's mean
+     - -1.1
+     - +0.6
+     - +1.7
+   * - mouth's registers from the partition's mean, range
+     - -9.1 to +5.0
+     - -5.7 to +5.7
+     - -4.1 to +7.4
+   * - edge at ``u_bank0/clk``
+     - 31.8
+     - 21.6
+     - 16.3
+   * - edge at the mouth's registers, mean (worst)
+     - 18.4 (32.0)
+     - 13.3 (21.7)
+     - 11.1 (17.1)
+   * - edge at the partition's flops, mean (worst)
+     - 26.3 (41.0)
+     - 19.1 (30.5)
+     - 15.7 (25.6)
+
+From these figures:
+
+* A mouth register is clocked about 670 ps after the port at SS. Its
+  insertion delay cannot fall much below the partition's own (230.7 ps at
+  SS) plus the way to the farthest partition clock pin, about 420 um of
+  trunk from the port.
+* Below the branch driver each side has about 304 ps at SS and 178 ps at FF.
+  From SS to FF the partition side shrinks by a factor of 0.583 and the mouth
+  side by 0.590, so the mouth moved 2.8 ps later against its partition, from
+  -1.1 to +1.7 ps. This drift comes from the make-up of the two sides, the
+  case of plan review Q1. In release 1.2 the pin path below the tap had 6 to
+  11 stages and a mouth register 8 to 11, with the mouth's gates and leaves
+  spread over five and six sizes.
+* At 5% OCV one side's non-common path moves by 15.2 ps at SS and 8.9 ps at
+  FF, about the size of the budgets' variation term of 15 ps (section
+  "Partition port budgets").
+* The partition pins' edges at SS run from 27.8 to 51.5 ps over the eight
+  copies (``u_bank6``, behind a BUFx2 delay buffer, is the slowest). The
+  mouth registers' mean edges are 18 to 20 ps at SS (worst 32.0 ps) and
+  about 11 ps at FF.
+
+Release 1.3 figures (pending). The same split, the non-common paths, the
+offsets and the edges for the release 1.3 layout are entered here from its
+run record, for each partition and its mouth at SS, TT and FF. No run
+record of the release 1.3 flow gives them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Release 1.3 (pending its run record)
+     - SS
+     - TT
+     - FF
+   * - common to pin and mouth
+     - pending
+     - pending
+     - pending
+   * - non-common, partition side
+     - pending
+     - pending
+     - pending
+   * - non-common, mouth side
+     - pending
+     - pending
+     - pending
+   * - mouth's mean from the partition's mean
+     - pending
+     - pending
+     - pending
+   * - farthest port register from its partition's mean
+     - pending
+     - pending
+     - pending
+   * - edges at the partition pins and the mouth's registers
+     - pending
+     - pending
+     - pending
+   * - stages below the branch driver, pin path and mouth
+     - pending
+     - pending
+     - pending
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at both levels to 3 ps of slack at every corner, after the
+tree, at global route and in the ECO. The slack already counts the 8 ps hold
+uncertainty, and in the partition the budgets' minimum delays. After the
+tree and at global route the flow's timing repair works on estimated wires
+up to that margin. The ECO works on the extracted layout and pads only the
+endpoints whose hold slack is below 3 ps at some corner, each up to 3 ps,
+and leaves the other endpoints and their wires as they are (plan review Q2).
+
+* An endpoint takes at most three cells, the smallest LVT buffers (BUFx2,
+  BUFx3 and BUFx4) standing in for the barred delay cells. It gets the fewest
+  cells, then the least area, that reach 3 ps at each corner while keeping
+  its setup slack at the ECO's setup margin (0 ps in the partition, 10 ps at
+  the top), or at what it already had where that was lower.
+* An endpoint that three cells cannot lift is a clock or constraint fault. It
+  is reported by name with its launch and capture clocks and left unpadded,
+  and the ECO stops unless the endpoint is listed as a known fault. The list
+  is empty.
+* The ECO takes its set after any setup repair, so that a hold miss that
+  setup repair makes is padded too. At the top it repairs once more after
+  its clock trims, which moved the texture gates' branch on release 1.2's
+  layout and made three texture scan inputs miss hold by up to 2.8 ps at FF
+  (run record "ECO hold repair on cause", commit 76253e1).
+
+Release 1.2 repaired to 15 ps in the partition and 10 ps at the top, and
+once its ECOs started a hold repair they lifted all endpoints below that
+margin. At the top one miss of 1.7 ps took 4,142 buffers over 50
+endpoints. In the partition the 15 ps left the input paths with 5 to 7 hold
+buffers a bit and 29 ps of hold at FF, and those buffers were about 20 ps of
+the 31 ps of setup slack that the worst input paths lost against release 1.1
+(run record "Release 1.3 measurements on the release 1.2 layouts").
+
+The margin has to cover only the flow's optimism against sign-off, because
+both already carry the hold uncertainty. We compared the flow's hold slack
+on release 1.2's final layouts with the sign-off's at FF in the functional
+mode, on the same endpoints of each level (11,265 in the partition and
+39,174 at the top). The difference is the flow's slack less the sign-off's,
+so a positive figure is optimism of the flow (same record, layouts of commit
+31291ee):
+
+=========================  ==============  ==============  ==============  ==============
+Flow less sign-off (ps)    worst 100,      worst 100,      all endpoints,  all endpoints,
+                           largest         95th pct.       largest         95th pct.
+=========================  ==============  ==============  ==============  ==============
+``rop_bank``               +2.04           +1.11           +4.36           +1.58
+``bytom_rop``              +2.87           +2.34           +27.73          +3.83
+=========================  ==============  ==============  ==============  ==============
+
+The worst 100 are the sign-off's hold endpoints with the least slack, which
+are the ones that a margin protects. 3 ps covers their largest difference at
+both levels, with 0.96 ps to spare in the partition and 0.13 ps at the top.
+The worst hold slack was 13.87 ps in the flow against 13.75 ps in sign-off
+in the partition, and 10.52 against 10.01 ps at the top. Hold is decided at
+FF, since the top ECO's endpoints of release 1.2 stood 20 to 40 ps higher at
+SS. The larger differences over all endpoints lie, at the top, on endpoints
+with tens of picoseconds of slack, and were not looked into. An endpoint
+near the margin with more than 3 ps of optimism would pass the flow and miss
+in sign-off, whose hold check then fails it. The shift mode was not
+compared.
 
 Modes
 ~~~~~
