@@ -74,6 +74,7 @@ include tools/handoff.mk
 include tools/power.mk
 include tools/gating.mk
 include tools/compare.mk
+include tools/measure.mk
 
 # FLOORPLAN CHECK OF THE PARTITION
 .PHONY: check-floorplan-bank
