@@ -13,7 +13,7 @@ from its own build with the constraints of its own checkout. The scripts are
     MEASURE_OLD=<release 1.1 build> MEASURE_OLD_CHECKOUT=<release 1.1 checkout>
 
 The tables below are excerpts of ``clock.txt``, ``setup.txt``, ``margin.txt``, ``eco.txt`` and
-``classes_*.txt`` in ``MEASURE_OUT``. The whole run took about two minutes.
+``classes_*.txt`` in ``MEASURE_OUT``. The whole run took under a minute on four threads.
 
 Partition setup paths at SS
 ---------------------------
