@@ -73,6 +73,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 3
 
 # GLOBAL ROUTE
+# Clock nets keep to M4 and above, as in the partition, whose resistance per micron is close to
+# that of M5, on which the clock wire estimates are based. On M2 and M3 the mouth's leaf wires ran
+# 10 to 20 ps slower than estimated against the partitions' pins, and more so at SS than at FF.
+export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
 

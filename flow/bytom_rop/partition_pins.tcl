@@ -98,9 +98,11 @@ proc partition_line {bank} {
 }
 
 # Gives a partition's clock pin the delay buffer, up to two in series, or none, whose worst port
-# register over both corners comes nearest the partition's mean. A new buffer stands at the pin
-# on the pin's net. The buffers are built anew, so the result is 1 wherever a buffer stood before
-# or stands now, and their nets need routing.
+# register over both corners comes nearest the partition's mean, on the pin's tree net. Moving a
+# late pin one tree level up instead loaded that level with the partition's pin and slowed the
+# registers below it by up to 96 ps, so cts_pre.tcl asks for every pin early enough. The buffers
+# are built anew, so the result is 1 wherever a buffer stood before or stands now, and their nets
+# need routing.
 proc trim_partition_pin {bank} {
   set block [ord::get_db_block]
   set name [$bank getName]
@@ -114,7 +116,7 @@ proc trim_partition_pin {bank} {
     [$inst getMaster] getName
   }]
 
-  # The net that feeds the partition's delay buffers, and the buffers taken out for the search.
+  # The tree net that feeds the partition's delay buffers, and the buffers taken out for the search.
   if {$stage eq "NULL"} {
     set source [$iterm getNet]
   } elseif {$ahead eq "NULL"} {
@@ -129,8 +131,9 @@ proc trim_partition_pin {bank} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  $iterm connect $source
-  set best [list [partition_cost $bank $window] {}]
+  set sources [list $source]
+  set connected ""
+  move_pin $iterm $source connected
 
   lassign [$iterm getAvgXY] found pin_x pin_y
   set delay_net [odb::dbNet_create $block "clk_delay_${name}_out"]
@@ -138,69 +141,108 @@ proc trim_partition_pin {bank} {
   set stage [odb::dbInst_create $block [lindex $::partition_delay_masters 0] "clk_delay_$name"]
   $stage setLocation $pin_x $pin_y
   $stage setPlacementStatus PLACED
-  [$stage findITerm A] connect $source
   [$stage findITerm Y] connect $delay_net
-  $iterm disconnect
-  $iterm connect $delay_net
-  foreach master $::partition_delay_masters {
-    $stage swapMaster $master
+  set ahead_net [odb::dbNet_create $block "clk_delay_${name}_ahead_out"]
+  $ahead_net setSigType CLOCK
+  set ahead [odb::dbInst_create $block [lindex $::partition_delay_masters 0] "clk_delay_${name}_ahead"]
+  $ahead setLocation $pin_x $pin_y
+  $ahead setPlacementStatus PLACED
+  [$ahead findITerm Y] connect $ahead_net
+
+  set best [list inf "" {}]
+  foreach net $sources {
+    # The pin alone on the net.
+    [$stage findITerm A] disconnect
+    [$ahead findITerm A] disconnect
+    move_pin $iterm $net connected
     set cost [partition_cost $bank $window]
     if {$cost < [lindex $best 0] - 0.5} {
-      set best [list $cost [list $master]]
+      set best [list $cost $net {}]
+    }
+
+    # One buffer.
+    [$stage findITerm A] connect $net
+    move_pin $iterm $delay_net connected
+    set single inf
+    foreach master $::partition_delay_masters {
+      $stage swapMaster $master
+      set cost [partition_cost $bank $window]
+      if {$cost < $single} {
+        set single $cost
+        set single_master $master
+      }
+      if {$cost < [lindex $best 0] - 0.5} {
+        set best [list $cost $net [list $master]]
+      }
+    }
+
+    # Two buffers, only where the best single one still leaves the partition early.
+    $stage swapMaster $single_master
+    lassign [partition_offsets $bank $window] slow fast
+    if {$slow > 2.0} {
+      [$stage findITerm A] disconnect
+      [$ahead findITerm A] connect $net
+      [$stage findITerm A] connect $ahead_net
+      foreach first $::partition_delay_masters {
+        $ahead swapMaster $first
+        foreach second $::partition_delay_masters {
+          $stage swapMaster $second
+          set cost [partition_cost $bank $window]
+          if {$cost < [lindex $best 0] - 0.5} {
+            set best [list $cost $net [list $first $second]]
+          }
+        }
+      }
+      [$stage findITerm A] disconnect
+      [$ahead findITerm A] disconnect
     }
   }
 
-  # A second buffer ahead of the first only where one alone leaves the partition early.
-  lassign [partition_offsets $bank $window] slow fast
-  if {[llength [lindex $best 1]] && $slow > 2.0} {
-    set ahead_net [odb::dbNet_create $block "clk_delay_${name}_ahead_out"]
-    $ahead_net setSigType CLOCK
-    set ahead [odb::dbInst_create $block [lindex $::partition_delay_masters 0] "clk_delay_${name}_ahead"]
-    $ahead setLocation $pin_x $pin_y
-    $ahead setPlacementStatus PLACED
-    [$stage findITerm A] disconnect
-    [$ahead findITerm A] connect $source
-    [$ahead findITerm Y] connect $ahead_net
-    [$stage findITerm A] connect $ahead_net
-    foreach first $::partition_delay_masters {
-      $ahead swapMaster $first
-      foreach second $::partition_delay_masters {
-        $stage swapMaster $second
-        set cost [partition_cost $bank $window]
-        if {$cost < [lindex $best 0] - 0.5} {
-          set best [list $cost [list $first $second]]
-        }
-      }
-    }
-    if {[llength [lindex $best 1]] < 2} {
-      [$stage findITerm A] disconnect
-      odb::dbInst_destroy $ahead
-      odb::dbNet_destroy $ahead_net
-      [$stage findITerm A] connect $source
-    } else {
-      lassign [lindex $best 1] first second
-      $ahead swapMaster $first
-      $stage swapMaster $second
-    }
+  # The choice, with what it does not use taken out again.
+  lassign $best cost net masters
+  [$stage findITerm A] disconnect
+  [$ahead findITerm A] disconnect
+  if {[llength $masters] < 2} {
+    odb::dbInst_destroy $ahead
+    odb::dbNet_destroy $ahead_net
   }
-  lassign $best cost masters
   if {![llength $masters]} {
-    $iterm disconnect
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $delay_net
-    $iterm connect $source
+    move_pin $iterm $net connected
   } elseif {[llength $masters] == 1} {
     $stage swapMaster [lindex $masters 0]
+    [$stage findITerm A] connect $net
+    move_pin $iterm $delay_net connected
+  } else {
+    $ahead swapMaster [lindex $masters 0]
+    $stage swapMaster [lindex $masters 1]
+    [$ahead findITerm A] connect $net
+    [$stage findITerm A] connect $ahead_net
+    move_pin $iterm $delay_net connected
   }
-  set after_cells [lmap master $masters {$master getName}]
   if {[$source getWire] ne "NULL"} {
     odb::dbWire_destroy [$source getWire]
   }
+
+  set after_cells [lmap master $masters {$master getName}]
   set from [expr {[llength $before_cells] ? [join $before_cells " > "] : "none"}]
   set to [expr {[llength $after_cells] ? [join $after_cells " > "] : "none"}]
   utl::info FLW 86 [format "%s clock pin: worst port register %.1f ps from the mean with %s, %.1f ps with %s" \
     $name $before $from $cost $to]
   expr {[llength $before_cells] || [llength $after_cells]}
+}
+
+proc move_pin {iterm net connected_name} {
+  upvar $connected_name connected
+  if {$connected eq $net} {
+    return
+  }
+  if {$connected ne ""} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  set connected $net
 }
 
 # The partitions that stand more than 2 ps further from the middle of their port registers, at SS
