@@ -1464,6 +1464,41 @@ near the margin with more than 3 ps of optimism would pass the flow and miss
 in sign-off, whose hold check then fails it. The shift mode was not
 compared.
 
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 target is at most 2,857 hold buffers in the partition and
+5,073 at the top, release 1.1's counts. Before the layout changed we derived
+what each change should leave, class by class, from the release 1.2 counts
+(run record "Release 1.3 measurements on the release 1.2 layouts", section
+"Expected hold buffers by class"):
+
+=================================  ============  ============  ============  ============
+class                              partition     partition     top           top
+                                   1.2           expected      1.2           expected
+=================================  ============  ============  ============  ============
+scan, leaves of one tap            4,051         about 150     8,772         about 150
+scan, two taps                     -             -             760           about 250
+functional, leaves of one tap      205           about 150     251           about 170
+functional, two taps               -             -             566           about 100
+functional, port paths             616           about 620     4,165         about 4,050
+other classes and not traced       1,168         about 1,030   1,163         about 430
+total                              6,040         about 2,000   15,677        about 5,150
+=================================  ============  ============  ============  ============
+
+The scan order after the tree takes the scan classes down, the mouths on
+their own taps take the functional hops between taps, and the ECO's hold
+repair on cause takes what release 1.2's ECO added (308 and 4,142). The
+top's estimate lies just over its target and rests on its input ports. Their
+minimum input delay of 0 counts from the register at the mean clock arrival,
+whose early arrival the hold check takes with the 5% early derate, while the
+capturing register's clock is taken late with the 5% late derate, and no
+common path is credited between the two. At the top's insertion delay of
+about 680 ps at SS that puts the capturing clock some 80 ps after the
+reference at SS and 55 ps at FF, which 4 to 6 buffers a bit make up on
+``load_data``, ``frag_data`` and ``tex_in_data``. No change of this release
+touches that class.
+
 Modes
 ~~~~~
 

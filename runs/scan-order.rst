@@ -3,7 +3,8 @@ Scan order after the clock tree
 
 Release 1.2 stitches the chains by location after global placement, before
 the clock tree exists, and two thirds of the partition's hold buffers and
-60% of the top's sat on scan inputs (``scan-order-trial.rst``). The flow now
+60% of the top's sat on scan inputs (run record "Hold buffers on scan hops,
+and a trial of scan order by leaf clock"). The flow now
 orders the chains again after the tree and ahead of the post-tree timing
 repair, at both levels (``flow/common/scan_reorder.tcl``, commit d0b091d).
 Each chain segment keeps its flops, its two ends and its length: the four
