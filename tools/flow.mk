@@ -43,7 +43,8 @@ $(1)_LOGS = $$($(1)_BUILD)/logs/asap7/$(1)/base
 $(1)_CONFIG = flow/$(1)/config.mk
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$(abspath $$($(1)_BUILD)) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST))
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) \
+  TOOL_SETUP_TCL=$(abspath tools/pnr_setup.tcl)
 $(1)_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) RESULTS=$$($(1)_RESULTS) LEFS="$(LEFS)" \
   SLOW_LIBS="$$(call corner_libs,SS)" TYPICAL_LIBS="$$(call corner_libs,TT)" FAST_LIBS="$$(call corner_libs,FF)" \
   $(PNR) -no_init -threads $(THREADS) -exit

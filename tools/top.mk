@@ -6,12 +6,14 @@ TOP_LEFS = $(LEFS) $(BANK_VIEWS)/rop_bank.lef
 # The global route hook is a wrapper in this folder that adds a setting of the router's own to
 # the project's hook (flow/bytom_rop/global_route_pre.tcl). laypnr's tree builder builds the
 # latency set on the partitions' clock pins (flow/bytom_rop/cts_pre.tcl) as skew only with its
-# own -latency_as_skew, which reaches CTS_ARGS through CTS_TOOL_ARGS.
+# own -latency_as_skew, which reaches CTS_ARGS through CTS_TOOL_ARGS. Every step sources
+# tools/pnr_setup.tcl through flow/common/step_setup.tcl (TOOL_SETUP_TCL).
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   BANK_VIEWS=$(abspath $(BANK_VIEWS)) BANK_GDS=$(abspath $(BANK_GDS)) \
-  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_global_route_pre.tcl) CTS_TOOL_ARGS=-latency_as_skew
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_global_route_pre.tcl) CTS_TOOL_ARGS=-latency_as_skew \
+  TOOL_SETUP_TCL=$(abspath tools/pnr_setup.tcl)
 TOP_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(TOP_CONFIG))
 TOP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bytom_rop RESULTS=$(TOP_RESULTS) LEFS="$(TOP_LEFS)" \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
