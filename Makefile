@@ -23,7 +23,8 @@ rop_bank_FLOORPLAN_TCL = flow/rop_bank/floorplan.tcl \
                          flow/rop_bank/floorplan_checks.tcl \
                          flow/common/scan_swap.tcl \
                          flow/common/checks.tcl \
-                         flow/common/step_setup.tcl
+                         flow/common/step_setup.tcl \
+                         tools/pnr_setup.tcl
 rop_bank_PLACE_TCL = flow/rop_bank/global_place_post.tcl \
                      flow/rop_bank/detail_place_post.tcl \
                      flow/common/scan_stitch.tcl \

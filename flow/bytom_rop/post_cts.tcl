@@ -145,6 +145,16 @@ close $report
 source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 order_scan_chains $::tap_roots
 
+# CONSTRAINTS AGAIN
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is
+# read. The steps above move clocks, and with the register chosen before them the top's port
+# paths took 25 to 80 ps more hold padding at FF than they needed, so the SDC is read once more.
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -17,7 +17,8 @@ bytom_rop_FLOORPLAN_TCL = flow/bytom_rop/outline.tcl \
                           flow/bytom_rop/bump_sources.tcl \
                           flow/common/scan_swap.tcl \
                           flow/common/checks.tcl \
-                          flow/common/step_setup.tcl
+                          flow/common/step_setup.tcl \
+                          tools/pnr_setup.tcl
 bytom_rop_PLACE_TCL = flow/bytom_rop/register_place.tcl \
                       flow/bytom_rop/mouth_regions.tcl \
                       flow/bytom_rop/scan_balance.tcl \

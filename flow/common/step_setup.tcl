@@ -17,3 +17,9 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 # SLVT is capped at 32% of the cells. Synthesis chooses each cell's threshold, and
 # sizing in the later steps keeps it.
 set_opt_config -keep_sizing_vt 1
+
+# TOOL SETTINGS
+# Settings of the place-and-route program's own, which tools/ supplies.
+if {[info exists ::env(TOOL_SETUP_TCL)] && $::env(TOOL_SETUP_TCL) ne ""} {
+  source $::env(TOOL_SETUP_TCL)
+}
