@@ -118,7 +118,8 @@ def scan_hops(netlist, pattern):
 def main():
     parser = argparse.ArgumentParser(description="Count a routed netlist's hold buffers by what they delay.")
     parser.add_argument("netlist")
-    parser.add_argument("--pattern", default=r"hold\d+", help="instance names of the hold buffers")
+    parser.add_argument("--pattern", default=r"(eco_)?hold\d+",
+                        help="instance names of the hold buffers: the repair's and the ECO's")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
