@@ -17,8 +17,12 @@ it, with only the requirements and that section. The G rows give each finding
 in short, as it was taken into the section; the review graded no severity for
 them, so that column is left empty. Rows Q1 to Q5 come from a review of the
 release 1.3 plan (hold buffers and the mouth clocks), given to a reviewer with
-no part in it, with the requirements and the whole plan. Every fix below is
-now part of the specification.
+no part in it, with the requirements and the whole plan. Rows C1 to C10 come
+from a review of the specification's rewritten clocking section, given to a
+reviewer with no part in it, with only the requirements and that section. It
+was held after the first layouts of the new structure had been built, not
+before them. Where a C row's fix is not yet made, the row says so. Every
+other fix below is now part of the specification.
 
 Runs named ``test=...`` are runs of the top-level testbench, named by their
 arguments. Rows marked "first full layout pass" are covered by a run of the
@@ -616,3 +620,86 @@ routed design that has not been made yet.
        stretch of the spine, and all of it hangs on that column's tap.
      - The hold buffer count on functional paths at the top and the skew
        rule.
+   * - C1
+     - The port budgets carry 15 ps of variation, but a crossing between a
+       mouth register and its partition has about 304 ps of clock path on
+       each side that is not common at SS, so 5% derates on both sides take
+       about 30 ps at SS and 18 ps at FF.
+     - high
+     - Not changed in this release, whose plan keeps every budget. Flat
+       timing judges the crossings with the derates of both sides and a
+       tolerance of 25 ps against the budgeted slack.
+     - Flat timing in all eight runs at SS and FF on the release layout.
+   * - C2
+     - The 3 ps hold margin rests on the sign-off's 100 worst endpoints of
+       release 1.2, which had been repaired to 10 to 15 ps. Release 1.3 leaves
+       many endpoints near 3 ps, and the 95th percentile of the flow's
+       optimism over all top endpoints was 3.83 ps.
+     - high
+     - The flow's hold slack is compared with the sign-off's again on the
+       release 1.3 layouts, over the endpoints below 10 ps.
+     - The sign-off's hold check at both levels and that comparison in the
+       release record.
+   * - C3
+     - Ordered by tap and latest leaf first, a chain leaves a tap at its
+       earliest leaf and enters the next at its latest, so a hop between taps
+       runs against the clock by the taps' spread and its derates.
+     - medium
+     - Buffers close such hops where a few do. On the first layout of the
+       new order 22 hops crossed taps at the top and took 62 buffers, at most
+       six on one hop. A lockup latch stays allowed where buffers cannot.
+     - Shift-mode hold at FF in sign-off and the scan shift simulation.
+   * - C4
+     - Ports that need four to six hold cells a bit would stop the ECO as
+       clock or constraint faults under its cap of three cells.
+     - medium
+     - The cap applies to the ECO only. The ports are padded after the tree
+       and at global route, and the ECO pads only what misses on the
+       extraction, so a port reaches it only by a few picoseconds.
+     - The ECO's per-round hold report.
+   * - C5
+     - A clock gate whose registers belong to two mouths goes to the
+       nearest tap, which puts registers of a mouth on another column's tap.
+     - high
+     - The flow reports the mouth clock pins that it places on their own
+       tap. A gate shared by two mouths is counted in the release record.
+     - The skew rule at three corners on both layouts.
+   * - C6
+     - The partition pins' delay buffers (BUFx2 upward) have no edge limit
+       of their own, and the partition's mean is taken from one view figure
+       a corner whatever the edge at its pin.
+     - medium
+     - The sign-off's clock edge limits apply at every clock pin. The
+       view's figure is measured at the pin edge of the partition alone.
+     - The sign-off's electrical checks and flat timing.
+   * - C7
+     - The pin trim, the gate sizing and the ECO's trigger use three
+       different references (mean, median and middle of the port registers).
+     - medium
+     - The rule and the trims use the middle of the port registers against
+       the partition's mean register arrival. The gate sizing aims at the
+       median, which only narrows the spread.
+     - The skew rule at three corners on both layouts.
+   * - C8
+     - The input ports' reference offset of 80 ps at SS and 55 ps at FF does
+       not follow from 10% of 680 ps, and the text does not say what the
+       reference is.
+     - medium
+     - The reference is a register clock pin (the register nearest the mean
+       arrival, chosen when the SDC is read), taken early for the input
+       delay and late at the capturing register, with no common path
+       credited. The SDC is now read again just before each repair.
+     - Hold at the ports in sign-off at FF.
+   * - C9
+     - After the tree the taps are balanced to the latest tap, in the ECO to
+       the mean of the four.
+     - low
+     - Open. The ECO's target is kept, since after the tree only delay can
+       be added.
+     - The per-tap mean arrivals in the ECO's report.
+   * - C10
+     - The top's expected hold buffer count lies over its target, and no
+       change of the release touches the deciding class.
+     - low
+     - The miss and its cause are listed with the best figure reached.
+     - The hold buffer count by class in the release record.

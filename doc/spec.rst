@@ -1489,15 +1489,17 @@ total                              6,040         about 2,000   15,677        abo
 The scan order after the tree takes the scan classes down, the mouths on
 their own taps take the functional hops between taps, and the ECO's hold
 repair on cause takes what release 1.2's ECO added (308 and 4,142). The
-top's estimate lies just over its target and rests on its input ports. Their
-minimum input delay of 0 counts from the register at the mean clock arrival,
-whose early arrival the hold check takes with the 5% early derate, while the
-capturing register's clock is taken late with the 5% late derate, and no
-common path is credited between the two. At the top's insertion delay of
-about 680 ps at SS that puts the capturing clock some 80 ps after the
-reference at SS and 55 ps at FF, which 4 to 6 buffers a bit make up on
-``load_data``, ``frag_data`` and ``tex_in_data``. No change of this release
-touches that class.
+top's estimate lies just over its target and rests on its ports. A minimum
+input delay of 0 counts from the clock pin of the register nearest the mean
+clock arrival (``set_input_delay -reference_pin``, chosen when the SDC is
+read), whose early arrival the hold check takes, while it takes the
+capturing register's late arrival, and no common path is credited between
+the two. On a layout of the scan order commit d0b091d that reference stood
+at 599.8 ps early and 682.7 ps late at SS, about 64 ps of it from the 5%
+derates on each side and 19 ps from the tree's own early and late delays,
+and the same gap was 54 ps at FF. 4 to 6 buffers a bit make it up on
+``load_data``, ``frag_data`` and ``tex_in_data``, and the outputs see it the
+other way round. No change of this release touches that class.
 
 Modes
 ~~~~~
