@@ -2,22 +2,24 @@
 # The make rule reads these figures before it lets detailed routing start.
 estimate_parasitics -global_routing
 
-# PARTITION CLOCK PINS ON GLOBAL ROUTES
-# The pins' delay buffers are chosen again on the global routes' wires for any partition that
-# stands off its port registers (partition_pins.tcl), ahead of detailed routing.
+# MOUTH GATES AND PARTITION CLOCK PINS ON GLOBAL ROUTES
+# The mouths' gates and leaves are sized again on the global routes' wires, and the pins' delay
+# buffers are chosen again for any partition that stands off its port registers
+# (partition_pins.tcl), ahead of detailed routing, which the ECO cannot change below a tap.
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [file join [file dirname [info script]] partition_pins.tcl]
-set off_banks [off_partitions]
-if {[llength $off_banks]} {
-  global_route -start_incremental
-  foreach bank $off_banks {
-    trim_partition_pin $bank
-  }
-  detailed_placement
-  global_connect
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+set ::gate_slew_ps 30.0
+global_route -start_incremental
+foreach bank [partitions] {
+  balance_mouth_gates $bank
 }
+foreach bank [off_partitions] {
+  trim_partition_pin $bank
+}
+detailed_placement
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
 set report [open $::env(REPORTS_DIR)/5_1_grt_partition_pins.txt w]
 foreach bank [partitions] {
   set line [partition_line $bank]

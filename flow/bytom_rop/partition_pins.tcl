@@ -261,7 +261,10 @@ proc off_partitions {} {
 # 24 ps) apart, and the skew rule leaves each side 15 ps. So each gate in front of a partition's
 # port registers is sized again together with its leaf buffers, one size for all of its leaves,
 # for the arrival of its port registers nearest the median of all of them, on the worse of SS
-# (late) and FF (early), keeping the leaves' edges within ::gate_slew_ps at SS.
+# (late) and FF (early), keeping the edges at the leaves and at their registers within
+# ::gate_slew_ps at SS. Without the limit at the leaves an ICGx1 came to drive a BUFx24, whose
+# slow edge made that gate's registers 15 ps early once routed. The flow balances the gates
+# after the tree and again on the global routes.
 proc gate_of_register {pin} {
   set block [ord::get_db_block]
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -319,6 +322,7 @@ proc balance_mouth_gates {bank} {
       }
     }
     if {![llength $leaves]} continue
+    set leaf_inputs [lmap leaf $leaves {get_pins "[$leaf getName]/A"}]
     set cost_of {apply {{pins slow_target fast_target} {
       set slow 0.0
       set fast 0.0
@@ -338,7 +342,7 @@ proc balance_mouth_gates {bank} {
           $leaf swapMaster $leaf_master
         }
         set worst 0.0
-        foreach load $leaf_loads {
+        foreach load [concat $leaf_loads $leaf_inputs] {
           set worst [expr {max($worst, [get_property $load slew_max])}]
         }
         if {$worst > $::gate_slew_ps} continue
