@@ -292,6 +292,77 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
+set ::gate_stage_masters [lmap name {BUFx4 BUFx6f BUFx8 BUFx12} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+set ::gate_stages 0
+
+proc mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# The sizes of a gate and of its leaves, one size for all of them, whose registers come nearest
+# the targets with the edges at the leaves and at their registers within ::gate_slew_ps. Leaves
+# the gate and leaves at that choice, and returns its cost and masters.
+proc size_gate {gate leaves leaf_loads leaf_inputs gate_pins gate_masters leaf_masters slow_target fast_target cost_of} {
+  set best [list inf [$gate getMaster] [[lindex $leaves 0] getMaster]]
+  foreach gate_master $gate_masters {
+    $gate swapMaster $gate_master
+    foreach leaf_master $leaf_masters {
+      foreach leaf $leaves {
+        $leaf swapMaster $leaf_master
+      }
+      set worst 0.0
+      foreach load [concat $leaf_loads $leaf_inputs] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst > $::gate_slew_ps} continue
+      set cost [{*}$cost_of $gate_pins $slow_target $fast_target]
+      if {$cost < [lindex $best 0]} {
+        set best [list $cost $gate_master $leaf_master]
+      }
+    }
+  }
+  lassign $best cost gate_master leaf_master
+  $gate swapMaster $gate_master
+  foreach leaf $leaves {
+    $leaf swapMaster $leaf_master
+  }
+  return $best
+}
+
+proc add_gate_stage {gate} {
+  set block [ord::get_db_block]
+  set clock_pin [$gate findITerm CLK]
+  set source [$clock_pin getNet]
+  set name "[string map {$ _} [$gate getName]]_clock_stage"
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  set stage [odb::dbInst_create $block [lindex $::gate_stage_masters end] $name]
+  $stage setLocation {*}[$gate getLocation]
+  $stage setPlacementStatus PLACED
+  $clock_pin disconnect
+  [$stage findITerm A] connect $source
+  [$stage findITerm Y] connect $net
+  $clock_pin connect $net
+  if {[$source getWire] ne "NULL"} {
+    odb::dbWire_destroy [$source getWire]
+  }
+  return $stage
+}
+
+proc remove_gate_stage {gate stage} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set source [[$stage findITerm A] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  $clock_pin connect $source
+}
+
 proc balance_mouth_gates {bank} {
   set pins [port_register_clocks $bank]
   set slow_target [median [lmap pin $pins {get_property $pin arrival_max_rise}]]
@@ -334,22 +405,28 @@ proc balance_mouth_gates {bank} {
       expr {max(abs($slow / $count - $slow_target), abs($fast / $count - $fast_target))}
     }}}
     lappend before [{*}$cost_of $gate_pins $slow_target $fast_target]
-    set best [list inf [$gate getMaster] [[lindex $leaves 0] getMaster]]
-    foreach gate_master $gate_masters {
-      $gate swapMaster $gate_master
-      foreach leaf_master $leaf_masters {
-        foreach leaf $leaves {
-          $leaf swapMaster $leaf_master
+    set best [size_gate $gate $leaves $leaf_loads $leaf_inputs $gate_pins $gate_masters $leaf_masters \
+      $slow_target $fast_target $cost_of]
+
+    # A gate that its sizes leave more than 4 ps early gets a stage of the tree's own buffers ahead
+    # of its clock pin, as one more tree level, where that comes nearer by 2 ps.
+    if {[lindex $best 0] > 4.0 && [mean_late $gate_pins] < $slow_target} {
+      set stage [add_gate_stage $gate]
+      set staged [list inf]
+      foreach stage_master $::gate_stage_masters {
+        $stage swapMaster $stage_master
+        set result [size_gate $gate $leaves $leaf_loads $leaf_inputs $gate_pins $gate_masters $leaf_masters \
+          $slow_target $fast_target $cost_of]
+        if {[lindex $result 0] < [lindex $staged 0]} {
+          set staged [concat $result [list $stage_master]]
         }
-        set worst 0.0
-        foreach load [concat $leaf_loads $leaf_inputs] {
-          set worst [expr {max($worst, [get_property $load slew_max])}]
-        }
-        if {$worst > $::gate_slew_ps} continue
-        set cost [{*}$cost_of $gate_pins $slow_target $fast_target]
-        if {$cost < [lindex $best 0]} {
-          set best [list $cost $gate_master $leaf_master]
-        }
+      }
+      if {[lindex $staged 0] < [lindex $best 0] - 2.0} {
+        set best [lrange $staged 0 2]
+        $stage swapMaster [lindex $staged 3]
+        incr ::gate_stages
+      } else {
+        remove_gate_stage $gate $stage
       }
     }
     lassign $best cost gate_master leaf_master
@@ -359,6 +436,6 @@ proc balance_mouth_gates {bank} {
     }
     lappend after [{*}$cost_of $gate_pins $slow_target $fast_target]
   }
-  utl::info FLW 90 [format "%s: %d gates in front of its port registers, worst gate %.1f ps from their median before, %.1f ps after" \
-    [$bank getName] [dict size $by_gate] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after]]
+  utl::info FLW 90 [format "%s: %d gates in front of its port registers, worst gate %.1f ps from their median before, %.1f ps after; %d gate stages so far" \
+    [$bank getName] [dict size $by_gate] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after] $::gate_stages]
 }
