@@ -333,11 +333,15 @@ proc size_gate {gate leaves leaf_loads leaf_inputs gate_pins gate_masters leaf_m
   return $best
 }
 
+proc gate_stage_name {gate} {
+  return "[string map {$ _} [$gate getName]]_clock_stage"
+}
+
 proc add_gate_stage {gate} {
   set block [ord::get_db_block]
   set clock_pin [$gate findITerm CLK]
   set source [$clock_pin getNet]
-  set name "[string map {$ _} [$gate getName]]_clock_stage"
+  set name [gate_stage_name $gate]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   set stage [odb::dbInst_create $block [lindex $::gate_stage_masters end] $name]
@@ -409,8 +413,22 @@ proc balance_mouth_gates {bank} {
       $slow_target $fast_target $cost_of]
 
     # A gate that its sizes leave more than 4 ps early gets a stage of the tree's own buffers ahead
-    # of its clock pin, as one more tree level, where that comes nearer by 2 ps.
-    if {[lindex $best 0] > 4.0 && [mean_late $gate_pins] < $slow_target} {
+    # of its clock pin, as one more tree level, where that comes nearer by 2 ps. A stage that
+    # stands already is sized again with the gate.
+    set stage [[ord::get_db_block] findInst [gate_stage_name $gate]]
+    if {$stage ne "NULL"} {
+      set staged [list inf]
+      foreach stage_master $::gate_stage_masters {
+        $stage swapMaster $stage_master
+        set result [size_gate $gate $leaves $leaf_loads $leaf_inputs $gate_pins $gate_masters $leaf_masters \
+          $slow_target $fast_target $cost_of]
+        if {[lindex $result 0] < [lindex $staged 0]} {
+          set staged [concat $result [list $stage_master]]
+        }
+      }
+      set best [lrange $staged 0 2]
+      $stage swapMaster [lindex $staged 3]
+    } elseif {[lindex $best 0] > 4.0 && [mean_late $gate_pins] < $slow_target} {
       set stage [add_gate_stage $gate]
       set staged [list inf]
       foreach stage_master $::gate_stage_masters {
