@@ -1360,47 +1360,50 @@ From these figures:
   mouth registers' mean edges are 18 to 20 ps at SS (worst 32.0 ps) and
   about 11 ps at FF.
 
-Release 1.3 figures (pending). The same split, the non-common paths, the
-offsets and the edges for the release 1.3 layout are entered here from its
-run record, for each partition and its mouth at SS, TT and FF. No run
-record of the release 1.3 flow gives them yet.
+Release 1.3 candidate figures, ``u_bank0`` and ``g_mouth[0]`` (run record
+"Release 1.3 candidate", commit fcaf808, late arrivals on the final
+extraction, one corner a session). The other seven partitions are in the same
+record's clock table.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Release 1.3 (pending its run record)
+   * - Release 1.3 candidate
      - SS
      - TT
      - FF
-   * - common to pin and mouth
-     - pending
-     - pending
-     - pending
-   * - non-common, partition side
-     - pending
-     - pending
-     - pending
-   * - non-common, mouth side
-     - pending
-     - pending
-     - pending
+   * - common to pin and mouth (trunk, tap, branch driver)
+     - 413.6 ps
+     - 317.7 ps
+     - 261.4 ps
+   * - non-common, partition side (pin path and partition mean)
+     - 359.5 ps
+     - 264.1 ps
+     - 210.5 ps
+   * - non-common, mouth side (mean)
+     - 356.3 ps
+     - 266.1 ps
+     - 214.9 ps
    * - mouth's mean from the partition's mean
-     - pending
-     - pending
-     - pending
-   * - farthest port register from its partition's mean
-     - pending
-     - pending
-     - pending
-   * - edges at the partition pins and the mouth's registers
-     - pending
-     - pending
-     - pending
+     - -3.2 ps
+     - +2.0 ps
+     - +4.4 ps
+   * - farthest port register from its partition's mean, all eight
+     - 12.8 ps
+     - 11.7 ps
+     - 14.1 ps
+   * - edge at ``u_bank0/clk``, mean edge at the mouth's registers
+     - 54.9, 22.1 ps
+     - 36.3, 15.6 ps
+     - 26.6, 12.4 ps
    * - stages below the branch driver, pin path and mouth
-     - pending
-     - pending
-     - pending
+     - 4 at the top, then 4 to 10 in the partition; 9 to 12
+     - same
+     - same
+
+The mouth's mean moves 7.6 ps against its partition's from SS to FF, the
+drift of plan review Q1 that one pin trim cannot take out at both corners.
 
 Hold repair
 ~~~~~~~~~~~

@@ -41,11 +41,15 @@ release-1.2, bank      31291ee  GDS, sign-off  +10.5     0         +13.8      0 
 release-1.2, top       31291ee  GDS, sign-off  +32.2     0         +10.0      0         0    n/a
 scan order, bank       n/c      GDS, partial   +13.7     0         +13.1      0         n/r  n/a
 scan order, top        n/c      GDS, partial   +22.2     0         +13.1      0         n/r  n/a
-scan-order, bank       d0b091d  GDS           +7.7      0         +14.1      0         0    n/a
-scan-order, top        d0b091d  GDS           +16.6     0         +3.1       0         0    n/a
+scan-order, bank       d0b091d  GDS            +7.7      0         +14.1      0         0    n/a
+scan-order, top        d0b091d  GDS            +16.6     0         +3.1       0         0    n/a
 ECO hold, bank         76253e1  ECO            +10.7     0         +13.8      n/a       n/r  n/a
 ECO hold, top          76253e1  ECO            +28.8     0         -2.8       n/a       0    n/a
 ECO hold, top, second  n/c      ECO            +28.8     0         +0.3       n/a       0    n/a
+1.3 measure, both      31291ee  measurement    n/a       n/a       n/a        n/a       n/a  n/a
+1.3 candidate, bank    fcaf808  GDS, sign-off  +25.6     0         +1.7       0         0    5,362
+1.3 candidate, top     fcaf808  GDS, sign-off  +17.0     0         +2.3       0         0    n/a
+1.3 second, top        fcaf808  GDS            +1.0      0         +0.2       0         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the

@@ -8,19 +8,19 @@ bytom_rop,bench_tile_turnaround_cycles,272
 bytom_rop,bench_workload_end_ns,2810
 bytom_rop,bench_workload_start_ns,15
 bytom_rop,bench_writeback_rate,1
-bytom_rop,cell_area_um2,8875.14
+bytom_rop,cell_area_um2,8133.23
 bytom_rop,core_area_um2,125224
 bytom_rop,die_area_um2,125491
 bytom_rop,excepted_endpoints,2
 bytom_rop,exceptions,4
-bytom_rop,hold_slack_ns,0.010014
+bytom_rop,hold_slack_ns,0.002295
 bytom_rop,max_delays_ns,0.3
 bytom_rop,period_ns,0.889
-bytom_rop,power_mw,194.552
-bytom_rop,setup_slack_ns,0.032216
-bytom_rop,synth_cells,31466
+bytom_rop,power_mw,194.403
+bytom_rop,setup_slack_ns,0.017013
+bytom_rop,synth_cells,31601
 bytom_rop,timed_endpoints,65552
-bytom_rop,wire_length_um,770609
+bytom_rop,wire_length_um,845917
 rop_bank,bench_atomic_latency_cycles,10
 rop_bank,bench_atomic_stream_rate,0.557
 rop_bank,bench_cycles,5341
@@ -30,15 +30,15 @@ rop_bank,bench_tile_turnaround_cycles,272
 rop_bank,bench_workload_end_ns,2810
 rop_bank,bench_workload_start_ns,15
 rop_bank,bench_writeback_rate,1
-rop_bank,cell_area_um2,5721.25
+rop_bank,cell_area_um2,5361.66
 rop_bank,core_area_um2,10749.5
 rop_bank,die_area_um2,11202.1
 rop_bank,excepted_endpoints,0
 rop_bank,exceptions,3
-rop_bank,hold_slack_ns,0.013754
+rop_bank,hold_slack_ns,0.001674
 rop_bank,period_ns,0.889
-rop_bank,power_mw,22.1266
-rop_bank,setup_slack_ns,0.010461
+rop_bank,power_mw,22.049
+rop_bank,setup_slack_ns,0.025607
 rop_bank,synth_cells,31678
 rop_bank,timed_endpoints,22529
-rop_bank,wire_length_um,226396
+rop_bank,wire_length_um,230117

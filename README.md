@@ -14,6 +14,30 @@ The picture is the routed top of release 1.2 (run record `runs/release-1.2.rst`,
 
 ## Status
 
+**Release 1.3 is not signed off.** Its candidate, commit fcaf808 (run record
+`runs/release-1.3-candidate.rst`), changes only the layout flow: scan chains ordered after the
+clock tree, every mouth register on its partition's clock tap, mouth gates balanced after the
+tree and on the global routes, partition pin trims on the worse of SS and FF, and hold repaired
+to 3 ps with the ECO padding only endpoints that miss. One `make signoff SIGNOFF_ARGS=--record` on
+a fresh clone of fcaf808 gave **SIGNOFF PASS** at both levels (`rop_bank` 28 checks, `bytom_rop`
+29), and scan shift, reset, flat timing, Vt mix, clock gates, idle power and the gated share
+passed, but the skew script failed at SS: the top port register `u_return_fifo.entry[14]` stands
+31.7 ps from the mean of the top's flops against the 30 ps rule. Figures of that run:
+
+| figure | release 1.2 | 1.3 candidate, fcaf808 | target of 1.3 |
+|---|---|---|---|
+| hold buffers, partition | 6,040 | 1,289 | at most 2,857, met |
+| hold buffers, top | 15,677 | 6,300 | at most 5,073, missed |
+| partition-port skew rule, release layout, SS/TT/FF | 13.8 / 12.4 / 12.9 ps | 12.8 / 11.7 / 14.1 ps | within 12 ps, missed at SS and FF |
+| skew rule, second layout (`PLACE_DENSITY` 0.40) | not built | 12.2 / 10.8 / 9.9 ps | within 15 ps, met |
+| partition setup slack at SS (sign-off) | +10.5 ps | +25.6 ps | at least +20 ps, met |
+| block workload power at TT | 194.6 mW | 194.40 mW | at most 194.6 mW, met |
+| idle logic, partition / top / block | -72.4% / -65.4% / -70.8% | -72.4% / -61.0% / -69.8% | at least 50% below 1.1, met |
+| flops behind a gate, partition / top | 92.3% / 85.2% | 92.34% / 85.22% | at least 85%, met |
+| hold slack at FF, partition / top (sign-off) | +13.8 / +10.0 ps | +1.7 / +2.3 ps | |
+
+The missed targets and their causes are listed under "Open" below and in the run record.
+
 **Release 1.2 is commit 31291ee (run record `runs/release-1.2.rst`), signed off: the sign-off command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29 checks, `bytom_rop` 30), and every own script passes, the power targets of the release included.**
 Release 1.2 gates the clocks of registers that hold their value, at both levels (specification,
 section "Clock gating"). One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of 31291ee with
@@ -46,26 +70,26 @@ af64093, which measures each partition's clock pin again after the ECO's reroute
 
 Open:
 
-- Hold buffers rose from 2,857 to 6,040 in each partition and from 5,073 to 15,677 at the top
-  (out of scope for this release). Two thirds of the partition's and 60% of the top's delay scan
-  inputs, on hops between flops behind different clock gates. A trial that orders each chain by
-  leaf clock after the tree (run record `runs/scan-order-trial.rst`, working tree of bb37b1c) took
-  them to 2,608 and 10,137 with setup and hold still met, but the top, placed again, then missed
-  the partition-port skew rule at FF by up to 2.7 ps, since the ECO does not balance the gates
-  below a tap. Three ways of balancing them in the ECO did not converge. The flow now orders
-  the chains after the tree by tap, leaf and position (run record `runs/scan-order.rst`, commit
-  d0b091d), which left 2,222 and 7,464 on layouts built from the tree stage on, the top on release
-  1.2's placement, and is not yet signed off. The ECO's hold repair also works to the flow's
-  10 ps margin once any endpoint misses: one miss of 1.7 ps on a scan path into the texture stage
-  took 4,142 buffers.
+- Release 1.3 (candidate fcaf808) misses the skew script's port register rule at SS by 1.7 ps
+  (`u_return_fifo.entry[14]`, 31.7 ps from the mean of the top's flops against 30), so it is not
+  signed off. A balance of the gates in front of the top's port registers (commit 39e8d2c, after
+  the candidate) was on trial; see the run record.
+- The top keeps 6,300 hold buffers against 5,073 on the candidate's layout (4,726 on the second
+  layout of the same commit; release 1.2 had 15,677). Most lie on chains ending at D pins and
+  ports, among them the top's input and output ports, whose budgets count from the early arrival
+  of a reference register against the late arrival of the far register over some 730 ps of clock
+  path. The top's clock latency rose from 643.9 to 732.5 ps at SS, 84 ps of it in the trunk, and
+  the cause was not traced.
+- The partition-port skew rule reaches 12.8 ps at SS and 14.1 ps at FF against the release's
+  12 ps target: a mouth's port registers still spread over 11 to 24 ps once routed, and the
+  partition pin path and the mouth path differ by up to 10 ps between SS and FF (plan review Q1).
+- Sign-off hold slack at FF is +1.7 ps (partition) and +2.3 ps (top) on the candidate, the 3 ps
+  margin less the flow's optimism, which was not measured again on the 1.3 layouts (plan review
+  C2). Flat timing's worst hold is 23.0 ps below budget against 25 (plan review C1).
 - The 1.1 and 1.2 RTL were compared by lockstep random simulation only (`make compare`, five
   seeds of 100,000 cycles a level, no difference, run record `runs/compare-1.1-1.2.rst`, commit
   26b4cef), not by a sequential equivalence proof. Each netlist is proven equal to its own RTL
   with the gates as enables.
-- The partition-port skew rule holds on release 1.2 with 13.8 ps at SS against 15 ps, but that
-  margin rests on where the top's placement put the mouth registers' clock gates: the trial above,
-  placed again, spread one partition's crossbar registers over 27 ps at SS behind gates of unequal
-  delay. A rebuild of the top after any change to the partition can break the rule.
 - The SRAM models are typical-only and have no layout, so every figure that rests on them is an
   estimate, the SRAM clock saving above all.
 
