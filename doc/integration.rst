@@ -9,18 +9,35 @@ one reset ``rst_n``. What is seen at the ports is specified in the Bytom-ROP
 interface note, and these notes give what the chip needs to place, feed,
 clock and time the block.
 
-Release 1.2 (commit 31291ee) adds clock gates at both levels and changes no
-port, pin, outline, power grid or level name. Every figure that release 1.2
-moved is taken from the release 1.2 run of commit 31291ee (run record
-"Release 1.2"), which rebuilt both levels from a clean checkout. Against the
-first candidate of the release (commit 73eb4ce) it adds a drain window flag
-in each mouth of the top, and the top's ECO places the partitions' clock
-pins more finely, balances the clock branches again on the extraction of its
-own reroute and removes the leaf buffers that the moved clock pins leave
-without load. The partition's layout is unchanged. The outline, pins and
-power grid are those of the release 1.1 run of commit b074ad8 (run record
-"Release 1.1"), which built partition layout 5 and the top with the power
-grid, clock trunk, texture band and balanced scan chains of the
+Release 1.3 changes only the layout flow of both levels. It changes no RTL,
+port, pin, outline, power grid, budget, clock, mode or level name. The scan
+chains are ordered after the clock tree by tap, leaf clock (latest first) and
+position. Every mouth register (``g_mouth[b]``) and every other top register
+on the port paths of one partition hangs on that partition's column tap, and
+during placement each mouth is held in a band 14 um deep along its
+partition's edge. The mouth gates and their leaf buffers are sized together
+after the tree and at global route, with a stage of tree buffers ahead of a
+gate that stands early. The partitions' clock pins are asked 35 ps early and
+trimmed by delay buffers after the tree, at global route and in the ECO, on
+the worse of SS and FF. Hold is repaired to 3 ps after the tree and at global
+route, and the ECO pads only the endpoints below 3 ps on the extraction, each
+with at most three cells. The router's repair no longer keeps hold slack in
+hand at endpoints that already meet the margin, and the top's clock nets run
+on M4 and above. The specification describes the clock tree in its section
+"Clocking".
+
+Every figure that release 1.3 moved is taken from the release 1.3 candidate
+run of commit fcaf808 (run record "Release 1.3 candidate"), which rebuilt both
+levels from a clean checkout. That candidate is not signed off. The sign-off
+command passed at both levels, and so did every own check but the skew script,
+which failed at SS. There the top port register ``u_return_fifo.entry[14]``
+stood 31.7 ps before the mean clock arrival of the top's registers, 1.7 ps
+beyond the 30 ps rule. The same script's partition-port skew rule passed, with
+12.8 ps at SS against 15 ps. Release 1.2 (commit 31291ee) stays the signed-off
+release, and its figures are those of the run record "Release 1.2". The
+outline, pins and power grid are those of the release 1.1 run of commit
+b074ad8 (run record "Release 1.1"), which built partition layout 5 and the top
+with the power grid, clock trunk, texture band and balanced scan chains of the
 specification, and their figures keep that run. Each figure names its run, by
 run record and commit, or by the report of that layout.
 
@@ -51,8 +68,8 @@ partition die                      105.840 x 105.840 um (11,202.1 um2)         r
 partition core                     103.680 um square, 4 rows (1.08 um) inside  release 1.1 run, b074ad8 (layout 5)
                                    the die on every side
 partition rows                     384 rows of 1,920 sites                     release 1.1 run, b074ad8 (layout 5)
-partition utilization              48.9% at the start, 61.2% placed            release 1.2 run, 31291ee
-top utilization                    78.8%, partitions included                  release 1.2 run, 31291ee
+partition utilization              48.9% at the start, 57.9% placed            release 1.3 candidate run, fcaf808
+top utilization                    78.2%, partitions included                  release 1.3 candidate run, fcaf808
 =================================  ==========================================  ====================================
 
 The partitions are placed at these origins (lower-left corner of the placed
@@ -66,32 +83,37 @@ south, y = 0.270 um    ``u_bank4``  ``u_bank5``  ``u_bank6``  ``u_bank7``  MX
 x (um)                 19.872       135.648      251.856      367.632
 =====================  ===========  ===========  ===========  ===========  ===========
 
-Hold buffers are counted by instance in each final layout. In the release
-1.2 run hold repair put 7,295 into the top after the clock tree and 4,246 at
-global route. The ECO found no setup or hold miss on the routed layout. Once
-it had given the texture gates' branch a third delay stage (section Clock),
-the scan path into ``u_texture_pipe.tex_out_data[237]`` missed hold by
-1.7 ps, and the repair, which works to the flow's 10 ps margin, added 4,142
-over 50 endpoints. The final layout keeps 15,677, against 5,073 in release 1.1. The partition's flow
-repairs hold to a 15 ps margin, and its final layout keeps 6,040, against
-2,857 on layout 5 in release 1.1.
+Hold buffers are counted by instance in each final layout, the ECO's padding
+cells included. Both levels repair hold to 3 ps of slack after the clock tree
+and at global route, on estimated wires. In the release 1.3 candidate run
+hold repair put 3,046 into the top after the tree and 3,217 at global route.
+On the extraction the ECO found 240 endpoints below 3 ps at FF before it
+sized the clock branches and trimmed the partitions' pins, and 70 after, the
+worst at -3.4 ps. It padded each of the 70 with one BUFx2, and one more
+endpoint (a scan input of texture stage 2) after its last trim, 71 cells in
+all. The top's final layout keeps 6,300, against 15,677 in release 1.2 and
+5,073 in release 1.1. In the partition hold repair put 10 after placement,
+1,208 after the tree and 67 at global route, and the ECO padded 4 endpoints
+with one BUFx2 each. Its final layout keeps 1,289, against 6,040 in release
+1.2 and 2,857 on layout 5 in release 1.1.
 
 =======================  ============  ============  ==============================================
 Level                    Placed cells  Hold buffers  Run
 =======================  ============  ============  ==============================================
-top, its own cells       55,385        15,677        release 1.2 run, 31291ee
-partition, each copy     41,081        6,040         release 1.2 run, 31291ee
+top, its own cells       46,528        6,300         release 1.3 candidate run, fcaf808
+partition, each copy     36,422        1,289         release 1.3 candidate run, fcaf808
 =======================  ============  ============  ==============================================
 
 Pin plan
 --------
 
 The position of every bus, at the top and on the partition, is given in the
-Bytom-ROP pin plan, which is generated from the same final layouts. In short,
-every signal pin lies on the outline, on M4 on the west and east edges and on
-M7 on the south and north edges. The partition has all its signal pins on its
-south edge on M5, with ``clk`` at the middle, and its supply pins are its M6
-straps.
+Bytom-ROP pin plan, which is generated from the final layouts. Those of the
+release 1.3 candidate run give the same pins as those of release 1.2. In
+short, every signal pin lies on the outline, on M4 on the west and east edges
+and on M7 on the south and north edges. The partition has all its signal pins
+on its south edge on M5, with ``clk`` at the middle, and its supply pins are
+its M6 straps.
 
 =======  =====  =============================================  =========================  =====================
 Edge     Layer  Ports, in order along the edge                 Span (um)                  Pitch
@@ -173,15 +195,15 @@ below no longer hold. (Bump feed points of the release 1.1 run, commit b074ad8.)
 The sign-off power check runs the testbench's sustained workload at the
 typical corner. The supply is 0.70 V, as the drop analysis states. Currents
 are power divided by that voltage. The top's power check counts each
-partition at the 22.13 mW of the partition's own sign-off run, so the top's
+partition at the 22.05 mW of the partition's own sign-off run, so the top's
 own cells and clock tree are the whole block less the eight partitions.
 
 ===========================================  ===========  ==============  =====================================
 Part                                         Power        Current a rail  Run
 ===========================================  ===========  ==============  =====================================
-whole block                                  194.6 mW     278 mA          release 1.2 run, 31291ee
-each partition (eight in the block)          22.1 mW      32 mA           release 1.2 run, 31291ee
-top's own cells and clock tree (the rest)    17.5 mW      25 mA           release 1.2 run, 31291ee
+whole block                                  194.4 mW     278 mA          release 1.3 candidate run, fcaf808
+each partition (eight in the block)          22.0 mW      31 mA           release 1.3 candidate run, fcaf808
+top's own cells and clock tree (the rest)    18.0 mW      26 mA           release 1.3 candidate run, fcaf808
 ===========================================  ===========  ==============  =====================================
 
 The specification allows 2.5% static drop on each rail in all. The drops of
@@ -193,11 +215,11 @@ of its 20 M6 straps of a rail.
 ==============================  ======  ================  ================  ==================================
 Level                           Limit   VDD               VSS               Run
 ==============================  ======  ================  ================  ==================================
-top, worst over ``u_bank7``     2.0%    0.555% (3.88 mV)  0.588% (4.12 mV)  release 1.2 run, 31291ee
-(VDD) and ``u_bank0`` (VSS)
-partition, worst at clock leaf  0.5%    0.362% (2.53 mV)  0.258% (1.81 mV)  release 1.2 run, 31291ee
+top, worst in the east end      2.0%    0.563% (3.94 mV)  0.691% (4.84 mV)  release 1.3 candidate run, fcaf808
+region
+partition, worst at clock leaf  0.5%    0.348% (2.44 mV)  0.283% (1.98 mV)  release 1.3 candidate run, fcaf808
 buffers
-sum of the two levels           2.5%    0.92%             0.85%             release 1.2 run, 31291ee
+sum of the two levels           2.5%    0.91%             0.97%             release 1.3 candidate run, fcaf808
 ==============================  ======  ================  ================  ==================================
 
 The sum adds the two worst figures, which lie at different places, so it is
@@ -220,10 +242,11 @@ VSS             1.065%          0.890%          0.954%          0.811%
 ==============  ==============  ==============  ==============  ==============
 
 Release 1.0 is the release run of commit 7849e78 and release 1.1 the release
-1.1 run of commit b074ad8. In the release 1.2 run (commit 31291ee) the top's
-worst nodes lie over partitions outside the band, in ``u_bank7`` on VDD
-(x = 420.552, y = 52.833 um) and in ``u_bank0`` on VSS (x = 72.792,
-y = 201.123 um).
+1.1 run of commit b074ad8. In the release 1.3 candidate run of commit fcaf808
+the top's worst nodes on both rails lie in the east end region beside the
+east edge, near the spine's center line (x = 492.885, y = 124.74 um on VDD
+and x = 492.858, y = 124.47 um on VSS, the latter at a clock buffer of
+tap 3).
 
 Clock
 -----
@@ -231,87 +254,112 @@ Clock
 ``clk`` is the only clock. A trunk of BUFx12 buffers runs from the west pin
 along the spine's center line to the middle of the die and splits twice, with
 equal wire on each side, into four taps in the spine, one under the clock pins
-of each partition column. Each tap drives both partitions of its column and
-the top registers nearest to that column, and each partition has its own tree
-below its clock pin. Each clock gate that synthesis inferred drives one leaf
-buffer for each cluster of its registers within 20 um, and the gate and its
-buffers stand among those registers, so every gated register is one gate and
-one buffer below its tap. The texture stage 2 clock gate, the only gate of
-the texture pipe, has its own tree and is clocked from the first net below
-the tap of ``u_bank1`` and ``u_bank5``, the net on which those partitions'
-clock pins hang. The trunk's nets are routed on M6 and M7 only, and its two
-halves are matched in length within 5 um.
+of each partition column. Each tap drives both partitions of its column, their
+mouths (``g_mouth[b]``) and every other top register on those partitions' port
+paths, wherever they are placed, and the remaining top registers nearest to
+that column. Each partition has its own tree below its clock pin. Each clock
+gate that synthesis inferred drives one leaf buffer for each cluster of its
+registers within 20 um, and the gate stands among its leaves, so every gated
+register is one gate and one leaf buffer below its tap's tree. A mouth gate
+that its sizes leave more than 4 ps early gets one stage of tree buffers ahead
+of it where that brings it nearer. The texture stage 2 clock gate, the only
+gate of the texture pipe, has its own tree and is clocked from a copy of the
+leaf buffer that feeds the clock pins of ``u_bank1`` and ``u_bank5``, placed
+beside ``u_bank1``. The trunk's nets are routed on M6 and M7 only, and its two
+halves are matched in length within 5 um. The other clock nets of the top are
+routed on M4 and above.
 
 After the tree is built, each tap and the texture gate's branch is driven by
 a buffer sized for its load, with up to two delay stages ahead of it where
 the branch must be later, so that the mean arrival of its flops meets that of
 the latest tap. The ECO sizes these buffers again on the extracted layout, so
 that each branch more than 3 ps off comes nearest the mean of the four taps'
-mean late arrivals at SS, and adds a third delay stage where sizing leaves a
-branch more than 3 ps early. The partitions' delay buffers then go onto the
-first net below each tap (below) and load it, so the ECO measures the
+mean late arrivals at SS, and adds a delay stage, up to three, where sizing
+leaves a branch more than 3 ps early. The partitions' delay buffers are then
+chosen again and load the nets below the taps, so the ECO measures the
 branches again on the extraction of each of its own reroutes and sizes every
-branch more than 3 ps off once more, before it trims the partitions' pins.
+branch more than 3 ps off once more, for at most two rounds.
 
-In the release 1.2 run the taps stood at 662.3 to 668.2 ps on the routed
-layout and the texture gate's branch at 638.6 ps, against 665.7 ps. The ECO
-resized the buffer of tap 1 and gave the texture gate's branch a third delay
-stage. On the extraction of its first reroute the taps' mean had moved to
-673.1 ps, and the ECO sized the buffers of tap 0 and of the texture gate's
-branch again. On the final extraction the four taps stand within 2.1 ps of
-each other and the texture gate's branch 1.9 ps after their mean, so all five
-branches lie within 2.8 ps. The ECO's report gives the branches as they were
-left (release 1.2 run, 31291ee):
+In the release 1.3 candidate run the taps stood at 750.3 to 777.6 ps on the
+routed layout and the texture gate's branch at 749.1 ps, against 763.0 ps.
+The ECO sized all five branches again and gave tap 2 and the texture gate's
+branch one more delay stage each. On the extraction of its first reroute the
+taps' mean had moved to 766.1 ps, and the ECO sized the buffers of taps 0 and
+3 again. On the final extraction the four taps stand within 4.0 ps of each
+other and the texture gate's branch 0.2 ps before their mean of 766.8 ps. The
+ECO's report gives the branches as they were left (release 1.3 candidate run,
+fcaf808):
 
-======================  =====  ==========================  ============  ===========  ==========
-Branch                  Flops  Buffers, from the root      Mean late     Driver edge  Worst flop
-                                                           arrival, SS                edge
-======================  =====  ==========================  ============  ===========  ==========
-tap 0                   3,985  BUFx4f, BUFx3, BUFx10       671.2 ps      11.6 ps      32.4 ps
-tap 1                   1,925  BUFx8                       671.0 ps      21.6 ps      30.8 ps
-tap 2                   2,468  BUFx4, BUFx16f              672.4 ps      9.7 ps       31.3 ps
-tap 3                   3,521  BUFx4, BUFx24               670.3 ps      12.8 ps      30.6 ps
-texture stage 2 gate    256    BUFx2, BUFx4, BUFx4, BUFx8  673.1 ps      19.9 ps      20.2 ps
-======================  =====  ==========================  ============  ===========  ==========
+======================  =====  ============================  ============  ===========  ==========
+Branch                  Flops  Buffers, from the root        Mean late     Driver edge  Worst flop
+                                                             arrival, SS                edge
+======================  =====  ============================  ============  ===========  ==========
+tap 0                   3,772  BUFx12f                       769.5 ps      10.3 ps      33.5 ps
+tap 1                   2,292  BUFx6f, BUFx6f, BUFx12f       765.7 ps      8.4 ps       31.7 ps
+tap 2                   2,114  BUFx4f, BUFx5, BUFx10         766.4 ps      14.1 ps      28.9 ps
+tap 3                   3,721  BUFx4, BUFx4, BUFx24          765.5 ps      12.2 ps      35.1 ps
+texture stage 2 gate    256    BUFx4, BUFx4, BUFx4, BUFx24   766.6 ps      15.6 ps      28.2 ps
+======================  =====  ============================  ============  ===========  ==========
 
-In the tree each partition's clock pin is asked for 15 ps earlier than the
+In the tree each partition's clock pin is asked for 35 ps earlier than the
 insertion delay of the partition's timing view, so that every partition
-stands early of its mouth registers. The ECO then measures on the extracted
-layout how far each partition's boundary registers stand from the middle of
-the top registers on its port paths. A partition more than 2 ps early gets a
-delay buffer at its clock pin, or its pin moves to the net ahead of its leaf
-buffer, alone or behind a delay buffer, whichever comes nearest. A leaf
-buffer that served only partitions' clock pins then drives nothing, and the
-ECO removes it. The choice is made before the new wires exist, and their
-load moves the partition again, so the ECO measures every partition once
-more on the extraction of its own reroute. It resizes the buffer of each
-partition more than 2 ps off there, with two buffers in series where the
-slowest single size still leaves it early, for at most two rounds.
+stands early of its mouth registers. Each pin then gets one delay buffer, two
+in series, or none, placed at the pin and fed from the pin's tree net. The
+flow takes the choice that brings the port register farthest from the
+partition's mean arrival nearest to it, over SS and FF together. It chooses
+after the tree and again at global route, and the ECO chooses again on the
+extracted layout for each partition that stands more than 2 ps further from
+the middle of its port registers, at SS or at FF, than the difference between
+the two corners forces. A new buffer's wires load the tap net, so the ECO
+measures once more on the extraction of each of its reroutes, for at most two
+rounds.
 
-In the release 1.2 run every partition stood 8.5 to 14.8 ps early, and every
-clock pin moved behind a delay buffer on the net ahead of its leaf buffer,
-which is the output of the first buffer below the tap of its column. The
-four leaf buffers below the taps (``clkbuf_leaf_0_clk_tap_0_out`` to
-``clkbuf_leaf_0_clk_tap_3_out``) were left without load and removed. After
-the reroute six partitions stood 3.3 to 7.1 ps early, and the first round
-resized their buffers. The second round found ``u_bank0`` 2.0 ps late and
-``u_bank7`` 2.6 ps early, but no other size came nearer, so it changed
-nothing. The pins stand as follows (the ECO's log and its report of the
-partition pins):
+In the release 1.3 candidate run, after the tree, the farthest port register
+stood 26.4 to 61.6 ps from its partition's mean with no delay buffer, and
+4.6 to 13.5 ps with the buffers chosen. On the extraction the ECO found all
+but ``u_bank0`` and ``u_bank4`` off, with their farthest port register 17.6
+to 25.2 ps from the mean, and chose their buffers again, which brought them
+to 6.0 to 11.9 ps. Its two rounds on the routed wires kept the same buffers.
+The pins stand as follows (the ECO's report of the partition pins). The
+offset is that of the partition's mean arrival from the middle of its port
+registers, late arrivals at SS and early arrivals at FF, and is positive
+where the partition is later:
 
-===========  ===========  ==========================  ============  ===============
-Partition    Early at     Clock pin on                Delay buffer  At the end
-             first
-===========  ===========  ==========================  ============  ===============
-``u_bank0``  9.9 ps       ``clknet_0_clk_tap_0_out``  BUFx4         2.0 ps late
-``u_bank1``  14.4 ps      ``clknet_0_clk_tap_1_out``  BUFx4         1.1 ps late
-``u_bank2``  9.8 ps       ``clknet_0_clk_tap_2_out``  BUFx4         0.6 ps early
-``u_bank3``  8.5 ps       ``clknet_0_clk_tap_3_out``  BUFx3         1.4 ps early
-``u_bank4``  10.6 ps      ``clknet_0_clk_tap_0_out``  BUFx4         1.4 ps late
-``u_bank5``  14.8 ps      ``clknet_0_clk_tap_1_out``  BUFx5         1.1 ps late
-``u_bank6``  10.7 ps      ``clknet_0_clk_tap_2_out``  BUFx2         1.1 ps early
-``u_bank7``  10.4 ps      ``clknet_0_clk_tap_3_out``  BUFx3         2.6 ps early
-===========  ===========  ==========================  ============  ===============
+===========  ==================  ==========  ==========  =============
+Partition    Delay buffers at    Offset, SS  Offset, FF  Farthest port
+             the pin                                     register
+===========  ==================  ==========  ==========  =============
+``u_bank0``  BUFx4, BUFx2        +3.5 ps     -7.0 ps     14.1 ps
+``u_bank1``  BUFx3               -1.3 ps     -3.7 ps     10.4 ps
+``u_bank2``  BUFx6f              -0.6 ps     -4.7 ps     11.9 ps
+``u_bank3``  BUFx12              -0.2 ps     -3.1 ps     6.5 ps
+``u_bank4``  BUFx4, BUFx2        +3.2 ps     -6.0 ps     15.4 ps
+``u_bank5``  BUFx5               +0.4 ps     -2.6 ps     10.1 ps
+``u_bank6``  BUFx12f             +0.4 ps     -3.8 ps     11.3 ps
+``u_bank7``  BUFx8               +1.0 ps     -2.1 ps     6.0 ps
+===========  ==================  ==========  ==========  =============
+
+The ECO's farthest register is its own estimate from the late arrivals at SS
+and the early arrivals at FF, and not the rule's figure. The skew script,
+which judges the rule, puts the farthest register of ``u_bank4`` 12.8 ps from
+its partition's mean at SS and 13.0 ps at FF (below).
+
+Every one of a mouth's 1,016 registers hangs on its own column's tap. The
+clock latency measurement on the final layouts of the candidate run gives
+these late arrivals, with the functional constraints on the router's own
+extraction:
+
+=======  ====================  ====================  =====================  =====================
+Corner   Partition clock       Partition's mean      Mouth registers,       Mouth's mean from
+         pins                  below its pin         mean of each mouth     its partition's mean
+=======  ====================  ====================  =====================  =====================
+SS       531.5 to 541.2 ps     232.4 ps              764.7 to 770.1 ps      -4.0 to +0.7 ps
+TT       403.7 to 412.0 ps     170.2 ps              574.7 to 584.5 ps      -1.8 to +2.2 ps
+FF       330.0 to 337.1 ps     135.2 ps              465.7 to 477.1 ps      -0.9 to +4.9 ps
+=======  ====================  ====================  =====================  =====================
+
+The mouths of column 0 (``g_mouth[0]`` and ``g_mouth[4]``) move the most
+against their partitions from SS to FF, by 7.6 and 8.4 ps.
 
 The budgets of every top port count from the mean clock arrival at the top's
 registers, so the chip's clock tree must balance that mean against the
@@ -321,59 +369,62 @@ registers of the neighbours at every corner.
 Corner   Mean at the top's    Range over the       Partition mean           Partition's own tree
          registers            top's registers      arrival, eight copies    (port registers)
 =======  ===================  ===================  =======================  ====================
-SS       630.6 ps             615.1 to 643.7 ps    625.5 to 630.4 ps        212.8 ps
-TT       469.4 ps             457.8 to 478.1 ps    464.5 to 469.4 ps        156.8 ps
-FF       377.5 ps             368.2 to 384.8 ps    371.9 to 378.1 ps        125.1 ps
+SS       722.0 ps             688.0 to 757.9 ps    717.9 to 727.1 ps        215.5 ps
+TT       544.9 ps             515.3 to 576.7 ps    539.7 to 547.8 ps        158.5 ps
+FF       443.3 ps             416.1 to 472.9 ps    437.9 to 444.6 ps        126.4 ps
 =======  ===================  ===================  =======================  ====================
 
 The first three columns are the means and ranges of the project's skew
-script (``make top-skew``) in the release 1.2 run (commit 31291ee), over the
-top's 12,155 registers, and the mean arrival of each partition copy, which is
-the arrival at its clock pin plus the mean insertion delay of its own flops.
-The script reads the router's own extraction, which puts the top's mean 11 to
-13 ps below the mean of the sign-off report. The parent tree should therefore
-take the clock arrival figures of the top's sign-off report, which follow. The
-last column is the mean clock arrival at the partition's port registers from
-its own clock pin, from its sign-off report (release 1.2 run, commit
-31291ee).
+script (``make top-skew``) in the release 1.3 candidate run (commit fcaf808),
+over the top's 12,155 registers, and the mean arrival of each partition copy,
+which is the arrival at its clock pin plus the mean insertion delay of its own
+flops. The script reads the router's own extraction, which puts the top's
+mean 10.0 to 10.5 ps below the mean of the sign-off report. The parent tree
+should therefore take the clock arrival figures of the top's sign-off report,
+which follow. The last column is the mean clock arrival at the partition's
+port registers from its own clock pin, from its sign-off report (release 1.3
+candidate run, commit fcaf808).
 
 The sign-off run gives these mean clock arrivals at the top's 12,155
 registers. The ranges are the midpoints of each register's early and late
 arrival, timed on the sign-off parasitics of the same run:
 
-=======  ==============================  ===================  ========================
+=======  ==============================  ===================  ==================================
 Corner   Mean at the top's registers     Range over the       Run
          (sign-off)                      top's registers
-=======  ==============================  ===================  ========================
-SS       643.9 ps                        631.7 to 656.0 ps    release 1.2 run, 31291ee
-TT       481.9 ps                        471.7 to 489.9 ps    release 1.2 run, 31291ee
-FF       388.8 ps                        380.2 to 396.8 ps    release 1.2 run, 31291ee
-=======  ==============================  ===================  ========================
+=======  ==============================  ===================  ==================================
+SS       732.5 ps                        702.8 to 771.4 ps    release 1.3 candidate run, fcaf808
+TT       555.2 ps                        526.9 to 590.0 ps    release 1.3 candidate run, fcaf808
+FF       453.3 ps                        427.1 to 485.8 ps    release 1.3 candidate run, fcaf808
+=======  ==============================  ===================  ==================================
 
 =============================================  ===========  ===========  ===========  ========  ==================================
 Skew figure                                    SS           TT           FF           Limit     Run
 =============================================  ===========  ===========  ===========  ========  ==================================
-port registers, farthest from the mean         12.2 ps      10.1 ps      8.7 ps       44.45 ps  release 1.2 run, 31291ee
+port registers, farthest from the mean         38.9 ps      34.7 ps      32.4 ps      44.45 ps  release 1.3 candidate run, fcaf808
 (sign-off, 12,153 registers)
-top port registers, farthest from the mean     13.1 ps      8.7 ps       6.9 ps       30 ps     skew script, release 1.2 run,
-(skew script, 1,194 registers)                                                                  31291ee
-top port registers, spread (skew script)       18.4 ps      12.7 ps      10.8 ps      60 ps     skew script, release 1.2 run,
-                                                                                                31291ee
-registers on partition-port paths, farthest    13.8 ps      12.4 ps      12.9 ps      15 ps     skew script, release 1.2 run,
-from their partition's mean arrival                                                             31291ee
-clock skew, whole tree (sign-off)              24.3 ps                                          release 1.2 run, 31291ee
-clock slew, worst (sign-off, TT)                            21.3 ps                   60 ps     release 1.2 run, 31291ee
+top port registers, farthest from the mean     31.7 ps      29.6 ps      27.2 ps      30 ps     skew script, release 1.3 candidate
+(skew script, 1,194 registers)                                                                  run, fcaf808; fails at SS
+top port registers, spread (skew script)       43.9 ps      43.7 ps      42.3 ps      60 ps     skew script, release 1.3 candidate
+                                                                                                run, fcaf808
+registers on partition-port paths, farthest    12.8 ps      11.7 ps      14.1 ps      15 ps     skew script, release 1.3 candidate
+from their partition's mean arrival                                                             run, fcaf808
+clock skew, whole tree (sign-off)              68.6 ps                                          release 1.3 candidate run, fcaf808
+clock slew, worst (sign-off, TT)                            24.2 ps                   60 ps     release 1.3 candidate run, fcaf808
 =============================================  ===========  ===========  ===========  ========  ==================================
 
-In the functional mode the sign-off clock check counts 12,153 of the top's
-registers as port registers, so its skew figure is that of the register
-farthest from the mean in the whole tree and not of the 1,194 that the skew
-script takes. At every corner that register is the earliest of the top,
-``g_mouth[5].u_mouth.u_xbar.op_data[56]`` at SS and
-``g_mouth[1].u_mouth.drain_entry[221]`` at TT and FF. The whole-tree skew is
-the widest spread of the top's registers over the three corners, at SS, from
-``g_mouth[5].u_mouth.u_xbar.op_data[56]`` to the latest register,
-``u_ingress.port_class[6]``.
+The skew script fails at SS on one register, ``u_return_fifo.entry[14]``,
+the last flop of scan chain 0, which drives ``scan_out[0]``. It stands at
+690.2 ps, 31.7 ps before the mean of the top's registers and 1.7 ps beyond
+the 30 ps rule. It is also the earliest register in the sign-off, at
+702.8 ps, which is 29.7 ps before the sign-off's mean. In the functional mode
+the sign-off clock check counts 12,153 of the top's registers as port
+registers, so its skew figure is that of the register farthest from the mean
+in the whole tree and not of the 1,194 that the skew script takes. At every
+corner that register is the latest of the top,
+``u_return_fifo.landed_data[115]``. The whole-tree skew is the widest spread
+of the top's registers over the three corners, at SS, from
+``u_return_fifo.entry[14]`` to ``u_return_fifo.landed_data[115]``.
 
 The partition budgets count from the partition's mean register arrival.
 Their minimum delays of -30 ps carry 15 ps of skew, by which a top register
@@ -381,25 +432,27 @@ on a port path may be clocked from that mean, and 15 ps of clock variation
 for the derates on the top's clock below the trunk. The skew script therefore
 holds every top register that launches into a data port of a partition, or
 captures from one, within 15 ps of that partition's mean arrival, early or
-late (specification, section "Skew and flat timing"). In the release 1.2 run
-every such register passes. The farthest is
-``g_mouth[6].u_mouth.drain_entry[18]``, 13.8 ps after the mean of
-``u_bank6`` at SS and 12.4 ps at TT, and at FF
-``g_mouth[6].u_mouth.drain_entry[205]``, 12.9 ps after the same mean. The
-plan's first rule held these registers within 10 ps of each other together
-with the partition's boundary registers, and so counted the partition's own
-boundary spread a second time. The script still prints that spread, 11.1 to
-21.9 ps at SS over the eight partitions.
+late (specification, section "Skew and flat timing"). In the release 1.3
+candidate run every such register passes. The farthest at SS are
+``g_mouth[2].u_mouth.credit_pulse``, 12.8 ps after the mean of ``u_bank2``,
+and ``g_mouth[4].u_mouth.u_resolver.stage_pixel[99]``, 12.8 ps before the
+mean of ``u_bank4``. At TT it is ``g_mouth[2].u_mouth.pixel_select[11]``,
+11.7 ps after the mean of ``u_bank2``, and at FF
+``g_mouth[0].u_mouth.credit_pulse``, 14.1 ps after the mean of ``u_bank0``.
+The plan's first rule held these registers within 10 ps of each other
+together with the partition's boundary registers, and so counted the
+partition's own boundary spread a second time. The script still prints that
+spread, 9.1 to 22.4 ps at SS over the eight partitions.
 
 Flat timing judges setup and hold at SS and at FF in both modes, eight runs
 over 2,296 partition ports (2,288 in shift), and a port fails when its flat
-slack falls more than 25 ps below its budgeted slack. In the release 1.2 run
-every run passes. Every flat setup slack at SS is above its budgeted slack,
-and the nearest is ``op_credit`` of ``u_bank0``, 112.5 ps above it (177.3
-against 64.8 ps). Hold at SS passes in both modes with the worst port 19.8 ps
-below its budgeted slack (``drain_data[97]`` of ``u_bank5``). At FF no port
-falls below its budgeted slack, and the nearest is ``ret_data[38]`` of
-``u_bank4``, 0.1 ps above it (41.7 against 41.6 ps).
+slack falls more than 25 ps below its budgeted slack. In the release 1.3
+candidate run every run passes. Every flat setup slack at SS is above its
+budgeted slack, and the nearest is ``drain_valid`` of ``u_bank0``, 66.1 ps
+above it (138.5 against 72.4 ps). Hold at SS passes in both modes with the
+worst port 23.0 ps below its budgeted slack (``ret_data[26]`` of
+``u_bank2``, 50.0 against 73.0 ps). At FF the worst port is ``ret_data[37]``
+of ``u_bank6``, 6.5 ps below its budgeted slack (18.7 against 25.2 ps).
 
 Reset
 -----
@@ -408,11 +461,11 @@ Reset
 two-flop synchronizer with no asynchronous clear, and both its assertion and
 its release act synchronously from there. It must be low for at least 8
 consecutive rising edges of ``clk``. With E0 the first edge that samples it at
-0 and R0 the first edge after that which samples it at 1, R0 is at least
-E0 + 8. The functional constraints bound the wire from the pin to the
-synchronizer at 300 ps, which the layout of the release 1.2 run (commit
-31291ee) meets with 269.8 ps to spare at SS by the router's own extraction
-(its final timing report). During scan shift ``rst_n`` is held at 1.
+0 and R0 the first edge after that which samples it at 1, R0 is at least E0 +
+8. The functional constraints bound the wire from the pin to the synchronizer
+at 300 ps, which the layout of the release 1.3 candidate run (commit fcaf808)
+meets with 272.1 ps to spare at SS by the router's own extraction (its final
+timing report). During scan shift ``rst_n`` is held at 1.
 
 ====================================  ============================================  ===============================
 Ports                                 During reset                                  After release
@@ -458,31 +511,36 @@ top 3                       3           1,521                       1,521     in
 ``u_bank<b>``, c = 3        4 + 4b + c  189        1,333            1,522     true
 ==========================  ==========  =========  ===============  ========  ========
 
-The lengths are those that the scan check traced in the final netlists of
-the release 1.2 run (commit 31291ee). The partition's own chains hold 1,332,
-1,332, 1,332 and 1,333 flops, and the top flops of each partition chain are
-the rest of its traced length. The longest chain sets one load at 1,522
+The lengths are those that the scan check traced in the final netlists of the
+release 1.3 candidate run (commit fcaf808). The partition's own chains hold
+1,332, 1,332, 1,332 and 1,333 flops, and the top flops of each partition chain
+are the rest of its traced length. The longest chain sets one load at 1,522
 cycles, about 15.2 us at 100 MHz, against 3,035 cycles on F7 (run record
-"Balanced scan chains at the top"). ``make scan-top`` traces every chain and
-simulates a shift through all 36. In the release 1.2 run it passes on the
-final netlists of both levels in 1,586 cycles at 10 ns. Every chain has the
-length in the table, its output is known after as many edges as it has flops,
-and it compares 65 to 67 bits with no mismatch.
+"Balanced scan chains at the top"). Since release 1.3 the flops of each chain
+segment are ordered after the clock tree, at the top by tap, then by leaf
+clock with the latest leaf first, then by position, and in the partition by
+leaf clock and position. The order of the flops within a chain therefore
+follows the layout, while the ports and lengths stay as in the table.
+``make scan-top`` traces every chain and simulates a shift through all 36. In
+the release 1.3 candidate run it passes on the final netlists of both levels
+in 1,586 cycles at 10 ns. Every chain has the length in the table, its output
+is known after as many edges as it has flops, and it compares 65 to 67 bits
+with no mismatch.
 
 Shift runs at 10 ns with ``scan_en`` at 1 and ``rst_n`` at 1. ``scan_in`` and
 ``scan_out`` have 2 ns outside the block in shift. The layout of the release
-1.2 run meets them with 7,337.8 ps of setup slack at SS by the router's own
-extraction (``scan_out[1]``, from a top flop of the tile load unit). In
-functional operation ``scan_en`` must be 0 and the scan ports hold still.
-The sign-off run gives these worst slacks in shift:
+1.3 candidate run meets them with 7,286.2 ps of setup slack at SS by the
+router's own extraction (``scan_in[2]``, into a top flop of the writeback
+unit). In functional operation ``scan_en`` must be 0 and the scan ports hold
+still. The sign-off run gives these worst slacks in shift:
 
-==============  ====================================  ==================================  ========================
+==============  ====================================  ==================================  ==================================
 Ports           Setup slack, SS                       Hold slack, FF                      Run
-==============  ====================================  ==================================  ========================
-``scan_in``     7,325.4 ps (``scan_in[3]``)           22.2 ps (``scan_in[8]``)            release 1.2 run, 31291ee
-``scan_out``    7,406.6 ps (``scan_out[1]``, from a   72.4 ps (``scan_out[0]``, from a    release 1.2 run, 31291ee
-                top flop)                             top flop)
-==============  ====================================  ==================================  ========================
+==============  ====================================  ==================================  ==================================
+``scan_in``     7,294.4 ps (``scan_in[2]``)           18.0 ps (``scan_in[24]``)           release 1.3 candidate run, fcaf808
+``scan_out``    7,412.3 ps (``scan_out[35]``, from    50.6 ps (``scan_out[0]``, from a    release 1.3 candidate run, fcaf808
+                the chain of ``u_bank7``)             top flop)
+==============  ====================================  ==================================  ==================================
 
 ``scan_en`` is a static control. The shift constraints hold it at 1 by case
 analysis, so no path from it is timed in shift, and the functional
@@ -524,19 +582,19 @@ has these slacks in the sign-off run:
 =========================  =================  ================  ==================================
 Hop                        Setup slack, SS    Hold slack, FF    Run
 =========================  =================  ================  ==================================
-``tex_in`` to stage 1      56.6 ps            21.2 ps           release 1.2 run, 31291ee
-stage 2 to ``tex_out``     300.2 ps           65.7 ps           release 1.2 run, 31291ee
+``tex_in`` to stage 1      56.7 ps            13.0 ps           release 1.3 candidate run, fcaf808
+stage 2 to ``tex_out``     191.2 ps           59.2 ps           release 1.3 candidate run, fcaf808
 =========================  =================  ================  ==================================
 
 Stage 1 has no clock gate and loads through a data select on
 ``tex_in_valid``, so the worst setup path of the input hop runs from
-``tex_in_valid`` to a stage 1 data register (``stage1_data[255]``). That run
+``tex_in_valid`` to a stage 1 data register (``stage1_data[110]``). That run
 keeps one path for each endpoint, and every stage 1 data register's worst
 path starts at ``tex_in_valid``, so it gives no setup figure for the data
-bits alone. The worst hold path of the input hop is ``tex_in_valid`` into
-stage 1's valid, and the data bits in have at least 39.0 ps of hold slack
-(``tex_in_data[193]``). The worst paths out of stage 2 are
-``tex_out_data[243]`` for setup and ``tex_out_valid`` for hold.
+bits alone. The worst hold path of the input hop is a data bit,
+``tex_in_data[202]`` into ``stage1_data[202]``, and ``tex_in_valid`` into
+stage 1's valid has 15.5 ps. The worst paths out of stage 2 are
+``tex_out_data[134]`` for setup and ``tex_out_data[200]`` for hold.
 
 Neighbours' port delays
 -----------------------
@@ -544,36 +602,38 @@ Neighbours' port delays
 Every budget is the time that the neighbour takes outside the block, counted
 from the mean clock arrival at our registers, in the functional mode. Our side
 includes the 27 ps setup and 8 ps hold uncertainty and 5% on-chip variation.
-Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with
-5 fF. The minimum delay of every port is 0 ps. The slacks are the worst of
-each interface at our pins in the sign-off of the release 1.2 run (commit
-31291ee), in the shift mode for the scan ports. That run keeps one path, the
+Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5
+fF. The minimum delay of every port is 0 ps. The slacks are the worst of each
+interface at our pins in the sign-off of the release 1.3 candidate run (commit
+fcaf808), in the shift mode for the scan ports. That run keeps one path, the
 worst, for each endpoint, so an input's figure is that of the worst endpoint
 whose worst path starts at one of the interface's pins.
 
 ================  =====  =============================================  ============  ===========  ===========
 Interface         Edge   Ports                                          Outside (ps)  Setup, SS    Hold, FF
 ================  =====  =============================================  ============  ===========  ===========
-fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           38.7 ps      23.7 ps
-atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           35.1 ps      34.1 ps
-writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           32.2 ps      15.8 ps
+fragment ingress  west   ``frag_valid``, ``frag_ready``, ``frag_data``  400           17.0 ps      16.3 ps
+atomic return     west   ``ret_valid``, ``ret_ready``, ``ret_data``     445           21.4 ps      27.8 ps
+writeback         east   ``wb_valid``, ``wb_ready``, ``wb_last``,       490           18.1 ps      9.7 ps
                          ``wb_data``
-tile load         east   ``load_valid``, ``load_ready``,                490           42.9 ps      10.3 ps
+tile load         east   ``load_valid``, ``load_ready``,                490           34.5 ps      8.1 ps
                          ``load_last``, ``load_data``
-texture in        south  ``tex_in_valid``, ``tex_in_data``              310           56.6 ps      21.2 ps
-texture out       north  ``tex_out_valid``, ``tex_out_data``            310           300.2 ps     65.7 ps
-scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,325.4 ps   22.2 ps
+texture in        south  ``tex_in_valid``, ``tex_in_data``              310           56.7 ps      13.0 ps
+texture out       north  ``tex_out_valid``, ``tex_out_data``            310           191.2 ps     59.2 ps
+scan, shift only  west   ``scan_in``, ``scan_out``                      2,000         7,294.4 ps   18.0 ps
 ================  =====  =============================================  ============  ===========  ===========
 
 The west links come from the shader core and the east links cross the memory
 fabric. By the router's own extraction the worst setup path of the whole top
-on the layout of the release 1.2 run (commit 31291ee) runs from ``wb_ready``
-into bit 82 of the writeback output register (``u_writeback.wb_data[82]``),
-with 26.1 ps at SS, and the worst hold slack is 10.5 ps at FF (its final
-report). The sign-off of that run gives 32.2 ps for that path, which is also
-its worst setup slack. The sign-off's worst hold slack, 10.0 ps at FF, lies
-between two scan flops inside the top (from the writeback unit into the tile
-load unit).
+on the layout of the release 1.3 candidate run (commit fcaf808) runs between
+two registers of the return FIFO (``u_return_fifo.landed_valid[2]`` into
+``u_return_fifo.entry[29]``), with 16.5 ps at SS, and the worst hold slack is
+3.1 ps at FF (its final report). The sign-off of that run gives 48.7 ps for
+that path. Its worst setup slack, 17.0 ps, lies on ``frag_data[65]`` into a
+register of the ingress unit (``u_ingress.port_class[6]``), for which the
+router gives 17.4 ps. The sign-off's worst hold slack, 2.3 ps at FF, lies
+between two scan flops of one mouth (``g_mouth[5].u_mouth.u_xbar.op_data[67]``
+into ``op_data[91]``).
 
 Placement keep-outs
 -------------------

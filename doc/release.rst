@@ -149,6 +149,145 @@ partition-port register skew passes. The block is therefore not signed off:
 the skew item stays open after four clock-tree layouts, and the release is
 made from the best routed database with the item listed.
 
+Release 1.3
+-----------
+
+Release 1.3 is not declared, and release 1.2 (commit 31291ee) stays the
+signed-off release. The candidate, commit fcaf808, passed the sign-off command
+at both levels and every own check but the skew script, in which one top port
+register stood 1.7 ps beyond the 30 ps rule at SS. The release aims at the
+hold buffers that release 1.2 added (6,040 in each partition and 15,677 at
+the top, against 2,857 and 5,073 in release 1.1) and at a partition-port skew
+that holds by the clock tree's structure rather than by the placement (plan
+review rows Q1 to Q5 and C1 to C10). It changes only the layout flow, and no
+RTL, port, pin, outline, budget, clock or mode. The specification describes
+the clock tree in its section "Clocking" and derives the hold margin in its
+section "Hold repair".
+
+What changed against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Scan order. After the clock tree, ahead of timing repair, the flops of each
+  chain segment are ordered at the top by tap, then by leaf clock with the
+  latest leaf first, then by position, and in the partition by leaf clock and
+  position. The chains keep their ports and lengths. In the candidate run the
+  step took the hops between leaves at the top from 8,824 to 1,950 and those
+  between taps from 365 to 28, and the hops between leaves in the partition
+  from 4,199 to 463.
+* Mouth clocks. Every mouth register (``g_mouth[b]``) and every other top
+  register on the port paths of one partition hangs on that partition's
+  column tap, and during placement each mouth is held in a band 14 um deep
+  along its partition's edge. The mouth gates and their leaf buffers are
+  sized together after the tree and again at global route, and a gate that
+  its sizes leave more than 4 ps early gets a stage of tree buffers ahead of
+  it.
+* Partition clock pins. Each pin is asked 35 ps early in the tree and
+  trimmed by one or two delay buffers at the pin after the tree, at global
+  route and in the ECO, on the worse of SS and FF.
+* Hold repair. Both levels repair hold to 3 ps after the tree and at global
+  route, a margin derived from the flow's measured optimism against the
+  sign-off on the release 1.2 layouts. The ECO pads only the endpoints below
+  3 ps on the extraction, each with at most three cells, and repairs once
+  more after its clock trims. The router's timing repair no longer keeps hold
+  slack in hand at endpoints that already meet the margin.
+* Clock nets at the top are routed on M4 and above, as in the partition.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of fcaf808 with an
+empty build folder, beside the lock, which also ran the idle bench and the
+register-group tables, then ``make flat-excerpt`` and ``make pin-plan`` on
+that build. The hand-off views and the release bars
+(``signoff run --release`` on each level) were run on the same build
+afterwards, and the run record "Release 1.3 candidate" gives their results.
+
+==================================  ======================================================
+Check                               Result
+==================================  ======================================================
+sign-off, partition                 SIGNOFF PASS, 28 checks passed, ``lock`` judged
+sign-off, top                       SIGNOFF PASS, 29 checks passed, ``lock`` judged
+setup slack at SS, 5% OCV           partition +25.6 ps, top +17.0 ps
+hold slack at FF                    partition +1.7 ps, top +2.3 ps
+static IR drop                      partition 0.348% (VDD) and 0.283% (VSS), top 0.563%
+                                    and 0.691%
+power, workload at TT               194.4 mW for the block (194.6 mW in release 1.2)
+idle logic power at TT              partition 2.878 mW (-72.4%), top 9.593 mW (-61.0%),
+                                    block 32.614 mW (-69.8%)
+flops behind a clock gate           partition 92.3%, top 85.2%
+hold buffers                        partition 1,289, top 6,300
+top port registers (skew script)    FAIL at SS, 31.7 ps from the mean against 30 ps
+                                    (``u_return_fifo.entry[14]``); 29.6 ps at TT and
+                                    27.2 ps at FF
+partition-port skew                 PASS, 12.8 ps at SS, 11.7 ps at TT, 14.1 ps at FF
+                                    against 15 ps
+flat timing                         PASS, all eight runs; worst hold at SS 23.0 ps below
+                                    budget against 25 ps
+scan shift simulation               SCAN PASS, 36 chains of the top and 4 of the partition
+four-state reset simulation         RESET PASS
+clock gate check                    GATES PASS at both levels
+SLVT share                          partition 4.8%, top 3.1%, overall 4.6%
+==================================  ======================================================
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===========================================  ======
+Target (specification)                         Measured                                     Result
+=============================================  ===========================================  ======
+hold buffers in the partition, at most 2,857   1,289                                        met
+hold buffers at the top, at most 5,073         6,300                                        missed
+partition-port skew rule within 12 ps at SS,   12.8, 11.7 and 14.1 ps                       missed
+TT and FF on the release layout
+the same rule within 15 ps on a second top     12.2, 10.8 and 9.9 ps, on a layout of        met
+layout, PLACE_DENSITY 0.40 in place of 0.35    fcaf808 (flow only, not signed off)
+partition setup slack at SS, at least +20 ps   +25.6 ps in sign-off                         met
+block workload power, at most 194.6 mW         194.40 mW                                    met
+idle logic power at least 50% below            partition 2.878 mW (-72.4%), top 9.593 mW    met
+release 1.1                                    (-61.0%), block 32.614 mW (-69.8%)
+flops behind a clock gate, at least 85% at     92.34% (partition) and 85.22% (top)          met
+each level
+scan shift through every chain                 SCAN PASS at both levels                     met
+SIGNOFF PASS at both levels, every own         sign-off passes at both levels, the skew     missed
+script and both release bars                   script fails at SS
+=============================================  ===========================================  ======
+
+The partition's 1,289 hold buffers are under the specification's expectation
+of about 2,000, and the top's 6,300 over its expectation of about 5,150, which
+rested on the input and output ports' paths that no change of this release
+touches (plan review C10). Of the top's hold buffers, 4,444 delay data inputs
+and 599 scan inputs. The partition's setup slack at SS rose from +10.5 to
++25.6 ps.
+
+What was not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The candidate run made no comparison of the flow's hold slack with the
+  sign-off's on the release 1.3 layouts (plan review C2). The sign-off's
+  worst hold slacks at FF, +1.7 ps in the partition (into an SRAM data
+  input, an estimate) and +2.3 ps at the top, lie below the 3 ps margin,
+  while the router's own extraction gives no endpoint below 3.5 and 3.1 ps.
+* The second layout, with PLACE_DENSITY 0.40, was built by the flow and
+  measured by the skew script only, and was not signed off.
+* The SRAMs have no layout and typical-only views, so their timing, the power
+  and both IR drops are estimates, as in 1.0.
+
+Open items
+~~~~~~~~~~
+
+* The top port register rule. ``u_return_fifo.entry[14]``, the last flop of
+  scan chain 0, which drives ``scan_out[0]``, stands 31.7 ps before the mean
+  of the top's registers at SS by the skew script, 1.7 ps beyond the 30 ps
+  rule. The sign-off puts it 29.7 ps before its own mean.
+* The top's hold buffers, 6,300 against at most 5,073.
+* The partition-port skew rule, 12.8 ps at SS and 14.1 ps at FF against the
+  release's 12 ps, though within the 15 ps that the budgets carry. The mouths
+  of column 0 move 7.6 and 8.4 ps later against their partitions from SS to
+  FF.
+* The release bars, whose results the run record "Release 1.3 candidate"
+  gives.
+* The SRAM models, as in 1.0.
+
 Release 1.2
 -----------
 
