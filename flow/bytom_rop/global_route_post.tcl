@@ -13,6 +13,7 @@ global_route -start_incremental
 foreach bank [partitions] {
   balance_mouth_gates $bank
 }
+balance_top_port_gates
 foreach bank [off_partitions] {
   trim_partition_pin $bank
 }

@@ -371,6 +371,50 @@ proc balance_mouth_gates {bank} {
   set pins [port_register_clocks $bank]
   set slow_target [median [lmap pin $pins {get_property $pin arrival_max_rise}]]
   set fast_target [median [lmap pin $pins {get_property $pin arrival_min_rise}]]
+  balance_gates $pins $slow_target $fast_target 0.0 "[$bank getName]: port registers"
+}
+
+# TOP PORT REGISTERS
+# The registers on the top's own port paths must stay within 30 ps of the mean arrival of all of
+# the top's flops. Once the mouths were balanced, one return FIFO register stood 31.7 ps early at
+# SS, so each gate in front of a port register whose registers stand more than 15 ps from that
+# mean is balanced toward it in the same way.
+proc top_port_register_clocks {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk scan_en} && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    if {![get_property $cell is_sequential]} continue
+    dict set found [get_full_name $cell] [get_pins -of_objects $cell -filter "is_clock == 1"]
+  }
+  dict values $found
+}
+
+proc balance_top_port_gates {} {
+  set flops [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock == 1"]
+  set flops [lmap pin $flops {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set pin
+  }]
+  set slow_target [mean_late $flops]
+  set fast_sum 0.0
+  foreach pin $flops {
+    set fast_sum [expr {$fast_sum + [get_property $pin arrival_min_rise]}]
+  }
+  set fast_target [expr {$fast_sum / [llength $flops]}]
+  balance_gates [top_port_register_clocks] $slow_target $fast_target 15.0 "top port registers"
+}
+
+# Sizes each gate in front of the given registers, and its leaves, toward the targets, for the
+# gates whose registers stand more than skip ps from them.
+proc balance_gates {pins slow_target fast_target skip label} {
   set by_gate {}
   foreach pin $pins {
     set gate [gate_of_register $pin]
@@ -408,6 +452,7 @@ proc balance_mouth_gates {bank} {
       set count [llength $pins]
       expr {max(abs($slow / $count - $slow_target), abs($fast / $count - $fast_target))}
     }}}
+    if {[{*}$cost_of $gate_pins $slow_target $fast_target] <= $skip} continue
     lappend before [{*}$cost_of $gate_pins $slow_target $fast_target]
     set best [size_gate $gate $leaves $leaf_loads $leaf_inputs $gate_pins $gate_masters $leaf_masters \
       $slow_target $fast_target $cost_of]
@@ -454,6 +499,6 @@ proc balance_mouth_gates {bank} {
     }
     lappend after [{*}$cost_of $gate_pins $slow_target $fast_target]
   }
-  utl::info FLW 90 [format "%s: %d gates in front of its port registers, worst gate %.1f ps from their median before, %.1f ps after; %d gate stages so far" \
-    [$bank getName] [dict size $by_gate] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after] $::gate_stages]
+  utl::info FLW 90 [format "%s: %d gates in front of them, %d balanced, worst %.1f ps from the target before, %.1f ps after; %d gate stages so far" \
+    $label [dict size $by_gate] [llength $before] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after] $::gate_stages]
 }

@@ -128,6 +128,7 @@ foreach round {1 2} {
     balance_mouth_gates $bank
   }
 }
+balance_top_port_gates
 foreach bank [partitions] {
   trim_partition_pin $bank
 }
