@@ -1174,7 +1174,7 @@ The taps' trees are built twice:
    much latency asked of the free registers, which the tree builder builds
    as skew. A mouth's free registers are asked for the difference to that
    mouth's own gated registers instead, so that each mouth stands together.
-   A partition's clock pin is asked for the tap's figure less 25 ps (below).
+   A partition's clock pin is asked for the tap's figure less 35 ps (below).
 
 The tree builder balances a gate only by the tree behind it, which leaves the
 port registers of one mouth in clusters about one tree level apart. After
@@ -1184,9 +1184,17 @@ and one buffer size for all of its leaves. The flow takes the pair that
 brings the mean arrival of the gate's port registers nearest the median
 arrival of all of that partition's port registers, on the worse of SS (late
 arrivals) and FF (early arrivals), with the leaves' edges within 30 ps at
-SS. It does this twice over the eight partitions, before it chooses the
-pins' delay buffers. The gates and leaves are not sized again after this
-step, and later steps move only the tap branches and the partition pins.
+SS, and with the gate's own edge at its leaves within 30 ps, since an ICGx1
+before a BUFx24 drifted 15 ps once routed. A gate that its sizes leave more
+than 4 ps early gets a stage of LVT buffers (BUFx4 to BUFx12) ahead of its
+clock pin, one more tree level, where that comes 2 ps nearer. It does this
+twice over the eight partitions, before it chooses the pins' delay buffers,
+and once more on the global routes ahead of detailed routing, where a stage
+that stands is sized again. The ECO sizes nothing below a tap. From commit
+39e8d2c on, the gates in front of the top's own port registers are balanced
+in the same way toward the mean arrival of all of the top's flops, wherever
+their registers stand more than 15 ps from it, because the skew script holds
+those registers within 30 ps of that mean.
 
 After the tree, and ahead of its timing repair, each scan chain segment is
 ordered by tap, then by leaf clock with the latest leaf first, then by
@@ -1199,10 +1207,13 @@ Partition clock pins
 The tree builder balances a partition's clock pin by the late insertion
 delay of the partition's timing view. With the partition's clock gates that
 delay lies about 10 ps under its mean register arrival (it lay 12 ps over it
-in release 1.1). Each pin is asked to arrive 25 ps before that, so that each
+in release 1.1). Each pin is asked to arrive 35 ps before that, so that each
 partition stands early after the tree and a delay buffer at its pin can
 bring it to its port registers. With the 15 ps of release 1.2 some
-partitions stood late after the tree, which no buffer at the pin can mend.
+partitions stood late after the tree, and with 25 ps two of the eight still
+stood 6 to 7 ps late on the routed layout, which no buffer at the pin can
+mend. Moving a late pin one tree level up instead loaded that level with the
+partition's pin and slowed the registers below it by up to 96 ps.
 
 A partition's mean arrival at the top is its pin's arrival plus the mean
 insertion delay of its flops in the partition's timing view of the same
