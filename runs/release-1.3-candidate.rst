@@ -209,6 +209,9 @@ take out at both corners.
 Open
 ----
 
+The two missed targets stand in ``signoff/pending`` as rows of the project's own (keys
+``release-1.3:``), which the sign-off command does not judge.
+
 - The skew script's port register rule misses by 1.7 ps at SS on ``u_return_fifo.entry[14]``. A
   balance of the gates in front of the top's port registers toward the top's mean (commit
   39e8d2c, after this candidate) was under trial when this record was written.
