@@ -212,9 +212,16 @@ Open
 The two missed targets stand in ``signoff/pending`` as rows of the project's own (keys
 ``release-1.3:``), which the sign-off command does not judge.
 
-- The skew script's port register rule misses by 1.7 ps at SS on ``u_return_fifo.entry[14]``. A
-  balance of the gates in front of the top's port registers toward the top's mean (commit
-  39e8d2c, after this candidate) was under trial when this record was written.
+- The skew script's port register rule misses by 1.7 ps at SS on ``u_return_fifo.entry[14]``.
+  Commit 39e8d2c, after this candidate, balances the gates in front of the top's own port
+  registers toward the mean of the top's flops. A development build of it (not a release run)
+  passes the skew script at every corner, the port register rule at 29.6 ps of 30 at SS and the
+  partition-port rule at 12.3 / 12.2 / 14.3 ps, with 6,433 hold buffers; the sign-off command's
+  slack, electrical and clock checks pass on it (setup +8.9 ps at SS, hold +1.8 ps at FF). Its
+  second layout (``PLACE_DENSITY`` 0.40) passes the skew script (12.2 / 12.0 / 11.2 ps, port
+  registers within 14.1 ps) with 4,729 hold buffers, but the flow's final report reads setup
+  -10.7 ps at SS and hold -4.5 ps at FF there. It was not put through the sign-off command, and
+  the window of the top's output ports between setup and hold is the first thing to read on it.
 - The top's hold buffer count and the 12 ps target, as above.
 - The top's clock latency rose by 89 ps, mostly in the trunk; the cause was not traced.
 - Hold slack at FF is +1.7 ps (partition) and +2.3 ps (top) in sign-off, the 3 ps margin less the

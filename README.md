@@ -72,8 +72,10 @@ Open:
 
 - Release 1.3 (candidate fcaf808) misses the skew script's port register rule at SS by 1.7 ps
   (`u_return_fifo.entry[14]`, 31.7 ps from the mean of the top's flops against 30), so it is not
-  signed off. A balance of the gates in front of the top's port registers (commit 39e8d2c, after
-  the candidate) was on trial; see the run record.
+  signed off. Commit 39e8d2c, after the candidate, balances the gates in front of the top's own
+  port registers; a development build of it passes the skew script at every corner (29.6 ps of
+  30) and the sign-off command's slack checks, but has had no release run, and its second layout
+  reads setup -10.7 ps and hold -4.5 ps in the flow's final report (run record).
 - The top keeps 6,300 hold buffers against 5,073 on the candidate's layout (4,726 on the second
   layout of the same commit; release 1.2 had 15,677). Most lie on chains ending at D pins and
   ports, among them the top's input and output ports, whose budgets count from the early arrival
