@@ -200,7 +200,7 @@ empty build folder, beside the lock, which also ran the idle bench and the
 register-group tables, then ``make flat-excerpt`` and ``make pin-plan`` on
 that build. The hand-off views and the release bars
 (``signoff run --release`` on each level) were run on the same build
-afterwards, and the run record "Release 1.3 candidate" gives their results.
+afterwards. Both bars passed: ``rop_bank`` 29 checks, ``bytom_rop`` 30.
 
 ==================================  ======================================================
 Check                               Result
@@ -248,8 +248,8 @@ release 1.1                                    (-61.0%), block 32.614 mW (-69.8%
 flops behind a clock gate, at least 85% at     92.34% (partition) and 85.22% (top)          met
 each level
 scan shift through every chain                 SCAN PASS at both levels                     met
-SIGNOFF PASS at both levels, every own         sign-off passes at both levels, the skew     missed
-script and both release bars                   script fails at SS
+SIGNOFF PASS at both levels, every own         sign-off and both bars pass at both levels,  missed
+script and both release bars                   the skew script fails at SS
 =============================================  ===========================================  ======
 
 The partition's 1,289 hold buffers are under the specification's expectation
@@ -284,8 +284,6 @@ Open items
   release's 12 ps, though within the 15 ps that the budgets carry. The mouths
   of column 0 move 7.6 and 8.4 ps later against their partitions from SS to
   FF.
-* The release bars, whose results the run record "Release 1.3 candidate"
-  gives.
 * The SRAM models, as in 1.0.
 
 Release 1.2

@@ -64,7 +64,7 @@ commit, since every step runs on four threads.
   fast     PASS
 
 The release bars (``signoff run --release``) were run on the same build after the record run;
-their verdicts are given under "Release bars" below.
+see "Release bars" below.
 
 Before and after
 ----------------
@@ -147,7 +147,13 @@ lost 6.8 ps on average against release 1.2, mostly in data delay.
 Release bars
 ------------
 
-See the section of this name at the end of the record.
+``signoff run --release`` on each level of the same build, after the record run::
+
+  SIGNOFF PASS rop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bytom_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's bar run was started without ``--out``, so it emptied and rewrote the record
+run's own output folder of ``rop_bank``; its figures are the same, since both judge one build.
 
 Targets
 -------

@@ -21,8 +21,9 @@ tree and on the global routes, partition pin trims on the worse of SS and FF, an
 to 3 ps with the ECO padding only endpoints that miss. One `make signoff SIGNOFF_ARGS=--record` on
 a fresh clone of fcaf808 gave **SIGNOFF PASS** at both levels (`rop_bank` 28 checks, `bytom_rop`
 29), and scan shift, reset, flat timing, Vt mix, clock gates, idle power and the gated share
-passed, but the skew script failed at SS: the top port register `u_return_fifo.entry[14]` stands
-31.7 ps from the mean of the top's flops against the 30 ps rule. Figures of that run:
+passed, and so did both release bars on that build (`rop_bank` 29 checks, `bytom_rop` 30), but
+the skew script failed at SS: the top port register `u_return_fifo.entry[14]` stands 31.7 ps
+from the mean of the top's flops against the 30 ps rule. Figures of that run:
 
 | figure | release 1.2 | 1.3 candidate, fcaf808 | target of 1.3 |
 |---|---|---|---|
