@@ -1,6 +1,6 @@
 # One scan chain of two flops joined through a single inverter, which would flip the chain's
-# polarity if the order step bypassed it. The step must stop with FLW-0982. Run from the project's
-# root: laypnr -no_init -exit tests/cases/scan_order/odd_inverter.tcl
+# polarity if the order step bypassed it. The step must stop with FLW-0982. Run it from the
+# project's root in the place-and-route program named in tools/README.rst.
 set platform /opt/orfs/flow/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
