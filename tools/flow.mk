@@ -32,7 +32,7 @@ FORCE:
 
 # Rules for design $(1), with targets named after $(2). The including file sets $(1)_RTL (package
 # first), $(1)_SDC (the flow's constraints, read in order as one file), the hooks that each stage reads ($(1)_FLOORPLAN_TCL, $(1)_PLACE_TCL,
-# $(1)_CTS_TCL, $(1)_GRT_TCL, $(1)_DRT_TCL), the ECO script first in $(1)_ECO_TCL, and for
+# $(1)_CTS_TCL, $(1)_GRT_TCL, $(1)_DRT_TCL), the post-route repair script first in $(1)_REPAIR_TCL, and for
 # each name in $(1)_MODES the SDC files of that sign-off mode as $(1)_MODE_SDC_name.
 define flow_design
 $(1)_BUILD = build/$(1)
@@ -49,7 +49,7 @@ $(1)_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) RESULTS=$$($(1)_RESULTS)
   SLOW_LIBS="$$(call corner_libs,SS)" TYPICAL_LIBS="$$(call corner_libs,TT)" FAST_LIBS="$$(call corner_libs,FF)" \
   $(PNR) -no_init -threads $(THREADS) -exit
 
-.PHONY: synth-$(2) floorplan-$(2) global-place-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2) \
+.PHONY: synth-$(2) floorplan-$(2) global-place-$(2) place-$(2) cts-$(2) route-$(2) repair-$(2) final-$(2) \
   equiv-$(2) $(2)-views $(2)-placed-views $(2)-skew
 
 # SYNTHESIS
@@ -197,19 +197,19 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_BUILD)/route_gate.passed $$($(1)_BUIL
 
 route-$(2): $$($(1)_RESULTS)/5_3_fillcell.odb
 
-# ECO
-# The ECO script works on the routed database and writes the route stage's result, which the
+# REPAIR AFTER ROUTING
+# The post-route repair works on the routed database and writes the route stage's result, which the
 # finishing steps read.
-$$($(1)_BUILD)/stamps/eco.md5: FORCE
-	$$(call stamp,$$($(1)_SDC) $$($(1)_ECO_TCL),$$(call config_sections,$$($(1)_CONFIG),ECO))
+$$($(1)_BUILD)/stamps/repair.md5: FORCE
+	$$(call stamp,$$($(1)_SDC) $$($(1)_REPAIR_TCL),$$(call config_sections,$$($(1)_CONFIG),REPAIR))
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_BUILD)/stamps/eco.md5
-	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath $$(firstword $$($(1)_ECO_TCL))) RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-	  || { tail -20 $$($(1)_LOGS)/5_4_eco.log; exit 1; }
-	@grep 'FLW-0940' $$($(1)_LOGS)/5_4_eco.log
-	@paste $$($(1)_REPORTS)/5_4_eco_before.txt $$($(1)_REPORTS)/5_4_eco_after.txt | awk '{ print $$$$1, $$$$2, "->", $$$$4 }'
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_BUILD)/stamps/repair.md5
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath $$(firstword $$($(1)_REPAIR_TCL))) RUN_LOG_NAME_STEM=5_4_repair > /dev/null \
+	  || { tail -20 $$($(1)_LOGS)/5_4_repair.log; exit 1; }
+	@grep 'FLW-0940' $$($(1)_LOGS)/5_4_repair.log
+	@paste $$($(1)_REPORTS)/5_4_repair_before.txt $$($(1)_REPORTS)/5_4_repair_after.txt | awk '{ print $$$$1, $$$$2, "->", $$$$4 }'
 
-eco-$(2): $$($(1)_RESULTS)/5_route.odb
+repair-$(2): $$($(1)_RESULTS)/5_route.odb
 
 # FINISH
 # The flow's own final report reads the extracted parasitics once for both corners, so the

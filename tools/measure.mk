@@ -31,7 +31,7 @@ MEASURE_OLD_SDC = $(foreach sdc,$(rop_bank_MODE_SDC_func),$(MEASURE_OLD_CHECKOUT
 # A session that leaves no table, or an empty one, fails with the end of its log.
 measure_session = $(2) > $(1).log 2>&1 && test -s $(1) || { tail -20 $(1).log; exit 1; }
 
-.PHONY: measure measure-clock measure-setup measure-hold measure-eco measure-stages
+.PHONY: measure measure-clock measure-setup measure-hold measure-repair measure-stages
 
 # CLOCK LATENCY BY SEGMENT
 measure-clock:
@@ -98,20 +98,20 @@ measure-stages:
 	  --stages "$(MEASURE_STAGES)" --signoff $(MEASURE_SIGNOFF)/bytom_rop/timing/func/FF/sta.tsv > $(MEASURE_OUT)/classes_top.txt
 	@cat $(MEASURE_OUT)/classes_bank.txt $(MEASURE_OUT)/classes_top.txt
 
-# THE TOP ECO'S HOLD REPAIR
-# The endpoints below the hold buffers that the ECO added, timed before and after it at three
-# corners in one session, as the ECO loads its corners.
-measure-eco: measure-stages
+# HOLD REPAIR AFTER ROUTING AT THE TOP
+# The endpoints below the hold buffers that the post-route repair added, timed before and after it at three
+# corners in one session, as the repair loads its corners.
+measure-repair: measure-stages
 	python3 scripts/hold_classes.py --level bytom_rop --netlist $(MEASURE_TOP)/6_final.v --dir $(MEASURE_OUT) --prefix top \
-	  --stages "$(MEASURE_STAGES)" --signoff $(MEASURE_SIGNOFF)/bytom_rop/timing/func/FF/sta.tsv --eco-endpoints $(MEASURE_OUT)/eco_endpoints.txt > /dev/null
-	@echo "laypnr: ECO endpoints before and after"
-	@$(call measure_session,$(MEASURE_OUT)/eco_before.tsv,CORNER="slow typical fast" ODB=5_3_fillcell.odb \
-	  SPEF=$(MEASURE_TOP)/5_4_eco_before.spef SDC="$(MEASURE_TOP_SDC)" ENDPOINTS=$(MEASURE_OUT)/eco_endpoints.txt SIDES="min max" \
-	  REPORT=$(MEASURE_OUT)/eco_before.tsv $(MEASURE_TOP_SESSION) scripts/endpoint_slack.tcl)
-	@$(call measure_session,$(MEASURE_OUT)/eco_after.tsv,CORNER="slow typical fast" ODB=5_route.odb \
-	  SPEF=$(MEASURE_TOP)/5_4_eco_after.spef SDC="$(MEASURE_TOP_SDC)" ENDPOINTS=$(MEASURE_OUT)/eco_endpoints.txt SIDES="min max" \
-	  REPORT=$(MEASURE_OUT)/eco_after.tsv $(MEASURE_TOP_SESSION) scripts/endpoint_slack.tcl)
-	python3 scripts/measure_tables.py eco --dir $(MEASURE_OUT) > $(MEASURE_OUT)/eco.txt
-	@cat $(MEASURE_OUT)/eco.txt
+	  --stages "$(MEASURE_STAGES)" --signoff $(MEASURE_SIGNOFF)/bytom_rop/timing/func/FF/sta.tsv --repair-endpoints $(MEASURE_OUT)/repair_endpoints.txt > /dev/null
+	@echo "laypnr: repaired endpoints before and after"
+	@$(call measure_session,$(MEASURE_OUT)/repair_before.tsv,CORNER="slow typical fast" ODB=5_3_fillcell.odb \
+	  SPEF=$(MEASURE_TOP)/5_4_repair_before.spef SDC="$(MEASURE_TOP_SDC)" ENDPOINTS=$(MEASURE_OUT)/repair_endpoints.txt SIDES="min max" \
+	  REPORT=$(MEASURE_OUT)/repair_before.tsv $(MEASURE_TOP_SESSION) scripts/endpoint_slack.tcl)
+	@$(call measure_session,$(MEASURE_OUT)/repair_after.tsv,CORNER="slow typical fast" ODB=5_route.odb \
+	  SPEF=$(MEASURE_TOP)/5_4_repair_after.spef SDC="$(MEASURE_TOP_SDC)" ENDPOINTS=$(MEASURE_OUT)/repair_endpoints.txt SIDES="min max" \
+	  REPORT=$(MEASURE_OUT)/repair_after.tsv $(MEASURE_TOP_SESSION) scripts/endpoint_slack.tcl)
+	python3 scripts/measure_tables.py repair --dir $(MEASURE_OUT) > $(MEASURE_OUT)/repair.txt
+	@cat $(MEASURE_OUT)/repair.txt
 
-measure: measure-clock measure-setup measure-hold measure-eco
+measure: measure-clock measure-setup measure-hold measure-repair

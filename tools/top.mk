@@ -110,7 +110,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_RESULTS)/3_place.odb flow/bytom_rop/global_route.
 
 groute-top: $(TOP_BUILD)/groute.odb
 
-.PHONY: cts-top route-top eco-top final-top top-skew
+.PHONY: cts-top route-top repair-top final-top top-skew
 
 # CLOCK TREE
 $(TOP_BUILD)/stamps/cts.md5: FORCE
@@ -169,19 +169,19 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_BUILD)/route_gate.passed $(TOP_BUILD)/sta
 
 route-top: $(TOP_RESULTS)/5_3_fillcell.odb
 
-# ECO
-# The ECO script works on the routed database and writes the route stage's result, which the
+# REPAIR AFTER ROUTING
+# The post-route repair works on the routed database and writes the route stage's result, which the
 # finishing steps read.
-$(TOP_BUILD)/stamps/eco.md5: FORCE
-	$(call stamp,$(bytom_rop_SDC) $(bytom_rop_ECO_TCL),$(call config_sections,$(TOP_CONFIG),ECO))
+$(TOP_BUILD)/stamps/repair.md5: FORCE
+	$(call stamp,$(bytom_rop_SDC) $(bytom_rop_REPAIR_TCL),$(call config_sections,$(TOP_CONFIG),REPAIR))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_BUILD)/stamps/eco.md5
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(firstword $(bytom_rop_ECO_TCL))) RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-	  || { tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1; }
-	@grep 'FLW-0950' $(TOP_LOGS)/5_4_eco.log
-	@paste $(TOP_REPORTS)/5_4_eco_before.txt $(TOP_REPORTS)/5_4_eco_after.txt | awk '{ print $$1, $$2, "->", $$4 }'
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_BUILD)/stamps/repair.md5
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(firstword $(bytom_rop_REPAIR_TCL))) RUN_LOG_NAME_STEM=5_4_repair > /dev/null \
+	  || { tail -20 $(TOP_LOGS)/5_4_repair.log; exit 1; }
+	@grep 'FLW-0950' $(TOP_LOGS)/5_4_repair.log
+	@paste $(TOP_REPORTS)/5_4_repair_before.txt $(TOP_REPORTS)/5_4_repair_after.txt | awk '{ print $$1, $$2, "->", $$4 }'
 
-eco-top: $(TOP_RESULTS)/5_route.odb
+repair-top: $(TOP_RESULTS)/5_route.odb
 
 # FINISH
 # The final report of the flow reads the extraction once for both corners, so the summary of
