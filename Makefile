@@ -38,7 +38,7 @@ rop_bank_GRT_TCL = flow/rop_bank/global_route_pre.tcl \
                    flow/rop_bank/global_route_post.tcl \
                    flow/common/summary.tcl
 rop_bank_DRT_TCL =
-rop_bank_ECO_TCL = flow/rop_bank/eco.tcl \
+rop_bank_REPAIR_TCL = flow/rop_bank/post_route_repair.tcl \
                    flow/common/hold_repair.tcl \
                    flow/common/summary.tcl
 rop_bank_MODES = func shift
@@ -55,26 +55,26 @@ early-bank: build/rop_bank/placed.def
 
 build/rop_bank/placed.def: build/rop_bank/results/asap7/rop_bank/base/3_place.odb
 
-# ECO HOLD CHECKS
-# The partition's ECO on its routed layout, with each constraint case of tests/cases/hold_repair
+# REPAIR HOLD CHECKS
+# The partition's post-route repair on its routed layout, with each constraint case of tests/cases/hold_repair
 # read after the flow's, must stop with the message that the case names: FLW-0972 for an endpoint
 # that more than three delay cells would need, FLW-0974 for scan_en held. Each runs in a layout
-# variant of its own, so that the build's own ECO result stays.
+# variant of its own, so that the build's own repaired layout stays.
 HOLD_CASES = rop_bank_min_delay:0972 rop_bank_scan_held:0974
 
-.PHONY: eco-hold-cases-bank
-eco-hold-cases-bank: build/rop_bank/results/asap7/rop_bank/base/5_3_fillcell.odb
+.PHONY: repair-hold-cases-bank
+repair-hold-cases-bank: build/rop_bank/results/asap7/rop_bank/base/5_3_fillcell.odb
 	@for entry in $(HOLD_CASES); do \
 	  case=$${entry%%:*}; message=FLW-$${entry##*:}; \
 	  variant=build/rop_bank/results/asap7/rop_bank/$$case; \
 	  rm -rf $$variant && mkdir -p $$variant; \
 	  cp build/rop_bank/results/asap7/rop_bank/base/5_3_fillcell.odb build/rop_bank/results/asap7/rop_bank/base/5_1_grt.sdc $$variant/; \
 	  if $(rop_bank_FLOW) FLOW_VARIANT=$$case FLOW_SDC="$(abspath $(rop_bank_SDC) tests/cases/hold_repair/$$case.sdc)" \
-	    run RUN_SCRIPT=$(abspath flow/rop_bank/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1; then \
-	    echo "$$case: the ECO passed"; exit 1; \
+	    run RUN_SCRIPT=$(abspath flow/rop_bank/post_route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair > /dev/null 2>&1; then \
+	    echo "$$case: the repair passed"; exit 1; \
 	  fi; \
-	  grep "$$message" build/rop_bank/logs/asap7/rop_bank/$$case/5_4_eco.log \
-	    || { echo "$$case: the ECO failed without $$message"; exit 1; }; \
+	  grep "$$message" build/rop_bank/logs/asap7/rop_bank/$$case/5_4_repair.log \
+	    || { echo "$$case: the repair failed without $$message"; exit 1; }; \
 	done
 
 # SIGNOFF_ARGS = --record renews the figures in runs/signoff.csv, after a change that moves them.

@@ -118,8 +118,8 @@ def scan_hops(netlist, pattern):
 def main():
     parser = argparse.ArgumentParser(description="Count a routed netlist's hold buffers by what they delay.")
     parser.add_argument("netlist")
-    parser.add_argument("--pattern", default=r"(eco_)?hold\d+",
-                        help="instance names of the hold buffers: the repair's and the ECO's")
+    parser.add_argument("--pattern", default=r"(eco_|repair_)?hold\d+",
+                        help="instance names of the hold buffers: the repair's after the tree and after routing")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:

@@ -11,7 +11,7 @@ STAGE_NAMES = {
     "4_cts": "after the tree",
     "5_1_grt": "global route",
     "5_3_fillcell": "detailed route",
-    "5_route": "ECO",
+    "5_route": "post-route repair",
 }
 CLASSES = ["same leaf", "leaves of one gate", "leaves of one tap", "two taps", "partition port", "top port",
            "not found"]
@@ -106,9 +106,9 @@ def main():
     parser.add_argument("--prefix", required=True, help="bank or top")
     parser.add_argument("--stages", required=True)
     parser.add_argument("--signoff", required=True, help="the sign-off's timing table at FF, for startpoints")
-    parser.add_argument("--pattern", default=r"(eco_)?hold\d+",
-                        help="instance names of the hold buffers: the repair's and the ECO's")
-    parser.add_argument("--eco-endpoints", help="file to write the endpoints below the ECO's buffers to")
+    parser.add_argument("--pattern", default=r"(eco_|repair_)?hold\d+",
+                        help="instance names of the hold buffers: the repair's after the tree and after routing")
+    parser.add_argument("--repair-endpoints", help="file to write the endpoints below the post-route repair's buffers to")
     arguments = parser.parse_args()
 
     folder = Path(arguments.dir)
@@ -133,7 +133,7 @@ def main():
     # CLASS OF EACH CHAIN
     table = collections.Counter()
     buffer_table = collections.Counter()
-    eco = collections.defaultdict(list)
+    repair_cells = collections.defaultdict(list)
     for name in netlist.cells:
         if not is_hold_buffer(plain(name), pattern):
             continue
@@ -165,8 +165,8 @@ def main():
             stage = STAGE_NAMES.get(stage_of.get(plain(member), ""), "final only")
             table[(stage, kind, group)] += 1
             buffer_table[(kind, group)] += 1
-            if stage == "ECO" and endpoint:
-                eco[endpoint].append(netlist.cells[member])
+            if stage == "post-route repair" and endpoint:
+                repair_cells[endpoint].append(netlist.cells[member])
 
     total = sum(table.values())
     print(f"{arguments.level}: {total} hold buffers in {arguments.netlist}")
@@ -184,12 +184,12 @@ def main():
     print(f"{'all':22s}{'':>12s}" + "".join(f"{sum(v for k, v in table.items() if k[0] == stage):16d}" for stage in stages)
           + f"{total:8d}")
 
-    if arguments.eco_endpoints:
-        with open(arguments.eco_endpoints, "w") as handle:
-            for endpoint in sorted(eco):
+    if arguments.repair_endpoints:
+        with open(arguments.repair_endpoints, "w") as handle:
+            for endpoint in sorted(repair_cells):
                 handle.write(endpoint.replace("[", "\\[").replace("]", "\\]") + "\n")
-        with open(Path(arguments.eco_endpoints).with_suffix(".cells.tsv"), "w") as handle:
-            for endpoint, cells in sorted(eco.items(), key=lambda item: -len(item[1])):
+        with open(Path(arguments.repair_endpoints).with_suffix(".cells.tsv"), "w") as handle:
+            for endpoint, cells in sorted(repair_cells.items(), key=lambda item: -len(item[1])):
                 handle.write(f"{endpoint}\t{len(cells)}\t" +
                              ", ".join(f"{count} {cell}" for cell, count in collections.Counter(cells).most_common()) + "\n")
     if total == 0:

@@ -210,17 +210,17 @@ def margin(arguments):
         print(f"  worst hold slack: flow {min(flow.values()):.2f} ps, sign-off {min(signoff.values()):.2f} ps")
 
 
-# THE ECO'S HOLD REPAIR
-def eco(arguments):
+# HOLD REPAIR AFTER ROUTING
+def repair(arguments):
     folder = Path(arguments.dir)
     cells = {}
-    with open(folder / "eco_endpoints.cells.tsv") as handle:
+    with open(folder / "repair_endpoints.cells.tsv") as handle:
         for line in handle:
             endpoint, count, text = line.rstrip("\n").split("\t")
             cells[endpoint] = (int(count), text)
     tables = {}
     for when in ("before", "after"):
-        for row in read_table(folder / f"eco_{when}.tsv"):
+        for row in read_table(folder / f"repair_{when}.tsv"):
             if row.get("slack_ps"):
                 tables[(when, row["side"], row["corner"], plain(row["endpoint"]))] = float(row["slack_ps"])
     corners = ["slow", "typical", "fast"]
@@ -239,13 +239,13 @@ def eco(arguments):
               f"{'-' if setup_after is None else f'{setup_after:.1f}':>8s}  {text}")
     total = sum(count for count, _text in cells.values())
 
-    # By the taps at the two ends, with the slack at FF before the ECO and what it added there.
+    # By the taps at the two ends, with the slack at FF before the repair and what the repair added there.
     taps = {}
     for row in read_table(folder / "top_clock_fast.tsv"):
         found = [stage.split(":")[0] for stage in row["stages"].split()
                  if re.match(r"(clk_tap_\d+|clk_texture_gates_buffer):", stage)]
         taps[plain(row["sink"])] = found[-1] if found else "none"
-    starts = {plain(row["endpoint"]): plain(row["startpoint"]) for row in read_table(folder / "eco_before.tsv")
+    starts = {plain(row["endpoint"]): plain(row["startpoint"]) for row in read_table(folder / "repair_before.tsv")
               if row.get("startpoint") and row["side"] == "min" and row["corner"] == "fast"}
     groups = collections.defaultdict(list)
     for endpoint, (count, _text) in cells.items():
@@ -263,19 +263,19 @@ def eco(arguments):
         print(f"{key[0]:26s}{key[1]:26s}{len(entries):10d}{sum(entry[0] for entry in entries):9d}"
               f"{statistics.median(befores) if befores else float('nan'):11.1f}{statistics.median(afters) if afters else float('nan'):10.1f}")
     print()
-    print(f"{len(cells)} endpoints below {total} ECO hold buffers; {missing_before} missed hold (below 0 ps) before the ECO "
+    print(f"{len(cells)} endpoints below {total} post-route repair hold buffers; {missing_before} missed hold (below 0 ps) before the repair "
           f"at some corner, {under_margin} stood below the flow's 10 ps margin")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Tables of the measurement sessions.")
-    parser.add_argument("table", choices=["clock", "setup", "margin", "eco"])
+    parser.add_argument("table", choices=["clock", "setup", "margin", "repair"])
     parser.add_argument("--dir", required=True)
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=sta.tsv of the sign-off at FF")
     parser.add_argument("--worst", type=int, default=100)
     parser.add_argument("--input-delay", type=float, default=600.0, help="the budgets' input delay at SS, ps")
     arguments = parser.parse_args()
-    {"clock": clock, "setup": setup, "margin": margin, "eco": eco}[arguments.table](arguments)
+    {"clock": clock, "setup": setup, "margin": margin, "repair": repair}[arguments.table](arguments)
 
 
 if __name__ == "__main__":

@@ -80,16 +80,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
 
-# ECO
-# Setup is repaired below ECO_SETUP_MARGIN on the extracted layout. An endpoint whose hold falls
-# below ECO_HOLD_MARGIN at some corner gets delay cells up to ECO_HOLD_TARGET, both the flow's
-# measured optimism against sign-off (3 ps, as HOLD_SLACK_MARGIN above). ECO_HOLD_KNOWN_FAULTS
+# REPAIR AFTER ROUTING
+# Setup is repaired below REPAIR_SETUP_MARGIN on the extracted layout. An endpoint whose hold falls
+# below REPAIR_HOLD_MARGIN at some corner gets delay cells up to REPAIR_HOLD_TARGET, both the flow's
+# measured optimism against sign-off (3 ps, as HOLD_SLACK_MARGIN above). REPAIR_HOLD_KNOWN_FAULTS
 # names endpoints that need more than three cells and are left as they stand until their clock
 # or constraint is mended.
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 3
-export ECO_HOLD_TARGET = 3
-export ECO_HOLD_KNOWN_FAULTS =
+export REPAIR_SETUP_MARGIN = 10
+export REPAIR_HOLD_MARGIN = 3
+export REPAIR_HOLD_TARGET = 3
+export REPAIR_HOLD_KNOWN_FAULTS =
 
 # FINISH
 # The partition comes as its own GDS. The SRAMs inside it have no layout.

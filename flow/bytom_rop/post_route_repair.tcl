@@ -18,13 +18,13 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
-read_extraction $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_timing_summary $::env(REPORTS_DIR)/5_4_eco_before.txt
+read_extraction $::env(RESULTS_DIR)/5_4_repair_before.spef
+write_timing_summary $::env(REPORTS_DIR)/5_4_repair_before.txt
 
 # REPAIR
-# A check is repaired only where it comes within its ECO margin at some corner on the extracted
+# A check is repaired only where it comes within its repair margin at some corner on the extracted
 # layout, so that a clean layout keeps every wire. The sign-off extraction read the slowest
-# input paths 2.5 ps later than this one, so the setup margin is ECO_SETUP_MARGIN. A round
+# input paths 2.5 ps later than this one, so the setup margin is REPAIR_SETUP_MARGIN. A round
 # repairs on the extracted wires with the fillers out, legalizes, and routes again only the nets
 # that changed.
 source $::env(PROJECT_ROOT)/flow/common/hold_repair.tcl
@@ -62,7 +62,7 @@ foreach root [lrange $::tap_roots 0 3] {
 set rebalance {}
 foreach root $::tap_roots {
   set error [expr {[late_mean [dict get $branch_pins $root]] - $tap_target}]
-  utl::info FLW 951 [format "ECO: %s mean late arrival %.1f ps against %.1f ps" $root \
+  utl::info FLW 951 [format "post-route repair: %s mean late arrival %.1f ps against %.1f ps" $root \
     [expr {$error + $tap_target}] $tap_target]
   if {abs($error) > 3.0} {
     lappend rebalance $root
@@ -76,7 +76,7 @@ foreach root $::tap_roots {
 # difference between the two corners forces.
 source [file join [file dirname [info script]] partition_pins.tcl]
 foreach bank [partitions] {
-  utl::info FLW 954 "ECO: [partition_line $bank]"
+  utl::info FLW 954 "post-route repair: [partition_line $bank]"
 }
 
 # Sizes a branch's driver and delay stages for the target, with one more delay stage, up to three,
@@ -100,14 +100,14 @@ proc rebalance_branch {root pins target} {
       }
     }
   }
-  utl::info FLW 952 [format "ECO: %s now %.1f ps against %.1f ps, %s from %s" $root [late_mean $pins] $target \
+  utl::info FLW 952 [format "post-route repair: %s now %.1f ps against %.1f ps, %s from %s" $root [late_mean $pins] $target \
     [join [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}] " > "] [join $before " > "]]
 }
 
-set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
-set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
-utl::info FLW 950 "ECO: setup misses $setup_misses, hold misses $hold_misses on the extracted layout"
-set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+set setup_misses [misses max $::env(REPAIR_SETUP_MARGIN)]
+set hold_misses [misses min $::env(REPAIR_HOLD_MARGIN)]
+utl::info FLW 950 "post-route repair: setup misses $setup_misses, hold misses $hold_misses on the extracted layout"
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 
 set off_banks [off_partitions]
 if {$setup_misses || $hold_misses || [llength $rebalance] || [llength $off_banks]} {
@@ -121,7 +121,7 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [llength $off_banks
   }
   detailed_placement
   global_connect
-  set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
+  set setup_misses [misses max $::env(REPAIR_SETUP_MARGIN)]
   if {$setup_misses} {
     repair_timing_helper -setup
   }
@@ -130,11 +130,11 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [llength $off_banks
   repair_hold_misses
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_extraction $::env(RESULTS_DIR)/5_4_repair_after.spef
 }
 
 # PARTITION PINS ON THE ROUTED WIRES
@@ -165,46 +165,46 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   global_route -end_incremental
   if {$changed} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_trim$round.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc_trim$round.rpt -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
   if {!$changed} break
-  read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_extraction $::env(RESULTS_DIR)/5_4_repair_after.spef
 }
 
 # HOLD AFTER THE TRIMS
 # The branch and pin trims move clocks after the first hold repair. On release 1.2's layout they
 # left three texture scan inputs up to 2.8 ps short, so the endpoints that miss on the last
 # extraction are repaired once more, alone.
-if {[misses min $::env(ECO_HOLD_MARGIN)]} {
+if {[misses min $::env(REPAIR_HOLD_MARGIN)]} {
   remove_fillers
   global_route -start_incremental
   repair_hold_misses
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_hold.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc_hold.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  read_extraction $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_extraction $::env(RESULTS_DIR)/5_4_repair_after.spef
 }
 
-set report [open $::env(REPORTS_DIR)/5_4_eco_partition_pins.txt w]
+set report [open $::env(REPORTS_DIR)/5_4_repair_partition_pins.txt w]
 foreach bank [partitions] {
   set line [partition_line $bank]
-  utl::info FLW 959 "ECO: $line"
+  utl::info FLW 959 "post-route repair: $line"
   puts $report $line
 }
 close $report
-write_timing_summary $::env(REPORTS_DIR)/5_4_eco_after.txt
+write_timing_summary $::env(REPORTS_DIR)/5_4_repair_after.txt
 
 # The branches as they stand on the extracted layout, with their edges at SS.
-set report [open $::env(REPORTS_DIR)/5_4_eco_tap_branches.txt w]
+set report [open $::env(REPORTS_DIR)/5_4_repair_tap_branches.txt w]
 foreach root $::tap_roots {
   set line [branch_line $root [dict get $branch_pins $root] late_mean $tap_target]
-  utl::info FLW 953 "ECO: $line"
+  utl::info FLW 953 "post-route repair: $line"
   puts $report $line
 }
 close $report

@@ -40,7 +40,7 @@ bytom_rop_GRT_TCL = flow/bytom_rop/global_route_pre.tcl \
                     flow/bytom_rop/partition_pins.tcl \
                     flow/common/summary.tcl
 bytom_rop_DRT_TCL =
-bytom_rop_ECO_TCL = flow/bytom_rop/eco.tcl \
+bytom_rop_REPAIR_TCL = flow/bytom_rop/post_route_repair.tcl \
                     flow/bytom_rop/clock_taps.tcl \
                     flow/bytom_rop/partition_pins.tcl \
                     flow/common/hold_repair.tcl \

@@ -9,16 +9,16 @@ foreach name {BUFx2 BUFx3 BUFx4} {
   }
   lappend ::hold_cells $master
 }
-set ::hold_report [open $::env(REPORTS_DIR)/5_4_eco_hold.txt w]
+set ::hold_report [open $::env(REPORTS_DIR)/5_4_repair_hold.txt w]
 set ::hold_calls 0
-set ::hold_known_faults [expr {[info exists ::env(ECO_HOLD_KNOWN_FAULTS)] ? $::env(ECO_HOLD_KNOWN_FAULTS) : ""}]
+set ::hold_known_faults [expr {[info exists ::env(REPAIR_HOLD_KNOWN_FAULTS)] ? $::env(REPAIR_HOLD_KNOWN_FAULTS) : ""}]
 set ::hold_faults {}
 set ::hold_added {}
 
 # One line to the log and to the report. The log's messages stop after a thousand of one kind, so
 # the lines go out as plain text.
 proc hold_note {line} {
-  puts "ECO hold: $line"
+  puts "repair hold: $line"
   puts $::hold_report $line
   flush $::hold_report
 }
@@ -169,7 +169,7 @@ proc pad_endpoint {name pin target setup_margin allowance} {
   for {set count 1} {$count <= $allowance} {incr count} {
     set load [expr {$count == 1 ? $pin : [get_pins [[lindex $stages end] getName]/A]}]
     set inserted [insert_buffer -buffer_cell [[lindex $::hold_cells 0] getName] -load_pins $load \
-                    -location $location -buffer_name eco_hold -net_name eco_hold_net]
+                    -location $location -buffer_name repair_hold -net_name repair_hold_net]
     lappend stages [$block findInst [get_full_name $inserted]]
     foreach choice [cell_choices $count] {
       foreach stage $stages index $choice {
@@ -190,16 +190,16 @@ proc pad_endpoint {name pin target setup_margin allowance} {
 }
 
 # REPAIR
-# Only the endpoints below ECO_HOLD_MARGIN at some corner are padded, each to ECO_HOLD_TARGET, and
+# Only the endpoints below REPAIR_HOLD_MARGIN at some corner are padded, each to REPAIR_HOLD_TARGET, and
 # every other endpoint keeps its wires. One that three cells cannot lift is a clock or constraint
-# fault and is left as it stands: the stage stops unless ECO_HOLD_KNOWN_FAULTS names it. Each round
+# fault and is left as it stands: the stage stops unless REPAIR_HOLD_KNOWN_FAULTS names it. Each round
 # takes the endpoints as the session then stands, so that a miss that an earlier change made is
 # taken in the next.
 proc repair_hold_misses {} {
   incr ::hold_calls
-  set margin $::env(ECO_HOLD_MARGIN)
-  set target $::env(ECO_HOLD_TARGET)
-  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set margin $::env(REPAIR_HOLD_MARGIN)
+  set target $::env(REPAIR_HOLD_TARGET)
+  set setup_margin $::env(REPAIR_SETUP_MARGIN)
   for {set round 1} {$round <= 3} {incr round} {
     set endpoints [dict filter [hold_endpoints_below $margin] script {name pin} {
       expr {![dict exists $::hold_faults $name]}
@@ -224,7 +224,7 @@ proc repair_hold_misses {} {
         set listed [expr {$name in $::hold_known_faults}]
         dict set ::hold_faults $name [list $detail $listed]
         hold_note [format "  %s  hold %s  not padded: %s; %s%s" $name [slack_text $before 0] $detail \
-          [fault_clocks $pin] [expr {$listed ? " (listed in ECO_HOLD_KNOWN_FAULTS)" : ""}]]
+          [fault_clocks $pin] [expr {$listed ? " (listed in REPAIR_HOLD_KNOWN_FAULTS)" : ""}]]
       }
     }
     hold_note [format "repair %d, round %d: %d cells added" $::hold_calls $round $round_cells]
@@ -240,16 +240,16 @@ proc repair_hold_misses {} {
   set total [format "%d endpoints padded with %d cells, %d faults, %d still below %.1f ps" \
     [dict size $::hold_added] $cells [dict size $::hold_faults] [llength $left] $margin]
   hold_note "total after repair $::hold_calls: $total"
-  utl::info FLW 971 "ECO hold: $total"
+  utl::info FLW 971 "repair hold: $total"
 
   set unlisted [dict keys [dict filter $::hold_faults script {name fault} {expr {![lindex $fault 1]}}]]
   if {[llength $unlisted]} {
-    utl::error FLW 972 "ECO hold: [llength $unlisted] endpoints need more than three delay cells, a clock or\
+    utl::error FLW 972 "repair hold: [llength $unlisted] endpoints need more than three delay cells, a clock or\
       constraint fault, and were not padded: [join $unlisted {, }]. Mend the tree or the constraint, or name\
-      them in ECO_HOLD_KNOWN_FAULTS ($::env(REPORTS_DIR)/5_4_eco_hold.txt)."
+      them in REPAIR_HOLD_KNOWN_FAULTS ($::env(REPORTS_DIR)/5_4_repair_hold.txt)."
   }
   if {[llength $left]} {
-    utl::error FLW 973 "ECO hold: [llength $left] endpoints still below $margin ps after three rounds:\
+    utl::error FLW 973 "repair hold: [llength $left] endpoints still below $margin ps after three rounds:\
       [join $left {, }]"
   }
 }
@@ -258,7 +258,7 @@ proc repair_hold_misses {} {
 # The flow leaves scan_en free, so that the shift paths are repaired too. Held by case analysis,
 # it would leave the scan enable pins untimed.
 hold_note [format "endpoints below %.1f ps at some corner go to %.1f ps with setup kept at %.1f ps" \
-  $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_TARGET) $::env(ECO_SETUP_MARGIN)]
+  $::env(REPAIR_HOLD_MARGIN) $::env(REPAIR_HOLD_TARGET) $::env(REPAIR_SETUP_MARGIN)]
 foreach scan_pin {SI SE} {
   set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == $scan_pin"]
   set timed 0
@@ -268,10 +268,10 @@ foreach scan_pin {SI SE} {
   }
   hold_note "register $scan_pin pins timed for hold: $timed of [llength $pins]"
   if {!$timed || $timed < [llength $pins]} {
-    utl::error FLW 974 "ECO hold: [expr {[llength $pins] - $timed}] of [llength $pins] register $scan_pin pins\
-      have no hold path. The ECO's constraints must leave scan_en free, so that shift paths are repaired too."
+    utl::error FLW 974 "repair hold: [expr {[llength $pins] - $timed}] of [llength $pins] register $scan_pin pins\
+      have no hold path. The repair's constraints must leave scan_en free, so that shift paths are repaired too."
   }
 }
-dict for {name pin} [hold_endpoints_below $::env(ECO_HOLD_MARGIN)] {
+dict for {name pin} [hold_endpoints_below $::env(REPAIR_HOLD_MARGIN)] {
   hold_note [format "  below on the extraction: %s  hold %s" $name [slack_text [pin_slacks $pin] 0]]
 }

@@ -14,17 +14,17 @@ proc time_extracted {spef} {
 }
 
 set_propagated_clock [all_clocks]
-time_extracted $::env(RESULTS_DIR)/5_4_eco_before.spef
+time_extracted $::env(RESULTS_DIR)/5_4_repair_before.spef
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
-write_timing_summary $::env(REPORTS_DIR)/5_4_eco_before.txt
+write_timing_summary $::env(REPORTS_DIR)/5_4_repair_before.txt
 
 # REPAIR
 # Only a check that misses at some corner on the routed layout is repaired, so that a clean
 # layout stays as it is and a hold miss does not resize the setup paths. Setup misses below
-# ECO_SETUP_MARGIN and hold below ECO_HOLD_MARGIN, and only the endpoints that miss hold get
+# REPAIR_SETUP_MARGIN and hold below REPAIR_HOLD_MARGIN, and only the endpoints that miss hold get
 # delay cells (hold_repair.tcl). The repair works on the extracted wires, where only the nets
 # that it changes are estimated, so that the hold set is the extraction's. Each round takes the
 # fillers out, repairs, legalizes, and routes again the nets that moved.
@@ -38,15 +38,15 @@ proc misses {side limit} {
   }
   return 0
 }
-set setup_misses [misses max $::env(ECO_SETUP_MARGIN)]
-set hold_misses [misses min $::env(ECO_HOLD_MARGIN)]
-utl::info FLW 940 "ECO: setup misses $setup_misses, hold misses $hold_misses on the routed layout"
+set setup_misses [misses max $::env(REPAIR_SETUP_MARGIN)]
+set hold_misses [misses min $::env(REPAIR_HOLD_MARGIN)]
+utl::info FLW 940 "post-route repair: setup misses $setup_misses, hold misses $hold_misses on the routed layout"
 
 if {$setup_misses || $hold_misses} {
   remove_fillers
   global_route -start_incremental
   if {$setup_misses} {
-    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
     repair_timing_helper -setup
   }
 
@@ -54,13 +54,13 @@ if {$setup_misses || $hold_misses} {
   repair_hold_misses
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  time_extracted $::env(RESULTS_DIR)/5_4_eco_after.spef
+  time_extracted $::env(RESULTS_DIR)/5_4_repair_after.spef
 }
-write_timing_summary $::env(REPORTS_DIR)/5_4_eco_after.txt
+write_timing_summary $::env(REPORTS_DIR)/5_4_repair_after.txt
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
