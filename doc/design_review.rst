@@ -21,8 +21,13 @@ no part in it, with the requirements and the whole plan. Rows C1 to C10 come
 from a review of the specification's rewritten clocking section, given to a
 reviewer with no part in it, with only the requirements and that section. It
 was held after the first layouts of the new structure had been built, not
-before them. Where a C row's fix is not yet made, the row says so. Every
-other fix below is now part of the specification.
+before them. Where a C row's fix is not yet made, the row says so. Rows E1 to
+E4 come from a review of the release 1.4 plan (spare cells, the trunk's
+routing rule and ECO 1, the atomic load), given to a reviewer with no part in
+it, with the requirements and the whole plan. The reviewer found ECO 1's
+function sound in every case worked, the load's latency of 9 cycles plus the
+3 repeater stages included. Every other fix below is now part of the
+specification.
 
 Runs named ``test=...`` are runs of the top-level testbench, named by their
 arguments. Rows marked "first full layout pass" are covered by a run of the
@@ -703,3 +708,47 @@ routed design that has not been made yet.
      - low
      - The miss and its cause are listed with the best figure reached.
      - The hold buffer count by class in the release record.
+   * - E1
+     - A shield on each side of a trunk net at the minimum spacing sits where
+       the signal wires were. The timer counts coupling to a shield as load,
+       so ``clk_trunk_2_out`` would keep about 11.4 fF of coupling (4.2 fF in
+       release 1.2) and the top's latency would stay near 741 ps, about 30 ps
+       over the 711 ps target.
+     - medium
+     - No shield. The trunk nets get a non-default rule of double width with
+       one free track on each side on M6 and M7, and each trunk net's
+       extracted capacitance per micron is held to release 1.2's.
+     - ``make trunk-capacitance`` on the base's sign-off extraction, and the
+       top's clock latency at SS in sign-off.
+   * - E2
+     - A spare register whose inputs are all tied has its clock pin tied. A
+       fix that needs a state bit must join that pin to a leaf, which fails a
+       frozen check that keeps the clock tree, and in a mouth region loads a
+       leaf that carries the skew rule. Clocked from an ungated leaf, spare
+       registers would also lower the top's gated share (85.22% against 85%).
+     - medium
+     - The spare mix holds no register, and the specification says that a
+       fix that needs a state bit needs a new base.
+     - ECO 1's frozen check, the skew script and the gated share on the
+       base and on ECO 1.
+   * - E3
+     - From the crossbar on, a load carried as an add is the same op word as
+       an add. Forcing the operand at the mouths takes a load bit in a new
+       register and 8 x 32 gates, after expansion 4 x 32 gates, and a new
+       class bit before the port register is a new register too.
+     - low
+     - The operand is forced once, ahead of footprint expansion in the cycle
+       of the remap, with the load term decoded from the head's opcode bits
+       and buffered for its fan-out of about 36. The spare density is derived
+       with a fix of about 40 gates in one unit as its design case.
+     - Spares used and nets rerouted in ECO 1's record, and its frozen check.
+   * - E4
+     - The base's flow ends with a hold repair and partition pin trims that
+       the project called its ECO stage. An ECO 1 started from the routed
+       database before those steps would have no signed-off reference for its
+       frozen check and would lack the base's hold buffers and trims.
+     - low
+     - ECO 1 starts from the signed-off base's final database, and the base's
+       own step is called the post-route repair.
+     - The frozen check against the base's final database, and hold in ECO
+       1's sign-off.
