@@ -133,6 +133,19 @@ flat-excerpt:
 	python3 scripts/flat_excerpt.py --dir $(FLAT_DIR) --runs "$(FLAT_RUNS)" --tolerance $(FLAT_TOLERANCE) \
 	  --output $(FLAT_EXCERPT)
 
+# TRUNK CAPACITANCE
+# Each clock trunk net's whole capacitance per micron in the top's sign-off extraction at SS, held
+# to release 1.2's. Reads the files as they stand and never starts a layout or a sign-off run.
+TRUNK_SPEF ?= build/signoff/bytom_rop/parasitics/SS.spef
+TRUNK_DEF ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.def
+TRUNK_REPORT ?= build/own-checks/trunk_capacitance.txt
+
+.PHONY: trunk-capacitance
+trunk-capacitance:
+	@mkdir -p $(dir $(TRUNK_REPORT))
+	python3 scripts/trunk_capacitance.py --spef $(TRUNK_SPEF) --def $(TRUNK_DEF) \
+	  --reference runs/trunk-capacitance-release-1.2.txt --output $(TRUNK_REPORT)
+
 # CLOCK GATES
 # No gate enable may reach a port in the same cycle, and after the floorplan every test enable
 # comes from scan_en through buffers. gates-synth reads the synthesized netlists as they stand
@@ -183,7 +196,12 @@ signoff-top: final-top
 
 signoff:
 	$(MAKE) signoff-bank final-top scan-bank
-	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates power-targets
+	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates power-targets trunk-targets
+
+# The trunk check reads the top's sign-off extraction.
+.PHONY: trunk-targets
+trunk-targets: signoff-top
+	$(MAKE) trunk-capacitance
 
 # The idle bench reads the top's sign-off parasitics, and the group tables the bench's activity,
 # so they run in turn, and the tables run even when the idle target is missed.
