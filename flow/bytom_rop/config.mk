@@ -42,6 +42,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 4
+# Spare cell groups stand on a square grid of this pitch, placed after the power grid.
+export SPARE_PITCH = 17
 
 # PLACEMENT
 # The rows are about a quarter full. A low target density spreads the writeback and load logic

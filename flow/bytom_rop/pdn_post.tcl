@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] bump_sources.tcl]
+source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 
 # CHECKS
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl

@@ -15,6 +15,7 @@ bytom_rop_FLOORPLAN_TCL = flow/bytom_rop/outline.tcl \
                           flow/bytom_rop/pdn.tcl \
                           flow/bytom_rop/pdn_post.tcl \
                           flow/bytom_rop/bump_sources.tcl \
+                          flow/common/spare_cells.tcl \
                           flow/common/scan_swap.tcl \
                           flow/common/checks.tcl \
                           flow/common/step_setup.tcl \

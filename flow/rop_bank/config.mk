@@ -43,6 +43,8 @@ export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BANK_FLOW)/floorplan_checks.tcl
 export BANK_UTILIZATION = 0.54
 export SCAN_ENABLE_PORT = scan_en
+# Spare cell groups stand on a square grid of this pitch, placed after the power grid.
+export SPARE_PITCH = 17
 
 # PLACEMENT
 # The floorplan leaves the cells about 0.60 of the free area once the taps are in. At 0.70

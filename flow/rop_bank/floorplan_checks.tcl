@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
+
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 
 check_macros
