@@ -3,7 +3,8 @@ import argparse
 import re
 import sys
 
-# Fill, decap and tap cells carry no logic, so they count in neither share.
+# Fill, decap and tap cells carry no logic, so they count in neither share. Spare cells (instances
+# named spare_) are LVT and unused, so they are counted apart and would only dilute the share.
 PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 
@@ -11,6 +12,7 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 def count(path):
     cells = 0
     slvt = 0
+    spares = 0
     inside = False
     seen = False
     with open(path) as handle:
@@ -31,11 +33,14 @@ def count(path):
             flavour = FLAVOUR.search(master)
             if flavour is None or PHYSICAL.match(master):
                 continue
+            if fields[1].startswith("spare_"):
+                spares += 1
+                continue
             cells += 1
             slvt += flavour.group(1) == "SL"
     if not seen or cells == 0:
         raise ValueError(f"{path}: no standard cells found")
-    return cells, slvt
+    return cells, slvt, spares
 
 
 def main():
@@ -53,7 +58,7 @@ def main():
         path, _, copies = rest.partition("*")
         copies = int(copies or 1)
         try:
-            cells, slvt = count(path)
+            cells, slvt, spares = count(path)
         except (OSError, ValueError) as error:
             print(f"FAIL {name}: {error}")
             return 1
@@ -61,7 +66,7 @@ def main():
         ok = share <= args.limit
         failed |= not ok
         print(f"{'ok  ' if ok else 'MISS'} {name:<10} {slvt:>7} SLVT of {cells:>7} logic cells, {share:5.1f}% "
-              f"(limit {args.limit:.0f}%), {copies} cop{'y' if copies == 1 else 'ies'}")
+              f"(limit {args.limit:.0f}%), {spares} spare cells apart, {copies} cop{'y' if copies == 1 else 'ies'}")
         total_cells += cells * copies
         total_slvt += slvt * copies
     share = 100.0 * total_slvt / total_cells

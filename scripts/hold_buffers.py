@@ -130,7 +130,9 @@ def main():
     if not netlist.cells or not flops:
         sys.exit(f"hold buffers: no cells or no scan flops read from {arguments.netlist}")
 
-    print(f"{arguments.netlist}: {len(netlist.cells)} instances, {flops} scan flops, {total} hold buffers")
+    spares = sum(name.lstrip("\\").startswith("spare_") for name in netlist.cells)
+    print(f"{arguments.netlist}: {len(netlist.cells) - spares} instances and {spares} spare cells apart, "
+          f"{flops} scan flops, {total} hold buffers")
     print()
     chains, buffers = endpoint_kinds(netlist, pattern)
     print(f"{'loads of the chain':24s}{'chains':>8s}{'buffers':>9s}")

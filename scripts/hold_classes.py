@@ -169,7 +169,8 @@ def main():
                 eco[endpoint].append(netlist.cells[member])
 
     total = sum(table.values())
-    print(f"{arguments.level}: {total} hold buffers in {arguments.netlist}")
+    spares = sum(plain(name).startswith("spare_") for name in netlist.cells)
+    print(f"{arguments.level}: {total} hold buffers in {arguments.netlist}, {spares} spare cells apart")
     print("by stage (instances present in each database): " +
           ", ".join(f"{STAGE_NAMES[stage]} {counts[stage]}" for stage in arguments.stages.split()))
     stages = [STAGE_NAMES[stage] for stage in arguments.stages.split() if STAGE_NAMES[stage] != "detailed route"]

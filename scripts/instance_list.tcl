@@ -3,13 +3,18 @@
 read_db $::env(RESULTS)/$::env(ODB)
 set report [open $::env(REPORT) w]
 set count 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   puts $report "[$inst getName]\t[[$inst getMaster] getName]"
-  incr count
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
+    incr count
+  }
 }
 close $report
 if {$count == 0} {
   puts stderr "no instances in $::env(ODB)"
   exit 1
 }
-puts "$count instances written to $::env(REPORT)"
+puts "$count instances and $spares spare cells written to $::env(REPORT)"

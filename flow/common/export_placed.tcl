@@ -17,7 +17,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 # CELLS, AREA AND THRESHOLDS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create cells 0 slvt 0 flops 0 scan 0 macros 0 taps 0]
+set counts [dict create cells 0 slvt 0 flops 0 scan 0 macros 0 taps 0 spares 0]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
     dict incr counts macros
   } elseif {[string match TAPCELL* $name]} {
     dict incr counts taps
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
   } else {
     dict incr counts cells
     if {[string match *_ASAP7_75t_SL $name]} { dict incr counts slvt }
@@ -44,7 +46,7 @@ dict for {key value} $counts {
   puts $summary "$key $value"
 }
 puts $summary [format "slvt share %.1f%%" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
-puts $summary [format "area %.1f um2 (cells, taps and macros)" $area]
+puts $summary [format "area %.1f um2 (cells, spares, taps and macros)" $area]
 puts $summary [format "utilization %.1f%%" [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
 puts $summary [format "wns %.1f ps" [sta::worst_slack -max]]
 puts $summary [format "tns %.1f ps" [sta::total_negative_slack -max]]

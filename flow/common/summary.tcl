@@ -12,17 +12,21 @@ proc write_timing_summary {file} {
   close $out
 }
 
-# Adds the cell count, the cell area and the utilization (cells, taps and macros over the core,
-# without fillers), and the counts of slew, capacitance and fanout violations.
+# Adds the cell count, the spare cells apart, the cell area and the utilization (cells, spares,
+# taps and macros over the core, without fillers), and the counts of slew, capacitance and fanout
+# violations.
 proc write_layout_summary {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set spares 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } elseif {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
       incr cells
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -30,6 +34,7 @@ proc write_layout_summary {file} {
   set core [$block getCoreArea]
   set out [open $file a]
   puts $out "cells $cells"
+  puts $out "spare_cells $spares"
   puts $out [format "area_um2 %.1f" $area]
   puts $out [format "utilization_pct %.1f" [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
   puts $out "slew_violations [sta::max_slew_violation_count]"

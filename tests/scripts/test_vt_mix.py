@@ -41,3 +41,10 @@ def test_layout_without_cells_fails():
 def test_missing_layout_fails():
     result = run(f"missing={CASES / 'absent.def'}")
     assert result.returncode == 1
+
+
+def test_spares_counted_apart():
+    result = run(f"spares={CASES / 'spares.def'}", limit=40)
+    assert result.returncode == 1
+    assert "1 SLVT of       2 logic cells" in result.stdout
+    assert "3 spare cells apart" in result.stdout
