@@ -14,6 +14,8 @@ PARTITION_UTILIZATION_BAND = (0.45, 0.65)
 TOP_ROW_UTILIZATION_MAX = 0.67
 CHANNEL_MAX_UM = 12.0
 MAX_ROUTING_LAYER = {"top": "M7", "partition": "M6"}
+# Spare cells stay a few percent of a level's cells, since the top's spine is crowded.
+SPARE_SHARE_MAX = 0.05
 TOP_CHAINS = 4
 PARTITION_CHAINS = 4
 BANKS = 8
@@ -114,6 +116,7 @@ def read_def(path):
         layout["components"][unescape(name)] = {
             "master": master,
             "placed": place is not None,
+            "fixed": place is not None and place.group(1) == "FIXED",
             "x": int(place.group(2)) / scale if place else 0.0,
             "y": int(place.group(3)) / scale if place else 0.0,
             "orient": ORIENT_ALIASES.get(place.group(4), place.group(4)) if place else "",
@@ -230,6 +233,112 @@ def check_halos(report, layout, masters, settings, blocks):
             if any(overlaps(box, zone) for zone in zones):
                 intruders.append(name)
     report.target("cells outside macros and halos", f"0 within {halo_x} x {halo_y} um", len(intruders), not intruders)
+
+
+# SPARE CELLS
+SPARE_GROUP = re.compile(r"^(spare_\d+)_")
+TIES = {"TIEHIx1_ASAP7_75t_L": "H", "TIELOx1_ASAP7_75t_L": "L"}
+
+
+def spare_groups(layout):
+    groups = {}
+    for name in layout["components"]:
+        match = SPARE_GROUP.match(name)
+        if name.startswith("spare_") and not match:
+            raise InputError(f"spare cell {name} names no group")
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    return groups
+
+
+def spare_faults(layout, masters):
+    """Each spare cell's faults: not FIXED, not LVT, a register, an input on no tie cell of its
+    own group, or an output that drives anything. Returns {instance: [fault, ...]}."""
+    pins = {}
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            pins.setdefault(owner, {})[pin] = net
+    faults = {}
+    for group, names in spare_groups(layout).items():
+        tie_nets = {pins.get(name, {}).get(TIES[layout["components"][name]["master"]])
+                    for name in names if layout["components"][name]["master"] in TIES}
+        tie_nets.discard(None)
+        for name in names:
+            component = layout["components"][name]
+            master = masters.get(component["master"])
+            if master is None:
+                raise InputError(f"no LEF for {component['master']}")
+            found = []
+            if not component["fixed"]:
+                found.append("not FIXED")
+            if not component["master"].endswith("_ASAP7_75t_L"):
+                found.append("not LVT")
+            if re.match(r"(S?DF|DHL|DLL|ICG)", component["master"]):
+                found.append("a register or gate")
+            for pin_name, pin in master["pins"].items():
+                if pin["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pins.get(name, {}).get(pin_name)
+                if pin["direction"] == "INPUT" and net not in tie_nets:
+                    found.append(f"{pin_name} on {net or 'no net'}, not a tie cell of {group}")
+                if pin["direction"] == "OUTPUT" and net is not None:
+                    loads = [(o, p) for o, p in layout["nets"][net] if (o, p) != (name, pin_name)]
+                    if component["master"] not in TIES:
+                        if loads:
+                            found.append(f"{pin_name} drives {len(loads)} pins")
+                    elif any(not SPARE_GROUP.match(o) or SPARE_GROUP.match(o).group(1) != group for o, _ in loads):
+                        found.append(f"{pin_name} ties cells outside {group}")
+            if found:
+                faults[name] = found
+    return faults
+
+
+def spare_grid_misses(layout, masters, sites, pitch):
+    """Groups whose centre lies more than a quarter pitch from a point of the grid, and grid
+    points over rows with no group within that reach."""
+    rows = layout["rows"]
+    core = (min(r[1] for r in rows), min(r[2] for r in rows),
+            max(r[1] + r[3] for r in rows), max(r[2] + sites[r[0]][1] for r in rows))
+    columns = int((core[2] - core[0]) // pitch)
+    lines = int((core[3] - core[1]) // pitch)
+    x0 = core[0] + ((core[2] - core[0]) - (columns - 1) * pitch) / 2
+    y0 = core[1] + ((core[3] - core[1]) - (lines - 1) * pitch) / 2
+    reach = pitch / 4 + 0.06
+    centres = {}
+    for group, names in spare_groups(layout).items():
+        boxes = [box_of(layout["components"][name], masters) for name in names]
+        centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                          (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    points = [(x0 + i * pitch, y0 + j * pitch) for j in range(lines) for i in range(columns)]
+    off = [g for g, (x, y) in centres.items()
+           if not any(abs(x - px) <= reach and abs(y - py) <= reach for px, py in points)]
+    empty = []
+    for px, py in points:
+        if not any(r[1] <= px < r[1] + r[3] and r[2] <= py < r[2] + sites[r[0]][1] for r in rows):
+            continue
+        if not any(abs(x - px) <= reach and abs(y - py) <= reach for x, y in centres.values()):
+            empty.append((round(px, 2), round(py, 2)))
+    return off, empty
+
+
+def check_spares(report, layout, masters, sites, settings):
+    groups = spare_groups(layout)
+    mixes = {tuple(sorted(layout["components"][n]["master"] for n in names)) for names in groups.values()}
+    spares = sum(len(names) for names in groups.values())
+    cells = sum(1 for name, c in layout["components"].items()
+                if is_standard_cell(masters[c["master"]]) and not name.startswith("spare_")
+                and not re.match(r"(TAPCELL|FILLER|DECAP)", c["master"]))
+    share = spares / cells if cells else 1.0
+    report.target("spare groups, one kind", "at least one, one mix", f"{len(groups)} groups, {len(mixes)} mixes",
+                  len(groups) > 0 and len(mixes) == 1)
+    report.target("spare cells, apart from the cells", f"<= {SPARE_SHARE_MAX:.0%} of {cells}",
+                  f"{spares} ({share:.1%})", share <= SPARE_SHARE_MAX)
+    faults = spare_faults(layout, masters)
+    shown = [f"{name}: {', '.join(found)}" for name, found in sorted(faults.items())[:3]]
+    report.target("spares fixed, LVT, tied, unloaded", "0 faults", f"{len(faults)} {shown}", not faults)
+    off, empty = spare_grid_misses(layout, masters, sites, float(setting(settings, "SPARE_PITCH")))
+    report.target("spare groups on the grid", "every group at a point, every row point used",
+                  f"{len(off)} off {off[:3]}, {len(empty)} points empty {empty[:3]}", not off and not empty)
 
 
 def trace_chains(layout, masters, inputs):
@@ -679,6 +788,7 @@ def main():
             check_top(report, layout, masters, sites, settings)
         else:
             check_partition(report, layout, masters, sites, settings)
+        check_spares(report, layout, masters, sites, settings)
         check_pin_plan(report, args.level, layout, args.pin_plan)
     except InputError as error:
         print(f"MISS input: {error}")
