@@ -108,6 +108,21 @@ check-floorplan-bank: build/rop_bank/placed.def
 	python3 scripts/check_floorplan.py --level partition --def $< --config flow/rop_bank/config.mk \
 	  $(foreach lef,$(LEFS),--lef $(lef))
 
+# SPARE CELL TABLES
+# Each level's spare cells with their cell and place, from its final layout. The groups are fixed
+# at the floorplan, so a placed DEF gives the same table: name it in SPARE_DEF_BANK or SPARE_DEF_TOP,
+# and the layout in SPARE_SOURCE, as in SPARE_SOURCE="layout of commit 5765798".
+SPARE_DEF_BANK ?= build/rop_bank/results/asap7/rop_bank/base/6_final.def
+SPARE_DEF_TOP ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.def
+SPARE_SOURCE ?= the build folder
+
+.PHONY: spare-tables
+spare-tables:
+	python3 scripts/spare_table.py --def $(SPARE_DEF_BANK) --source "$(SPARE_SOURCE)" \
+	  $(foreach lef,$(LEFS),--lef $(lef)) --out doc/spare_cells_rop_bank.tsv
+	python3 scripts/spare_table.py --def $(SPARE_DEF_TOP) --source "$(SPARE_SOURCE)" \
+	  $(foreach lef,$(LEFS) $(BANK_VIEWS)/rop_bank.lef,--lef $(lef)) --out doc/spare_cells_bytom_rop.tsv
+
 # PIN PLAN
 # Written from both final layouts, which are not prerequisites, so that the plan never starts a layout
 # run. Name the layouts, as in TOP_LAYOUT="layout F7 of commit 5765798" BANK_LAYOUT="layout 3 of commit 5ce6ad5".
