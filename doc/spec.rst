@@ -1979,6 +1979,141 @@ current layout), and the repair after global routing buffers them. A hop
 between taps can run from an earlier clock to a later one. Such hops take
 ordinary hold buffers, and no chain has a lockup latch.
 
+Spare cells
+-----------
+
+Both levels carry spare cell groups, so that a fix after tape-out can be made
+in metal alone. Every group holds the same 16 LVT gates and two tie cells in
+one row, 5.45 um wide (1.47 um2). The groups stand on a square grid of 17 um
+over the standard-cell rows, the partition's around its SRAMs and the top's
+over the spine and both end regions. They are placed and fixed after the
+macros, the taps and the power grid, before global placement, so the placer
+works around them. Instance names start with ``spare_`` and name the group
+(``spare_017_and2x2_3``). ``make spare-tables`` writes a table of each
+level's spares with cell and place from its final layout.
+
+Mix
+~~~
+
+We took the mix from the fixes that a metal-only change usually needs:
+
+* an inverted or missing term in a condition, which takes an INV, a NAND2 or
+  NOR2, or an AND2 or OR2,
+* a 2:1 mux. The ASAP7 library has no mux cell in any threshold flavour, so a
+  mux is an AO22 with an INV on the select,
+* a buffer for hold, which is a BUFx2, the smallest LVT cell that the hold
+  repair uses (the kit's delay cells are barred with every xp size),
+* a buffer for a fan-out that the fix adds,
+* a fix of about 40 gates in one unit. The design case is ECO 1: it forces
+  the 32-bit operand to 0 with 32 two-input AND-type gates, adds about 8 gates
+  for the decode and the opcode remap, and needs one buffer for the load
+  term's fan-out of about 36.
+
+The design case sets the count of AND-type gates. A group holds seven (six
+AND2 and the AO22 with its second pair tied low), so five groups cover the
+operand, and their NAND2, NOR2, INV and OR2 cover the decode and the remap.
+
+============  =====  ==================================================
+Cell          Count  Use
+============  =====  ==================================================
+INVx2         2      inverted term, mux select, AND with a NAND2
+NAND2x1       2      missing term, an inverter with one input high
+NOR2x1        2      missing term
+AND2x2        6      forcing a bus bit, qualifying a term
+OR2x2         1      missing term
+AO22x1        1      2:1 mux with an INV, or an AND2 with B tied low
+BUFx2         1      hold
+BUFx4         1      fan-out
+TIEHIx1       1      ties every input of the NAND2, AND2 and AO22 cells
+TIELOx1       1      ties every other input
+============  =====  ==================================================
+
+The TIEHI ties 20 of the group's 30 inputs and the TIELO the other 10, so a
+fix finds both constants in the group. Outputs are left open. A fix takes an
+input off its tie net and joins it to its own signal, and the inputs that it
+does not use stay tied.
+
+The mix has no register. A spare flop could serve a fix only if its clock pin
+were already on the tree, so the base would have to clock it from a gated
+leaf outside the mouth regions with D, SE and SI tied. That loads leaves that
+carry the partition-port skew rule, lowers the top's gated share (85.22%
+against its 85% target), and the tree builder stops on a dont_touch flop. A
+fix that needs a state bit therefore needs a new base.
+
+All spares are LVT. SLVT leaks several times more and has its own cap, and
+the pitch below leaves a fix enough slack without it.
+
+Pitch
+~~~~~
+
+A fix adds wire from the net that it cuts to the spare and back. We give that
+wire 40 ps at SS. The design case has far more, because the 337 worst paths
+through the top's decode unit had at least 275.2 ps of setup slack at SS on
+release 1.3's final layout (the flow's extraction). The lower figure keeps the
+grid useful in units with less slack than the decode.
+
+The wire delay uses the platform's estimates for M2 to M5, on which such
+short nets are routed, and a x2 LVT driver. Its resistance is the slope of the
+Liberty delay over load at SS for INVx2, AND2x2 and BUFx2.
+
+========================================  ==================================
+Figure                                    Value
+========================================  ==================================
+wire resistance, mean of M2 to M5         30.5 ohm/um
+wire capacitance, mean of M2 to M5        0.175 fF/um
+driver resistance at SS, x2 LVT           about 2.6 kOhm
+load                                      1 fF
+delay of L um of wire (Elmore)            0.486 L + 0.00267 L^2 ps
+wire for 40 ps                            61 um
+reach of a spare (there and back)         31 um
+========================================  ==================================
+
+Five groups must lie within 31 um. In the open, a diamond of that radius
+holds about 2 x 31^2 / p^2 grid points, which gives a pitch of at most
+19.6 um. The top's decode sits at the west end against the die edge, where
+half the diamond lies outside the core, so we take 17 um. That gives 6.6
+groups within reach in the open, and on the placed top 6 groups lie within
+31 um of the centre of the decode unit's cells.
+
+Place
+~~~~~
+
+The grid is centred on the core, and a grid point counts only where a row
+lies under it, so points over the SRAMs and the partitions fall away. Each
+group takes the free span of one row nearest its point, within a quarter
+pitch, clear of every placed instance and every placement blockage. The soft
+strips that the partition keeps for its SRAMs' hold buffers count as
+blocked. At the top two lines of groups run along the spine, inside the
+mouth bands, and one column stands in each end region. The mouth regions
+hold only movable cells, so fixed spares inside them are legal.
+
+The cells are placed LOCKED (FIXED in DEF), not FIRM, because the top's flow
+releases FIRM cells after global placement. They and their tie nets are
+dont_touch, so repair, buffer removal and sizing leave them alone. The flag
+is set only after the power grid's global connections reach them, because it
+bars any later connection. No spare is a register, so the scan swap, the
+stitch and the reorder never take one.
+
+Size and power
+~~~~~~~~~~~~~~
+
+Spares are counted apart from the cells in every figure of our own scripts
+(placed and final summaries, the Vt mix, hold buffer counts, the floorplan
+check), which also holds them to at most 5% of a level's cells.
+
+=========  ======  ===========  =================  =========  ============
+Level      Groups  Spare cells  Cells when placed  Share      Area
+=========  ======  ===========  =================  =========  ============
+partition  30      540          33,857             1.6%       44.2 um2
+top        82      1,476        39,982             3.7%       120.8 um2
+=========  ======  ===========  =================  =========  ============
+
+A group leaks about 20.3 nW at TT (the Liberty's mean over input states), and
+its tied inputs never switch. The partition's spares leak 0.61 uW and the
+top's 1.66 uW, so the block with eight partitions gains 6.5 uW. That is 0.003%
+of release 1.3's 194.49 mW workload power, well inside the 1% (1.94 mW) that
+the base may move it.
+
 Models
 ------
 
