@@ -20,7 +20,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 
 # MASTERS
