@@ -147,13 +147,16 @@ Malformed and dropped packets
 Each of these is taken from the link and has no other effect. None returns a
 beat or holds a return slot.
 
-* A fragment with opcode 12 to 15.
+* A fragment with opcode 13 to 15, and one with opcode 12 in the base
+  netlist. In the ECO 1 netlist opcode 12 is ``LOAD`` (section
+  "Operations").
 * A compare-and-swap fragment that does not directly follow an operand
   extension.
 * An operand extension that is not directly followed by a compare-and-swap
   fragment. Any other packet discards it, a dropped fragment included. When
   two extensions come in a row, the second replaces the first.
-* An atomic fragment (opcode 2 to 11) with zero coverage. A compare-and-swap
+* An atomic fragment (opcode 2 to 11, and 12 in the ECO 1 netlist) with
+  zero coverage. A compare-and-swap
   with zero coverage still uses up the extension before it.
 * A blend fragment (opcode 0 or 1) while blend enable is 0.
 
@@ -183,6 +186,7 @@ Code  Name            Class             New value of each covered sample
 9     ``XOR``         commutative       ``d ^ s``
 10    ``XCHG``        order-dependent   ``s``
 11    ``CAS``         order-dependent   ``(d == compare) ? s : d``
+12    ``LOAD``        commutative       ``d``, unchanged (ECO 1 netlist only)
 ====  ==============  ================  ==========================================================
 
 The source-over rounding ``floor((x + 127) / 255)`` is round to nearest of
@@ -190,12 +194,21 @@ The source-over rounding ``floor((x + 127) / 255)`` is round to nearest of
 ``s_a`` = 128 give 164. A compare-and-swap compares each covered sample on its
 own, so some samples can take ``s`` while others keep ``d``.
 
-Opcodes 2 to 11 are the atomics. An atomic fragment with non-zero coverage
+Opcodes 2 to 11 are the atomics, and in the ECO 1 netlist also 12. An
+atomic fragment with non-zero coverage
 returns exactly one beat on ``ret_data``: its tag and the old value of its
 lowest covered sample. That sample is the lowest set bit of the 16-bit
 coverage, and its old value is the one it held just before this fragment in
 the serial order below, whether or not a compare-and-swap succeeded. Blends
 never return.
+
+``LOAD`` is an atomic read. Its operand is ignored, and blend enable does not
+affect it. It returns one beat like any other atomic, and reads the value
+that the serial order gives at its place: after every operation on its
+pixel taken before it, and before every operation taken after it, so it
+sees the adds, exchanges and compare-and-swaps ahead of it and none behind
+it. Its latency limit is that of the other atomics. In the base netlist
+opcode 12 is reserved and dropped.
 
 Pixel mapping
 -------------
@@ -419,7 +432,9 @@ Bits       ``op_data`` field
 
 The top expands a fragment into one operation for each lane with a non-zero
 mask, ``coverage[4*lane +: 4]``. For an atomic it sets the return bit on the
-operation of the lowest such lane only. A tile clear sends 128 ``WRITE``
+operation of the lowest such lane only. In the ECO 1 netlist a ``LOAD``
+fragment is sent as ``ADD`` with operand 0, so opcode 12 on ``op_data`` is
+always ``WRITE``. A tile clear sends 128 ``WRITE``
 operations to every bank (indices 0 to 127, mask 0xF), and load beat ``k``
 sends one ``WRITE`` to every bank with mask ``1 << (k % 4)``. ``WRITE``
 combines only with ``WRITE``, the later value winning in each sample, and

@@ -2078,3 +2078,79 @@ The models leave out:
 * the RTL's early pixel comparison. The pipeline model compares pixels in the
   match cycle itself, and the testbench checks in every cycle that the RTL's
   registered comparison agrees with a direct one.
+
+ECO 1: atomic load
+------------------
+
+ECO 1 adds one atomic opcode to the top in metal, on the routed top of base
+1.4. The base's RTL stays as release 1.3 left it, and the change is a patch
+that make applies to a copy (``eco/eco1.patch``). The partition is not
+changed, and keeps the base's layout and sign-off.
+
+Function
+~~~~~~~~
+
+Opcode 12 is reserved on the link, and the base drops a fragment that carries
+it. In the ECO 1 netlist opcode 12 is ``LOAD``, an atomic read:
+
+* A ``LOAD`` with coverage returns exactly one beat, its tag and the old
+  value of its lowest covered sample, at its place in the serial order like
+  any other atomic. It changes no sample.
+* A ``LOAD`` with zero coverage is dropped like any atomic, and holds no
+  return slot.
+* Blend enable does not affect it, since it is not a blend.
+* Opcodes 13 to 15 are still dropped.
+
+Each behaviour belongs to one netlist:
+
+=====================================  ========================  ==========================
+Fragment                               Base netlist (1.4)        ECO 1 netlist
+=====================================  ========================  ==========================
+opcode 12, coverage not zero           dropped, no return        ``LOAD``, one return beat
+opcode 12, zero coverage               dropped                   dropped
+opcodes 13 to 15                       dropped                   dropped
+every other opcode and packet kind     as specified              unchanged
+=====================================  ========================  ==========================
+
+How a load reaches the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the design opcode 12 is the banks' own pixel write (``OP_WRITE``),
+which tile clear and tile load send. A ``LOAD`` that reached a bank with its
+own opcode would write its operand over the pixel. The decode therefore
+carries a ``LOAD`` to the banks as ``ADD`` with operand 0. Adding 0 leaves
+every covered sample as it was, and the return is the old value of the
+return sample, so the bank needs no change. In the bank a ``LOAD`` is in the
+commutative class. It combines in the merge window with other adds of its
+pixel, and its return slot gives the prefix of those adds, which is the
+value that the serial order gives it. A fifth returning add or load on one
+entry goes to the log as any add does. The latency is an add's.
+
+The remap must lie ahead of every path by which a fragment's opcode reaches
+the op word, and after the skid buffer, because a packet is classified once
+before the port register and its opcode field is read again at the head.
+Tile clear and tile load keep sending ``OP_WRITE``, because their words are
+formed by the tile sequencer and the load lane, not from the head packet.
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+The change is confined to ``rop_decode`` and has two parts:
+
+* The classification ahead of the port register takes opcodes 2 to 12 as
+  atomic, where the base takes 2 to 11. The class bits ``atomic`` and
+  ``usable`` then mark a ``LOAD``, so it reserves a return slot, sets the
+  return bit on its lowest live lane and issues like an add. No class bit is
+  added, since a new bit would be a new register in the port register and in
+  both skid buffer entries, which a metal-only change cannot add.
+* After the port register, a load term is decoded from the head's opcode
+  bits (``head_data[75:72]`` equal to 12). In the same cycle it turns the
+  opcode into ``ADD`` and forces the single 32-bit operand to 0, ahead of the
+  issue register, which holds one common operand for the four lanes.
+
+Forcing the operand later costs more: after expansion it would take 4 x 32
+gates, and at the mouths 8 x 32 gates and a load bit in a new register. The
+estimate for the chosen place is about 40 gates: 32 AND gates on the
+operand, three or four on the opcode, the load decode and a small change to
+the atomic range, and a buffer for the load term, which drives about 36
+gate inputs.
