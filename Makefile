@@ -87,6 +87,9 @@ signoff-bank: build/rop_bank/results/asap7/rop_bank/base/6_final.gds
 # TOP LEVEL
 -include flow/bytom_rop/top.mk
 
+# ECO 1 ON A PATCHED COPY
+include eco/eco1.mk
+
 # REFERENCE AND PROTOCOL MODELS
 include model/model.mk
 

@@ -1,0 +1,64 @@
+# ECO 1: THE ATOMIC LOAD
+# The base's RTL, bench and model stay as they are. eco/eco1.patch is applied to a copy under
+# build/eco1/src, and build/eco1/design.json names that copy, so that the ECO's sign-off
+# configuration can read it as its design.
+ECO1_BUILD = build/eco1
+ECO1_SRC = $(ECO1_BUILD)/src
+ECO1_PATCH = eco/eco1.patch
+ECO1_FOLDERS = rtl tb model tests
+
+.PHONY: eco1-src bench-eco1
+
+$(ECO1_BUILD)/stamps/src.md5: FORCE
+	$(call stamp,$(shell find $(ECO1_FOLDERS) -type f | sort) design.json $(ECO1_PATCH) eco/eco1.mk eco/relocate_design.py,true)
+
+# A hunk that does not apply exactly, fuzz included, stops the build.
+$(ECO1_BUILD)/design.json: $(ECO1_BUILD)/stamps/src.md5
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_FOLDERS) design.json $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO1_PATCH) \
+	  || { echo "$(ECO1_PATCH) does not apply to this checkout"; exit 1; }
+	python3 eco/relocate_design.py --design design.json --source $(ECO1_SRC) --output $@
+
+eco1-src: $(ECO1_BUILD)/design.json
+
+# CHANGED CONES
+# Every register's next state and every output of the base and ECO 1 netlists, compared by random
+# patterns on the same leaf values. The report lists the endpoints that differ with their cone sizes.
+ECO1_LIBERTY = $(foreach lib,$(call corner_libs,SS) $(BANK_VIEWS)/rop_bank_slow.lib,--liberty $(lib))
+
+.PHONY: eco1-cones
+eco1-cones: synth-top synth-eco1
+	python3 eco/compare_cones.py --base $(TOP_NETLIST) --changed $(ECO1_BUILD)/synth/bytom_rop.v \
+	  $(ECO1_LIBERTY) > $(ECO1_BUILD)/cones.txt || { cat $(ECO1_BUILD)/cones.txt; exit 1; }
+	@cat $(ECO1_BUILD)/cones.txt
+
+# BAD INPUTS
+# A patch whose context no longer matches the RTL, and a design list that names a file the copy
+# lacks, must each stop the copy. The cone comparison must refuse a cell that no Liberty file
+# defines, and must find the one register of a small netlist whose gate was inverted.
+.PHONY: eco1-cases
+eco1-cases: $(ECO1_BUILD)/design.json
+	@if $(MAKE) --no-print-directory eco1-src ECO1_BUILD=$(ECO1_BUILD)/case \
+	  ECO1_PATCH=tests/cases/eco1/stale_context.patch > $(ECO1_BUILD)/case.log 2>&1; then \
+	  echo "stale_context.patch: applied"; exit 1; fi
+	@grep -q 'FAILED' $(ECO1_BUILD)/case.log || { echo "stale_context.patch: failed without a rejected hunk"; exit 1; }
+	@! python3 eco/relocate_design.py --design tests/cases/eco1/design_missing_file.json \
+	  --source $(ECO1_SRC) --output $(ECO1_BUILD)/case/design.json
+	@! python3 eco/compare_cones.py --base tests/cases/eco1/cones_base.v \
+	  --changed tests/cases/eco1/cones_unknown_cell.v $(ECO1_LIBERTY)
+	@python3 eco/compare_cones.py --base tests/cases/eco1/cones_base.v --changed tests/cases/eco1/cones_inverted.v \
+	  $(ECO1_LIBERTY) | grep -q 'endpoints whose function differs: 1$$' \
+	  || { echo "cones_inverted.v: the changed register was not found"; exit 1; }
+	rm -rf $(ECO1_BUILD)/case
+
+# BENCH ON THE PATCHED COPY
+# The simulator's rules of tools/sim.mk, with the bench list pointed into the copy.
+$(ECO1_BUILD)/bench.f: $(ECO1_BUILD)/design.json
+	sed 's|^|$(ECO1_SRC)/|' $(ECO1_SRC)/tb/bench.f > $@
+
+bench-eco1: $(ECO1_BUILD)/bench.f
+	$(MAKE) --no-print-directory bench-verilator BENCH_LIST=$< BENCH_DIR=$(ECO1_BUILD)/bench
+
+include tools/eco.mk
