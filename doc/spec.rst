@@ -2154,3 +2154,113 @@ estimate for the chosen place is about 40 gates: 32 AND gates on the
 operand, three or four on the opcode, the load decode and a small change to
 the atomic range, and a buffer for the load term, which drives about 36
 gate inputs.
+
+Changed logic
+~~~~~~~~~~~~~
+
+We synthesized the base top and the patched top with the same commands,
+settings and partition views (``make synth-top`` and ``make synth-eco1``),
+and compared every register's next state and every output of the two
+netlists (``make eco1-cones``). Of 12,757 endpoints, 37 differ, all of them
+registers. No output port changes, and neither entry of the skid buffer
+changes, since each entry loads a copy of the port register.
+
+In the table, ``c`` is ``frag_data[75:72]`` ahead of the port register. ``h``
+is the head's opcode, ``u_ingress.port_data[75:72]``, or with
+``u_ingress.buffer_select`` set, ``u_ingress.entry[75:72]`` or
+``u_ingress.entry[171:168]`` as ``u_ingress.read_slot`` selects. ``f`` is the
+fragment path of the issue register's data selects, which is
+``~broadcast_select`` (no clear running, and the head not a tile end). The
+load term is ``L = f & (h == 12)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - Register (D input)
+     - Base
+     - ECO 1
+   * - ``u_ingress.port_class[16]``, class bit ``atomic``
+     - ``(c3 | c2 | c1) & ~(c3 & c2)``, opcodes 2 to 11
+     - ``(c3 | c2 | c1) & ~(c3 & c2 & (c1 | c0))``, opcodes 2 to 12
+   * - ``u_ingress.port_class[19]``, class bit ``usable``
+     - fragment kind, blend or atomic, and some coverage
+     - the same with the new atomic term
+   * - ``u_issue.op_opcode[3]`` and ``[2]``
+     - ``h3`` and ``h2`` on the fragment path
+     - the base function ``& ~L``
+   * - ``u_issue.op_opcode[1]``
+     - ``h1`` on the fragment path
+     - the base function ``| L``
+   * - ``u_issue.op_operand[31:0]``
+     - the head's operand bit on the fragment path
+     - the fragment path term ``& ~L``
+
+``u_issue.op_opcode[0]`` keeps its function, because bit 0 of both 12 and
+``ADD`` is 0. The broadcast path of the issue register (clear value,
+``WRITE`` and ``DRAIN``) is unchanged in every bit.
+
+The base's synthesized netlist already holds most of what the change needs.
+It is release 1.3's synthesis byte for byte, since the RTL and commands are
+the same. The nets are given by function, because synthesis names them by
+number, and the metal ECO finds them in the routed database from the
+register pins named above:
+
+* Class bits. A single NAND2 of ``frag_data[74]`` and ``frag_data[75]`` feeds
+  the D cones of ``port_class[16]`` and ``port_class[19]`` and nothing else.
+  Driving its two loads from ``~(c3 & c2 & (c1 | c0))`` instead (an OA211 and
+  an inverter) makes both changes.
+* Load term. The D nets of ``op_opcode[3]`` and ``op_opcode[2]`` are
+  ``h3 | ~f`` and ``h2 | ~f``, the input of the inverter that drives
+  ``op_opcode[1]`` is ``~(h1 & f)``, and the head mux of bit 72 has an
+  inverted output (``~h0``). One AND5 of these four and ``f`` gives ``L``,
+  and one inverter gives ``~L``.
+* Opcode. Two AND2 gates (``& ~L``) and one OR2 (``| L``) in front of the D
+  pins of ``op_opcode[3:1]``.
+* Operand. The gate that drives each operand bit's D input already combines
+  the head's operand bit with the fragment path select: 19 bits take ``f``,
+  8 bits take ``~f``, and 5 bits take ``f`` as two factors, of which the
+  "head not a tile end" factor is the one to gate. Three new select nets,
+  ``f & ~L``, ``~f | L`` and that factor ``& ~L``, one gate each, take over
+  the 32 select pins, so no gate is needed on the operand bits themselves.
+
+That is 10 gates and 37 input pins moved, with buffering on the three
+select nets (19, 8 and 5 loads) and on ``L`` and ``~L`` (3 and 4 loads).
+The plan's estimate of about 40 gates assumed an AND gate on each operand
+bit, which remains the fallback if the routed database no longer has the
+shared selects. We made this edit by hand on a copy of the base netlist, and
+the cone comparison then found no endpoint that differs from the ECO 1
+synthesis. That comparison uses 2,048 random patterns and is no proof, and
+the edited netlist was not checked for equivalence with the patched RTL.
+
+The load term adds three gate levels (AND5, inverter, AND2) between the
+head's opcode registers and the issue register's operand and opcode D pins,
+which the ECO's timing at SS must show to close. A fresh synthesis of the
+patched RTL is not a measure of the change's cost, because synthesis
+restructures freely:
+
+=============================  ==========  ==========
+Cone, union over its bits      Base        ECO 1
+                               synthesis   synthesis
+=============================  ==========  ==========
+``u_ingress.port_class``       10 cells    14 cells
+``u_issue.op_opcode``          24 cells    22 cells
+``u_issue.op_operand``         126 cells   85 cells
+whole top, partitions apart    31,609      31,569
+=============================  ==========  ==========
+
+The ECO 1 synthesis folded ``L`` into the operand select as above, and it
+also restructured return FIFO logic whose function did not change.
+
+Bench on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base testbench, unchanged, was run on the patched copy
+(``make bench-eco1``, and the same runs in the second simulator). Eleven of
+its twelve runs pass in both simulators, ``random`` with seeds 1 and 2 among
+them, whose mix holds opcodes 0 to 11 only. The ``malformed`` run fails at
+edge 157 with one unexpected return (tag 0001, value 0x00001000). That is the
+opcode 12 fragment with full coverage, which the base bench expects to be
+dropped, returning the clear value of its pixel as ``LOAD`` must. The
+atomic latency of every opcode stays at 10 cycles. The bench for ``LOAD``
+itself is a separate change.
