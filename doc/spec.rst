@@ -2228,10 +2228,13 @@ That is 10 gates and 37 input pins moved, with buffering on the three
 select nets (19, 8 and 5 loads) and on ``L`` and ``~L`` (3 and 4 loads).
 The plan's estimate of about 40 gates assumed an AND gate on each operand
 bit, which remains the fallback if the routed database no longer has the
-shared selects. We made this edit by hand on a copy of the base netlist, and
-the cone comparison then found no endpoint that differs from the ECO 1
-synthesis. That comparison uses 2,048 random patterns and is no proof, and
-the edited netlist was not checked for equivalence with the patched RTL.
+shared selects. We made this edit by hand on a copy of the base netlist. The
+cone comparison then found no endpoint that differs from the ECO 1
+synthesis, and the equivalence check proved the edited netlist equal to the
+patched RTL, with the partitions as boxes and ``scan_en`` at 0, where the
+unedited base netlist fails the same check. The edit was
+a one-off check and is not kept, since its net names are those of one
+synthesis run.
 
 The load term adds three gate levels (AND5, inverter, AND2) between the
 head's opcode registers and the issue register's operand and opcode D pins,
