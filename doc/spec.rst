@@ -2213,3 +2213,192 @@ The models leave out:
 * the RTL's early pixel comparison. The pipeline model compares pixels in the
   match cycle itself, and the testbench checks in every cycle that the RTL's
   registered comparison agrees with a direct one.
+
+ECO 1: atomic load
+------------------
+
+ECO 1 adds one atomic opcode to the top in metal, on the routed top of base
+1.4. The base's RTL stays as release 1.3 left it, and the change is a patch
+that make applies to a copy (``eco/eco1.patch``). The partition is not
+changed, and keeps the base's layout and sign-off.
+
+Function
+~~~~~~~~
+
+Opcode 12 is reserved on the link, and the base drops a fragment that carries
+it. In the ECO 1 netlist opcode 12 is ``LOAD``, an atomic read:
+
+* A ``LOAD`` with coverage returns exactly one beat, its tag and the old
+  value of its lowest covered sample, at its place in the serial order like
+  any other atomic. It changes no sample.
+* A ``LOAD`` with zero coverage is dropped like any atomic, and holds no
+  return slot.
+* Blend enable does not affect it, since it is not a blend.
+* Opcodes 13 to 15 are still dropped.
+
+Each behaviour belongs to one netlist:
+
+=====================================  ========================  ==========================
+Fragment                               Base netlist (1.4)        ECO 1 netlist
+=====================================  ========================  ==========================
+opcode 12, coverage not zero           dropped, no return        ``LOAD``, one return beat
+opcode 12, zero coverage               dropped                   dropped
+opcodes 13 to 15                       dropped                   dropped
+every other opcode and packet kind     as specified              unchanged
+=====================================  ========================  ==========================
+
+How a load reaches the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the design opcode 12 is the banks' own pixel write (``OP_WRITE``),
+which tile clear and tile load send. A ``LOAD`` that reached a bank with its
+own opcode would write its operand over the pixel. The decode therefore
+carries a ``LOAD`` to the banks as ``ADD`` with operand 0. Adding 0 leaves
+every covered sample as it was, and the return is the old value of the
+return sample, so the bank needs no change. In the bank a ``LOAD`` is in the
+commutative class. It combines in the merge window with other adds of its
+pixel, and its return slot gives the prefix of those adds, which is the
+value that the serial order gives it. A fifth returning add or load on one
+entry goes to the log as any add does. The latency is an add's.
+
+The remap must lie ahead of every path by which a fragment's opcode reaches
+the op word, and after the skid buffer, because a packet is classified once
+before the port register and its opcode field is read again at the head.
+Tile clear and tile load keep sending ``OP_WRITE``, because their words are
+formed by the tile sequencer and the load lane, not from the head packet.
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+The change is confined to ``rop_decode`` and has two parts:
+
+* The classification ahead of the port register takes opcodes 2 to 12 as
+  atomic, where the base takes 2 to 11. The class bits ``atomic`` and
+  ``usable`` then mark a ``LOAD``, so it reserves a return slot, sets the
+  return bit on its lowest live lane and issues like an add. No class bit is
+  added, since a new bit would be a new register in the port register and in
+  both skid buffer entries, which a metal-only change cannot add.
+* After the port register, a load term is decoded from the head's opcode
+  bits (``head_data[75:72]`` equal to 12). In the same cycle it turns the
+  opcode into ``ADD`` and forces the single 32-bit operand to 0, ahead of the
+  issue register, which holds one common operand for the four lanes.
+
+Forcing the operand later costs more: after expansion it would take 4 x 32
+gates, and at the mouths 8 x 32 gates and a load bit in a new register. The
+estimate for the chosen place is about 40 gates: 32 AND gates on the
+operand, three or four on the opcode, the load decode and a small change to
+the atomic range, and a buffer for the load term, which drives about 36
+gate inputs.
+
+Changed logic
+~~~~~~~~~~~~~
+
+We synthesized the base top and the patched top with the same commands,
+settings and partition views (``make synth-top`` and ``make synth-eco1``),
+and compared every register's next state and every output of the two
+netlists (``make eco1-cones``). Of 12,757 endpoints, 37 differ, all of them
+registers. No output port changes, and neither entry of the skid buffer
+changes, since each entry loads a copy of the port register.
+
+In the table, ``c`` is ``frag_data[75:72]`` ahead of the port register. ``h``
+is the head's opcode, ``u_ingress.port_data[75:72]``, or with
+``u_ingress.buffer_select`` set, ``u_ingress.entry[75:72]`` or
+``u_ingress.entry[171:168]`` as ``u_ingress.read_slot`` selects. ``f`` is the
+fragment path of the issue register's data selects, which is
+``~broadcast_select`` (no clear running, and the head not a tile end). The
+load term is ``L = f & (h == 12)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - Register (D input)
+     - Base
+     - ECO 1
+   * - ``u_ingress.port_class[16]``, class bit ``atomic``
+     - ``(c3 | c2 | c1) & ~(c3 & c2)``, opcodes 2 to 11
+     - ``(c3 | c2 | c1) & ~(c3 & c2 & (c1 | c0))``, opcodes 2 to 12
+   * - ``u_ingress.port_class[19]``, class bit ``usable``
+     - fragment kind, blend or atomic, and some coverage
+     - the same with the new atomic term
+   * - ``u_issue.op_opcode[3]`` and ``[2]``
+     - ``h3`` and ``h2`` on the fragment path
+     - the base function ``& ~L``
+   * - ``u_issue.op_opcode[1]``
+     - ``h1`` on the fragment path
+     - the base function ``| L``
+   * - ``u_issue.op_operand[31:0]``
+     - the head's operand bit on the fragment path
+     - the fragment path term ``& ~L``
+
+``u_issue.op_opcode[0]`` keeps its function, because bit 0 of both 12 and
+``ADD`` is 0. The broadcast path of the issue register (clear value,
+``WRITE`` and ``DRAIN``) is unchanged in every bit.
+
+The base's synthesized netlist already holds most of what the change needs.
+It is release 1.3's synthesis byte for byte, since the RTL and commands are
+the same. The nets are given by function, because synthesis names them by
+number, and the metal ECO finds them in the routed database from the
+register pins named above:
+
+* Class bits. A single NAND2 of ``frag_data[74]`` and ``frag_data[75]`` feeds
+  the D cones of ``port_class[16]`` and ``port_class[19]`` and nothing else.
+  Driving its two loads from ``~(c3 & c2 & (c1 | c0))`` instead (an OA211 and
+  an inverter) makes both changes.
+* Load term. The D nets of ``op_opcode[3]`` and ``op_opcode[2]`` are
+  ``h3 | ~f`` and ``h2 | ~f``, the input of the inverter that drives
+  ``op_opcode[1]`` is ``~(h1 & f)``, and the head mux of bit 72 has an
+  inverted output (``~h0``). One AND5 of these four and ``f`` gives ``L``,
+  and one inverter gives ``~L``.
+* Opcode. Two AND2 gates (``& ~L``) and one OR2 (``| L``) in front of the D
+  pins of ``op_opcode[3:1]``.
+* Operand. The gate that drives each operand bit's D input already combines
+  the head's operand bit with the fragment path select: 19 bits take ``f``,
+  8 bits take ``~f``, and 5 bits take ``f`` as two factors, of which the
+  "head not a tile end" factor is the one to gate. Three new select nets,
+  ``f & ~L``, ``~f | L`` and that factor ``& ~L``, one gate each, take over
+  the 32 select pins, so no gate is needed on the operand bits themselves.
+
+That is 10 gates and 37 input pins moved, with buffering on the three
+select nets (19, 8 and 5 loads) and on ``L`` and ``~L`` (3 and 4 loads).
+The plan's estimate of about 40 gates assumed an AND gate on each operand
+bit, which remains the fallback if the routed database no longer has the
+shared selects. We made this edit by hand on a copy of the base netlist. The
+cone comparison then found no endpoint that differs from the ECO 1
+synthesis, and the equivalence check proved the edited netlist equal to the
+patched RTL, with the partitions as boxes and ``scan_en`` at 0, where the
+unedited base netlist fails the same check. The edit was
+a one-off check and is not kept, since its net names are those of one
+synthesis run.
+
+The load term adds three gate levels (AND5, inverter, AND2) between the
+head's opcode registers and the issue register's operand and opcode D pins,
+which the ECO's timing at SS must show to close. A fresh synthesis of the
+patched RTL is not a measure of the change's cost, because synthesis
+restructures freely:
+
+=============================  ==========  ==========
+Cone, union over its bits      Base        ECO 1
+                               synthesis   synthesis
+=============================  ==========  ==========
+``u_ingress.port_class``       10 cells    14 cells
+``u_issue.op_opcode``          24 cells    22 cells
+``u_issue.op_operand``         126 cells   85 cells
+whole top, partitions apart    31,609      31,569
+=============================  ==========  ==========
+
+The ECO 1 synthesis folded ``L`` into the operand select as above, and it
+also restructured return FIFO logic whose function did not change.
+
+Bench on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base testbench, unchanged, was run on the patched copy
+(``make bench-eco1``, and the same runs in the second simulator). Eleven of
+its twelve runs pass in both simulators, ``random`` with seeds 1 and 2 among
+them, whose mix holds opcodes 0 to 11 only. The ``malformed`` run fails at
+edge 157 with one unexpected return (tag 0001, value 0x00001000). That is the
+opcode 12 fragment with full coverage, which the base bench expects to be
+dropped, returning the clear value of its pixel as ``LOAD`` must. The
+atomic latency of every opcode stays at 10 cycles. The bench for ``LOAD``
+itself is a separate change.
