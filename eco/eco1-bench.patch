@@ -94,7 +94,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        int worst;
        worst = 0;
        for (int trial = 0; trial < 4; trial++) begin
-@@ -1298,6 +1299,363 @@
+@@ -1298,6 +1299,384 @@
      wait_idle();
    endtask
  
@@ -171,32 +171,26 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
 +  endtask
 +
 +  // Loads among adds on one pixel, seven returning ops a round, so an entry's return slots run
-+  // out and later ops go to the log. With pressed set, single returns first use up the return
-+  // space of the pixel's bank, so the adds and loads meet in one accumulator.
++  // out and later ops go to the log. With pressed set, exchanges of a pressure pixel in the same
++  // bank hold the return places first, so the adds and loads meet in one accumulator.
 +  task automatic load_among_adds(bit pressed);
 +    for (int round = 0; round < 8; round++) begin
++      int taken [$];
 +      int lane;
-+      int fx;
-+      int fy;
++      int target;
 +      lane = round % 4;
-+      fx = gen.below(16);
-+      fy = gen.below(16);
++      target = pick_position(round, lane, taken);
 +      if (pressed) begin
-+        int positions [$];
-+        wait_idle();
-+        footprints_in_bank(bank_of(lane_x(fx, lane), lane_y(fy, lane)), positions);
-+        ret_stall = 150;
-+        for (int k = 0; k < 7; k++) begin
-+          int position;
-+          position = positions[gen.below(positions.size())];
-+          void'(stim.send_op(ATOMIC_ADD, position % 16, position / 16, 16'h0001, 1));
-+        end
++        int pressure;
++        pressure = pick_position(round, 0, taken);
++        repeat (4) press(pressure, ATOMIC_ADD + gen.below(8));
++        repeat (8) press(pressure, ATOMIC_XCHG);
 +      end
 +      for (int k = 0; k < 7; k++) begin
-+        pixel_op(k % 2 == 0 || gen.chance(300) ? ATOMIC_LOAD : ATOMIC_ADD, fx, fy, lane_mask(lane));
++        pixel_op(k % 2 == 0 || gen.chance(300) ? ATOMIC_LOAD : ATOMIC_ADD, target % 16, target / 16, lane_mask(lane));
 +      end
++      wait_idle();
 +    end
-+    wait_idle();
 +  endtask
 +
 +  // Loads around every other opcode on one pixel, reserved ones included: equal, unequal and
@@ -287,6 +281,32 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
 +    stim.send_raw(ATOMIC_CAS, 3, 3, 16'h0001, 32'h5A5A_5A5A);
 +    void'(send_load(3, 3, 16'h0001));
 +    wait_idle();
++  endtask
++
++  // Loads behind every commutative opcode combined in one accumulator, on all four samples of a
++  // pixel in every bank. As in combine_burst, exchanges of a pressure pixel wait in the log and
++  // take each return place that frees, so the target's accumulator waits while three ops of one
++  // opcode join it. The loads on samples 1 to 3 join an add accumulator as prefixes and queue in
++  // the log behind any other, and the writeback shows every sample.
++  task automatic load_after_combines();
++    for (int bank = 0; bank < 8; bank++) begin
++      foreach (COMMUTATIVE[k]) begin
++        int taken [$];
++        int pressure;
++        int target;
++        int lane;
++        lane = 1 + (bank + k) % 3;
++        pressure = pick_position(bank, 0, taken);
++        target = pick_position(bank, lane, taken);
++        repeat (6) press(pressure, ATOMIC_ADD + gen.below(8));
++        repeat (8) press(pressure, ATOMIC_XCHG);
++        repeat (3) void'(stim.send_op(COMMUTATIVE[k], target % 16, target / 16, 16'hF << (4 * lane), wide_operand()));
++        for (int sample = 1; sample < 4; sample++) begin
++          void'(send_load(target % 16, target / 16, 16'h1 << (4 * lane + sample)));
++        end
++        wait_idle();
++      end
++    end
 +  endtask
 +
 +  // Full rate on distinct footprints, on one footprint, and between full-coverage blends
@@ -442,6 +462,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
 +    load_among_adds(1);
 +    load_among_all();
 +    load_after_ordered();
++    load_after_combines();
 +    stim.end_tile();
 +    wait_idle();
 +
@@ -458,7 +479,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
    // TEST: TEXTURE BUS
    task automatic test_texture();
      stim.configure(gen.word(), 0, 1);
-@@ -1346,8 +1704,8 @@
+@@ -1346,8 +1725,8 @@
  
      // Every ordered pair of opcodes, back to back and then spaced
      for (int pass = 0; pass < 2; pass++) begin
@@ -469,7 +490,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
            int fx;
            int fy;
            bit [15:0] coverage_a;
-@@ -1606,7 +1964,7 @@
+@@ -1606,7 +1985,7 @@
  
      // More empty atomics than return slots, then one that returns
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -478,7 +499,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_ADD, 4, 4, 16'h0001, 7));
      wait_idle();
-@@ -1618,7 +1976,7 @@
+@@ -1618,7 +1997,7 @@
        void'(stim.send_op(ATOMIC_ADD, k, 1, 16'hFFFF, 1));
      end
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -487,7 +508,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_XCHG, 9, 9, 16'h0100, 77));
      wait_edges(400);
-@@ -1631,7 +1989,7 @@
+@@ -1631,7 +2010,7 @@
  
      // Empty and returning atomics interleaved on one pixel
      for (int k = 0; k < 60; k++) begin
@@ -496,7 +517,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        coverage = k % 2 == 0 ? 16'h0000 : stim.random_coverage();
        void'(stim.send_op(opcode, 7, 7, coverage, gen.word()));
      end
-@@ -1737,7 +2095,7 @@
+@@ -1737,7 +2116,7 @@
        if (k % 150 == 149) begin
          stim.end_tile();
        end
@@ -505,7 +526,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -1746,7 +2104,7 @@
+@@ -1746,7 +2125,7 @@
      wb_permille = 1000;
      ret_stall = 700;
      for (int k = 0; k < 100; k++) begin
@@ -514,7 +535,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -1756,7 +2114,7 @@
+@@ -1756,7 +2135,7 @@
      stim.end_tile();
      stim.begin_clear();
      for (int k = 0; k < 50; k++) begin
@@ -523,7 +544,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      stim.end_tile();
      wait_idle();
-@@ -1791,7 +2149,7 @@
+@@ -1791,7 +2170,7 @@
      stim.begin_clear();
  
      // Reserved opcodes, then a real atomic on the same pixel
@@ -532,7 +553,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        stim.send_raw(opcode, 2, 3, 16'hFFFF, gen.word());
        void'(stim.send_op(ATOMIC_ADD, 2, 3, 16'hFFFF, 1));
      end
-@@ -2055,7 +2413,11 @@
+@@ -2055,7 +2434,11 @@
  
      case (test_name)
        "workload": test_workload();
