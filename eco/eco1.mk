@@ -61,4 +61,22 @@ $(ECO1_BUILD)/bench.f: $(ECO1_BUILD)/design.json
 bench-eco1: $(ECO1_BUILD)/bench.f
 	$(MAKE) --no-print-directory bench-verilator BENCH_LIST=$< BENCH_DIR=$(ECO1_BUILD)/bench
 
+# BENCH BAD INPUTS
+# Each case of tests/cases/eco1_bench, applied after the patch, breaks the LOAD remap of the RTL,
+# and the bench's atomics run must then fail.
+ECO1_BENCH_CASES = load_opcode_kept load_operand_kept
+
+.PHONY: eco1-bench-cases
+eco1-bench-cases:
+	@for case in $(ECO1_BENCH_CASES); do \
+	  folder=$(ECO1_BUILD)/bench-case/$$case; rm -rf $$folder; mkdir -p $$folder; \
+	  cat $(ECO1_PATCH) tests/cases/eco1_bench/$$case.patch > $$folder/combined.patch; \
+	  $(MAKE) --no-print-directory ECO1_BUILD=$$folder ECO1_PATCH=$$folder/combined.patch $$folder/bench.f \
+	    > $$folder/copy.log 2>&1 || { echo "$$case: the copy failed"; tail -5 $$folder/copy.log; exit 1; }; \
+	  if $(MAKE) --no-print-directory bench-verilator BENCH_LIST=$$folder/bench.f BENCH_DIR=$$folder/bench \
+	    BENCH_RUNS=test=atomics > $$folder/bench.log 2>&1; then echo "$$case: the atomics run passed"; exit 1; fi; \
+	  grep -q "^FAIL test=atomics" $$folder/bench.log || { echo "$$case: no failed atomics run"; exit 1; }; \
+	  echo "$$case: the atomics run failed, as it must"; \
+	done
+
 include tools/eco.mk
