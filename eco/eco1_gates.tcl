@@ -1,0 +1,87 @@
+# BASE NETS
+# Each is the net on a register pin of the base, read before any edit. A gate that takes over a
+# register's D pin keeps that pin's old net as its input. The scan flops have only QN, so a
+# register's output net carries the inverted bit.
+base_net code0 {u_ingress.port_data[72]} D ahead
+base_net code1 {u_ingress.port_data[73]} D ahead
+base_net code2 {u_ingress.port_data[74]} D ahead
+base_net code3 {u_ingress.port_data[75]} D ahead
+base_net live0 {u_ingress.port_class[12]} D ahead
+base_net live1 {u_ingress.port_class[13]} D ahead
+base_net live2 {u_ingress.port_class[14]} D ahead
+base_net live3 {u_ingress.port_class[15]} D ahead
+base_net fragment {u_ingress.port_class[24]} D
+base_net atomic {u_ingress.port_class[16]} D
+base_net usable {u_ingress.port_class[19]} D ahead 1
+for {set bit 0} {$bit < 4} {incr bit} {
+  base_net code${bit}_late u_ingress.port_data\[[expr {72 + $bit}]\] D
+}
+
+foreach {source first} {port 72 slot0 72 slot1 168} {
+  set register [expr {$source eq "port" ? "u_ingress.port_data" : "u_ingress.entry"}]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    base_net ${source}_code${bit}_inverse $register\[[expr {$first + $bit}]\] QN
+  }
+}
+base_net read_slot_inverse u_ingress.read_slot QN
+base_net buffer_select_inverse u_ingress.buffer_select QN
+
+base_net head_op1 {u_issue.op_opcode[1]} D
+base_net head_op2 {u_issue.op_opcode[2]} D
+base_net head_op3 {u_issue.op_opcode[3]} D
+for {set bit 0} {$bit < 32} {incr bit} {
+  base_net operand$bit u_issue.op_operand\[$bit\] D
+}
+
+# The issue register takes the tile sequencer's fields while broadcast_select is high. It has no
+# register of its own, so it is found as the one input that the D drivers of two tag bits share,
+# each a NOR2 of the select and the inverted tag.
+shared_net broadcast {{u_issue.op_tag[0]} {u_issue.op_tag[1]}} NOR2*
+
+# ARRIVAL CLASS
+# Opcode 12 joins the atomic range ahead of the port register, so it also counts as usable. The
+# usable term is decoded from the packet bits ahead of their hold buffers, since its path is long,
+# and its old value is taken one hold buffer early. A buffer on the decoded opcode, whose path is
+# the shortest, keeps the hold check of the usable bit above the flow's margin. The atomic term, whose path is short, takes
+# the bits behind the port register's hold buffers to keep its hold check.
+gate code_high_set AND2 {code3 code2}
+gate code_low_clear NOR2 {code1 code0}
+gate arrival_load AND2 {code_high_set code_low_clear}
+gate live_low_clear NOR2 {live0 live1}
+gate live_high_clear NOR2 {live2 live3}
+gate live_any NAND2 {live_low_clear live_high_clear}
+gate arrival_delay BUF {arrival_load}
+gate live_load AND2 {live_any arrival_delay}
+gate load_usable AND2 {fragment live_load}
+gate late_high_set AND2 {code3_late code2_late}
+gate late_low_clear NOR2 {code1_late code0_late}
+gate late_load AND2 {late_high_set late_low_clear}
+gate atomic_next OR2 {atomic late_load} {{u_ingress.port_class[16]} D}
+gate usable_next OR2 {usable load_usable} {{u_ingress.port_class[19]} D}
+
+# HEAD LOAD
+# The head packet is the port register's or, while the skid buffer holds it, the entry at the
+# read slot. Opcode 12 is decoded from each register's own bits.
+foreach source {port slot0 slot1} {
+  gate ${source}_high_set NOR2 [list ${source}_code3_inverse ${source}_code2_inverse]
+  gate ${source}_low_clear AND2 [list ${source}_code1_inverse ${source}_code0_inverse]
+  gate ${source}_load AND2 [list ${source}_high_set ${source}_low_clear]
+}
+gate read_slot INV {read_slot_inverse}
+gate buffer_load AO22 {slot0_load read_slot_inverse slot1_load read_slot}
+gate buffer_select INV {buffer_select_inverse}
+gate head_load AO22 {port_load buffer_select_inverse buffer_load buffer_select}
+gate head_not_load INV {head_load}
+
+# HEAD REMAP
+# A fragment's opcode 12 reaches the issue register as ADD (2) with operand 0. The broadcast
+# fields keep their own opcode 12, the banks' pixel write.
+gate keep OR2 {head_not_load broadcast}
+gate keep_buffer BUF {keep}
+gate load NOR2 {head_not_load broadcast}
+gate opcode3_next AND2 {head_op3 keep_buffer} {{u_issue.op_opcode[3]} D}
+gate opcode2_next AND2 {head_op2 keep_buffer} {{u_issue.op_opcode[2]} D}
+gate opcode1_next OR2 {head_op1 load} {{u_issue.op_opcode[1]} D}
+for {set bit 0} {$bit < 32} {incr bit} {
+  gate operand${bit}_next AND2 [list operand$bit keep_buffer] [list u_issue.op_operand\[$bit\] D]
+}
