@@ -72,3 +72,5 @@ flow/bytom_rop/bump_sources.toml: build/bytom_rop/results/asap7/bytom_rop/base/2
 	cp build/bytom_rop/results/asap7/bytom_rop/base/bump_sources.toml $@
 
 bump-sources-top: flow/bytom_rop/bump_sources.toml
+
+include flow/bytom_rop/eco1.mk

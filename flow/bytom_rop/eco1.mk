@@ -1,0 +1,40 @@
+# ECO 1
+# The atomic load is made in metal on the base's final top: the script joins spare cells and
+# routes only the nets that it touched, in a layout variant of its own, whose final report,
+# extraction and GDS follow as for the base.
+ECO1_RESULTS = $(TOP_BUILD)/results/asap7/bytom_rop/eco1
+ECO1_REPORTS = $(TOP_BUILD)/reports/asap7/bytom_rop/eco1
+ECO1_LOGS = $(TOP_BUILD)/logs/asap7/bytom_rop/eco1
+ECO1_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
+ECO1_SESSION = $(subst RESULTS=$(TOP_RESULTS),RESULTS=$(ECO1_RESULTS),$(TOP_SESSION))
+ECO1_TCL = flow/bytom_rop/eco1.tcl eco/eco1_gates.tcl flow/bytom_rop/global_route_pre.tcl
+
+.PHONY: eco1-top
+
+$(TOP_BUILD)/stamps/eco1.md5: FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO1_TCL),$(call config_sections,$(TOP_CONFIG),ROUTING GLOBAL))
+
+# The script writes its database even when the router leaves violations, for a look at them,
+# and make then deletes it.
+$(ECO1_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/stamps/eco1.md5
+	mkdir -p $(ECO1_RESULTS)
+	$(ECO1_FLOW) run RUN_SCRIPT=$(abspath flow/bytom_rop/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1 > /dev/null \
+	  || { rm -f $@; tail -20 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
+	@grep -v '^gate \|/D ' $(ECO1_REPORTS)/eco1_summary.txt
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb $(TOP_BUILD)/stamps/final.md5
+	$(ECO1_FLOW) do-6_report do-gds
+	@$(foreach mode,$(bytom_rop_MODES),sdc_$(mode)="$(abspath $(bytom_rop_MODE_SDC_$(mode)))") ; \
+	for mode in $(bytom_rop_MODES); do \
+	  echo "final timing of ECO 1, $$mode mode, both corners"; \
+	  eval "files=\$$sdc_$$mode"; \
+	  CORNER="slow fast" ODB=6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef SDC="$$files" SUMMARY=$(TOP_BUILD)/eco1_final_$$mode.txt \
+	    $(ECO1_SESSION) flow/bytom_rop/final_summary.tcl > $(TOP_BUILD)/eco1_final_$$mode.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco1_final_$$mode.log; exit 1; }; \
+	  cat $(TOP_BUILD)/eco1_final_$$mode.txt; \
+	done
+	@QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(ECO1_RESULTS)/6_final.def IMAGE=$(TOP_BUILD)/eco1_final.png \
+	  openroad -no_init -exit -gui flow/bytom_rop/picture.tcl > $(TOP_BUILD)/eco1_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco1_picture.log; exit 1; }
+
+eco1-top: $(ECO1_RESULTS)/6_final.gds
