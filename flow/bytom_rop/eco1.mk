@@ -9,7 +9,7 @@ ECO1_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 ECO1_SESSION = $(subst RESULTS=$(TOP_RESULTS),RESULTS=$(ECO1_RESULTS),$(TOP_SESSION))
 ECO1_TCL = flow/bytom_rop/eco1.tcl eco/eco1_gates.tcl flow/bytom_rop/global_route_pre.tcl
 
-.PHONY: eco1-top
+.PHONY: eco1-top eco1-cases
 
 $(TOP_BUILD)/stamps/eco1.md5: FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO1_TCL),$(call config_sections,$(TOP_CONFIG),ROUTING GLOBAL))
@@ -38,3 +38,21 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb $(TOP_BUILD)/stamps/fi
 	  || { tail -20 $(TOP_BUILD)/eco1_picture.log; exit 1; }
 
 eco1-top: $(ECO1_RESULTS)/6_final.gds
+
+# BAD GATE TABLES
+# The ECO run on each table of tests/cases/eco1 must stop with the message that the table's case
+# names, in a layout variant of its own, so that the ECO's own result stays.
+ECO1_CASES = missing_register:1001 select_driver:1003
+
+eco1-cases: $(TOP_RESULTS)/6_final.gds
+	@for entry in $(ECO1_CASES); do \
+	  case=$${entry%%:*}; message=FLW-$${entry##*:}; \
+	  variant=eco1_$$case; \
+	  rm -rf $(TOP_BUILD)/results/asap7/bytom_rop/$$variant; mkdir -p $(TOP_BUILD)/results/asap7/bytom_rop/$$variant; \
+	  if ECO1_GATES=tests/cases/eco1/$$case.tcl $(subst FLOW_VARIANT=eco1,FLOW_VARIANT=$$variant,$(ECO1_FLOW)) \
+	    run RUN_SCRIPT=$(abspath flow/bytom_rop/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1 > /dev/null 2>&1; then \
+	    echo "$$case: the ECO passed"; exit 1; \
+	  fi; \
+	  grep "$$message" $(TOP_BUILD)/logs/asap7/bytom_rop/$$variant/6_0_eco1.log \
+	    || { echo "$$case: the ECO failed without $$message"; exit 1; }; \
+	done

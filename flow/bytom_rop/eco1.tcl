@@ -116,7 +116,11 @@ proc gate {name function inputs {takeover {}}} {
   lappend gates $name
   dict set gate_spec $name [dict create function $function inputs $inputs takeover $takeover]
 }
-source $::env(PROJECT_ROOT)/eco/eco1_gates.tcl
+set gate_table eco/eco1_gates.tcl
+if {[info exists ::env(ECO1_GATES)]} {
+  set gate_table $::env(ECO1_GATES)
+}
+source $::env(PROJECT_ROOT)/$gate_table
 foreach name $gates {
   foreach input [dict get $gate_spec $name inputs] {
     if {![dict exists $base_nets $input] && [lsearch -exact $gates $input] < 0} {
