@@ -669,6 +669,26 @@ the block:
   between the texture tracks,
 * inside each partition, a 0.13 um M5 blockage along each SRAM's pin edge.
 
+ECO 1 flow
+----------
+
+ECO 1 is made in metal on the base's final top database, after the base's
+post-route repair and fill, in a layout variant of its own (``make
+eco1-top``, results under ``eco1``). The gate table ``eco/eco1_gates.tcl``
+gives each new gate its function, its inputs as base register nets or other
+new gates, and the register D pin that it takes over. The script
+``flow/bytom_rop/eco1.tcl`` finds the base nets by register name, joins for
+each gate the nearest free spare of a fitting cell, the decode gates first,
+and routes only the nets that it touched. Fill is not removed. Its summary
+(``eco1_summary.txt`` in the variant's reports) lists the spares used, the nets
+touched, the wire added, the router's violations and the slack of every
+endpoint that moved, at SS and FF.
+
+The router also moves wires of neighbouring nets, clock leaves among them, to
+clear its violations. The sign-off configuration ``bytom_rop_eco1`` therefore
+holds every cell and the supply layers M8 and M9 to the base, and records the
+number of nets rerouted.
+
 Estimates
 ---------
 
