@@ -130,16 +130,29 @@ foreach name $gates {
 }
 
 # SPARE CELLS
-# A spare can stand for a function directly, or through a wider cell whose other inputs stay on
-# the group's low tie: AO22 as AND2, OAI22 as NAND2.
+# A spare can stand for a function directly, or through a wider cell whose other inputs already
+# sit on the tie that the function needs: AO22 as AND2 with B1 and B2 low, OAI22 as NAND2 with
+# A2 and B2 low. Those inputs stay on their tie.
 set forms {
-  INV   {{INVx* {A}}}
-  BUF   {{BUFx* {A}}}
-  AND2  {{AND2x* {A B}} {AO22x* {A1 A2}}}
-  OR2   {{OR2x* {A B}}}
-  NAND2 {{NAND2x* {A B}} {OAI22x* {A1 B1}}}
-  NOR2  {{NOR2x* {A B}}}
-  AO22  {{AO22x* {A1 A2 B1 B2}}}
+  INV   {{INVx* {A} {}}}
+  BUF   {{BUFx* {A} {}}}
+  AND2  {{AND2x* {A B} {}} {AO22x* {A1 A2} {B1 0 B2 0}}}
+  OR2   {{OR2x* {A B} {}}}
+  NAND2 {{NAND2x* {A B} {}} {OAI22x* {A1 B1} {A2 0 B2 0}}}
+  NOR2  {{NOR2x* {A B} {}}}
+  AO22  {{AO22x* {A1 A2 B1 B2} {}}}
+}
+proc tie_level {iterm} {
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  if {$driver eq ""} {
+    return ""
+  }
+  switch -glob [[[$driver getInst] getMaster] getName] {
+    TIEHI* { return 1 }
+    TIELO* { return 0 }
+  }
+  return ""
 }
 set spares {}
 foreach inst [$block getInsts] {
@@ -149,12 +162,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set output $iterm
-    } elseif {[$iterm isInputSignal]} {
-      set net [$iterm getNet]
-      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-      if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-        set tied 0
-      }
+    } elseif {[$iterm isInputSignal] && [tie_level $iterm] eq ""} {
+      set tied 0
     }
   }
   if {$output eq "" || !$tied} continue
@@ -244,10 +253,17 @@ foreach name $order {
   set best ""
   set best_cost 0
   foreach form [dict get $forms [dict get $gate_spec $name function]] {
-    lassign $form pattern pins
+    lassign $form pattern pins constants
     set extra [expr {$form eq [lindex [dict get $forms [dict get $gate_spec $name function]] 0] ? 0 : $penalty}]
     foreach inst $spares {
       if {[dict exists $used [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} continue
+      set fits 1
+      foreach {pin level} $constants {
+        if {[tie_level [$inst findITerm $pin]] ne $level} {
+          set fits 0
+        }
+      }
+      if {!$fits} continue
       lassign [center_of $inst] x y
       set cost $extra
       foreach point $points {
@@ -313,17 +329,25 @@ set near_before [dict create setup [near_endpoints slow max 100] hold [near_endp
 set worst_before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # EDIT
-# The router records the nets whose pins change from here on. A spare keeps dont_touch, which is
-# lifted only while its pins are joined.
+# The router records the nets whose pins change from here on. A spare and its tie nets keep
+# dont_touch, which is lifted only while their pins are joined.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PROJECT_ROOT)/flow/bytom_rop/global_route_pre.tcl
 global_route -start_incremental
 
 set touched [dict create]
 set gate_nets [dict create]
+set held {}
 foreach name $gates {
   lassign [dict get $chosen $name] inst pins
   $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       if {[$iterm getNet] ne "NULL"} {
@@ -357,6 +381,9 @@ foreach name $gates {
     $iterm connect [dict get $gate_nets $name]
   }
   $inst setDoNotTouch 1
+}
+foreach net [lsort -unique $held] {
+  $net setDoNotTouch 1
 }
 foreach net_name [dict keys $touched] {
   set wire [[$block findNet $net_name] getWire]
