@@ -9,7 +9,7 @@ ECO1_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 ECO1_SESSION = $(subst RESULTS=$(TOP_RESULTS),RESULTS=$(ECO1_RESULTS),$(TOP_SESSION))
 ECO1_TCL = flow/bytom_rop/eco1.tcl eco/eco1_gates.tcl flow/bytom_rop/global_route_pre.tcl
 
-.PHONY: eco1-top eco1-cases
+.PHONY: eco1-top eco1-top-cases
 
 $(TOP_BUILD)/stamps/eco1.md5: FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO1_TCL),$(call config_sections,$(TOP_CONFIG),ROUTING GLOBAL))
@@ -42,10 +42,10 @@ eco1-top: $(ECO1_RESULTS)/6_final.gds
 # BAD GATE TABLES
 # The ECO run on each table of tests/cases/eco1 must stop with the message that the table's case
 # names, in a layout variant of its own, so that the ECO's own result stays.
-ECO1_CASES = missing_register:1001 select_driver:1003
+ECO1_TOP_CASES = missing_register:1001 select_driver:1003
 
-eco1-cases: $(TOP_RESULTS)/6_final.gds
-	@for entry in $(ECO1_CASES); do \
+eco1-top-cases: $(TOP_RESULTS)/6_final.gds
+	@for entry in $(ECO1_TOP_CASES); do \
 	  case=$${entry%%:*}; message=FLW-$${entry##*:}; \
 	  variant=eco1_$$case; \
 	  rm -rf $(TOP_BUILD)/results/asap7/bytom_rop/$$variant; mkdir -p $(TOP_BUILD)/results/asap7/bytom_rop/$$variant; \
