@@ -42,8 +42,8 @@ shared_net broadcast {{u_issue.op_tag[0]} {u_issue.op_tag[1]}} NOR2*
 # Opcode 12 joins the atomic range ahead of the port register, so it also counts as usable. The
 # usable term is decoded from the packet bits ahead of their hold buffers, since its path is long,
 # and its old value is taken one hold buffer early. A buffer on the decoded opcode, whose path is
-# the shortest, keeps the hold check of the usable bit above the flow's margin. The atomic term, whose path is short, takes
-# the bits behind the port register's hold buffers to keep its hold check.
+# the shortest, keeps the usable bit's hold check above the flow's margin. The atomic term, whose
+# path is short, takes the bits behind the port register's hold buffers to keep its hold check.
 gate code_high_set AND2 {code3 code2}
 gate code_low_clear NOR2 {code1 code0}
 gate arrival_load AND2 {code_high_set code_low_clear}

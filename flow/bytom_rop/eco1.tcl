@@ -107,7 +107,8 @@ proc shared_net {name register_pair master_pattern} {
     }
   }
   if {[llength $common] != 1} {
-    utl::error FLW 1004 "Expected one net shared by the D drivers of $register_pair, found [llength $common]."
+    utl::error FLW 1004 \
+      "Expected one net shared by the D drivers of $register_pair, found [llength $common]."
   }
   dict set base_nets $name [[ord::get_db_block] findNet [lindex $common 0]]
 }
@@ -213,7 +214,10 @@ foreach name $gates {
 }
 for {set round 0} {$round < 20} {incr round} {
   foreach name $gates {
-    set points [concat [dict get $fixed $name] [lmap other [dict get $links $name] {dict get $place $other}]]
+    set points [dict get $fixed $name]
+    foreach other [dict get $links $name] {
+      lappend points [dict get $place $other]
+    }
     set x 0
     set y 0
     foreach point $points {
@@ -252,11 +256,13 @@ foreach name $order {
   }
   set best ""
   set best_cost 0
-  foreach form [dict get $forms [dict get $gate_spec $name function]] {
+  set function_forms [dict get $forms [dict get $gate_spec $name function]]
+  foreach form $function_forms {
     lassign $form pattern pins constants
-    set extra [expr {$form eq [lindex [dict get $forms [dict get $gate_spec $name function]] 0] ? 0 : $penalty}]
+    set extra [expr {$form eq [lindex $function_forms 0] ? 0 : $penalty}]
     foreach inst $spares {
-      if {[dict exists $used [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} continue
+      if {[dict exists $used [$inst getName]]} continue
+      if {![string match $pattern [[$inst getMaster] getName]]} continue
       set fits 1
       foreach {pin level} $constants {
         if {[tie_level [$inst findITerm $pin]] ne $level} {
@@ -391,13 +397,19 @@ foreach net_name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1012 "[llength $gates] spares joined, [dict size $touched] base nets touched, [dict size $gate_nets] new nets."
+utl::info FLW 1012 \
+  "[llength $gates] spares joined, [dict size $touched] base nets touched, [dict size $gate_nets] new nets."
 
 # ROUTE
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
-foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set route_options {
+  OR_SEED -or_seed
+  VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+  VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+}
+foreach {variable option} $route_options {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     lappend route_args $option $::env($variable)
   }
@@ -460,14 +472,18 @@ puts $report "design [format %.1f [lindex $worst_before 0]] [format %.1f [sta::w
 puts $report "check endpoint slack_before slack_after"
 foreach {check limit} {setup 100 hold 60} {
   dict for {pin after} [dict get $near_after $check] {
-    set before [expr {[dict exists $near_before $check $pin] ? [dict get $near_before $check $pin] : $limit}]
+    set before $limit
+    if {[dict exists $near_before $check $pin]} {
+      set before [dict get $near_before $check $pin]
+    }
     if {$after < $before - 2.0} {
       puts $report "$check $pin [format %.1f $before] [format %.1f $after]"
     }
   }
 }
 foreach name $gates {
-  puts $report "gate $name [dict get $gate_spec $name function] [[lindex [dict get $chosen $name] 0] getName]"
+  set spare [lindex [dict get $chosen $name] 0]
+  puts $report "gate $name [dict get $gate_spec $name function] [$spare getName]"
 }
 close $report
 
