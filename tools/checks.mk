@@ -2,13 +2,14 @@
 
 RESET_DIR ?= build/reset-sim
 RESET_EDGES ?= 8
+RESET_LIST ?= tests/reset/reset.f
 
 .PHONY: reset-sim reset-sim-unreset
 
 # Passes when the simulation ends with RESET PASS and exits 0.
 reset-sim:
 	@mkdir -p $(RESET_DIR)
-	poppy sim -f tests/reset/reset.f --top rop_reset_tb --seed 1 +reset_edges=$(RESET_EDGES) \
+	poppy sim -f $(RESET_LIST) --top rop_reset_tb --seed 1 +reset_edges=$(RESET_EDGES) \
 	  > $(RESET_DIR)/reset-$(RESET_EDGES).log 2>&1; status=$$?; \
 	  grep -E "RESET (PASS|FAIL)" $(RESET_DIR)/reset-$(RESET_EDGES).log | tail -n 5; \
 	  test $$status -eq 0 && grep -q "RESET PASS" $(RESET_DIR)/reset-$(RESET_EDGES).log
