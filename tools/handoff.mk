@@ -80,7 +80,8 @@ handoff-$(2): $$($(1)_HANDOFF_VIEWS)
 endef
 
 $(eval $(call handoff_level,rop_bank,bank,$(rop_bank_RESULTS),rop_bank_SESSION,,))
-$(eval $(call handoff_level,bytom_rop,top,$(TOP_RESULTS),TOP_SESSION,M8 M9,$(TOP_VIEWS)))
+# The top is handed off as ECO 1, made in metal on the base.
+$(eval $(call handoff_level,bytom_rop,top,$(ECO1_RESULTS),ECO1_SESSION,M8 M9,$(TOP_VIEWS)))
 
 .PHONY: handoff
 handoff: handoff-bank handoff-top

@@ -215,7 +215,17 @@ final-top: $(TOP_RESULTS)/6_final.gds
 # budgets carry, unless TOP_SKEW_BUDGET_PS is given.
 TOP_SKEW_BUDGET_PS ?= $(shell sed -n 's/^set budget_skew \([0-9.]*\)$$/\1/p' constraints/rop_bank/budgets.sdc)
 top-skew: $(TOP_RESULTS)/6_final.gds bank-skew
-	@mkdir -p $(TOP_BUILD)/skew
+	@$(MAKE) --no-print-directory skew-final
+
+# The same on the final layout of variant SKEW_VARIANT (eco1 for ECO 1), which it never rebuilds.
+SKEW_VARIANT ?= base
+SKEW_RESULTS = $(TOP_BUILD)/results/asap7/bytom_rop/$(SKEW_VARIANT)
+SKEW_DIR ?= $(TOP_BUILD)/skew
+SKEW_SESSION = $(subst RESULTS=$(TOP_RESULTS),RESULTS=$(SKEW_RESULTS),$(TOP_SESSION))
+
+.PHONY: skew-final
+skew-final:
+	@mkdir -p $(SKEW_DIR)
 	@budget="$(TOP_SKEW_BUDGET_PS)"; case "$$budget" in *" "*|"") echo "no single skew in the partition budgets: '$$budget'"; exit 1;; esac; \
 	status=0; for corner in slow typical fast; do \
 	  bank=build/rop_bank/skew/$$corner.txt; \
@@ -224,8 +234,8 @@ top-skew: $(TOP_RESULTS)/6_final.gds bank-skew
 	  [ -n "$$range" ] && [ -n "$$mean" ] || { echo "no boundary register range or mean arrival in $$bank"; status=1; continue; }; \
 	  SPREAD_LIMIT_PS=60 PARTITION_CELLS="u_bank*" PARTITION_PORT_RANGE="$$range" PARTITION_MEAN_PS=$$mean \
 	  PARTITION_BUDGET_SKEW_PS=$$budget \
-	  CORNER=$$corner ODB=6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC="$(abspath $(bytom_rop_MODE_SDC_func))" \
-	    REPORT=$(TOP_BUILD)/skew/$$corner.txt $(TOP_SESSION) scripts/check_port_skew.tcl > $(TOP_BUILD)/skew/$$corner.log 2>&1 \
+	  CORNER=$$corner ODB=6_final.odb SPEF=$(SKEW_RESULTS)/6_final.spef SDC="$(abspath $(bytom_rop_MODE_SDC_func))" \
+	    REPORT=$(SKEW_DIR)/$$corner.txt $(SKEW_SESSION) scripts/check_port_skew.tcl > $(SKEW_DIR)/$$corner.log 2>&1 \
 	    || status=1; \
-	  cat $(TOP_BUILD)/skew/$$corner.txt 2>/dev/null || { tail -5 $(TOP_BUILD)/skew/$$corner.log; status=1; }; \
+	  cat $(SKEW_DIR)/$$corner.txt 2>/dev/null || { tail -5 $(SKEW_DIR)/$$corner.log; status=1; }; \
 	done; exit $$status
