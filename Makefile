@@ -137,10 +137,15 @@ pin-plan:
 
 # VT MIX
 # The SLVT share of the logic cells at each level and over the chip, eight partitions and the top.
-.PHONY: vt-mix
+VT_TOP_DEF ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.def
+
+.PHONY: vt-mix vt-mix-final
 vt-mix: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds
+	$(MAKE) --no-print-directory vt-mix-final
+
+vt-mix-final:
 	python3 scripts/check_vt_mix.py --level rop_bank=build/rop_bank/results/asap7/rop_bank/base/6_final.def*8 \
-	  --level bytom_rop=build/bytom_rop/results/asap7/bytom_rop/base/6_final.def
+	  --level bytom_rop=$(VT_TOP_DEF)
 
 # FLAT TIMING EXCERPT
 # Read from the reports of the last make flat-timing, which it never reruns. Fails on a missing or
@@ -170,14 +175,17 @@ trunk-capacitance:
 # comes from scan_en through buffers. gates-synth reads the synthesized netlists as they stand
 # and never starts a synthesis.
 BANK_FINAL_NETLIST = build/rop_bank/results/asap7/rop_bank/base/6_final.v
-TOP_FINAL_NETLIST = build/bytom_rop/results/asap7/bytom_rop/base/6_final.v
+TOP_FINAL_NETLIST ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.v
 
-.PHONY: gates-synth gates
+.PHONY: gates-synth gates gates-final
 gates-synth:
 	python3 scripts/check_gates.py --netlist build/rop_bank/synth/rop_bank.v --top rop_bank
 	python3 scripts/check_gates.py --netlist build/bytom_rop/synth/bytom_rop.v --top bytom_rop
 
 gates: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds
+	$(MAKE) --no-print-directory gates-final
+
+gates-final:
 	python3 scripts/check_gates.py --netlist $(BANK_FINAL_NETLIST) --top rop_bank --joined
 	python3 scripts/check_gates.py --netlist $(TOP_FINAL_NETLIST) --top bytom_rop --joined
 
@@ -188,16 +196,20 @@ gates: build/rop_bank/results/asap7/rop_bank/base/6_final.gds build/bytom_rop/re
 GATED_MIN_PERCENT ?= 85
 
 .PHONY: gating-tables
+GATING_TABLES ?= doc
+GATING_TOP_SYNTH ?= build/bytom_rop/synth
+GATING_TOP_WORKLOAD ?= build/signoff/bytom_rop/activity/activity.tcl
+
 gating-tables:
 	python3 scripts/gating_report.py --netlist build/rop_bank/synth/rop_bank.v \
 	  --registers build/rop_bank/synth/registers.tsv --workload build/signoff/rop_bank/activity/activity.tcl \
 	  --idle $(POWER_DIR)/activity/u_bank0.tcl --idle-netlist $(BANK_FINAL_NETLIST) \
-	  --table doc/register_groups.tsv --level rop_bank --rst doc/register_groups_rop_bank.rst \
+	  --table doc/register_groups.tsv --level rop_bank --rst $(GATING_TABLES)/register_groups_rop_bank.rst \
 	  --json $(POWER_DIR)/gating_rop_bank.json --min-gated $(GATED_MIN_PERCENT)
-	python3 scripts/gating_report.py --netlist build/bytom_rop/synth/bytom_rop.v \
-	  --registers build/bytom_rop/synth/registers.tsv --workload build/signoff/bytom_rop/activity/activity.tcl \
+	python3 scripts/gating_report.py --netlist $(GATING_TOP_SYNTH)/bytom_rop.v \
+	  --registers $(GATING_TOP_SYNTH)/registers.tsv --workload $(GATING_TOP_WORKLOAD) \
 	  --idle $(POWER_DIR)/activity/bytom_rop.tcl --idle-netlist $(TOP_FINAL_NETLIST) \
-	  --table doc/register_groups.tsv --level bytom_rop --rst doc/register_groups_bytom_rop.rst \
+	  --table doc/register_groups.tsv --level bytom_rop --rst $(GATING_TABLES)/register_groups_bytom_rop.rst \
 	  --json $(POWER_DIR)/gating_bytom_rop.json --min-gated $(GATED_MIN_PERCENT)
 
 # CONTINUOUS INTEGRATION
@@ -208,14 +220,21 @@ ci:
 # WHOLE SIGN-OFF
 # Both levels to GDS and the partition's run first, since the top's run reads the partition's.
 # The own checks need only the two layouts, so they run beside the top's run, and each of them
-# runs even when another fails. The power targets follow the top's run.
+# runs even when another fails. The power targets follow the top's run. ECO 1 is then made on the
+# base's final top and signed off with its own checks, after the base's run, since two runs of
+# the sign-off command at once would not fit in memory.
 .PHONY: signoff signoff-top
 signoff-top: final-top
 	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) signoff-bank final-top scan-bank
-	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates power-targets trunk-targets
+	@status=0; \
+	$(MAKE) -k -j 6 signoff-top scan-top flat-timing top-skew vt-mix reset-sim gates power-targets trunk-targets \
+	  || status=1; \
+	$(MAKE) eco1-top synth-eco1 || exit 1; \
+	$(MAKE) -k -j 6 signoff-eco1 eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power || status=1; \
+	exit $$status
 
 # The trunk check reads the top's sign-off extraction.
 .PHONY: trunk-targets

@@ -80,3 +80,48 @@ eco1-bench-cases:
 	done
 
 include tools/eco.mk
+
+# SIGN-OFF OF ECO 1
+# The sign-off command on ECO 1's top, and every own check of the base's top on ECO 1's final
+# layout, each into a folder of its own. The partition keeps the base's layout and checks.
+ECO1_CHECKS = build/own-checks-eco1
+ECO1_SIGNOFF = build/signoff/bytom_rop_eco1
+
+.PHONY: signoff-eco1 eco1-checks eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power
+
+signoff-eco1: eco1-top synth-eco1
+	signoff run signoff/bytom_rop_eco1.toml --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS)
+
+eco1-scan: eco1-top
+	$(MAKE) --no-print-directory scan-top SCAN_DIR=$(ECO1_CHECKS)/scan SCAN_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
+
+eco1-flat: eco1-top
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO1_CHECKS)/flat \
+	  FLAT_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO1_RESULTS)/6_final.spef
+
+eco1-skew: eco1-top bank-skew
+	$(MAKE) --no-print-directory skew-final SKEW_VARIANT=eco1 SKEW_DIR=$(ECO1_CHECKS)/skew
+
+eco1-vt: eco1-top
+	$(MAKE) --no-print-directory vt-mix-final VT_TOP_DEF=$(ECO1_RESULTS)/6_final.def
+
+$(ECO1_BUILD)/reset.f: $(ECO1_BUILD)/design.json
+	sed 's|^|$(ECO1_SRC)/|' $(ECO1_SRC)/tests/reset/reset.f > $@
+
+eco1-reset: $(ECO1_BUILD)/reset.f
+	$(MAKE) --no-print-directory reset-sim RESET_LIST=$< RESET_DIR=$(ECO1_CHECKS)/reset
+
+eco1-gates: eco1-top
+	$(MAKE) --no-print-directory gates-final TOP_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v
+
+# The idle bench reads ECO 1's sign-off extraction, and the group tables its workload activity.
+ECO1_POWER = POWER_DIR=$(ECO1_CHECKS)/power POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v \
+  POWER_TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/TT.spef TOP_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v
+
+eco1-power: signoff-eco1
+	@status=0; $(MAKE) --no-print-directory idle-power $(ECO1_POWER) || status=1; \
+	$(MAKE) --no-print-directory gating-tables $(ECO1_POWER) GATING_TABLES=$(ECO1_CHECKS)/power \
+	  GATING_TOP_SYNTH=$(ECO1_BUILD)/synth GATING_TOP_WORKLOAD=$(ECO1_SIGNOFF)/activity/activity.tcl || status=1; \
+	exit $$status
+
+eco1-checks: eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power
