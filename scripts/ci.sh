@@ -34,6 +34,12 @@ signoff run signoff/rop_bank.toml --only lock,design,bench,coverage,mutants --ou
   > $OUT/bank-function.log 2>&1 &
 bank_function=$!
 
+# ECO 1's design and bench on the patched copy, beside them.
+step eco1-copy make eco1-src
+signoff run signoff/bytom_rop_eco1.toml --only lock,design,bench,coverage,mutants --out $OUT/eco1-function \
+  > $OUT/eco1-function.log 2>&1 &
+eco1_function=$!
+
 # REFERENCE MODEL
 step model python3 -m pytest -q tests/model tests/scripts tests/scan tests/power
 
@@ -56,8 +62,10 @@ step gates make gates-synth
 step reset-four-state make reset-sim
 step gating-rtl make gating-rtl
 step gating-verilator make gating-verilator
+step eco1-cases make eco1-cases BANK_VIEWS=build/rop_bank/placed-views
+step eco1-bench-cases make eco1-bench-cases
 
-for job in top-function:$top_function bank-function:$bank_function; do
+for job in top-function:$top_function bank-function:$bank_function eco1-function:$eco1_function; do
   name=${job%%:*}
   pid=${job##*:}
   if wait "$pid"; then
