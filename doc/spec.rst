@@ -1102,6 +1102,21 @@ of its gates in it (section "Clock gating").
   the router, the east half wound through the busy middle of the spine and
   reached taps 2 and 3 15 ps after taps 0 and 1 (run record "Spine
   congestion and clock taps with the variation budgets").
+* The trunk's nets (``clk`` and every ``clk_trunk_*_out``, found by name
+  after the trunk is built) keep two free tracks on each side on M6 and M7,
+  under a non-default rule of default width and 0.16 um spacing. In release
+  1.3 the spine's east-west signal wires ran beside them, and
+  ``clk_trunk_2_out`` carried 10.7 fF of coupling against 4.2 fF in release
+  1.2, which took the top's latency from 643.9 to 741.2 ps at SS. The plan
+  asked for double width with one free track. ASAP7 allows only 0.032,
+  0.16, 0.288 um and wider on M6 and M7, so the router writes a 0.064 um
+  wire at the least width without the rule's spacing, and 0.16 um, which it
+  keeps, adds more ground capacitance than it saves in coupling. A shield at
+  the minimum spacing would keep the coupling as load (plan review E1). The
+  rule's check is each trunk net's capacitance per micron in the sign-off
+  extraction at SS against release 1.2's (``make trunk-capacitance``), and
+  its gain is the clock latency at SS, at most 711 ps for release 1.4 (run
+  record "Clock trunk routing rule" for the rules that were tried).
 * After the tree, each tap and the texture gates' branch gets a driver below
   its root, sized for its load (BUFx8 to BUFx24, its edge within 30 ps at
   SS). A branch that must be later gets up to two delay stages ahead of the
