@@ -177,7 +177,14 @@ for {set round 1} {$round <= 2} {incr round} {
 # HOLD AFTER THE TRIMS
 # The branch and pin trims move clocks after the first hold repair. On release 1.2's layout they
 # left three texture scan inputs up to 2.8 ps short, so the endpoints that miss on the last
-# extraction are repaired once more, alone.
+# extraction are repaired once more, alone. The input delays count from the register nearest the
+# mean arrival when the SDC is read, so it is read again first: on the first layout of release
+# 1.4 the trims moved that reference, and 29 load_data inputs that this step had seen at 3 ps
+# read -1.3 ps in sign-off.
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 if {[misses min $::env(REPAIR_HOLD_MARGIN)]} {
   remove_fillers
   global_route -start_incremental
