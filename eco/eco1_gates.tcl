@@ -13,9 +13,6 @@ base_net live3 {u_ingress.port_class[15]} D ahead
 base_net fragment {u_ingress.port_class[24]} D
 base_net atomic {u_ingress.port_class[16]} D
 base_net usable {u_ingress.port_class[19]} D ahead 1
-for {set bit 0} {$bit < 4} {incr bit} {
-  base_net code${bit}_late u_ingress.port_data\[[expr {72 + $bit}]\] D
-}
 
 foreach {source first} {port 72 slot0 72 slot1 168} {
   set register [expr {$source eq "port" ? "u_ingress.port_data" : "u_ingress.entry"}]
@@ -39,24 +36,19 @@ for {set bit 0} {$bit < 32} {incr bit} {
 shared_net broadcast {{u_issue.op_tag[0]} {u_issue.op_tag[1]}} NOR2*
 
 # ARRIVAL CLASS
-# Opcode 12 joins the atomic range ahead of the port register, so it also counts as usable. The
-# usable term is decoded from the packet bits ahead of their hold buffers, since its path is long,
-# and its old value is taken one hold buffer early. A buffer on the decoded opcode, whose path is
-# the shortest, keeps the usable bit's hold check above the flow's margin. The atomic term, whose
-# path is short, takes the bits behind the port register's hold buffers to keep its hold check.
+# Opcode 12 joins the atomic range ahead of the port register, so it also counts as usable. Both
+# terms are decoded once from the packet bits ahead of their hold buffers, since the usable
+# term's path is long, and the usable bit's old value is taken one hold buffer early. Both new
+# paths keep more than 15 ps of hold at FF on the base without a delay of their own.
 gate code_high_set AND2 {code3 code2}
 gate code_low_clear NOR2 {code1 code0}
 gate arrival_load AND2 {code_high_set code_low_clear}
 gate live_low_clear NOR2 {live0 live1}
 gate live_high_clear NOR2 {live2 live3}
 gate live_any NAND2 {live_low_clear live_high_clear}
-gate arrival_delay BUF {arrival_load}
-gate live_load AND2 {live_any arrival_delay}
+gate live_load AND2 {live_any arrival_load}
 gate load_usable AND2 {fragment live_load}
-gate late_high_set AND2 {code3_late code2_late}
-gate late_low_clear NOR2 {code1_late code0_late}
-gate late_load AND2 {late_high_set late_low_clear}
-gate atomic_next OR2 {atomic late_load} {{u_ingress.port_class[16]} D}
+gate atomic_next OR2 {atomic arrival_load} {{u_ingress.port_class[16]} D}
 gate usable_next OR2 {usable load_usable} {{u_ingress.port_class[19]} D}
 
 # HEAD LOAD

@@ -64,7 +64,7 @@ set gate_spec [dict create]
 # the register's own hold check. A hold buffer passed over by a taken-over D pin is left without
 # a load.
 proc hold_buffer {iterm} {
-  expr {$iterm ne "" && [regexp {^(eco_)?hold[0-9]+$} [[$iterm getInst] getName]]}
+  expr {$iterm ne "" && [regexp {^(eco_|repair_)?hold[0-9]+$} [[$iterm getInst] getName]]}
 }
 proc base_net {name register pin {where at} {count 1000}} {
   global base_nets
