@@ -13,7 +13,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   BANK_VIEWS=$(abspath $(BANK_VIEWS)) BANK_GDS=$(abspath $(BANK_GDS)) \
   PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_global_route_pre.tcl) CTS_TOOL_ARGS=-latency_as_skew \
-  TOOL_SETUP_TCL=$(abspath tools/pnr_setup.tcl)
+  TOOL_SETUP_TCL=$(abspath tools/pnr_setup.tcl) \
+  PARTITION_HOLD_BUDGETS='slow=$(abspath $(PORT_BUDGET_DIR))/func-SS-min.txt fast=$(abspath $(PORT_BUDGET_DIR))/func-FF-min.txt'
 TOP_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(TOP_CONFIG))
 TOP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=bytom_rop RESULTS=$(TOP_RESULTS) LEFS="$(TOP_LEFS)" \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
@@ -169,11 +170,32 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_BUILD)/route_gate.passed $(TOP_BUILD)/sta
 
 route-top: $(TOP_RESULTS)/5_3_fillcell.odb
 
+# PARTITION PORT BUDGETS
+# The partition's own hold slack at each port against its budgets, at SS and FF, from its final
+# layout, as flat timing reads it. The post-route repair pads the registers that capture from a
+# partition output up to these figures less flat timing's tolerance.
+PORT_BUDGET_DIR = build/rop_bank/port-budgets
+PORT_BUDGETS = $(PORT_BUDGET_DIR)/func-SS-min.txt $(PORT_BUDGET_DIR)/func-FF-min.txt
+PORT_BUDGET_SDC = constraints/rop_bank/func.sdc constraints/rop_bank/rop_bank.sdc constraints/rop_bank/budgets.sdc
+
+$(PORT_BUDGETS) &: build/rop_bank/results/asap7/rop_bank/base/6_final.gds scripts/flat_timing.tcl $(PORT_BUDGET_SDC)
+	mkdir -p $(PORT_BUDGET_DIR)
+	@for corner in SS FF; do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; FF) libs="$(call corner_libs,FF)";; esac; \
+	  echo "laypnr: partition port budgets, func mode, hold at $$corner"; \
+	  LEVEL=partition MODE=func CHECK=min LIBS="$$libs" \
+	    BANK_NETLIST=build/rop_bank/results/asap7/rop_bank/base/6_final.v \
+	    BANK_SPEF=build/rop_bank/results/asap7/rop_bank/base/6_final.spef BANK_SDC="$(PORT_BUDGET_SDC)" \
+	    BUDGET=$(PORT_BUDGET_DIR)/func-$$corner-min.txt REPORT= \
+	    $(PNR) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(PORT_BUDGET_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(PORT_BUDGET_DIR)/$$corner.log; rm -f $(PORT_BUDGETS); exit 1; }; \
+	done
+
 # REPAIR AFTER ROUTING
 # The post-route repair works on the routed database and writes the route stage's result, which the
 # finishing steps read.
-$(TOP_BUILD)/stamps/repair.md5: FORCE
-	$(call stamp,$(bytom_rop_SDC) $(bytom_rop_REPAIR_TCL),$(call config_sections,$(TOP_CONFIG),REPAIR))
+$(TOP_BUILD)/stamps/repair.md5: $(PORT_BUDGETS) FORCE
+	$(call stamp,$(bytom_rop_SDC) $(bytom_rop_REPAIR_TCL) $(PORT_BUDGETS),$(call config_sections,$(TOP_CONFIG),REPAIR))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_BUILD)/stamps/repair.md5
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(firstword $(bytom_rop_REPAIR_TCL))) RUN_LOG_NAME_STEM=5_4_repair > /dev/null \
