@@ -84,14 +84,20 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
 
 # REPAIR AFTER ROUTING
 # Setup is repaired below REPAIR_SETUP_MARGIN on the extracted layout. An endpoint whose hold falls
-# below REPAIR_HOLD_MARGIN at some corner gets delay cells up to REPAIR_HOLD_TARGET, both the flow's
-# measured optimism against sign-off (3 ps, as HOLD_SLACK_MARGIN above). REPAIR_HOLD_KNOWN_FAULTS
-# names endpoints that need more than three cells and are left as they stand until their clock
-# or constraint is mended.
+# below REPAIR_HOLD_MARGIN at some corner gets delay cells up to REPAIR_HOLD_TARGET. Both are the
+# flow's measured optimism against sign-off (up to 2.87 ps on release 1.3), and 2 ps more that the
+# load_data inputs lost between this step and the final extraction on release 1.4's first layout,
+# where they stood at +2.1 ps in the flow and -0.6 ps in sign-off. REPAIR_HOLD_KNOWN_FAULTS names
+# endpoints that need more than three cells and are left as they stand until their clock or
+# constraint is mended.
 export REPAIR_SETUP_MARGIN = 10
-export REPAIR_HOLD_MARGIN = 3
-export REPAIR_HOLD_TARGET = 3
+export REPAIR_HOLD_MARGIN = 5
+export REPAIR_HOLD_TARGET = 5
 export REPAIR_HOLD_KNOWN_FAULTS =
+# A register that captures from a partition output is held at each corner within flat timing's
+# tolerance of the partition's own slack at that port, less a margin for the views' model.
+export FLAT_TOLERANCE_PS = 25
+export CROSSING_HOLD_MARGIN_PS = 5
 
 # FINISH
 # The partition comes as its own GDS. The SRAMs inside it have no layout.

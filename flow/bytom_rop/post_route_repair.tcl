@@ -198,6 +198,125 @@ if {[misses min $::env(REPAIR_HOLD_MARGIN)]} {
   read_extraction $::env(RESULTS_DIR)/5_4_repair_after.spef
 }
 
+# PARTITION OUTPUT CROSSINGS
+# Flat timing holds each partition port within 25 ps of the slack that the partition shows there
+# alone against its budgets. On release 1.4's first layouts the return data crossings into the
+# mouths stood up to 32.7 ps below that at SS: the mouth registers hang about nine buffers below
+# the tap's first buffer and the partition's pin three, so the derates on the paths that part there
+# cost more than the budgets' 15 ps of variation, and the partition alone showed 23 ps more hold
+# than in release 1.3, since its mean arrival moved. A register that captures from a partition
+# output is therefore padded at each corner up to that corner's budgeted slack, less the flat
+# tolerance and a margin, read from the partition's own layout (PARTITION_HOLD_BUDGETS, corner=file).
+proc hold_targets_met {slacks targets floor} {
+  dict for {corner pair} $slacks {
+    lassign $pair hold setup
+    if {$hold eq "" || $hold < [dict get $targets $corner]} {
+      return 0
+    }
+    if {$setup ne "" && $setup < $floor} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pad_to_targets {name pin targets floor} {
+  set block [ord::get_db_block]
+  lassign [[$block findITerm $name] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set stages {}
+  for {set count 1} {$count <= 3} {incr count} {
+    set load [expr {$count == 1 ? $pin : [get_pins [[lindex $stages end] getName]/A]}]
+    set inserted [insert_buffer -buffer_cell [[lindex $::hold_cells 0] getName] -load_pins $load \
+                    -location $location -buffer_name repair_hold -net_name repair_hold_net]
+    lappend stages [$block findInst [get_full_name $inserted]]
+    foreach choice [cell_choices $count] {
+      foreach stage $stages index $choice {
+        $stage swapMaster [lindex $::hold_cells $index]
+      }
+      if {[hold_targets_met [pin_slacks $pin] $targets $floor]} {
+        return [lmap stage $stages {[$stage getMaster] getName}]
+      }
+    }
+  }
+  remove_buffers [lmap stage $stages {get_cells [$stage getName]}]
+  return {}
+}
+
+set crossing_budgets {}
+foreach entry $::env(PARTITION_HOLD_BUDGETS) {
+  lassign [split $entry =] corner file
+  set handle [open $file r]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line port direction slack
+    if {$direction eq "output" && $slack ne "INF"} {
+      dict set crossing_budgets $port $corner $slack
+    }
+  }
+  close $handle
+}
+set crossing_margin [expr {$::env(FLAT_TOLERANCE_PS) - $::env(CROSSING_HOLD_MARGIN_PS)}]
+set crossing_pads {}
+set crossing_short {}
+set crossing_through 0
+foreach bank [partitions] {
+  dict for {port budgets} $crossing_budgets {
+    set bank_pin [get_pins -quiet $bank/$port]
+    if {![llength $bank_pin]} continue
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $bank_pin] -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[string match "$bank/*" $name]} continue
+      set targets {}
+      foreach corner [sta::corners] {
+        set corner_name [$corner name]
+        set budget [expr {[dict exists $budgets $corner_name] ? [dict get $budgets $corner_name] : 0.0}]
+        dict set targets $corner_name [expr {max($::env(REPAIR_HOLD_TARGET), $budget - $crossing_margin)}]
+      }
+      set master [[[[ord::get_db_block] findITerm $name] getInst] getMaster] getName]
+      if {![string match *DFF* $master] && ![string match SDF* $master]} {
+        incr crossing_through
+        continue
+      }
+      set slacks [pin_slacks $load]
+      if {[hold_targets_met $slacks $targets -1e9]} continue
+      dict set crossing_pads $name [list $load $targets $slacks]
+    }
+  }
+}
+if {[dict size $crossing_pads]} {
+  remove_fillers
+  global_route -start_incremental
+  set crossing_cells 0
+  dict for {name entry} $crossing_pads {
+    lassign $entry load targets before
+    set floor [expr {min($::env(REPAIR_SETUP_MARGIN), [tcl::mathfunc::min {*}[lmap {corner pair} $before {
+      expr {[lindex $pair 1] eq "" ? 1e9 : [lindex $pair 1]}}]])}]
+    set added [pad_to_targets $name $load $targets $floor]
+    if {[llength $added]} {
+      incr crossing_cells [llength $added]
+      hold_note [format "  crossing %s  hold %s -> %s  added %s" $name [slack_text $before 0] \
+        [slack_text [pin_slacks $load] 0] [join $added " > "]]
+    } else {
+      lappend crossing_short $name
+      hold_note [format "  crossing %s  hold %s  not padded within three cells" $name [slack_text $before 0]]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc_crossings.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  read_extraction $::env(RESULTS_DIR)/5_4_repair_after.spef
+  utl::info FLW 975 [format "partition output crossings: %d registers below their targets, %d cells added, %d left\
+    short; %d loads through logic left to flat timing" [dict size $crossing_pads] $crossing_cells \
+    [llength $crossing_short] $crossing_through]
+} else {
+  utl::info FLW 975 "partition output crossings: no register below its target; $crossing_through loads through logic\
+    left to flat timing"
+}
+
 set report [open $::env(REPORTS_DIR)/5_4_repair_partition_pins.txt w]
 foreach bank [partitions] {
   set line [partition_line $bank]
