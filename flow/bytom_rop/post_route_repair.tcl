@@ -260,10 +260,12 @@ set crossing_margin [expr {$::env(FLAT_TOLERANCE_PS) - $::env(CROSSING_HOLD_MARG
 set crossing_pads {}
 set crossing_short {}
 set crossing_through 0
-foreach bank [partitions] {
+foreach bank [lmap inst [partitions] {$inst getName}] {
   dict for {port budgets} $crossing_budgets {
     set bank_pin [get_pins -quiet $bank/$port]
-    if {![llength $bank_pin]} continue
+    if {![llength $bank_pin]} {
+      utl::error FLW 976 "No pin $bank/$port for the partition output crossings."
+    }
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $bank_pin] -filter "direction == input"] {
       set name [get_full_name $load]
       if {[string match "$bank/*" $name]} continue
@@ -273,7 +275,7 @@ foreach bank [partitions] {
         set budget [expr {[dict exists $budgets $corner_name] ? [dict get $budgets $corner_name] : 0.0}]
         dict set targets $corner_name [expr {max($::env(REPAIR_HOLD_TARGET), $budget - $crossing_margin)}]
       }
-      set master [[[[ord::get_db_block] findITerm $name] getInst] getMaster] getName]
+      set master [[[[[ord::get_db_block] findITerm $name] getInst] getMaster] getName]
       if {![string match *DFF* $master] && ![string match SDF* $master]} {
         incr crossing_through
         continue
