@@ -67,13 +67,17 @@ gate head_not_load INV {head_load}
 
 # HEAD REMAP
 # A fragment's opcode 12 reaches the issue register as ADD (2) with operand 0. The broadcast
-# fields keep their own opcode 12, the banks' pixel write.
+# fields keep their own opcode 12, the banks' pixel write. The keep term reaches 34 AND gates
+# spread over several spare groups, through two BUFx4 of 17 loads each: one BUFx2 for all 34
+# left a 380 ps edge at SS, over the 320 ps limit.
 gate keep OR2 {head_not_load broadcast}
-gate keep_buffer BUF {keep}
+gate keep_low BUF4 {keep}
+gate keep_high BUF4 {keep}
 gate load NOR2 {head_not_load broadcast}
-gate opcode3_next AND2 {head_op3 keep_buffer} {{u_issue.op_opcode[3]} D}
-gate opcode2_next AND2 {head_op2 keep_buffer} {{u_issue.op_opcode[2]} D}
+gate opcode3_next AND2 {head_op3 keep_low} {{u_issue.op_opcode[3]} D}
+gate opcode2_next AND2 {head_op2 keep_low} {{u_issue.op_opcode[2]} D}
 gate opcode1_next OR2 {head_op1 load} {{u_issue.op_opcode[1]} D}
 for {set bit 0} {$bit < 32} {incr bit} {
-  gate operand${bit}_next AND2 [list operand$bit keep_buffer] [list u_issue.op_operand\[$bit\] D]
+  set keep [expr {$bit < 16 ? "keep_low" : "keep_high"}]
+  gate operand${bit}_next AND2 [list operand$bit $keep] [list u_issue.op_operand\[$bit\] D]
 }

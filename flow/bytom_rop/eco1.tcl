@@ -137,6 +137,7 @@ foreach name $gates {
 set forms {
   INV   {{INVx* {A} {}}}
   BUF   {{BUFx* {A} {}}}
+  BUF4  {{BUFx4* {A} {}}}
   AND2  {{AND2x* {A B} {}} {AO22x* {A1 A2} {B1 0 B2 0}}}
   OR2   {{OR2x* {A B} {}}}
   NAND2 {{NAND2x* {A B} {}} {OAI22x* {A1 B1} {A2 0 B2 0}}}
