@@ -715,9 +715,12 @@ routed design that has not been made yet.
        release 1.2) and the top's latency would stay near 741 ps, about 30 ps
        over the 711 ps target.
      - medium
-     - No shield. The trunk nets get a non-default rule of double width with
-       one free track on each side on M6 and M7, and each trunk net's
-       extracted capacitance per micron is held to release 1.2's.
+     - No shield. The plan's rule of double width with one free track on
+       each side cannot be kept on ASAP7's M6 and M7, whose widths are 0.032,
+       0.16 um and wider (the router writes 0.064 um wire at the least width
+       without the spacing), so the trunk nets keep two free tracks on each
+       side at the default width. Each trunk net's extracted capacitance per
+       micron is held to release 1.2's.
      - ``make trunk-capacitance`` on the base's sign-off extraction, and the
        top's clock latency at SS in sign-off.
    * - E2

@@ -689,6 +689,15 @@ clear its violations. The sign-off configuration ``bytom_rop_eco1`` therefore
 holds every cell and the supply layers M8 and M9 to the base, and records the
 number of nets rerouted.
 
+The hand-off views of the top (``make handoff``) are ECO 1's, and the
+partition's are the base's, which ECO 1 does not touch. The spare cells of
+both levels, with their cell and place, are listed in
+``doc/spare_cells_rop_bank.tsv`` and ``doc/spare_cells_bytom_rop.tsv``
+(``make spare-tables``), so that a later fix can be planned from the tables
+alone. A spare group holds 16 LVT gates and a TIEHI and a TIELO, every input
+on a tie and every output open; the specification's section "Spare cells"
+gives the mix and the 17 um grid.
+
 Estimates
 ---------
 

@@ -1493,6 +1493,21 @@ near the margin with more than 3 ps of optimism would pass the flow and miss
 in sign-off, whose hold check then fails it. The shift mode was not
 compared.
 
+That case came at the top of release 1.4's first layouts. The
+``load_data`` inputs, whose input delays count from the register nearest the
+mean arrival when the SDC is read, lost about 2 ps between the post-route
+repair and the final extraction and read -0.6 ps in sign-off after +2.1 ps
+in the flow. The top's post-route repair therefore reads the SDC again
+before its last hold round and repairs hold below 5 ps, each endpoint to
+5 ps. The partition keeps 3 ps. The same step pads each top register that
+captures from a partition output, at SS and at FF, to within 20 ps of the
+partition's own slack at that port (flat timing's 25 ps less 5 ps for the
+timing views' model), read from the partition's final layout. On the first
+layouts 35 return data crossings stood more than 25 ps below that figure at
+SS, because the mouth registers part from their partition's clock pin about
+nine buffers below the tap, where the derates on the two paths come to about
+28 ps (run record "Base 1.4 and ECO 1, development layouts").
+
 Hold buffers by class
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -2128,6 +2143,45 @@ its tied inputs never switch. The partition's spares leak 0.61 uW and the
 top's 1.66 uW, so the block with eight partitions gains 6.5 uW. That is 0.003%
 of release 1.3's 194.49 mW workload power, well inside the 1% (1.94 mW) that
 the base may move it.
+
+No check of the sign-off command flags the spares on the layouts built so
+far (structure, equivalence, placement, routing, LVS and DRC pass with them),
+so neither configuration lists them.
+
+Release 1.4 targets
+-------------------
+
+Release 1.4 is the base above, with its spares and the trunk's routing rule,
+signed off as a design of its own, and ECO 1 made on it in metal. The base
+changes no RTL, port, pin, outline, clock, mode, budget or uncertainty. Its
+targets, besides SIGNOFF PASS at both levels, every own script and both
+release bars:
+
+=============================================  ====================================
+Target of the base                             Bound
+=============================================  ====================================
+top clock latency at SS, sign-off              at most 711 ps
+each trunk net's capacitance per micron,       no more than release 1.2's
+sign-off extraction at SS                      (``make trunk-capacitance``)
+partition setup slack at SS                    at least +20 ps
+top setup slack at SS                          no worse than release 1.3's +8.9 ps
+hold buffers                                   at most 2,857 in the partition and
+                                               6,433 at the top
+partition-port skew rule, SS, TT and FF        within the budgets' 15 ps
+top port registers from the mean, SS, TT, FF   within 30 ps
+block workload power at TT                     within 1% of 194.49 mW
+idle logic power                               at least 50% below release 1.1 at
+                                               each level and over the block
+flops behind a gate                            at least 85% at each level
+=============================================  ====================================
+
+The release 1.3 targets of 5,073 hold buffers at the top and 12 ps for the
+skew rule stay listed as missed until a layout meets them.
+
+ECO 1's targets are SIGNOFF PASS of ``bytom_rop_eco1`` with its frozen check,
+its release bar and every own script on ECO 1's top, with cells added,
+removed, moved and resized all 0, and the spares used and nets rerouted
+reported.
 
 Models
 ------

@@ -10,9 +10,49 @@ partition `rop_bank`, each with three SRAM macros.
 
 <img src="runs/pictures/top-release-1.3.png" width="480" alt="Top level routed: eight partitions in two rows around the spine, the texture bus on M7 over u_bank1 and u_bank5, writeback and tile load pins alternating on the east edge">
 
-The picture is the routed top of release 1.3 (run record `runs/release-1.3.rst`, commit c7bd8a7).
+The picture is the routed top of release 1.3 (run record `runs/release-1.3.rst`, commit c7bd8a7),
+the latest release.
 
 ## Status
+
+**Release 1.4 is not made yet.** Its base (spare cells at both levels, the clock trunk under a
+routing rule) and ECO 1 (opcode 12 as an atomic load, made in metal on the base's final top) are
+built and run on development layouts in one build folder (run record
+`runs/base-1.4-development.rst`); the release run from a fresh clone has not been made. On the
+latest development layout (top of commit e95bc56, partition of 79dfa45):
+
+| figure (sign-off unless marked) | release 1.3 | base 1.4, development | target of 1.4 |
+|---|---|---|---|
+| sign-off, partition | PASS | PASS, 29 checks | PASS |
+| sign-off, top | PASS | FAIL on `clocks` (port register skew) and `record` | PASS |
+| top clock latency at SS | 741.2 ps | 670.6 ps | at most 711 ps, met |
+| trunk nets' capacitance per micron against release 1.2 | 6 of 7 over | 2 of 7 over, `clk` by 0.8% and `clk_trunk_2_out` by 0.06% | none over, missed |
+| top port register skew at SS (sign-off, 5% of the period) | 40.1 ps | 46.2 ps on two `u_return_fifo.landed_data` registers | at most 44.45 ps, missed |
+| setup at SS, partition / top | +25.6 / +8.9 ps | +24.8 / +34.8 ps | at least +20 / +8.9 ps, met |
+| hold at FF, partition / top | +1.7 / +1.8 ps | +1.1 / +2.0 ps | |
+| hold buffers, partition / top | 1,289 / 6,433 | 1,158 / 5,335 | at most 2,857 / 6,433, met |
+| spare cells, partition / top | none | 540 (30 groups) / 1,476 (82 groups) | |
+| block workload power at TT | 194.49 mW | 193.79 mW | within 1% of 194.49 mW, met |
+| top IR drop, worst rail | 0.697% | 0.785% | at most 2.0% |
+| flat timing, worst hold below budget (8 runs) | 22.7 ps | 21.9 ps, all runs pass | within 25 ps, met |
+| skew rule, SS/TT/FF; top port registers (own script) | 12.3 / 12.2 / 14.3; 29.6 ps | 13.0 / 10.7 / 10.7; 23.2 ps | within 15; within 30 ps, met |
+| SLVT share, partition / top / overall | 4.8 / 3.1 / 4.6% | 4.1 / 3.2 / 4.0%, spares apart | at most 32%, met |
+| scan shift (4 and 36 chains), clock gates | pass | pass | pass |
+
+ECO 1 on that base (`make eco1-top`) joins 63 spare cells (44 AND2, 7 NOR2, 4 OR2, 3 INV, 2
+AO22, 2 BUFx4, 1 NAND2) on 75 nets, adds 1,134 um of wire, and leaves 0 router violations; the
+router moved 300 other nets. Its flow setup is +16.5 ps at SS. On the layout before this one
+its sign-off (`signoff/bytom_rop_eco1.toml`) passed the frozen check (cells added, removed, moved
+and resized all 0), equivalence with the patched RTL synthesized, the RTL check, the bench and
+the slack check, and failed the electrical check on one fan-out buffer, which the current gate
+table splits in two. Its own checks and the sign-off of this ECO layout are in the run record.
+
+What is open for release 1.4: the top's port register skew at SS (a clock gate of the return
+FIFO drives eight leaves over 207 um, and the farthest leaf's input edge is 279 ps); the trunk's
+`clk` and `clk_trunk_2_out` nets just over release 1.2's capacitance per micron (double width is
+not a legal width on ASAP7's M6 and M7, and freeing tracks raises the ground capacitance as much
+as it takes off the coupling); the release run itself, its bars, records and pin plan. Both are
+listed in `signoff/pending`.
 
 **Release 1.3 is commit c7bd8a7 (run record `runs/release-1.3.rst`), signed off: the sign-off
 command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29
@@ -26,7 +66,7 @@ targets and the gated share passed. The renewed `runs/signoff.csv` is in the rec
 Release 1.3 changes only the layout flow against 1.2: scan chains ordered after the clock tree,
 every mouth register on its partition's clock tap, mouth gates and the gates of the top's own port
 registers balanced after the tree and on the global routes, partition pin trims on the worse of
-SS and FF, and hold repaired to 3 ps with the ECO padding only endpoints that miss. Two of its own
+SS and FF, and hold repaired to 3 ps with the post-route repair padding only endpoints that miss. Two of its own
 targets are missed, and both stand in `signoff/pending` as project rows, which the sign-off
 command does not judge. Figures of the release run (c7bd8a7), the second layout excepted:
 
@@ -141,12 +181,17 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 
     make ci
 
-It runs the function checks of both levels (lock, design, bench, coverage, mutants), the
-reference model's tests and the tests of the own scripts, the partition's flow through placement
-with its fatal checks, the equivalence of the placed partition with the RTL (with synthesis's
-gating hints), the floorplan check, the early sign-off of both levels, the clock gate check on
-both synthesized netlists, the four-state reset simulation and the partition's directed gating
-tests in both simulators, and ends with a line `ci: N passed, N failed`.
+It runs the function checks of both levels (lock, design, bench, coverage, mutants), and the same
+checks of ECO 1 on a copy of the RTL, testbench and model with the patch `eco/eco1.patch` applied
+(`make eco1-src`), the reference model's tests and the tests of the own scripts, the partition's
+flow through placement with its fatal checks, the equivalence of the placed partition with the RTL
+(with synthesis's gating hints), the floorplan check, the early sign-off of both levels, the
+clock gate check on both synthesized netlists, the four-state reset simulation, the partition's
+directed gating tests in both simulators, and the bad-input cases of the patch copy, the cone
+comparison and the LOAD bench (a patch that keeps the opcode or the operand of a load must fail
+the atomics run). It ends with a line `ci: N passed, N failed`. CI leaves out every layout past
+the partition's placement, ECO 1's layout, synthesis and equivalence, gate simulation, and the
+sign-off of the routed designs; `make signoff` runs those.
 
 `make compare` runs the release 1.1 RTL, taken from the repository's history, in lockstep with
 the current RTL at both levels, and three mutants that must fail it. It takes about half a minute
@@ -156,13 +201,18 @@ and is not in CI, whose checkout may not carry the history.
 then on the top, and beside the top's run the scan shift through every chain, flat timing over
 all eight partition copies, the partition-port skew, the Vt mix, the four-state reset
 simulation and the clock gate check, and after the top's run the idle power bench against
-release 1.1 (`make idle-power`) and the register-group tables with each level's gated share
-(`make gating-tables`). `make signoff SIGNOFF_ARGS=--record` also renews the figures of
-`runs/signoff.csv`. From a clean checkout it took 67 minutes on this machine's 15 cores
-(release 1.3).
+release 1.1 (`make idle-power`), the register-group tables with each level's gated share
+(`make gating-tables`) and the trunk's capacitance per micron against release 1.2 (`make
+trunk-capacitance`). It then makes ECO 1 on the base's final top (`make eco1-top`), synthesizes
+the patched RTL (`make synth-eco1`), and runs the sign-off command on `bytom_rop_eco1` and every
+own check of the top again on ECO 1's layout (`make eco1-checks`, results under
+`build/own-checks-eco1/`). `make signoff SIGNOFF_ARGS=--record` also renews the figures of
+`runs/signoff.csv`. From a clean checkout the release 1.3 run, without ECO 1, took 67 minutes on
+this machine's 15 cores.
 
-`make handoff` writes the hand-off views of both levels from their final routed databases, under
-`build/handoff/rop_bank/` and `build/handoff/bytom_rop/`, never into the repository:
+`make handoff` writes the hand-off views of the partition and of ECO 1's top from their final
+routed databases, under `build/handoff/rop_bank/` and `build/handoff/bytom_rop/`, never into the
+repository:
 
 | view | file (LEVEL is `rop_bank` or `bytom_rop`) | written by |
 |---|---|---|
@@ -178,8 +228,10 @@ final layouts, which the floorplan check then holds the placed pins to, and `mak
 writes the excerpt of the flat timing reports (`build/own-checks/flat/excerpt.rst`), which each
 release record keeps under `runs/` (`runs/flat-timing-release-1.3.rst` for release 1.3).
 
-Layout targets by level: `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `eco-` and `final-`
-with the suffix `bank` or `top`, then `bank-views`, `bank-skew` and `signoff-bank`. Own checks:
+Layout targets by level: `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `repair-` (the
+post-route repair) and `final-` with the suffix `bank` or `top`, then `bank-views`, `bank-skew`
+and `signoff-bank`; `eco1-top`, `signoff-eco1` and `eco1-checks` for ECO 1, and `spare-tables`
+for the generated spare cell tables `doc/spare_cells_*.tsv`. Own checks:
 `make scan-bank scan-top flat-timing top-skew vt-mix reset-sim gates idle-power gating-tables
 check-floorplan-top`, and `make gating` runs the partition's directed gating tests
 (`tests/gating/`). `make model` runs the Murphi models and the
