@@ -55,6 +55,10 @@ ECO hold, top, second  n/c      ECO            +28.8     0         +0.3       n/
 1.3 second, top        39e8d2c  GDS            -10.7     -157.1    -4.5       0         0    n/a
 1.3 trial, top         3f450d9  GDS            +6.9      0         +3.0       0         0    n/a
 1.3 trial, top         06e7104  GDS            +28.7     0         +0.7       0         0    n/a
+1.4 dev, bank          79dfa45  GDS, sign-off  +24.8     0         +1.1       0         0    5,363
+1.4 dev, top 1         6c9d642  GDS, sign-off  +42.7     0         -1.3       3         0    n/a
+1.4 dev, top 2         540a470  GDS, sign-off  +33.6     0         -0.6       3         0    n/a
+1.4 dev, top 3         e95bc56  GDS, sign-off  +34.8     0         +2.0       3         0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -91,3 +95,7 @@ rows give the flow's hold at FF on the extraction. ``release-1.3.rst`` is the re
 flow's hold optimism (``release-1.3-hold.txt``); its trial rows are layouts
 of the top on commits that are not part of the release (section
 "Attempts" of that record).
+``base-1.4-development.rst`` has the development layouts of release 1.4's
+base and ECO 1 (rows "1.4 dev"; overflow is over the adjusted capacity at
+global route, with free tracks on every such edge), and ``trunk-rule.rst``
+the routing rules tried on the clock trunk.

@@ -56,3 +56,18 @@ eco1-top-cases: $(TOP_RESULTS)/6_final.gds
 	  grep "$$message" $(TOP_BUILD)/logs/asap7/bytom_rop/$$variant/6_0_eco1.log \
 	    || { echo "$$case: the ECO failed without $$message"; exit 1; }; \
 	done
+
+# PICTURE OF THE CHANGE
+# The west end of the spine with ECO 1's spares and the nets joined to them highlighted, from the
+# variant's final DEF and its summary, into ECO1_PICTURE.
+ECO1_PICTURE ?= $(TOP_BUILD)/eco1_decode.png
+ECO1_PICTURE_AREA ?= 0 90 100 165
+
+.PHONY: eco1-picture
+eco1-picture:
+	@cells=$$(awk '$$1 == "gate" { print $$4 }' $(ECO1_REPORTS)/eco1_summary.txt); \
+	test -n "$$cells" || { echo "no spare cells in $(ECO1_REPORTS)/eco1_summary.txt"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" DEF=$(ECO1_RESULTS)/6_final.def IMAGE=$(ECO1_PICTURE) \
+	  ECO_CELLS="$$cells" AREA="$(ECO1_PICTURE_AREA)" \
+	  openroad -no_init -exit -gui flow/bytom_rop/eco1_picture.tcl > $(TOP_BUILD)/eco1_picture_decode.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco1_picture_decode.log; exit 1; }
