@@ -2459,6 +2459,20 @@ whole top, partitions apart    31,609      31,569
 The ECO 1 synthesis folded ``L`` into the operand select as above, and it
 also restructured return FIFO logic whose function did not change.
 
+The metal ECO takes the wider form, which needs no knowledge of the routed
+database's gates: it takes over the D pins of the 37 registers and decodes
+from register nets alone. Its gate table (``eco/eco1_gates.tcl``) has 63
+gates in the spare mix's functions. The arrival class takes opcode 12 from
+the packet bits ahead of the port register's hold buffers, once for the
+atomic and the usable bit. The head's load term is decoded from the port
+register and from both skid buffer entries, with the read slot and the
+buffer select, and the tile sequencer's broadcast select keeps its own
+opcode 12. The keep term reaches the 32 operand and 2 opcode AND gates
+through two BUFx4 of 17 loads each. On the development layout (run record
+"Base 1.4 and ECO 1, development layouts") it takes 63 spares from eight
+groups at the west end of the spine, adds 1,134 um of wire, and leaves
++16.5 ps of setup at SS in the flow, on the usable bit.
+
 Bench on the patched RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
