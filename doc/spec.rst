@@ -2483,5 +2483,23 @@ them, whose mix holds opcodes 0 to 11 only. The ``malformed`` run fails at
 edge 157 with one unexpected return (tag 0001, value 0x00001000). That is the
 opcode 12 fragment with full coverage, which the base bench expects to be
 dropped, returning the clear value of its pixel as ``LOAD`` must. The
-atomic latency of every opcode stays at 10 cycles. The bench for ``LOAD``
-itself is a separate change.
+atomic latency of every opcode stays at 10 cycles.
+
+The patch also changes the bench, the reference model and its tests for
+``LOAD``. The random mix draws opcode 12 as ``LOAD`` and the reserved ones as
+13 to 15, and the atomics run adds the directed cases: a load alone with its
+lowest covered sample in each of the 16 places, only high samples covered,
+among adds and every other opcode on one pixel (more returning operations
+than the four return slots), after an exchange and after a compare-and-swap
+that succeeds and one that fails, at full rate on distinct footprints and on
+one footprint, under return back-pressure, with zero coverage, with blend
+enable off, behind a clear, a load begin and a drain, and in the first cycle
+after a reset. ``FIGURE atomic_latency_cycles`` covers ``LOAD`` (10 cycles).
+On the patched RTL all twelve runs pass, and the sign-off's mutants catch 29
+of 30, with three proved equivalent. The survivor inverts return beat 1 in
+the bank's return queue, which matters only when beat 1 is valid and beat 0
+is not; the merge window gives return slots lowest first, so that case cannot
+occur, and release 1.3 had the same survivor. On the base RTL ten of the
+twelve patched runs fail, each waiting for a load's return, and the two bad
+patches under ``tests/cases/eco1_bench`` (a load that keeps its opcode, or
+its operand) fail the atomics run (``make eco1-bench-cases``).
