@@ -19,7 +19,8 @@ the latest release.
 routing rule) and ECO 1 (opcode 12 as an atomic load, made in metal on the base's final top) are
 built and run on development layouts in one build folder (run record
 `runs/base-1.4-development.rst`); the release run from a fresh clone has not been made. On the
-latest development layout (top of commit e95bc56, partition of 79dfa45):
+latest development layout (top of commit e95bc56, partition of 79dfa45, ECO 1's gate table of
+8c55912):
 
 | figure (sign-off unless marked) | release 1.3 | base 1.4, development | target of 1.4 |
 |---|---|---|---|
@@ -38,14 +39,18 @@ latest development layout (top of commit e95bc56, partition of 79dfa45):
 | skew rule, SS/TT/FF; top port registers (own script) | 12.3 / 12.2 / 14.3; 29.6 ps | 13.0 / 10.7 / 10.7; 23.2 ps | within 15; within 30 ps, met |
 | SLVT share, partition / top / overall | 4.8 / 3.1 / 4.6% | 4.1 / 3.2 / 4.0%, spares apart | at most 32%, met |
 | scan shift (4 and 36 chains), clock gates | pass | pass | pass |
+| idle logic, partition / top / block, against release 1.1 | -72.4 / -60.9 / -69.8% | -74.1 / -58.6 / -70.6% | at least 50% below, met |
+| flops behind a gate, partition / top | 92.34 / 85.22% | 92.34 / 85.22% | at least 85%, met |
 
 ECO 1 on that base (`make eco1-top`) joins 63 spare cells (44 AND2, 7 NOR2, 4 OR2, 3 INV, 2
-AO22, 2 BUFx4, 1 NAND2) on 75 nets, adds 1,134 um of wire, and leaves 0 router violations; the
-router moved 300 other nets. Its flow setup is +16.5 ps at SS. On the layout before this one
-its sign-off (`signoff/bytom_rop_eco1.toml`) passed the frozen check (cells added, removed, moved
-and resized all 0), equivalence with the patched RTL synthesized, the RTL check, the bench and
-the slack check, and failed the electrical check on one fan-out buffer, which the current gate
-table splits in two. Its own checks and the sign-off of this ECO layout are in the run record.
+AO22, 2 BUFx4, 1 NAND2) on 75 nets, adds 1,134 um of wire and leaves 0 router violations. Its
+sign-off (`signoff/bytom_rop_eco1.toml`) passes 29 checks, among them the frozen check with cells
+added, removed, moved and resized all 0 (565 nets rerouted), equivalence with the patched RTL
+synthesized, the bench and gate simulation with `LOAD`, DRC and LVS, at setup +20.6 ps and hold
++2.0 ps; it fails `clocks` on the base's port register skew, which it keeps with the base's tree,
+and `record`, which has no ECO 1 figures until the release run. Every own check on ECO 1's top
+passes (scan shift, flat timing, skew script, Vt mix, reset on the patched RTL, clock gates, idle
+power and gated share).
 
 What is open for release 1.4: the top's port register skew at SS (a clock gate of the return
 FIFO drives eight leaves over 207 um, and the farthest leaf's input edge is 279 ps); the trunk's
