@@ -56,8 +56,8 @@ What is open for release 1.4: the top's port register skew at SS (a clock gate o
 FIFO drives eight leaves over 207 um, and the farthest leaf's input edge is 279 ps); the trunk's
 `clk` and `clk_trunk_2_out` nets just over release 1.2's capacitance per micron (double width is
 not a legal width on ASAP7's M6 and M7, and freeing tracks raises the ground capacitance as much
-as it takes off the coupling); the release run itself, its bars, records and pin plan. Both are
-listed in `signoff/pending`.
+as it takes off the coupling); the release run itself, its bars, records and pin plan. The first
+two stand in `signoff/pending`, with the `record` items that the release run renews.
 
 **Release 1.3 is commit c7bd8a7 (run record `runs/release-1.3.rst`), signed off: the sign-off
 command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29
