@@ -194,6 +194,23 @@ foreach half {0 1} {
   }
 }
 
+# TRUNK WIRES
+# The trunk's nets keep two free tracks on each side on M6 and M7 (spacing 0.16 um, five times
+# the layer's) at the default width. Beside the spine's signal wires they had carried 2.7 times
+# release 1.2's coupling. Double width (0.064 um) is not in the width table of M6 and M7, and the
+# router writes such wire as taper without the rule's spacing. The next legal width, 0.16 um, is
+# kept but raised every trunk net above release 1.2's capacitance per micron. One free track took
+# about 10 ps less off the taps, and three added ground capacitance for no gain.
+create_ndr -name clk_trunk -spacing {M6:M7 *5}
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^(clk|clk_trunk_.*_out)$} [$net getName]]} {
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    lappend trunk_nets [$net getName]
+  }
+}
+utl::info FLW 100 "clock trunk rule clk_trunk on [llength $trunk_nets] nets: [join $trunk_nets {, }]"
+
 # TREES
 # Synthesis gives each clock gate that it infers 4 to 16 registers of one group, spread over up
 # to 190 um. Built by the tree builder as trees of their own, such gates' nets got one to five
