@@ -39,9 +39,8 @@ on taper or such a neighbour, as its case ``tests/cases/trunk_rule/tapered.def``
 Capacitance is the net's whole extracted capacitance over its routed length. Release 1.2's
 figures come from its sign-off extraction. The flow's extraction read release 1.2's trunk 1% to
 6% below that, and release 1.3's within 4% of it. With the trunk spaced out, the gap grows to 7%
-to 20%, because the flow's extraction drops coupling to wires 0.16 um away or more (it read 0.00
-fF of coupling on ``clk`` in layout E, where sign-off read 1.09 fF) and sign-off counts more of
-that field as ground. The runs that decided were therefore read again with the sign-off
+to 20%, mostly because the flow's extraction drops coupling to wires 0.16 um away or more (it read
+0.00 fF of coupling on ``clk`` in layout E, where sign-off read 1.09 fF). The runs that decided were therefore read again with the sign-off
 command's extraction (``--only parasitics``).
 
 Why double width cannot be kept
@@ -135,7 +134,8 @@ Sign-off extraction
 -------------------
 
 The sign-off command's extraction at SS (``--only parasitics``, 5.5 minutes each) on the
-layouts that decided, in fF/um:
+layouts that decided, in fF/um. Column A comes from a timing run of layout A that was stopped
+after its extraction.
 
 ====================  ===========  ======  ======  ======  ======  ======
 net                   release 1.2  A       E       H       H7      H3
