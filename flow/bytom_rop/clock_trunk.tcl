@@ -196,12 +196,11 @@ foreach half {0 1} {
 
 # TRUNK WIRES
 # The trunk's nets keep two free tracks on each side on M6 and M7 (spacing 0.16 um, five times
-# the layer's) at the default width, so that they carry no more capacitance per micron than
-# release 1.2's trunk. Beside the spine's signal wires they had carried 2.7 times its coupling.
-# Double width (0.064 um) is not in the width table of M6 and M7, and the router writes such wire
-# as taper without the rule's spacing. The next legal width, 0.16 um, is kept but raised every
-# trunk net above release 1.2's capacitance per micron, and with one free track the port's net
-# stayed above it.
+# the layer's) at the default width. Beside the spine's signal wires they had carried 2.7 times
+# release 1.2's coupling. Double width (0.064 um) is not in the width table of M6 and M7, and the
+# router writes such wire as taper without the rule's spacing. The next legal width, 0.16 um, is
+# kept but raised every trunk net above release 1.2's capacitance per micron. One free track took
+# about 10 ps less off the taps, and three added ground capacitance for no gain.
 create_ndr -name clk_trunk -spacing {M6:M7 *5}
 set trunk_nets {}
 foreach net [$block getNets] {
