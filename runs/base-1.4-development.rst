@@ -112,10 +112,13 @@ The failing item is ``port_skew/func/SS/clk``: two
 ``u_return_fifo.landed_data`` registers at 716.7 ps against a mean of 670.6
 ps, 46.2 ps against 5% of the period (44.45 ps); release 1.3 read 40.1 ps.
 Their clock gate ``clockgate$_8`` (ICGx5) sits at the west end and drives
-eight leaf buffers spread over 207 um. The farthest leaf, a BUFx6f, sees a
-279 ps input edge at SS and takes 92.9 ps. The gate balance at global route
-sizes gates and leaves only, which cannot mend a long gate net; a repeater on
-that net, or the gate placed among its leaves, is the next step. Our own skew
+eight leaf buffers: six lie within 5 um of x = 15 um, one at x = 124 um and
+one at x = 267 um, which clocks the two late registers. That leaf, a BUFx6f,
+sees a 279 ps input edge at SS and takes 92.9 ps, and its registers arrive
+at 724.9 ps late at SS against 676 to 679 ps for the six near leaves (flow's
+extraction). The gate balance at global route sizes gates and leaves only,
+which cannot mend a gate net that long. A copy of the gate among the far
+leaves, or those registers placed nearer their gate, is the next step. Our own skew
 script, which measures from the mean of the top's flops at the midpoint of
 early and late arrival, reads 23.2 ps for the top port registers.
 
