@@ -242,10 +242,26 @@ module rop_merge_window #(
   logic [ENTRIES-1:0]    exec_onehot;
   logic [ENTRIES-1:0]    result_onehot;
 
+  // RETURN ORDER
+  // While a returning accumulator lacks places in the return queue, every other returning
+  // requester waits too (accumulators, the log head and the direct path), so places freed by
+  // the queue are kept until the accumulator that needs most of them can execute. A requester
+  // that needs no place goes on. Built from registers only.
+  logic [ENTRIES-1:0] return_short;
+  logic               return_hold;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      return_short[i] = acc_pending_q[i] && !return_space(space_q, slot_valid_q[i]);
+    end
+  end
+
+  assign return_hold = return_short != '0;
+
   always_comb begin
     request[HEAD] = head_request;
     for (int i = 0; i < ENTRIES; i++) begin
-      request[i] = acc_pending_q[i] && return_space(space_q, slot_valid_q[i]);
+      request[i] = acc_pending_q[i] && return_space(space_q, slot_valid_q[i]) && !(return_hold && (slot_valid_q[i] != '0));
       head_onehot[i] = head_entry == 4'(i);
       exec_onehot[i] = exec_valid && (exec_entry == 4'(i));
       result_onehot[i] = result_valid && (result_entry == 4'(i));
@@ -254,7 +270,7 @@ module rop_merge_window #(
 
   // The head waits while its pixel still has an older accumulator to execute.
   assign head_blocked = (acc_pending_q & head_onehot) != '0;
-  assign head_request = head_ready && !head_blocked && return_space(space_q, {3'b000, head_return});
+  assign head_request = head_ready && !head_blocked && return_space(space_q, {3'b000, head_return}) && !(return_hold && head_return);
 
   always_comb begin
     logic found;
@@ -304,7 +320,7 @@ module rop_merge_window #(
   assign hit_chosen = (hit & grant_entry) != '0;
   assign compatible = (hit_acc_opcode == m_opcode) && (!m_return || (hit_slot_valid != 4'hf));
 
-  assign direct = m_go && !grant_any && !(any_hit && (hit_acc_pending || hit_log_busy)) && return_space(space_q, {3'b000, m_return});
+  assign direct = m_go && !grant_any && !(any_hit && (hit_acc_pending || hit_log_busy)) && return_space(space_q, {3'b000, m_return}) && !(return_hold && m_return);
   assign to_log = m_go && !direct && ((any_hit && hit_log_busy) || m_ordered || (any_hit && hit_acc_pending && !hit_chosen && !compatible));
   assign new_acc = m_go && !direct && !to_log && (!any_hit || !hit_acc_pending || hit_chosen);
   assign combine = m_go && !direct && !to_log && any_hit && hit_acc_pending && !hit_chosen;
