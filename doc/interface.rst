@@ -311,9 +311,9 @@ Return link
 Returns of different fragments may leave in any order, including two
 fragments on the same pixel. The tag is not interpreted and need not be
 unique, so a testbench matches returns by tag and value. A return beat is
-never lost. The design holds 16 return beats, counting those still in
-flight. While ``ret_ready`` is 0, the seventeenth returning atomic fragment
-waits inside the design with every packet after it, and ``frag_ready`` falls
+never lost. The design holds 17 return beats, counting those still in
+flight (16 in the return FIFO and one in the ``ret_data`` register). While
+``ret_ready`` is 0, the eighteenth returning atomic fragment waits inside the design with every packet after it, and ``frag_ready`` falls
 once the ingress buffer behind it is full. Atomics with zero coverage hold no
 return beat. Banks are never stalled by ``ret_ready``.
 
@@ -439,13 +439,15 @@ operations to every bank (indices 0 to 127, mask 0xF), and load beat ``k``
 sends one ``WRITE`` to every bank with mask ``1 << (k % 4)``. ``WRITE``
 combines only with ``WRITE``, the later value winning in each sample, and
 returns nothing. ``DRAIN`` starts the drain once every earlier operation of
-the bank has been executed and written. The bank then reads pixels 0 to 127 in
+the bank has been executed and written. Every field of a ``DRAIN`` other than
+its opcode is ignored. The bank then reads pixels 0 to 127 in
 index order, one per cycle as drain credits allow, and holds later operations
 until it has read the last.
 
 Credits start at these values after reset. The top holds one op credit
 counter for each bank, and the bank holds its return and drain counters. A
-bank sends a return or drain beat only with a credit in hand, and it never
+bank sends a return or drain beat only with a credit in hand. A credit pulse
+may come any number of cycles after the beat that used its slot. The bank never
 refuses an operation that the top had a credit for.
 
 ================================  ================  =====
@@ -478,16 +480,23 @@ Figure                         Definition                                       
 ``footprint_rate``             fragments of a tile taken, divided by the edges from    at least
                                the one that takes its first fragment to the one that   1.0
                                takes its last (both counted), with full coverage and
-                               every output ready
+                               every output ready, counted once any tile clear or
+                               load before the first fragment has ended
 ``atomic_latency_cycles``      largest, over every atomic opcode, of the edges from    at most
                                the one that takes the fragment to the first at which   12
                                ``ret_valid`` with its tag is sampled 1, with
                                ``ret_ready`` at 1 and no other traffic
 ``texture_latency_cycles``     edge that samples a beat on ``tex_out`` minus the       exactly
                                edge that took it on ``tex_in``                         2
-``tile_turnaround_cycles``     edges from the one that takes a tile end to the one     record
-                               that takes the next tile's first fragment               only
+``tile_turnaround_cycles``     edges from the one that takes a tile end to the first   record
+                               from which the link takes a packet in every cycle       only
+                               again, with packets offered in every cycle
 =============================  ======================================================  =========
+
+The limit of ``footprint_rate`` covers blends and atomics whose returns spread
+over the banks. A stream of returning atomics whose returns all leave one
+bank, such as one footprint, runs at about 0.5, and a compare-and-swap takes
+two packets.
 
 For a compare-and-swap the latency counts from its fragment, not from the
 extension before it.

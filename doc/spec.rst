@@ -127,7 +127,7 @@ The op, reservation and writeback loops cover their round trips at one
 transfer per cycle. The return slots and the drain slots do not, by choice.
 With 2 return slots a bank returns at most about one beat every two cycles,
 so a stream of returning atomics on one footprint, which sends every return to
-the same bank, runs at about 0.56 footprints per cycle. While such a bank
+the same bank, runs at about 0.5 footprints per cycle. While such a bank
 waits for return space its window combines the commutative operations and its
 log holds the order-dependent ones, which is the work that the window and the
 log exist for. With 4 slots the return path could never back up, and no input
@@ -141,8 +141,12 @@ at one beat (256 bits) per cycle, measured at 1.000 by the bench
 (``writeback_rate``). In average mode a pixel that finds the slots empty goes
 straight to the resolver and frees its credit on that edge. In sample mode
 four beats leave for every pixel, so the port itself is the limit there. The
-time from a tile end to the next tile's first fragment follows the drain rate,
-at most 272 cycles in the bench's tiles (``tile_turnaround_cycles``).
+time from a tile end until the link takes a packet in every cycle again
+(``tile_turnaround_cycles``) follows the drain rate: about 140 cycles in
+average mode and about 510 in sample mode, where the drain runs at the port's
+four beats a pixel. A next tile that begins with a clear adds the clear. The
+bench's workload, whose tiles begin with a clear, counts 272 cycles from a
+tile end to the edge that takes the next tile's first fragment.
 
 Reset
 ~~~~~

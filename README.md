@@ -140,7 +140,7 @@ Open:
 | clock 889 ps at SS, 5% OCV, 27 ps setup uncertainty | partition setup slack +25.6 ps; top +8.9 ps | release-1.3 c7bd8a7 |
 | hold at FF, 8 ps uncertainty | partition +1.7 ps (budgets at -30 ps); top +1.8 ps | release-1.3 c7bd8a7 |
 | clock gating checks at every gate, SS and FF, both modes | setup +119.6 ps (partition) and +58.6 ps (top) at SS, hold +75.6 and +65.6 ps at FF (flow) | release-1.3 c7bd8a7 |
-| footprint rate 1.0 per cycle (full coverage) | 1.0 | release-1.3 c7bd8a7 |
+| footprint rate 1.0 per cycle (full coverage, returns spread over the banks; a one-bank atomic stream runs at about 0.5 and a compare-and-swap takes two packets) | 1.0 | release-1.3 c7bd8a7 |
 | atomic return at most 12 cycles | 10 | release-1.3 c7bd8a7 |
 | texture bus exactly 2 cycles | 2 | release-1.3 c7bd8a7 |
 | writeback 256 bits per cycle east | 1.0 beat per cycle | release-1.3 c7bd8a7 |
