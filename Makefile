@@ -102,6 +102,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/power.mk
 include tools/gating.mk
+include tools/bank_return.mk
 include tools/compare.mk
 include tools/measure.mk
 
