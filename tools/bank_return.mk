@@ -42,31 +42,27 @@ bank-return-verilator:
 	$(call bank_return_verdict,verilator)
 
 # BAD INPUT
-# The merge window as it stood before commit 866e391, taken from the history into a copy of rtl/,
-# must fail both runs with a late return on the combined pixel. A checkout without that commit
-# (a shallow clone) fails here.
-BANK_RETURN_MEND = 866e391d93258d0206c64c50d7e6be0a328dae9e
+# tests/cases/bank_return/no_return_hold.patch takes the return hold out of a copy of rtl/, which
+# must fail both runs with a late return on the combined pixel.
+BANK_RETURN_CASE = tests/cases/bank_return/no_return_hold.patch
 BANK_RETURN_CASE_DIR = $(BANK_RETURN_DIR)/before-mend
 
 bank-return-cases:
 	@rm -rf $(BANK_RETURN_CASE_DIR) && mkdir -p $(BANK_RETURN_CASE_DIR)
-	@git cat-file -e $(BANK_RETURN_MEND)~1:rtl/bank/rop_merge_window.sv 2> /dev/null \
-	  || { echo "FAIL bank-return-cases: $(BANK_RETURN_MEND)~1 is not in this checkout (git fetch --unshallow)"; exit 1; }
 	cp -r rtl $(BANK_RETURN_CASE_DIR)/rtl
-	git show $(BANK_RETURN_MEND)~1:rtl/bank/rop_merge_window.sv > $(BANK_RETURN_CASE_DIR)/rtl/bank/rop_merge_window.sv
-	@! cmp -s rtl/bank/rop_merge_window.sv $(BANK_RETURN_CASE_DIR)/rtl/bank/rop_merge_window.sv \
-	  || { echo "FAIL bank-return-cases: the window before the mend is the same as rtl/"; exit 1; }
+	patch -d $(BANK_RETURN_CASE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(BANK_RETURN_CASE) \
+	  || { echo "FAIL bank-return-cases: $(BANK_RETURN_CASE) does not apply"; exit 1; }
 	@for run in rtl verilator; do \
 	  log=$(BANK_RETURN_CASE_DIR)/$$run.log; \
 	  if $(MAKE) --no-print-directory bank-return-$$run BANK_RETURN_RTL_DIR=$(BANK_RETURN_CASE_DIR)/rtl \
 	    BANK_RETURN_DIR=$(BANK_RETURN_CASE_DIR) > $(BANK_RETURN_CASE_DIR)/make-$$run.log 2>&1; then \
-	    echo "FAIL bank-return-cases: the bench passed on the window before the mend ($$run)"; exit 1; \
+	    echo "FAIL bank-return-cases: the bench passed on the window without the return hold ($$run)"; exit 1; \
 	  fi; \
 	  test -r $$log || { tail -n 20 $(BANK_RETURN_CASE_DIR)/make-$$run.log; \
-	    echo "FAIL bank-return-cases: no $$run run on the window before the mend"; exit 1; }; \
+	    echo "FAIL bank-return-cases: no $$run run on the window without the return hold"; exit 1; }; \
 	  grep -q "on pixel 5, tag .* no return within" $$log \
 	    || { echo "FAIL bank-return-cases: $$run failed without a late return on pixel 5 (see $$log)"; exit 1; }; \
 	  grep -E "^RETURN (WAIT depth 12, 3 ADD .* 40 exchanges|WAIT depth [0-9]+:|FAIL)" $$log; \
 	  grep -m 3 "still not returned" $$log; \
-	  echo "PASS bank-return-cases $$run: the bench fails on the window before the mend"; \
+	  echo "PASS bank-return-cases $$run: the bench fails on the window without the return hold"; \
 	done
