@@ -62,6 +62,8 @@ step gates make gates-synth
 step reset-four-state make reset-sim
 step gating-rtl make gating-rtl
 step gating-verilator make gating-verilator
+step bank-return make bank-return
+step bank-return-cases make bank-return-cases
 step eco1-cases make eco1-cases BANK_VIEWS=build/rop_bank/placed-views
 step eco1-bench-cases make eco1-bench-cases
 
