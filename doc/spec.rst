@@ -2200,7 +2200,7 @@ note. The model prints SRAM contents that it cannot know as unknown.
 
 Two Murphi models check the per-pixel ordering of the bank: one at message
 level and one cycle by cycle. ``make model`` runs them with the reference
-model's tests, outside CI, and fails a model that runs past 300 s. Since
+model's tests, outside CI, and fails a model that runs past 900 s. Since
 release 1.2 the pipeline model changes each window entry's fields only while
 its gate is open (its registered valid or the registered next free entry),
 and its value only on its fill or its result, and it covers a returning add
@@ -2226,15 +2226,15 @@ reset, commit 1dbda5e).
      - 1,492,528 states, 75 s, no error
    * - pipeline, safety
      - one rule per clock edge: port register, op buffer, match, window, log
-       with its head, execute, result register and SRAM write, return queue,
-       op and return credit loops
+       with its head, execute with the scheduler's return hold, result register
+       and SRAM write, return queue, op and return credit loops
      - 2 pixels, 2 samples, values modulo 3, 3 operations, 2 entries, 2 op
        credits, 3 log words, 2 return places, 2 slots per entry, 1 mouth slot
-     - 4,113,153 states, 130 s, no error
+     - 3,571,924 states, 408 s on 4 threads, no error
    * - pipeline, liveness
      - the same, checking that every run completes
      - as above with 1 sample
-     - 367,646 states, 157 s, no error
+     - 65,853 states, 23 s, no error
 
 Both models keep a serial reference that is advanced as each operation is
 sent, in port order, and check these properties:

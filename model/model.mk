@@ -3,7 +3,7 @@ MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MODEL_BUILD := $(MODEL_ROOT)/build/model
 MODEL_MURPHI := $(MODEL_ROOT)/model/murphi
 MODEL_THREADS ?= 4
-MODEL_SECONDS ?= 300
+MODEL_SECONDS ?= 900
 MODEL_PYTHON ?= python3
 
 # Each run of the pipeline model sets some of its constants. Liveness is

@@ -262,14 +262,25 @@ begin
   return state.queue_count + exec_returns(state) + needed <= RETURN_QUEUE;
 end;
 
+-- While a returning accumulator lacks places, every requester that needs one waits.
+function return_hold(state: Bank): boolean;
+begin
+  return exists e: EntryId do
+    state.entries[e].valid & state.entries[e].acc_pending
+      & !return_space(state, slots_in_use(state.entries[e].slots))
+  endexists;
+end;
+
 function requesting(state: Bank; k: Requester): boolean;
 begin
   if k < WINDOW then
     return state.entries[k].valid & state.entries[k].acc_pending
-      & return_space(state, slots_in_use(state.entries[k].slots));
+      & return_space(state, slots_in_use(state.entries[k].slots))
+      & !(return_hold(state) & slots_in_use(state.entries[k].slots) != 0);
   endif;
   return state.head.valid & state.head.complete & !state.entries[state.head.entry].acc_pending
-    & return_space(state, state.head.op.ret ? 1 : 0);
+    & return_space(state, state.head.op.ret ? 1 : 0)
+    & !(return_hold(state) & state.head.op.ret);
 end;
 
 -- The arbiter is a free choice among the requesters, which covers its round robin.
@@ -388,7 +399,7 @@ begin
   if go then
     if hit & before.entries[hit_entry].log_count != 0 then
       to_log := true;
-    elsif !earlier & !grant_any & return_space(before, op.ret ? 1 : 0) then
+    elsif !earlier & !grant_any & return_space(before, op.ret ? 1 : 0) & !(return_hold(before) & op.ret) then
       direct := true;
     elsif op.opcode != ADD then
       to_log := true;
