@@ -92,6 +92,7 @@ module bytom_rop_tb;
   bit returned [bit [15:0]];
   int accept_edge [bit [15:0]];
   int latency [bit [15:0]];
+  int return_edge [bit [15:0]];
   rop_tile_image expected_tiles [$];
   int wb_beat = 0;
   int returns_checked = 0;
@@ -337,6 +338,7 @@ module bytom_rop_tb;
     end
     outstanding.delete(tag);
     returned[tag] = 1;
+    return_edge[tag] = edge_count;
     returns_checked++;
   endfunction
 
@@ -1298,6 +1300,158 @@ module bytom_rop_tb;
     wait_idle();
   endtask
 
+  // TEST: RETURN WAIT
+  // Atomics on one sample combine into an accumulator with several return slots, while
+  // single-return atomics on other pixels of the same bank keep its return path busy. Every
+  // return, the stream's included, must leave within RETURN_WAIT_LIMIT edges of its fragment
+  // being taken. A taken fragment has at most the 16 reserved returns and the two packets of the
+  // ingress buffer ahead of it, all from one bank, which returns a beat about every two cycles,
+  // so 12 + 2 x 18 = 48 edges. The limit adds a third to that.
+  localparam int RETURN_WAIT_LIMIT = 64;
+  localparam int RETURN_WAIT_STREAM = 1500;
+
+  bit late [bit [15:0]];
+  int return_wait_worst = 0;
+
+  function automatic void watch_waits();
+    foreach (outstanding[tag]) begin
+      if (accept_edge.exists(tag) && !late.exists(tag) && edge_count - accept_edge[tag] > RETURN_WAIT_LIMIT) begin
+        late[tag] = 1;
+        fail($sformatf("%s taken at edge %0d has not returned after %0d edges", packet_text(outstanding[tag].packet),
+                       accept_edge[tag], RETURN_WAIT_LIMIT));
+      end
+    end
+  endfunction
+
+  // Sample 0 of a random pixel of the bank other than the target's
+  function automatic void return_stream_op(bit [3:0] opcode, int bank, int target);
+    int index;
+    int x;
+    int y;
+    do begin
+      index = gen.below(BANK_PIXELS);
+    end while (index == target);
+    pixel_of(bank, index, x, y);
+    void'(stim.send_op(opcode, x / 2, y / 2, 16'h1 << (4 * (x % 2 + 2 * (y % 2))), gen.word()));
+  endfunction
+
+  // The stream runs 60 fragments ahead of the targets and stream_edges edges after the last
+  // target was taken, offered in permille of the cycles.
+  task automatic return_wait_case(bit [3:0] opcode, int count, int bank, int index, int sample, bit zero,
+                                  bit [3:0] stream_opcode, int permille, int stream_edges);
+    int x;
+    int y;
+    bit [15:0] coverage;
+    bit [15:0] first_tag;
+    bit [15:0] targets [$];
+    int tags;
+    int stream_end;
+    int short_before;
+    int worst;
+    int worst_target;
+    bit [15:0] worst_tag;
+    string operands;
+    operands = zero ? " of 0" : "";
+    pixel_of(bank, index, x, y);
+    coverage = 16'h1 << (4 * (x % 2 + 2 * (y % 2)) + sample);
+    if (edge_limit < edge_count + stream_edges + 4000) begin
+      edge_limit = edge_count + stream_edges + 4000;
+    end
+    short_before = short_wait_count;
+    first_tag = stim.tag_counter + 1;
+    frag_permille = permille;
+
+    repeat (60) return_stream_op(stream_opcode, bank, index);
+    repeat (count) begin
+      targets.push_back(stim.send_op(opcode, x / 2, y / 2, coverage, zero ? 32'h0 : gen.word()));
+    end
+    while (!accept_edge.exists(targets[count - 1]) || edge_count < accept_edge[targets[count - 1]] + stream_edges) begin
+      if (stim.frag_queue.size() < 2) begin
+        return_stream_op(stream_opcode, bank, index);
+      end
+      watch_waits();
+      @(negedge clk);
+    end
+    stream_end = edge_count;
+    frag_permille = 1000;
+    while (work_pending()) begin
+      watch_waits();
+      @(negedge clk);
+    end
+
+    // Waits from the fragment taken to its return beat taken
+    tags = 16'(stim.tag_counter - first_tag) + 1;
+    worst = 0;
+    worst_tag = first_tag;
+    for (int k = 0; k < tags; k++) begin
+      bit [15:0] tag;
+      tag = first_tag + 16'(k);
+      if (accept_edge.exists(tag) && return_edge.exists(tag)) begin
+        if (return_edge[tag] - accept_edge[tag] > worst) begin
+          worst = return_edge[tag] - accept_edge[tag];
+          worst_tag = tag;
+        end
+      end else begin
+        fail($sformatf("no wait measured for tag %04h", tag));
+      end
+    end
+    worst_target = 0;
+    foreach (targets[k]) begin
+      if (return_edge.exists(targets[k])) begin
+        if (return_edge[targets[k]] - accept_edge[targets[k]] > worst_target) begin
+          worst_target = return_edge[targets[k]] - accept_edge[targets[k]];
+        end
+        if (return_edge[targets[k]] >= stream_end) begin
+          fail($sformatf("%s %04h on bank %0d returned at edge %0d, once the %s stream had ended at edge %0d",
+                         opcode_name(opcode), targets[k], bank, return_edge[targets[k]], opcode_name(stream_opcode),
+                         stream_end));
+        end
+      end
+    end
+    $display("bench: return wait, %0d %s%s on bank %0d index %0d sample %0d amid %s offered in %0d%% of cycles: %0d returns, worst %0d edges (tag %04h), targets %0d, stream to edge %0d",
+             count, opcode_name(opcode), operands, bank, index, sample, opcode_name(stream_opcode), permille / 10,
+             tags, worst, worst_tag, worst_target, stream_end);
+    if (worst > return_wait_worst) begin
+      return_wait_worst = worst;
+    end
+    if (monitor_bound && short_wait_count == short_before) begin
+      fail($sformatf("bank %0d: no accumulator of two or more return slots waited for return places", bank));
+    end
+  endtask
+
+
+  task automatic test_return_wait();
+    stim.configure(gen.word(), 1, 1);
+    stim.begin_clear();
+    wait_idle();
+    wait_edges(300);
+
+    // Pixel (1, 1), sample 0 in bank 3
+    return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 1, ATOMIC_XCHG, 1000, 10000);
+    return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+
+    // Three and five on one sample, other banks and samples
+    return_wait_case(ATOMIC_ADD, 5, 0, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_UMIN, 3, 1, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_UMIN, 5, 2, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_XOR, 3, 4, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_XOR, 5, 5, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+
+    // Stream offered in 70% of cycles
+    return_wait_case(ATOMIC_ADD, 3, 6, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 700, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_XOR, 5, 7, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_XCHG, 700, RETURN_WAIT_STREAM);
+
+    // Commutative streams
+    return_wait_case(ATOMIC_ADD, 3, 2, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_UMAX, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_UMIN, 5, 5, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_UMAX, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_XOR, 3, 1, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_ADD, 1000, RETURN_WAIT_STREAM);
+    return_wait_case(ATOMIC_UMIN, 5, 6, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_ADD, 1000, RETURN_WAIT_STREAM);
+
+    $display("bench: return wait: worst %0d edges, limit %0d", return_wait_worst, RETURN_WAIT_LIMIT);
+    stim.end_tile();
+    wait_idle();
+  endtask
+
   // TEST: TEXTURE BUS
   task automatic test_texture();
     stim.configure(gen.word(), 0, 1);
@@ -2055,7 +2209,11 @@ module bytom_rop_tb;
 
     case (test_name)
       "workload": test_workload();
-      "atomics": test_atomics();
+      "atomics": begin
+        test_atomics();
+        test_return_wait();
+      end
+      "return_wait": test_return_wait();
       "texture": test_texture();
       "hazards": test_hazards();
       "empty": test_empty();

@@ -15,7 +15,10 @@ module rop_bank_monitor #(
   input logic [ENTRIES-1:0] entry_release,
   input logic               write_enable,
   input logic [6:0]         write_address,
-  input logic [6:0]         log_reserved
+  input logic [6:0]         log_reserved,
+  input logic [ENTRIES-1:0] acc_pending,
+  input logic [3:0]         slot_valid [ENTRIES],
+  input logic [3:0]         return_space
 );
 
   import rop_tb_pkg::*;
@@ -83,6 +86,14 @@ module rop_bank_monitor #(
       end
     end
 
+    // ACCUMULATOR SHORT OF RETURN PLACES
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (acc_pending[i] === 1'b1 && slot_valid[i][1] === 1'b1 && (slot_valid[i] & ~return_space) != 4'h0) begin
+        short_wait_count++;
+        break;
+      end
+    end
+
     if (advance === 1'b1 && candidate_valid === 1'b1) begin
       enter_edge = edge_count + 1;
     end
@@ -113,5 +124,8 @@ bind rop_bank rop_bank_monitor #(
   .entry_release   (u_window.release_entry),
   .write_enable    (write_enable),
   .write_address   (write_address),
-  .log_reserved    (u_log.reserved_q)
+  .log_reserved    (u_log.reserved_q),
+  .acc_pending     (u_window.acc_pending_q),
+  .slot_valid      (u_window.slot_valid_q),
+  .return_space    (u_window.space_q)
 );

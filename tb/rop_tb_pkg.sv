@@ -44,6 +44,7 @@ package rop_tb_pkg;
   int held_read_count = 0;     // op held in match across its pixel's last write while the entry frees
   int freed_ahead_count = 0;   // the next op's entry frees while the op in match waits on a full window
   int log_limit_count = 0;     // compare-and-swap in match with the log one word short of full
+  int short_wait_count = 0;    // returning accumulator of two or more slots short of return places
 
   function automatic string opcode_name(bit [3:0] opcode);
     case (opcode)
