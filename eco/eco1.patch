@@ -109,7 +109,7 @@ diff -ruN a/model/rop_model.py b/model/rop_model.py
 diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
 --- a/tb/bytom_rop_tb.sv
 +++ b/tb/bytom_rop_tb.sv
-@@ -667,6 +667,7 @@
+@@ -669,6 +669,7 @@
    int reset_length = 8;
    bit reset_stray = 0;
    bit reset_offer = 0;
@@ -117,7 +117,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
    bit reset_busy = 0;
  
    task automatic request_reset(int length, bit stray_load = 0, bit offer = 0);
-@@ -693,7 +694,7 @@
+@@ -695,7 +696,7 @@
          #(period_ns * (0.05 + 0.9 * gen.below(1000) / 1000.0));
          rst_n = 1'b1;
          if (reset_offer) begin
@@ -126,7 +126,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
          end
          while (reset_low || edge_count < reset_release + 3) begin
            @(posedge clk);
-@@ -773,7 +774,7 @@
+@@ -775,7 +776,7 @@
          opcode = theme;
          coverage = coverage & 16'h000F;
        end else if (kind < 5) begin
@@ -135,7 +135,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
          coverage = coverage & 16'h000F;
        end else if (kind < 8) begin
          opcode = gen.below(2);
-@@ -1239,7 +1240,7 @@
+@@ -1241,7 +1242,7 @@
      stim.begin_clear();
      wait_idle();
      wait_edges(300);
@@ -144,7 +144,15 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        int worst;
        worst = 0;
        for (int trial = 0; trial < 4; trial++) begin
-@@ -1298,6 +1299,384 @@
+@@ -1427,6 +1428,7 @@
+     wait_edges(300);
+ 
+     // Pixel (1, 1), sample 0 in bank 3
++    return_wait_case(ATOMIC_LOAD, 3, 3, 0, 0, 0, ATOMIC_XCHG, 1000, 10000);
+     return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 1, ATOMIC_XCHG, 1000, 10000);
+     return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
+ 
+@@ -1452,6 +1454,384 @@
      wait_idle();
    endtask
  
@@ -529,7 +537,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
    // TEST: TEXTURE BUS
    task automatic test_texture();
      stim.configure(gen.word(), 0, 1);
-@@ -1346,8 +1725,8 @@
+@@ -1500,8 +1880,8 @@
  
      // Every ordered pair of opcodes, back to back and then spaced
      for (int pass = 0; pass < 2; pass++) begin
@@ -540,7 +548,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
            int fx;
            int fy;
            bit [15:0] coverage_a;
-@@ -1606,7 +1985,7 @@
+@@ -1760,7 +2140,7 @@
  
      // More empty atomics than return slots, then one that returns
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -549,7 +557,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_ADD, 4, 4, 16'h0001, 7));
      wait_idle();
-@@ -1618,7 +1997,7 @@
+@@ -1772,7 +2152,7 @@
        void'(stim.send_op(ATOMIC_ADD, k, 1, 16'hFFFF, 1));
      end
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -558,7 +566,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_XCHG, 9, 9, 16'h0100, 77));
      wait_edges(400);
-@@ -1631,7 +2010,7 @@
+@@ -1785,7 +2165,7 @@
  
      // Empty and returning atomics interleaved on one pixel
      for (int k = 0; k < 60; k++) begin
@@ -567,7 +575,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        coverage = k % 2 == 0 ? 16'h0000 : stim.random_coverage();
        void'(stim.send_op(opcode, 7, 7, coverage, gen.word()));
      end
-@@ -1737,7 +2116,7 @@
+@@ -1891,7 +2271,7 @@
        if (k % 150 == 149) begin
          stim.end_tile();
        end
@@ -576,7 +584,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -1746,7 +2125,7 @@
+@@ -1900,7 +2280,7 @@
      wb_permille = 1000;
      ret_stall = 700;
      for (int k = 0; k < 100; k++) begin
@@ -585,7 +593,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -1756,7 +2135,7 @@
+@@ -1910,7 +2290,7 @@
      stim.end_tile();
      stim.begin_clear();
      for (int k = 0; k < 50; k++) begin
@@ -594,7 +602,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      stim.end_tile();
      wait_idle();
-@@ -1791,7 +2170,7 @@
+@@ -1945,7 +2325,7 @@
      stim.begin_clear();
  
      // Reserved opcodes, then a real atomic on the same pixel
@@ -603,19 +611,17 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        stim.send_raw(opcode, 2, 3, 16'hFFFF, gen.word());
        void'(stim.send_op(ATOMIC_ADD, 2, 3, 16'hFFFF, 1));
      end
-@@ -2055,7 +2434,11 @@
- 
-     case (test_name)
+@@ -2211,8 +2591,10 @@
        "workload": test_workload();
--      "atomics": test_atomics();
-+      "atomics": begin
-+        test_atomics();
+       "atomics": begin
+         test_atomics();
 +        test_load();
-+      end
+         test_return_wait();
+       end
 +      "load": test_load();
+       "return_wait": test_return_wait();
        "texture": test_texture();
        "hazards": test_hazards();
-       "empty": test_empty();
 diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
 --- a/tb/rop_tb_pkg.sv
 +++ b/tb/rop_tb_pkg.sv
@@ -627,7 +633,7 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
  
    // TILE GEOMETRY
    localparam int BANKS = 8;
-@@ -59,16 +60,17 @@
+@@ -60,16 +61,17 @@
        ATOMIC_XOR: return "XOR";
        ATOMIC_XCHG: return "XCHG";
        ATOMIC_CAS: return "CAS";
@@ -647,7 +653,7 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
    endfunction
  
    // PIXEL MAPPING
-@@ -152,6 +154,7 @@
+@@ -153,6 +155,7 @@
        ATOMIC_XOR: return d ^ s;
        ATOMIC_XCHG: return s;
        ATOMIC_CAS: return d == compare ? s : d;
@@ -655,7 +661,7 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
        default: return d;
      endcase
    endfunction
-@@ -506,7 +509,7 @@
+@@ -507,7 +510,7 @@
        fx = data[67:64];
        fy = data[71:68];
  
@@ -664,7 +670,7 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
            (opcode == ATOMIC_CAS && !had_extension) || coverage == 0) begin
          dropped++;
          return;
-@@ -582,6 +585,16 @@
+@@ -583,6 +586,16 @@
            sample0 != 102 || sample1 != 207) begin
          return "unequal-mask add gives the wrong result";
        end
@@ -681,7 +687,7 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
        if (blend_over(32'h0000_00C8, 32'h8000_0040) != 32'h8000_00A4 ||
            blend_over(32'hC8C8_C8C8, 32'h640A_0A0A) != 32'hDE84_8484 ||
            blend_add(32'hF001_0203, 32'h2002_0304) != 32'hFF03_0507) begin
-@@ -722,7 +735,7 @@
+@@ -723,7 +736,7 @@
      endfunction
  
      function bit [3:0] random_opcode();
@@ -690,7 +696,7 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
      endfunction
  
      // A compare-and-swap goes out with its extension directly ahead of it.
-@@ -852,7 +865,7 @@
+@@ -853,7 +866,7 @@
          bit [31:0] operand;
          int kind;
          kind = gen.below(4);
