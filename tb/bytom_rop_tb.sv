@@ -1419,7 +1419,6 @@ module bytom_rop_tb;
     end
   endtask
 
-
   task automatic test_return_wait();
     stim.configure(gen.word(), 1, 1);
     stim.begin_clear();
