@@ -252,7 +252,8 @@ operation advances unless one of these holds, each set at the previous edge:
 For an operation that advances, with E the entry that it hits, "earlier work"
 is a pending accumulator or a non-zero log count in E. The execute slot is
 free when the scheduler grants no other candidate in this cycle, and return
-space means room in the return queue for this operation's return. The first
+space means room in the return queue for this operation's return while no
+returning accumulator lacks its places. The first
 case that applies is taken.
 
 .. list-table::
@@ -336,9 +337,12 @@ Scheduler and execute
 During match the scheduler picks what executes in the next cycle. Its
 candidates are every entry with a pending accumulator and return space for
 its slots, and the log head when it is complete, its entry has no pending
-accumulator and there is return space. A round-robin arbiter over the entries
-and the head (last) grants one, and only when none is granted does the
-operation in match go direct. An accumulator is always older than every log
+accumulator and there is return space. While any pending accumulator with
+return slots lacks the places for them, every candidate that needs a place
+waits and a returning operation in match does not go direct, which keeps
+freed places for that accumulator. A round-robin arbiter over the entries and the head
+(last) grants one, and only when none is granted does the operation in match
+go direct. An accumulator is always older than every log
 operation of its pixel, and the log leaves in order, so per-pixel order holds
 whichever candidate the arbiter picks.
 
@@ -456,10 +460,19 @@ Known limits
   every later operation to the log until its count reaches zero, and the log
   head blocks every pixel behind it while it waits for return space. The
   results stay correct, but the bank then runs at the return rate.
-* An accumulator with several return slots waits for that many free places
-  in the return queue, so single-return work can take the places first for a
-  long time. It cannot wait for ever, because the top limits the atomics in
-  flight.
+* While a returning accumulator lacks places in the return queue, every other
+  requester that needs a place waits too (accumulators, the log head and the
+  direct path), and work that returns nothing goes on. An accumulator with
+  several return slots therefore waits only for the places already reserved
+  to drain. With every output ready, every return leaves the design within 64
+  edges of the edge that takes its fragment, however long other returning
+  atomics stream through its bank. A fragment has at most the 16 reserved
+  returns and two packets of the ingress buffer ahead of it, which leave one
+  bank at one beat every two cycles, so it waits about 12 + 2 x 18 = 48 edges.
+  The bench's return wait cases check the 64 edges on every return (worst 46
+  edges on the base RTL and 45 with ECO 1's patch), and the partition's own
+  return wait bench checks 64 edges from ``op_data`` to the return beat at
+  window depths 6, 9 and 12 (worst 53).
 
 Sizing parameters
 ~~~~~~~~~~~~~~~~~
