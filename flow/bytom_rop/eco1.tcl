@@ -60,11 +60,16 @@ set base_nets [dict create]
 set gates {}
 set gate_spec [dict create]
 # A net taken "ahead" of a register is read before the hold buffers in front of its D pin, all of
-# them or the given number, so that new logic does not wait for delay that was laid in only for
-# the register's own hold check. A hold buffer passed over by a taken-over D pin is left without
-# a load.
+# them or the given number counted from the pin, so that new logic does not wait for delay that
+# was laid in only for the register's own hold check. A net taken "after" the given number of
+# hold buffers, counted from the port along the chain and through the port's input buffer,
+# keeps that much of the delay for a new path that is short. A hold buffer passed over by a
+# taken-over D pin is left without a load.
 proc hold_buffer {iterm} {
   expr {$iterm ne "" && [regexp {^(eco_|repair_)?hold[0-9]+$} [[$iterm getInst] getName]]}
+}
+proc input_buffer {iterm} {
+  expr {$iterm ne "" && [regexp {^input[0-9]+$} [[$iterm getInst] getName]]}
 }
 proc base_net {name register pin {where at} {count 1000}} {
   global base_nets
@@ -75,6 +80,23 @@ proc base_net {name register pin {where at} {count 1000}} {
       set net [[[$driver getInst] findITerm A] getNet]
       set driver [driver_of $net]
       incr count -1
+    }
+  } elseif {$where eq "after"} {
+    set nets [list $net]
+    set holds {}
+    set driver [driver_of $net]
+    while {[hold_buffer $driver] || [input_buffer $driver]} {
+      lappend holds [hold_buffer $driver]
+      lappend nets [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of [lindex $nets end]]
+    }
+    set passed 0
+    for {set stage [expr {[llength $holds] - 1}]} {$stage >= 0 && $passed < $count} {incr stage -1} {
+      incr passed [lindex $holds $stage]
+      set net [lindex $nets $stage]
+    }
+    if {$passed < $count} {
+      utl::error FLW 1006 "$register has $passed hold buffers in front of $pin, fewer than $count."
     }
   }
   dict set base_nets $name $net
