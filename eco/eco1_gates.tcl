@@ -2,17 +2,17 @@
 # Each is the net on a register pin of the base, read before any edit. A gate that takes over a
 # register's D pin keeps that pin's old net as its input. The scan flops have only QN, so a
 # register's output net carries the inverted bit.
-base_net code0 {u_ingress.port_data[72]} D ahead
-base_net code1 {u_ingress.port_data[73]} D ahead
-base_net code2 {u_ingress.port_data[74]} D ahead
-base_net code3 {u_ingress.port_data[75]} D ahead
+base_net code0 {u_ingress.port_data[72]} D after 4
+base_net code1 {u_ingress.port_data[73]} D after 4
+base_net code2 {u_ingress.port_data[74]} D after 4
+base_net code3 {u_ingress.port_data[75]} D after 4
 base_net live0 {u_ingress.port_class[12]} D ahead
 base_net live1 {u_ingress.port_class[13]} D ahead
 base_net live2 {u_ingress.port_class[14]} D ahead
 base_net live3 {u_ingress.port_class[15]} D ahead
-base_net fragment {u_ingress.port_class[24]} D
+base_net fragment {u_ingress.port_class[24]} D ahead 3
 base_net atomic {u_ingress.port_class[16]} D
-base_net usable {u_ingress.port_class[19]} D ahead 1
+base_net usable {u_ingress.port_class[19]} D ahead 2
 
 foreach {source first} {port 72 slot0 72 slot1 168} {
   set register [expr {$source eq "port" ? "u_ingress.port_data" : "u_ingress.entry"}]
@@ -37,9 +37,11 @@ shared_net broadcast {{u_issue.op_tag[0]} {u_issue.op_tag[1]}} NOR2*
 
 # ARRIVAL CLASS
 # Opcode 12 joins the atomic range ahead of the port register, so it also counts as usable. Both
-# terms are decoded once from the packet bits ahead of their hold buffers, since the usable
-# term's path is long, and the usable bit's old value is taken one hold buffer early. Both new
-# paths keep more than 15 ps of hold at FF on the base without a delay of their own.
+# terms are decoded once from the packet bits partway along their hold buffers, since the usable
+# term's path is long. The opcode bits are read after the first four hold buffers, because the
+# path into the atomic bit has only three gates and read ahead of every buffer it missed hold by
+# about 25 ps at SS and FF. The fragment bit is read three buffers ahead of its register, the
+# live bits ahead of every buffer, and the usable bit's old value two hold buffers early.
 gate code_high_set AND2 {code3 code2}
 gate code_low_clear NOR2 {code1 code0}
 gate arrival_load AND2 {code_high_set code_low_clear}
