@@ -473,6 +473,12 @@ Known limits
   edges on the base RTL and 45 with ECO 1's patch), and the partition's own
   return wait bench checks 64 edges from ``op_data`` to the return beat at
   window depths 6, 9 and 12 (worst 53).
+* With the return hold, the log's room limit (a compare-and-swap held in match
+  while more than 62 words are reserved) is not known to be reachable from the
+  top's ports, because the top reserves at most 16 returns and a bank returns
+  a beat about every two cycles. Top-level stimuli built to fill one bank's
+  log reached at most 39 words. The partition's log limit bench reaches the
+  limit with return credits held back, at depths 6 and 12.
 
 Sizing parameters
 ~~~~~~~~~~~~~~~~~

@@ -172,7 +172,7 @@ the least the specification allows (`runs/bank-trial-synthesis.rst`).
 | `flow/` | floorplan, power grid, placement, clock tree and routing scripts and settings by level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | own checks (floorplan and scan targets, port-register skew, scan chain trace, flat timing, Vt mix, clock gates, register groups) and the CI driver |
-| `tests/` | tests of the reference model and of the own scripts, the four-state reset simulation, the scan shift bench, the idle power bench (`power/`) and the partition's directed gating tests (`gating/`), the lockstep comparison with release 1.1 (`compare/`) |
+| `tests/` | tests of the reference model and of the own scripts, the four-state reset simulation, the scan shift bench, the idle power bench (`power/`) and the partition's directed gating tests (`gating/`), the partition's return wait and log limit benches (`bank/`), the lockstep comparison with release 1.1 (`compare/`) |
 | `runs/` | the run table and records |
 | `tools/` | everything specific to the EDA programs in use; see `tools/README.rst` |
 
@@ -192,7 +192,9 @@ checks of ECO 1 on a copy of the RTL, testbench and model with the patch `eco/ec
 flow through placement with its fatal checks, the equivalence of the placed partition with the RTL
 (with synthesis's gating hints), the floorplan check, the early sign-off of both levels, the
 clock gate check on both synthesized netlists, the four-state reset simulation, the partition's
-directed gating tests in both simulators, and the bad-input cases of the patch copy, the cone
+directed gating tests in both simulators, the partition's return wait and log limit benches in
+both simulators (`make bank-return`) with their bad-input cases (`make bank-return-cases`: the
+merge window without its return hold, and a log fill one word short), and the bad-input cases of the patch copy, the cone
 comparison and the LOAD bench (a patch that keeps the opcode or the operand of a load must fail
 the atomics run). It ends with a line `ci: N passed, N failed`. CI leaves out every layout past
 the partition's placement, ECO 1's layout, synthesis and equivalence, gate simulation, and the
