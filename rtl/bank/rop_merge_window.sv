@@ -243,34 +243,66 @@ module rop_merge_window #(
   logic [ENTRIES-1:0]    result_onehot;
 
   // RETURN ORDER
-  // While a returning accumulator lacks places in the return queue, every other returning
-  // requester waits too (accumulators, the log head and the direct path), so places freed by
-  // the queue are kept until the accumulator that needs most of them can execute. A requester
-  // that needs no place goes on. Built from registers only.
-  logic [ENTRIES-1:0] return_short;
-  logic               return_hold;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      return_short[i] = acc_pending_q[i] && !return_space(space_q, slot_valid_q[i]);
-    end
-  end
-
-  assign return_hold = return_short != '0;
-
-  always_comb begin
-    request[HEAD] = head_request;
-    for (int i = 0; i < ENTRIES; i++) begin
-      request[i] = acc_pending_q[i] && return_space(space_q, slot_valid_q[i]) && !(return_hold && (slot_valid_q[i] != '0));
-      head_onehot[i] = head_entry == 4'(i);
-      exec_onehot[i] = exec_valid && (exec_entry == 4'(i));
-      result_onehot[i] = result_valid && (result_entry == 4'(i));
-    end
-  end
+  // A requester that needs return places and lacks them is short. One short requester at a time
+  // owns the places that the queue frees: while it waits, every other requester that needs a
+  // place waits too (accumulators, the log head and the direct path), and work that needs none
+  // goes on. The owner is released when it is granted, and the next one is taken round robin
+  // among the short requesters, so a requester that needs more places than others cannot be
+  // passed for ever, and neither can one that needs fewer. Built from registers only.
+  logic [REQUESTERS-1:0] needs_place;
+  logic [REQUESTERS-1:0] base_request;
+  logic [REQUESTERS-1:0] return_short;
+  logic [REQUESTERS-1:0] owner_q;
+  logic                  owner_valid_q;
+  logic [3:0]            owner_start_q;
+  logic [REQUESTERS-1:0] owner_next;
+  logic [3:0]            owner_next_index;
+  logic                  owner_found;
+  logic                  owner_release;
 
   // The head waits while its pixel still has an older accumulator to execute.
   assign head_blocked = (acc_pending_q & head_onehot) != '0;
-  assign head_request = head_ready && !head_blocked && return_space(space_q, {3'b000, head_return}) && !(return_hold && head_return);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_onehot[i] = head_entry == 4'(i);
+      exec_onehot[i] = exec_valid && (exec_entry == 4'(i));
+      result_onehot[i] = result_valid && (result_entry == 4'(i));
+      needs_place[i] = slot_valid_q[i] != '0;
+      base_request[i] = acc_pending_q[i] && return_space(space_q, slot_valid_q[i]);
+      return_short[i] = acc_pending_q[i] && !return_space(space_q, slot_valid_q[i]);
+    end
+    needs_place[HEAD] = head_return;
+    base_request[HEAD] = head_ready && !head_blocked && return_space(space_q, {3'b000, head_return});
+    return_short[HEAD] = head_ready && !head_blocked && !return_space(space_q, {3'b000, head_return});
+  end
+
+  always_comb begin
+    request = base_request & ~(owner_valid_q ? (needs_place & ~owner_q) : '0);
+  end
+
+  assign head_request = request[HEAD];
+
+  // NEXT OWNER
+  always_comb begin
+    owner_next = '0;
+    owner_next_index = '0;
+    owner_found = 1'b0;
+    for (int k = 0; k < REQUESTERS; k++) begin
+      if (!owner_found && return_short[k] && (4'(k) >= owner_start_q)) begin
+        owner_next[k] = 1'b1;
+        owner_next_index = 4'(k);
+        owner_found = 1'b1;
+      end
+    end
+    for (int k = 0; k < REQUESTERS; k++) begin
+      if (!owner_found && return_short[k]) begin
+        owner_next[k] = 1'b1;
+        owner_next_index = 4'(k);
+        owner_found = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     logic found;
@@ -306,6 +338,24 @@ module rop_merge_window #(
     end
   end
 
+  // The owner goes when it is granted or no longer asks, and a new one is taken in the next cycle.
+  assign owner_release = owner_valid_q && (((grant & owner_q) != '0) || ((owner_q & (base_request | return_short)) == '0));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owner_valid_q <= 1'b0;
+      owner_q <= '0;
+      owner_start_q <= '0;
+    end else if (owner_release) begin
+      owner_valid_q <= 1'b0;
+      owner_q <= '0;
+    end else if (!owner_valid_q && owner_found) begin
+      owner_valid_q <= 1'b1;
+      owner_q <= owner_next;
+      owner_start_q <= (owner_next_index == 4'(REQUESTERS - 1)) ? '0 : owner_next_index + 1'b1;
+    end
+  end
+
   // MATCH DECISION
   logic hit_chosen;
   logic compatible;
@@ -320,7 +370,7 @@ module rop_merge_window #(
   assign hit_chosen = (hit & grant_entry) != '0;
   assign compatible = (hit_acc_opcode == m_opcode) && (!m_return || (hit_slot_valid != 4'hf));
 
-  assign direct = m_go && !grant_any && !(any_hit && (hit_acc_pending || hit_log_busy)) && return_space(space_q, {3'b000, m_return}) && !(return_hold && m_return);
+  assign direct = m_go && !grant_any && !(any_hit && (hit_acc_pending || hit_log_busy)) && return_space(space_q, {3'b000, m_return}) && !(owner_valid_q && m_return);
   assign to_log = m_go && !direct && ((any_hit && hit_log_busy) || m_ordered || (any_hit && hit_acc_pending && !hit_chosen && !compatible));
   assign new_acc = m_go && !direct && !to_log && (!any_hit || !hit_acc_pending || hit_chosen);
   assign combine = m_go && !direct && !to_log && any_hit && hit_acc_pending && !hit_chosen;
