@@ -1301,13 +1301,15 @@ module bytom_rop_tb;
   endtask
 
   // TEST: RETURN WAIT
-  // Atomics on one sample combine into an accumulator with several return slots, while
-  // single-return atomics on other pixels of the same bank keep its return path busy. Every
-  // return, the stream's included, must leave within RETURN_WAIT_LIMIT edges of its fragment
-  // being taken. A taken fragment has at most the 16 reserved returns and the two packets of the
-  // ingress buffer ahead of it, all from one bank, which returns a beat about every two cycles,
-  // so 12 + 2 x 18 = 48 edges. The limit adds a third to that.
-  localparam int RETURN_WAIT_LIMIT = 64;
+  // Atomics on one sample combine into an accumulator with several return slots, while other
+  // atomics and blends on the same bank keep its return path busy. Every return must leave within
+  // RETURN_WAIT_LIMIT edges of its fragment being taken, with every output ready. Ahead of a taken
+  // fragment are at most the 16 reserved returns, all from one bank at a beat about every two
+  // cycles (32 edges), and the two packets of the ingress buffer (4). Each accumulator of two or
+  // more slots among those returns waits until the bank's queue has room for all of them, which
+  // leaves the bank's return link idle for up to about 4 cycles, at most 8 times (32). With the
+  // atomic's own 12 that gives 80, and the limit adds a fifth.
+  localparam int RETURN_WAIT_LIMIT = 96;
   localparam int RETURN_WAIT_STREAM = 1500;
 
   bit late [bit [15:0]];
@@ -1419,6 +1421,102 @@ module bytom_rop_tb;
     end
   endtask
 
+  // Groups of two to four returning atomics on one sample of pixels 5 to 7 of the bank, one group
+  // every `spacing` steps, with a blend on one of a few pixels of other lanes every `blend_every`
+  // steps and an exchange in `exchange_permille` of the steps. Eight exchanges fill the bank's
+  // return queue first. The whole stimulus is queued at once, so ingress never waits for it.
+  task automatic return_group_case(int bank, int steps, int spacing, int smallest, int largest, bit mixed,
+                                   int blend_every, int exchange_permille);
+    bit [15:0] returning [$];
+    int group;
+    int short_before;
+    int worst;
+    bit [15:0] worst_tag;
+    string opcodes;
+    opcodes = mixed ? "mixed opcodes" : "ADD";
+    if (edge_limit < edge_count + 8 * steps + 4000) begin
+      edge_limit = edge_count + 8 * steps + 4000;
+    end
+    short_before = short_wait_count;
+
+    // Return queue filled
+    for (int k = 0; k < 8; k++) begin
+      int x;
+      int y;
+      pixel_of(bank, 40 + k, x, y);
+      returning.push_back(stim.send_op(ATOMIC_XCHG, x / 2, y / 2, 16'h1 << (4 * (x % 2 + 2 * (y % 2))), gen.word()));
+    end
+
+    group = 0;
+    for (int step = 0; step < steps; step++) begin
+      int x;
+      int y;
+      int lane;
+      int index;
+      int sample;
+      int size;
+      bit [3:0] opcode;
+
+      // Group on one sample
+      if (step % spacing == 0) begin
+        pixel_of(bank, 5 + group % 3, x, y);
+        lane = x % 2 + 2 * (y % 2);
+        size = gen.range(smallest, largest);
+        sample = mixed ? gen.below(4) : 0;
+        opcode = mixed ? 4'(ATOMIC_ADD + group % 8) : ATOMIC_ADD;
+        repeat (size) begin
+          returning.push_back(stim.send_op(opcode, x / 2, y / 2, 16'h1 << (4 * lane + sample), gen.word()));
+        end
+        group++;
+      end
+
+      // Blend on another lane
+      if (blend_every > 0 && step % blend_every == 0) begin
+        do begin
+          index = 16 + gen.below(3);
+          pixel_of(bank, index, x, y);
+          lane = x % 2 + 2 * (y % 2);
+        end while (lane == 0);
+        sample = gen.below(4);
+        void'(stim.send_op(BLEND_ADD, x / 2, y / 2, 16'h1 << (4 * lane + sample), gen.word() & 32'h0303_0303));
+      end
+
+      // Exchange on sample 0
+      if (gen.chance(exchange_permille)) begin
+        index = 32 + gen.below(96);
+        pixel_of(bank, index, x, y);
+        returning.push_back(stim.send_op(ATOMIC_XCHG, x / 2, y / 2, 16'h1 << (4 * (x % 2 + 2 * (y % 2))),
+                                         gen.word()));
+      end
+    end
+    while (work_pending()) begin
+      watch_waits();
+      @(negedge clk);
+    end
+
+    worst = 0;
+    worst_tag = returning[0];
+    foreach (returning[k]) begin
+      if (accept_edge.exists(returning[k]) && return_edge.exists(returning[k])) begin
+        if (return_edge[returning[k]] - accept_edge[returning[k]] > worst) begin
+          worst = return_edge[returning[k]] - accept_edge[returning[k]];
+          worst_tag = returning[k];
+        end
+      end else begin
+        fail($sformatf("no wait measured for tag %04h", returning[k]));
+      end
+    end
+    $display("bench: return wait, groups of %0d to %0d %s every %0d steps on bank %0d, blend every %0d steps, exchanges in %0d%% of %0d steps: %0d returns, worst %0d edges (tag %04h)",
+             smallest, largest, opcodes, spacing, bank, blend_every, exchange_permille / 10, steps, returning.size(),
+             worst, worst_tag);
+    if (worst > return_wait_worst) begin
+      return_wait_worst = worst;
+    end
+    if (monitor_bound && short_wait_count == short_before) begin
+      fail($sformatf("bank %0d: no accumulator of two or more return slots waited for return places", bank));
+    end
+  endtask
+
   task automatic test_return_wait();
     stim.configure(gen.word(), 1, 1);
     stim.begin_clear();
@@ -1445,6 +1543,13 @@ module bytom_rop_tb;
     return_wait_case(ATOMIC_UMIN, 5, 5, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_UMAX, 1000, RETURN_WAIT_STREAM);
     return_wait_case(ATOMIC_XOR, 3, 1, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_ADD, 1000, RETURN_WAIT_STREAM);
     return_wait_case(ATOMIC_UMIN, 5, 6, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_ADD, 1000, RETURN_WAIT_STREAM);
+
+    // Groups among blends and exchanges, with ingress never idle
+    return_group_case(6, 300, 4, 4, 4, 0, 2, 0);
+    return_group_case(1, 300, 3, 2, 4, 1, 2, 250);
+    return_group_case(3, 300, 2, 2, 4, 1, 1, 0);
+    return_group_case(5, 300, 2, 2, 2, 1, 0, 500);
+    return_group_case(0, 300, 2, 4, 4, 1, 2, 0);
 
     $display("bench: return wait: worst %0d edges, limit %0d", return_wait_worst, RETURN_WAIT_LIMIT);
     stim.end_tile();
