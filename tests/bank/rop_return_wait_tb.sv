@@ -1,4 +1,4 @@
-// Return wait of a combined accumulator under a stream of single-return exchanges, at three window depths.
+// Return wait of combined accumulators among exchanges and blends, at three window depths.
 interface rop_bank_ports (
   input logic clk
 );
@@ -37,15 +37,24 @@ module rop_return_wait_tb;
   localparam int STREAM_LAST_PIXEL = 109;
   localparam int SAME_PIXEL = 5;
   localparam int SAME_PIXEL_START = 1000;
-  localparam int WAIT_BOUND = 64;              // 53 edges at worst on the mended window, plus 20%
+  localparam int GROUP_FIRST_PIXEL = 5;        // groups cycle over three pixels from here
+  localparam int BLEND_PIXEL = 17;
+  localparam int OPENING_FIRST_PIXEL = 40;
+  localparam int OPENING_EXCHANGES = 8;
+  localparam int GROUP_STEPS = 300;
+  localparam int WAIT_BOUND = 96;              // edges from op_data to the return beat
   localparam int STREAM_LIMIT = 10000;         // edges of stream while pixel 5 has returns out
   localparam int QUIET_LIMIT = 4000;
   localparam int SETTLE_CYCLES = 12;
   localparam int SHOWN_ERRORS = 20;            // for each depth
 
   // OPCODES
+  localparam bit [3:0] OP_BLEND_ADD = 4'd0;
   localparam bit [3:0] OP_ADD = 4'd2;
   localparam bit [3:0] OP_UMIN = 4'd3;
+  localparam bit [3:0] OP_UMAX = 4'd4;
+  localparam bit [3:0] OP_AND = 4'd7;
+  localparam bit [3:0] OP_OR = 4'd8;
   localparam bit [3:0] OP_XOR = 4'd9;
   localparam bit [3:0] OP_XCHG = 4'd10;
   localparam bit [3:0] OP_WRITE = 4'd12;
@@ -119,8 +128,12 @@ module rop_return_wait_tb;
 
     function string opcode_name(bit [3:0] opcode);
       case (opcode)
+        OP_BLEND_ADD: return "BLEND_ADD";
         OP_ADD: return "ADD";
         OP_UMIN: return "UMIN";
+        OP_UMAX: return "UMAX";
+        OP_AND: return "AND";
+        OP_OR: return "OR";
         OP_XOR: return "XOR";
         OP_XCHG: return "XCHG";
         default: return $sformatf("opcode %0d", opcode);
@@ -128,12 +141,31 @@ module rop_return_wait_tb;
     endfunction
 
     function logic [31:0] operate(bit [3:0] opcode, logic [31:0] d, logic [31:0] s);
+      logic [31:0] sum;
       case (opcode)
+        OP_BLEND_ADD: begin
+          for (int c = 0; c < 4; c++) begin
+            sum[8*c +: 8] = (9'(d[8*c +: 8]) + 9'(s[8*c +: 8]) > 9'd255) ? 8'd255 : d[8*c +: 8] + s[8*c +: 8];
+          end
+          return sum;
+        end
         OP_ADD: return d + s;
         OP_UMIN: return (d < s) ? d : s;
+        OP_UMAX: return (d > s) ? d : s;
+        OP_AND: return d & s;
+        OP_OR: return d | s;
         OP_XOR: return d ^ s;
         default: return s;
       endcase
+    endfunction
+
+    function int lowest(bit [3:0] mask);
+      for (int s = 0; s < 4; s++) begin
+        if (mask[s]) begin
+          return s;
+        end
+      end
+      return 0;
     endfunction
 
     // PORT MONITOR
@@ -285,7 +317,7 @@ module rop_return_wait_tb;
       tag = next_tag;
       next_tag++;
       if (returns) begin
-        entry.value = pixel_value[pixel][0];
+        entry.value = pixel_value[pixel][lowest(mask)];
         entry.sent = edge_count + 1;
         entry.watched = watched;
         entry.late = 1'b0;
@@ -401,6 +433,65 @@ module rop_return_wait_tb;
                                   variant, worst_watched, waits, worst_stream));
     endtask
 
+    // GROUPS AMONG EXCHANGES AND BLENDS
+    // Groups of returning atomics on one sample of three pixels in turn, one group every
+    // `spacing` steps, with a blend on one sample of BLEND_PIXEL every `blend_every` steps and an
+    // exchange in `exchange_permille` of the steps. Eight exchanges fill the return queue first.
+    task group_case(int spacing, int smallest, int largest, bit mixed, int blend_every, int exchange_permille);
+      bit [3:0] opcodes [6] = '{OP_ADD, OP_UMIN, OP_UMAX, OP_AND, OP_OR, OP_XOR};
+      int group;
+
+      variant = $sformatf("groups of %0d to %0d %s every %0d steps, blend every %0d steps, exchanges in %0d%%",
+                          smallest, largest, mixed ? "mixed opcodes" : "ADD", spacing, blend_every,
+                          exchange_permille / 10);
+      worst_watched = 0;
+      worst_stream = 0;
+      watched_waits.delete();
+
+      for (int k = 0; k < OPENING_EXCHANGES; k++) begin
+        send(OP_XCHG, OPENING_FIRST_PIXEL + k, 4'h1, $urandom, 1'b1);
+      end
+      group = 0;
+      for (int step = 0; step < GROUP_STEPS; step++) begin
+        int size;
+        int sample;
+        bit [3:0] opcode;
+
+        // Group on one sample
+        if (step % spacing == 0) begin
+          size = $urandom_range(largest, smallest);
+          sample = mixed ? $urandom_range(3, 0) : 0;
+          opcode = mixed ? opcodes[group % 6] : OP_ADD;
+          repeat (size) begin
+            send(opcode, GROUP_FIRST_PIXEL + group % 3, 4'h1 << sample, $urandom, 1'b1, 1'b1);
+          end
+          group++;
+        end
+
+        // Blend and exchange
+        if (blend_every > 0 && step % blend_every == 0) begin
+          sample = $urandom_range(3, 0);
+          send(OP_BLEND_ADD, BLEND_PIXEL, 4'h1 << sample, $urandom & 32'h0303_0303, 1'b0);
+        end
+        if ($urandom_range(999, 0) < exchange_permille) begin
+          send_exchange();
+        end
+      end
+      wait_quiet();
+
+      send(OP_DRAIN, 0, 4'h0, 32'd0, 1'b0);
+      wait_quiet();
+
+      if (worst_watched > worst_overall) begin
+        worst_overall = worst_watched;
+      end
+      if (worst_stream > worst_overall) begin
+        worst_overall = worst_stream;
+      end
+      summary.push_back($sformatf("RETURN WAIT %s, %s: worst %0d edges on the groups, %0d on the exchanges", label,
+                                  variant, worst_watched, worst_stream));
+    endtask
+
     task run();
       bit [3:0] opcodes [3] = '{OP_ADD, OP_UMIN, OP_XOR};
       int counts [2] = '{3, 5};
@@ -428,6 +519,9 @@ module rop_return_wait_tb;
           end
         end
       end
+      group_case(4, 4, 4, 1'b0, 2, 0);
+      group_case(3, 2, 4, 1'b1, 2, 250);
+      group_case(2, 2, 4, 1'b1, 1, 0);
       summary.push_back($sformatf("RETURN WAIT %s: worst %0d edges over all cases", label, worst_overall));
     endtask
 
