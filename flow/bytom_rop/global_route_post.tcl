@@ -5,7 +5,8 @@ estimate_parasitics -global_routing
 # MOUTH GATES AND PARTITION CLOCK PINS ON GLOBAL ROUTES
 # The mouths' gates and leaves are sized again on the global routes' wires, and the pins' delay
 # buffers are chosen again for any partition that stands off its port registers
-# (partition_pins.tcl), ahead of detailed routing, which the post-route repair cannot change below a tap.
+# (partition_pins.tcl), ahead of detailed routing. The post-route repair sizes the mouth gates
+# again only for a partition that stands near the skew rule on the extraction.
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [file join [file dirname [info script]] partition_pins.tcl]
 set ::gate_slew_ps 30.0

@@ -141,7 +141,19 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [llength $off_banks
 # The pins are trimmed above before their new wires exist, and a delay buffer's wire loads the
 # tap net that it hangs on. On the extraction each branch more than 3 ps from the taps' mean is
 # sized again, then each partition that stands off as above is trimmed again, and the
-# changed nets are routed and extracted again, for at most two rounds.
+# changed nets are routed and extracted again, for at most two rounds. A partition whose worst
+# port register stands within ::mouth_gate_margin of the skew rule first has its mouth gates
+# sized again on the extraction: one layout's mouth spread 28.7 ps at SS once routed, and no
+# pin trim could bring its worst register under 15 ps (15.6 ps in sign-off).
+set ::mouth_gate_margin 2.0
+set ::gate_slew_ps 30.0
+proc crowded_partitions {} {
+  lmap bank [partitions] {
+    if {[partition_cost $bank [port_register_window $bank]] <= 15.0 - $::mouth_gate_margin} continue
+    set bank
+  }
+}
+set crowded_banks [crowded_partitions]
 for {set round 1} {$round <= 2} {incr round} {
   set tap_target 0.0
   foreach root [lrange $::tap_roots 0 3] {
@@ -151,7 +163,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {abs([late_mean [dict get $branch_pins $root]] - $tap_target) <= 3.0} continue
     set root
   }]
-  set off_banks [off_partitions]
+  set off_banks [lsort -unique [concat [off_partitions] $crowded_banks]]
   if {![llength $off_roots] && ![llength $off_banks]} break
   remove_fillers
   global_route -start_incremental
@@ -159,6 +171,11 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach root $off_roots {
     rebalance_branch $root [dict get $branch_pins $root] $tap_target
   }
+  foreach bank $crowded_banks {
+    balance_mouth_gates $bank
+    incr changed
+  }
+  set crowded_banks {}
   foreach bank $off_banks {
     incr changed [trim_partition_pin $bank]
   }
