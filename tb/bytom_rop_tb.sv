@@ -1423,10 +1423,11 @@ module bytom_rop_tb;
 
   // Groups of two to four returning atomics on one sample of pixels 5 to 7 of the bank, one group
   // every `spacing` steps, with a blend on one of a few pixels of other lanes every `blend_every`
-  // steps and an exchange in `exchange_permille` of the steps. Eight exchanges fill the bank's
-  // return queue first. The whole stimulus is queued at once, so ingress never waits for it.
+  // steps and an exchange in `exchange_permille` of the steps. `opening` exchanges on pixels 40
+  // onwards fill the bank's return queue first. The whole stimulus is queued at once, so ingress
+  // never waits for it.
   task automatic return_group_case(int bank, int steps, int spacing, int smallest, int largest, bit mixed,
-                                   int blend_every, int exchange_permille);
+                                   int blend_every, int exchange_permille, int opening);
     bit [15:0] returning [$];
     int group;
     int short_before;
@@ -1440,7 +1441,7 @@ module bytom_rop_tb;
     short_before = short_wait_count;
 
     // Return queue filled
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < opening; k++) begin
       int x;
       int y;
       pixel_of(bank, 40 + k, x, y);
@@ -1506,9 +1507,9 @@ module bytom_rop_tb;
         fail($sformatf("no wait measured for tag %04h", returning[k]));
       end
     end
-    $display("bench: return wait, groups of %0d to %0d %s every %0d steps on bank %0d, blend every %0d steps, exchanges in %0d%% of %0d steps: %0d returns, worst %0d edges (tag %04h)",
-             smallest, largest, opcodes, spacing, bank, blend_every, exchange_permille / 10, steps, returning.size(),
-             worst, worst_tag);
+    $display("bench: return wait, %0d exchanges, then groups of %0d to %0d %s every %0d steps on bank %0d, blend every %0d steps, exchanges in %0d%% of %0d steps: %0d returns, worst %0d edges (tag %04h)",
+             opening, smallest, largest, opcodes, spacing, bank, blend_every, exchange_permille / 10, steps,
+             returning.size(), worst, worst_tag);
     if (worst > return_wait_worst) begin
       return_wait_worst = worst;
     end
@@ -1545,11 +1546,17 @@ module bytom_rop_tb;
     return_wait_case(ATOMIC_UMIN, 5, 6, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_ADD, 1000, RETURN_WAIT_STREAM);
 
     // Groups among blends and exchanges, with ingress never idle
-    return_group_case(6, 300, 4, 4, 4, 0, 2, 0);
-    return_group_case(1, 300, 3, 2, 4, 1, 2, 250);
-    return_group_case(3, 300, 2, 2, 4, 1, 1, 0);
-    return_group_case(5, 300, 2, 2, 2, 1, 0, 500);
-    return_group_case(0, 300, 2, 4, 4, 1, 2, 0);
+    return_group_case(6, 300, 4, 4, 4, 0, 2, 0, 8);
+    return_group_case(1, 300, 3, 2, 4, 1, 2, 250, 8);
+    return_group_case(3, 300, 2, 2, 4, 1, 1, 0, 8);
+    return_group_case(5, 300, 2, 2, 2, 1, 0, 500, 8);
+    return_group_case(0, 300, 2, 4, 4, 1, 2, 0, 8);
+
+    // Log head exchange behind four-slot groups
+    // The last of 14 exchanges waits at the log head while groups of four ADDs come at the bank's
+    // return rate. A return hold that any short accumulator may keep starves it, by about two
+    // edges a step.
+    return_group_case(6, 600, 4, 4, 4, 0, 1, 0, 14);
 
     $display("bench: return wait: worst %0d edges, limit %0d", return_wait_worst, RETURN_WAIT_LIMIT);
     stim.end_tile();
