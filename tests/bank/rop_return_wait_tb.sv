@@ -40,8 +40,6 @@ module rop_return_wait_tb;
   localparam int GROUP_FIRST_PIXEL = 5;        // groups cycle over three pixels from here
   localparam int BLEND_PIXEL = 17;
   localparam int OPENING_FIRST_PIXEL = 40;
-  localparam int OPENING_EXCHANGES = 8;
-  localparam int GROUP_STEPS = 300;
   localparam int WAIT_BOUND = 96;              // edges from op_data to the return beat
   localparam int STREAM_LIMIT = 10000;         // edges of stream while pixel 5 has returns out
   localparam int QUIET_LIMIT = 4000;
@@ -436,23 +434,24 @@ module rop_return_wait_tb;
     // GROUPS AMONG EXCHANGES AND BLENDS
     // Groups of returning atomics on one sample of three pixels in turn, one group every
     // `spacing` steps, with a blend on one sample of BLEND_PIXEL every `blend_every` steps and an
-    // exchange in `exchange_permille` of the steps. Eight exchanges fill the return queue first.
-    task group_case(int spacing, int smallest, int largest, bit mixed, int blend_every, int exchange_permille);
+    // exchange in `exchange_permille` of the steps. `opening` exchanges fill the return queue first.
+    task group_case(int opening, int steps, int spacing, int smallest, int largest, bit mixed, int blend_every,
+                    int exchange_permille);
       bit [3:0] opcodes [6] = '{OP_ADD, OP_UMIN, OP_UMAX, OP_AND, OP_OR, OP_XOR};
       int group;
 
-      variant = $sformatf("groups of %0d to %0d %s every %0d steps, blend every %0d steps, exchanges in %0d%%",
-                          smallest, largest, mixed ? "mixed opcodes" : "ADD", spacing, blend_every,
-                          exchange_permille / 10);
+      variant = $sformatf("%0d exchanges, then groups of %0d to %0d %s every %0d steps, blend every %0d steps, exchanges in %0d%% of %0d steps",
+                          opening, smallest, largest, mixed ? "mixed opcodes" : "ADD", spacing, blend_every,
+                          exchange_permille / 10, steps);
       worst_watched = 0;
       worst_stream = 0;
       watched_waits.delete();
 
-      for (int k = 0; k < OPENING_EXCHANGES; k++) begin
+      for (int k = 0; k < opening; k++) begin
         send(OP_XCHG, OPENING_FIRST_PIXEL + k, 4'h1, $urandom, 1'b1);
       end
       group = 0;
-      for (int step = 0; step < GROUP_STEPS; step++) begin
+      for (int step = 0; step < steps; step++) begin
         int size;
         int sample;
         bit [3:0] opcode;
@@ -519,9 +518,13 @@ module rop_return_wait_tb;
           end
         end
       end
-      group_case(4, 4, 4, 1'b0, 2, 0);
-      group_case(3, 2, 4, 1'b1, 2, 250);
-      group_case(2, 2, 4, 1'b1, 1, 0);
+      group_case(8, 300, 4, 4, 4, 1'b0, 2, 0);
+      group_case(8, 300, 3, 2, 4, 1'b1, 2, 250);
+      group_case(8, 300, 2, 2, 4, 1'b1, 1, 0);
+
+      // The last of 14 exchanges waits at the log head while groups of four ADDs come at the
+      // return rate, which a hold kept by any short accumulator starves.
+      group_case(14, 600, 4, 4, 4, 1'b0, 1, 0);
       summary.push_back($sformatf("RETURN WAIT %s: worst %0d edges over all cases", label, worst_overall));
     endtask
 
