@@ -144,7 +144,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        int worst;
        worst = 0;
        for (int trial = 0; trial < 4; trial++) begin
-@@ -1524,6 +1525,7 @@
+@@ -1525,6 +1526,7 @@
      wait_edges(300);
  
      // Pixel (1, 1), sample 0 in bank 3
@@ -152,7 +152,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 1, ATOMIC_XCHG, 1000, 10000);
      return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
  
-@@ -1556,6 +1558,384 @@
+@@ -1563,6 +1565,384 @@
      wait_idle();
    endtask
  
@@ -537,7 +537,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
    // TEST: TEXTURE BUS
    task automatic test_texture();
      stim.configure(gen.word(), 0, 1);
-@@ -1604,8 +1984,8 @@
+@@ -1611,8 +1991,8 @@
  
      // Every ordered pair of opcodes, back to back and then spaced
      for (int pass = 0; pass < 2; pass++) begin
@@ -548,7 +548,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
            int fx;
            int fy;
            bit [15:0] coverage_a;
-@@ -1864,7 +2244,7 @@
+@@ -1871,7 +2251,7 @@
  
      // More empty atomics than return slots, then one that returns
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -557,7 +557,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_ADD, 4, 4, 16'h0001, 7));
      wait_idle();
-@@ -1876,7 +2256,7 @@
+@@ -1883,7 +2263,7 @@
        void'(stim.send_op(ATOMIC_ADD, k, 1, 16'hFFFF, 1));
      end
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -566,7 +566,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_XCHG, 9, 9, 16'h0100, 77));
      wait_edges(400);
-@@ -1889,7 +2269,7 @@
+@@ -1896,7 +2276,7 @@
  
      // Empty and returning atomics interleaved on one pixel
      for (int k = 0; k < 60; k++) begin
@@ -575,7 +575,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        coverage = k % 2 == 0 ? 16'h0000 : stim.random_coverage();
        void'(stim.send_op(opcode, 7, 7, coverage, gen.word()));
      end
-@@ -1995,7 +2375,7 @@
+@@ -2002,7 +2382,7 @@
        if (k % 150 == 149) begin
          stim.end_tile();
        end
@@ -584,7 +584,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -2004,7 +2384,7 @@
+@@ -2011,7 +2391,7 @@
      wb_permille = 1000;
      ret_stall = 700;
      for (int k = 0; k < 100; k++) begin
@@ -593,7 +593,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -2014,7 +2394,7 @@
+@@ -2021,7 +2401,7 @@
      stim.end_tile();
      stim.begin_clear();
      for (int k = 0; k < 50; k++) begin
@@ -602,7 +602,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      stim.end_tile();
      wait_idle();
-@@ -2049,7 +2429,7 @@
+@@ -2056,7 +2436,7 @@
      stim.begin_clear();
  
      // Reserved opcodes, then a real atomic on the same pixel
@@ -611,7 +611,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        stim.send_raw(opcode, 2, 3, 16'hFFFF, gen.word());
        void'(stim.send_op(ATOMIC_ADD, 2, 3, 16'hFFFF, 1));
      end
-@@ -2315,8 +2695,10 @@
+@@ -2322,8 +2702,10 @@
        "workload": test_workload();
        "atomics": begin
          test_atomics();
