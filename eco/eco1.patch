@@ -48,7 +48,6 @@
    assign compare = head_class.cas ? extension_value : 32'h0000_0000;
  
    always_comb begin
-diff -ruN a/model/rop_model.py b/model/rop_model.py
 --- a/model/rop_model.py
 +++ b/model/rop_model.py
 @@ -31,6 +31,10 @@
@@ -106,7 +105,6 @@ diff -ruN a/model/rop_model.py b/model/rop_model.py
          rop.packet(encode_fragment(parse_number(fields["fx"]), parse_number(fields["fy"]), opcode,
                                     parse_number(fields.get("cov", "0xffff")),
                                     parse_number(fields.get("operand", "0")),
-diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
 --- a/tb/bytom_rop_tb.sv
 +++ b/tb/bytom_rop_tb.sv
 @@ -669,6 +669,7 @@
@@ -144,7 +142,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        int worst;
        worst = 0;
        for (int trial = 0; trial < 4; trial++) begin
-@@ -1525,6 +1526,7 @@
+@@ -1523,6 +1524,7 @@
      wait_edges(300);
  
      // Pixel (1, 1), sample 0 in bank 3
@@ -152,7 +150,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 1, ATOMIC_XCHG, 1000, 10000);
      return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
  
-@@ -1563,6 +1565,384 @@
+@@ -1564,6 +1566,384 @@
      wait_idle();
    endtask
  
@@ -537,7 +535,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
    // TEST: TEXTURE BUS
    task automatic test_texture();
      stim.configure(gen.word(), 0, 1);
-@@ -1611,8 +1991,8 @@
+@@ -1612,8 +1992,8 @@
  
      // Every ordered pair of opcodes, back to back and then spaced
      for (int pass = 0; pass < 2; pass++) begin
@@ -548,7 +546,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
            int fx;
            int fy;
            bit [15:0] coverage_a;
-@@ -1871,7 +2251,7 @@
+@@ -1872,7 +2252,7 @@
  
      // More empty atomics than return slots, then one that returns
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -557,7 +555,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_ADD, 4, 4, 16'h0001, 7));
      wait_idle();
-@@ -1883,7 +2263,7 @@
+@@ -1884,7 +2264,7 @@
        void'(stim.send_op(ATOMIC_ADD, k, 1, 16'hFFFF, 1));
      end
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -566,7 +564,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      void'(stim.send_op(ATOMIC_XCHG, 9, 9, 16'h0100, 77));
      wait_edges(400);
-@@ -1896,7 +2276,7 @@
+@@ -1897,7 +2277,7 @@
  
      // Empty and returning atomics interleaved on one pixel
      for (int k = 0; k < 60; k++) begin
@@ -575,7 +573,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        coverage = k % 2 == 0 ? 16'h0000 : stim.random_coverage();
        void'(stim.send_op(opcode, 7, 7, coverage, gen.word()));
      end
-@@ -2002,7 +2382,7 @@
+@@ -2003,7 +2383,7 @@
        if (k % 150 == 149) begin
          stim.end_tile();
        end
@@ -584,7 +582,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -2011,7 +2391,7 @@
+@@ -2012,7 +2392,7 @@
      wb_permille = 1000;
      ret_stall = 700;
      for (int k = 0; k < 100; k++) begin
@@ -593,7 +591,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      wait_idle();
  
-@@ -2021,7 +2401,7 @@
+@@ -2022,7 +2402,7 @@
      stim.end_tile();
      stim.begin_clear();
      for (int k = 0; k < 50; k++) begin
@@ -602,7 +600,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
      end
      stim.end_tile();
      wait_idle();
-@@ -2056,7 +2436,7 @@
+@@ -2057,7 +2437,7 @@
      stim.begin_clear();
  
      // Reserved opcodes, then a real atomic on the same pixel
@@ -611,7 +609,7 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        stim.send_raw(opcode, 2, 3, 16'hFFFF, gen.word());
        void'(stim.send_op(ATOMIC_ADD, 2, 3, 16'hFFFF, 1));
      end
-@@ -2322,8 +2702,10 @@
+@@ -2323,8 +2703,10 @@
        "workload": test_workload();
        "atomics": begin
          test_atomics();
@@ -622,7 +620,6 @@ diff -ruN a/tb/bytom_rop_tb.sv b/tb/bytom_rop_tb.sv
        "return_wait": test_return_wait();
        "texture": test_texture();
        "hazards": test_hazards();
-diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
 --- a/tb/rop_tb_pkg.sv
 +++ b/tb/rop_tb_pkg.sv
 @@ -26,6 +26,7 @@
@@ -705,7 +702,6 @@ diff -ruN a/tb/rop_tb_pkg.sv b/tb/rop_tb_pkg.sv
          coverage = random_coverage();
          operand = gen.word();
          case (kind)
-diff -ruN a/tests/model/test_rop_model.py b/tests/model/test_rop_model.py
 --- a/tests/model/test_rop_model.py
 +++ b/tests/model/test_rop_model.py
 @@ -221,6 +221,85 @@

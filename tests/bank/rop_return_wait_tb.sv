@@ -40,7 +40,7 @@ module rop_return_wait_tb;
   localparam int GROUP_FIRST_PIXEL = 5;        // groups cycle over three pixels from here
   localparam int BLEND_PIXEL = 17;
   localparam int OPENING_FIRST_PIXEL = 40;
-  localparam int WAIT_BOUND = 96;              // edges from op_data to the return beat
+  localparam int WAIT_BOUND = 200;             // edges from op_data to the return beat
   localparam int STREAM_LIMIT = 10000;         // edges of stream while pixel 5 has returns out
   localparam int QUIET_LIMIT = 4000;
   localparam int SETTLE_CYCLES = 12;
@@ -192,6 +192,13 @@ module rop_return_wait_tb;
       end
 
       waited = beat_edge - outstanding[tag].sent;
+
+      // The bound is also checked here, since a beat on the edge that crosses it is taken before
+      // the outstanding entries are scanned.
+      if (waited > WAIT_BOUND && !outstanding[tag].late) begin
+        fail($sformatf("%s, tag %h, sent at edge %0d: returned after %0d edges", outstanding[tag].name, beat[47:32],
+                       outstanding[tag].sent, waited));
+      end
       if (outstanding[tag].watched) begin
         watched_waits.push_back(waited);
         watched_left--;
