@@ -94,27 +94,29 @@ bank-log-limit-cases:
 	  echo "PASS bank-log-limit-cases $$run: the bench fails on the short fill"; \
 	done
 
-# tests/cases/bank_return/no_return_hold.patch takes the return hold out of a copy of rtl/, which
-# must fail both runs with a late return on the combined pixel.
-BANK_RETURN_CASE = tests/cases/bank_return/no_return_hold.patch
-BANK_RETURN_CASE_DIR = $(BANK_RETURN_DIR)/before-mend
+# Each case of tests/cases/bank_return, applied to a copy of rtl/, must fail both runs with the
+# late return that it names: no_return_order takes the return order out, so the combined pixel
+# starves behind single returns.
+BANK_RETURN_CASES = no_return_order:on.pixel.5,.tag.*no.return.within
+BANK_RETURN_CASE_DIR = $(BANK_RETURN_DIR)/cases
 
 bank-return-cases: bank-log-limit-cases
-	@rm -rf $(BANK_RETURN_CASE_DIR) && mkdir -p $(BANK_RETURN_CASE_DIR)
-	cp -r rtl $(BANK_RETURN_CASE_DIR)/rtl
-	patch -d $(BANK_RETURN_CASE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(BANK_RETURN_CASE) \
-	  || { echo "FAIL bank-return-cases: $(BANK_RETURN_CASE) does not apply"; exit 1; }
-	@for run in rtl verilator; do \
-	  log=$(BANK_RETURN_CASE_DIR)/$$run.log; \
-	  if $(MAKE) --no-print-directory bank-return-$$run BANK_RETURN_RTL_DIR=$(BANK_RETURN_CASE_DIR)/rtl \
-	    BANK_RETURN_DIR=$(BANK_RETURN_CASE_DIR) > $(BANK_RETURN_CASE_DIR)/make-$$run.log 2>&1; then \
-	    echo "FAIL bank-return-cases: the bench passed on the window without the return hold ($$run)"; exit 1; \
-	  fi; \
-	  test -r $$log || { tail -n 20 $(BANK_RETURN_CASE_DIR)/make-$$run.log; \
-	    echo "FAIL bank-return-cases: no $$run run on the window without the return hold"; exit 1; }; \
-	  grep -q "on pixel 5, tag .* no return within" $$log \
-	    || { echo "FAIL bank-return-cases: $$run failed without a late return on pixel 5 (see $$log)"; exit 1; }; \
-	  grep -E "^RETURN (WAIT depth 12, 3 ADD .* 40 exchanges|WAIT depth [0-9]+:|FAIL)" $$log; \
-	  grep -m 3 "still not returned" $$log; \
-	  echo "PASS bank-return-cases $$run: the bench fails on the window without the return hold"; \
+	@for entry in $(BANK_RETURN_CASES); do \
+	  case=$${entry%%:*}; pattern=$${entry#*:}; folder=$(BANK_RETURN_CASE_DIR)/$$case; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	  patch -d $$folder -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < tests/cases/bank_return/$$case.patch \
+	    > $$folder/patch.log 2>&1 || { echo "FAIL bank-return-cases: $$case.patch does not apply"; exit 1; }; \
+	  for run in rtl verilator; do \
+	    log=$$folder/$$run.log; \
+	    if $(MAKE) --no-print-directory bank-return-$$run BANK_RETURN_RTL_DIR=$$folder/rtl \
+	      BANK_RETURN_DIR=$$folder > $$folder/make-$$run.log 2>&1; then \
+	      echo "FAIL bank-return-cases: the bench passed on $$case ($$run)"; exit 1; \
+	    fi; \
+	    test -r $$log || { tail -n 20 $$folder/make-$$run.log; \
+	      echo "FAIL bank-return-cases: no $$run run on $$case"; exit 1; }; \
+	    grep -q "$$pattern" $$log \
+	      || { echo "FAIL bank-return-cases: $$run failed on $$case without the late return it names (see $$log)"; exit 1; }; \
+	    grep -E "^RETURN (WAIT depth [0-9]+:|FAIL)" $$log; \
+	    echo "PASS bank-return-cases $$run: the bench fails on $$case"; \
+	  done; \
 	done
