@@ -253,7 +253,7 @@ For an operation that advances, with E the entry that it hits, "earlier work"
 is a pending accumulator or a non-zero log count in E. The execute slot is
 free when the scheduler grants no other candidate in this cycle, and return
 space means room in the return queue for this operation's return while no
-returning accumulator lacks its places. The first
+short candidate owns the freed places. The first
 case that applies is taken.
 
 .. list-table::
@@ -337,12 +337,14 @@ Scheduler and execute
 During match the scheduler picks what executes in the next cycle. Its
 candidates are every entry with a pending accumulator and return space for
 its slots, and the log head when it is complete, its entry has no pending
-accumulator and there is return space. While any pending accumulator with
-return slots lacks the places for them, every candidate that needs a place
-waits and a returning operation in match does not go direct, which keeps
-freed places for that accumulator. A round-robin arbiter over the entries and the head
-(last) grants one, and only when none is granted does the operation in match
-go direct. An accumulator is always older than every log
+accumulator and there is return space. A candidate that needs return places
+and lacks them is short. One short candidate at a time owns the places that
+the queue frees, and while an owner stands every other candidate that needs a
+place waits and a returning operation in match does not go direct. The owner
+is released on its grant, or when it no longer asks, and the next owner is
+taken round robin over the short candidates, one cycle later. A round-robin
+arbiter over the entries and the head (last) grants one candidate, and only
+when none is granted does the operation in match go direct. An accumulator is always older than every log
 operation of its pixel, and the log leaves in order, so per-pixel order holds
 whichever candidate the arbiter picks.
 
@@ -460,20 +462,26 @@ Known limits
   every later operation to the log until its count reaches zero, and the log
   head blocks every pixel behind it while it waits for return space. The
   results stay correct, but the bank then runs at the return rate.
-* While a returning accumulator lacks places in the return queue, every other
-  requester that needs a place waits too (accumulators, the log head and the
-  direct path), and work that returns nothing goes on. An accumulator with
-  several return slots therefore waits only for the places already reserved
-  to drain. With every output ready, every return leaves the design within 64
-  edges of the edge that takes its fragment, however long other returning
-  atomics stream through its bank. A fragment has at most the 16 reserved
-  returns and two packets of the ingress buffer ahead of it, which leave one
-  bank at one beat every two cycles, so it waits about 12 + 2 x 18 = 48 edges.
-  The bench's return wait cases check the 64 edges on every return (worst 46
-  edges on the base RTL and 45 with ECO 1's patch), and the partition's own
-  return wait bench checks 64 edges from ``op_data`` to the return beat at
-  window depths 6, 9 and 12 (worst 53).
-* With the return hold, the log's room limit (a compare-and-swap held in match
+* Return places go to one short candidate at a time, round robin, so neither
+  a candidate that needs several places nor one that needs fewer can be passed
+  for ever. A short candidate owns the places after at most ``MERGE_DEPTH``
+  other owners, each of which takes at most four places and executes once the
+  queue has drained for it, at one beat about every two cycles. Every
+  operation ahead of it in the log gets its turn the same way, and the top
+  reserves at most 16 returns, so every return leaves the design within a
+  bound while other traffic goes on. From these rules alone the bound is
+  loose, about 2,600 edges at ``MERGE_DEPTH`` 6 with every output ready: up to
+  16 returning operations ahead in one log, each waiting at most one turn of 7
+  owners of about 18 cycles (four beats, the registered space flags and the
+  arbiter's turn), and up to 60 further log words at one arbiter turn each.
+  The figure that verification holds is the checked one: with every output
+  ready, every return of the bench's return wait cases is taken within 200
+  edges of its fragment, and the partition bench holds 200 edges from
+  ``op_data`` to the return beat at depths 6, 9 and 12. Bursts reach 74 edges
+  in the bench's cases, 106 over a sweep of 14,400 such stimuli at the top,
+  and 139 in the partition bench, and no wait grows with the length of the
+  stream.
+* With the return order above, the log's room limit (a compare-and-swap held in match
   while more than 62 words are reserved) is not known to be reachable from the
   top's ports, because the top reserves at most 16 returns and a bank returns
   a beat about every two cycles. Top-level stimuli built to fill one bank's
@@ -2245,15 +2253,15 @@ reset, commit 1dbda5e).
      - 1,492,528 states, 75 s, no error
    * - pipeline, safety
      - one rule per clock edge: port register, op buffer, match, window, log
-       with its head, execute with the scheduler's return hold, result register
+       with its head, execute with the scheduler's return owner, result register
        and SRAM write, return queue, op and return credit loops
      - 2 pixels, 2 samples, values modulo 3, 3 operations, 2 entries, 2 op
        credits, 3 log words, 2 return places, 2 slots per entry, 1 mouth slot
-     - 3,571,924 states, 408 s on 4 threads, no error
+     - 4,645,504 states, 555 s on 4 threads, no error
    * - pipeline, liveness
      - the same, checking that every run completes
      - as above with 1 sample
-     - 65,853 states, 23 s, no error
+     - 79,067 states, 59 s, no error
 
 Both models keep a serial reference that is advanced as each operation is
 sent, in port order, and check these properties:

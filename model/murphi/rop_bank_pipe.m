@@ -132,6 +132,9 @@ type
     allocated: EntryId;
     next_free: 0..WINDOW;     -- next_free_q, WINDOW when every entry is in use
     window_room: boolean;
+    owner_valid: boolean;     -- a short requester owns the freed return places
+    owner: Requester;
+    owner_start: Requester;   -- where the search for the next owner starts
 
     -- LOG
     head: Head;
@@ -262,25 +265,41 @@ begin
   return state.queue_count + exec_returns(state) + needed <= RETURN_QUEUE;
 end;
 
--- While a returning accumulator lacks places, every requester that needs one waits.
-function return_hold(state: Bank): boolean;
-begin
-  return exists e: EntryId do
-    state.entries[e].valid & state.entries[e].acc_pending
-      & !return_space(state, slots_in_use(state.entries[e].slots))
-  endexists;
-end;
-
-function requesting(state: Bank; k: Requester): boolean;
+function needs_place(state: Bank; k: Requester): boolean;
 begin
   if k < WINDOW then
-    return state.entries[k].valid & state.entries[k].acc_pending
-      & return_space(state, slots_in_use(state.entries[k].slots))
-      & !(return_hold(state) & slots_in_use(state.entries[k].slots) != 0);
+    return slots_in_use(state.entries[k].slots) != 0;
   endif;
-  return state.head.valid & state.head.complete & !state.entries[state.head.entry].acc_pending
-    & return_space(state, state.head.op.ret ? 1 : 0)
-    & !(return_hold(state) & state.head.op.ret);
+  return state.head.op.ret;
+end;
+
+function places_needed(state: Bank; k: Requester): SlotCount;
+begin
+  if k < WINDOW then
+    return slots_in_use(state.entries[k].slots);
+  endif;
+  return state.head.op.ret ? 1 : 0;
+end;
+
+function asking(state: Bank; k: Requester): boolean;
+begin
+  if k < WINDOW then
+    return state.entries[k].valid & state.entries[k].acc_pending;
+  endif;
+  return state.head.valid & state.head.complete & !state.entries[state.head.entry].acc_pending;
+end;
+
+-- A requester that asks and lacks its return places is short.
+function short(state: Bank; k: Requester): boolean;
+begin
+  return asking(state, k) & !return_space(state, places_needed(state, k));
+end;
+
+-- While a short requester owns the freed places, every other requester that needs one waits.
+function requesting(state: Bank; k: Requester): boolean;
+begin
+  return asking(state, k) & return_space(state, places_needed(state, k))
+    & !(state.owner_valid & state.owner != k & needs_place(state, k));
 end;
 
 -- The arbiter is a free choice among the requesters, which covers its round robin.
@@ -321,6 +340,7 @@ var
   head_issue: boolean;
   grant_entry: boolean;
   hit_chosen: boolean;
+  found: boolean;
   direct: boolean;
   to_log: boolean;
   new_acc: boolean;
@@ -389,6 +409,33 @@ begin
   grant_any := requesting(before, pick);
   head_issue := grant_any & pick = WINDOW;
   grant_entry := grant_any & pick < WINDOW;
+
+  -- RETURN PLACE OWNER
+  -- Released when granted or no longer asking; otherwise the first short requester from
+  -- owner_start on, wrapping round, takes over.
+  if before.owner_valid then
+    if (grant_any & pick = before.owner) | !asking(before, before.owner) then
+      bank.owner_valid := false;
+    endif;
+  else
+    found := false;
+    for k: Requester do
+      if !found & k >= before.owner_start & short(before, k) then
+        found := true;
+        bank.owner := k;
+      endif;
+    endfor;
+    for k: Requester do
+      if !found & short(before, k) then
+        found := true;
+        bank.owner := k;
+      endif;
+    endfor;
+    if found then
+      bank.owner_valid := true;
+      bank.owner_start := bank.owner = WINDOW ? 0 : bank.owner + 1;
+    endif;
+  endif;
   hit_chosen := hit & grant_entry & pick = hit_entry;
 
   -- MATCH DECISION
@@ -399,7 +446,7 @@ begin
   if go then
     if hit & before.entries[hit_entry].log_count != 0 then
       to_log := true;
-    elsif !earlier & !grant_any & return_space(before, op.ret ? 1 : 0) & !(return_hold(before) & op.ret) then
+    elsif !earlier & !grant_any & return_space(before, op.ret ? 1 : 0) & !(before.owner_valid & op.ret) then
       direct := true;
     elsif op.opcode != ADD then
       to_log := true;
@@ -864,6 +911,9 @@ begin
   bank.allocated_valid := false;
   bank.next_free := 0;
   bank.window_room := true;
+  bank.owner_valid := false;
+  bank.owner := 0;
+  bank.owner_start := 0;
   bank.head.valid := false;
   bank.read_valid := false;
   bank.log_words := 0;

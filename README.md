@@ -194,7 +194,7 @@ flow through placement with its fatal checks, the equivalence of the placed part
 clock gate check on both synthesized netlists, the four-state reset simulation, the partition's
 directed gating tests in both simulators, the partition's return wait and log limit benches in
 both simulators (`make bank-return`) with their bad-input cases (`make bank-return-cases`: the
-merge window without its return hold, and a log fill one word short), and the bad-input cases of the patch copy, the cone
+merge window without its return order, and a log fill one word short), and the bad-input cases of the patch copy, the cone
 comparison and the LOAD bench (a patch that keeps the opcode or the operand of a load must fail
 the atomics run). It ends with a line `ci: N passed, N failed`. CI leaves out every layout past
 the partition's placement, ECO 1's layout, synthesis and equivalence, gate simulation, and the
