@@ -59,6 +59,12 @@ ECO hold, top, second  n/c      ECO            +28.8     0         +0.3       n/
 1.4 dev, top 1         6c9d642  GDS, sign-off  +42.7     0         -1.3       3         0    n/a
 1.4 dev, top 2         540a470  GDS, sign-off  +33.6     0         -0.6       3         0    n/a
 1.4 dev, top 3         e95bc56  GDS, sign-off  +34.8     0         +2.0       3         0    n/a
+first mend, bank       0d6230c  GDS, sign-off  +28.6     0         +1.9       n/r       0    5,384
+first mend, top        0d6230c  GDS, sign-off  +9.0      0         +3.3       n/r       0    n/a
+first mend, ECO 1      0d6230c  ECO, sign-off  +4.7      0         +3.3       n/a       0    n/a
+mouth repair, top      5730290  GDS            +11.0     0         +5.2       n/r       n/r  n/a
+owner, bank            c93a61f  GDS, sign-off  +15.5     0         +2.4       n/r       0    5,499
+owner, top             c93a61f  GDS, sign-off  +15.7     0         +4.3       n/r       n/r  n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -70,6 +76,9 @@ each differed from the commit that followed. The clock-trunk rows give the
 flow's own slacks on its extraction (hold at FF), and attempts 2 and 3 have no
 recorded slack. Partial rows ran only some of the sign-off checks, and n/r
 marks one not run.
+The rows of the return order (``return-hold.rst``) are the layouts of the
+first mend's RTL, a second top of that RTL with the post-route mouth gate
+repair, and the layouts of the return owner's RTL.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
 runs, with no layout, and ``compare-1.1-1.2.rst`` the lockstep comparison

@@ -15,49 +15,69 @@ the latest release.
 
 ## Status
 
-**Release 1.4 is not made yet.** Its base (spare cells at both levels, the clock trunk under a
-routing rule) and ECO 1 (opcode 12 as an atomic load, made in metal on the base's final top) are
-built and run on development layouts in one build folder (run record
-`runs/base-1.4-development.rst`); the release run from a fresh clone has not been made. On the
-latest development layout (top of commit e95bc56, partition of 79dfa45, ECO 1's gate table of
-8c55912):
+**The partition's return order changed, and the design is not signed off at the head of main.**
+A bank gave freed return places to whichever requester asked first, so an accumulator with
+several return slots could wait for as long as single-return atomics kept its bank busy (a
+`LOAD` polled amid exchanges did not return in 10,000 edges). The merge window now gives the
+freed places to one short requester at a time, taken round robin (commit df74a06, after a first
+mend, 866e391, that let 4-slot accumulators starve the log head instead). The bench checks
+every return within 200 edges while the stream goes on (bursts reach 74 edges in its cases and
+139 in the partition bench), and the specification's "Known limits" gives the bound (run record
+`runs/return-hold.rst`).
 
-| figure (sign-off unless marked) | release 1.3 | base 1.4, development | target of 1.4 |
+Layouts of df74a06's RTL (build at commit c93a61f, run record section "Layouts of the return
+owner"): the partition passes the sign-off command (28 checks, setup +15.5 ps at SS, hold
++2.4 ps at FF), but its own skew check fails (its boundary registers spread 16.0 ps at SS
+against 10). The top's tree came out with `clk_tap_2` about 50 ps later than the other taps
+ahead of the tap balance, so the balance set a late target that the texture gates' branch
+could not reach with its two delay stages; the top's own port registers then stand up to 65.3
+ps from the mean of its flops at SS (limit 30), and the top is not signed off: its sign-off fails `clocks` with the port register skew at 67.7 ps at
+SS and 49.5 ps at TT against 44.45, on 276 registers, mostly the texture pipe's.
+ECO 1 was made on that top (63 spares, 0 router violations, setup +6.5 ps and hold +4.4 ps in
+the flow) and not signed off.
+
+Layouts of the first mend (866e391's RTL), built in one build folder and signed off with `make
+signoff SIGNOFF_ARGS=--record` at commit 0d6230c, are in the run record with their figures. On
+them the sign-off command passed at both levels (`rop_bank` 28 checks, `bytom_rop` 29) and
+on ECO 1's top made on that base (`bytom_rop_eco1`, 30 checks, frozen check with 0 cells
+added, removed, moved or resized, setup +4.7 ps); every own script passed except the skew script, whose partition-port rule read
+15.6 ps at SS on eleven capture registers of `u_bank5` against the budgets' 15 ps. The
+post-route repair now sizes the mouth gates again on the extraction for a partition within 2 ps
+of the rule (commit 1593027), and a second layout of the same RTL with that repair passes the
+skew script at 11.1 / 10.4 / 10.4 ps (not signed off).
+
+| figure, first mend's layouts (sign-off unless marked) | release 1.3 | 0d6230c build | target of 1.4 |
 |---|---|---|---|
-| sign-off, partition | PASS | PASS, 29 checks | PASS |
-| sign-off, top | PASS | FAIL on `clocks` (port register skew) and `record` | PASS |
-| top clock latency at SS | 741.2 ps | 670.6 ps | at most 711 ps, met |
-| trunk nets' capacitance per micron against release 1.2 | 6 of 7 over | 2 of 7 over, `clk` by 0.8% and `clk_trunk_2_out` by 0.06% | none over, missed |
-| top port register skew at SS (sign-off, 5% of the period) | 40.1 ps | 46.2 ps on two `u_return_fifo.landed_data` registers | at most 44.45 ps, missed |
-| setup at SS, partition / top | +25.6 / +8.9 ps | +24.8 / +34.8 ps | at least +20 / +8.9 ps, met |
-| hold at FF, partition / top | +1.7 / +1.8 ps | +1.1 / +2.0 ps | |
-| hold buffers, partition / top | 1,289 / 6,433 | 1,158 / 5,335 | at most 2,857 / 6,433, met |
-| spare cells, partition / top | none | 540 (30 groups) / 1,476 (82 groups) | |
-| block workload power at TT | 194.49 mW | 193.79 mW | within 1% of 194.49 mW, met |
-| top IR drop, worst rail | 0.697% | 0.785% | at most 2.0% |
-| flat timing, worst hold below budget (8 runs) | 22.7 ps | 21.9 ps, all runs pass | within 25 ps, met |
-| skew rule, SS/TT/FF; top port registers (own script) | 12.3 / 12.2 / 14.3; 29.6 ps | 13.0 / 10.7 / 10.7; 23.2 ps | within 15; within 30 ps, met |
-| SLVT share, partition / top / overall | 4.8 / 3.1 / 4.6% | 4.1 / 3.2 / 4.0%, spares apart | at most 32%, met |
-| scan shift (4 and 36 chains), clock gates | pass | pass | pass |
-| idle logic, partition / top / block, against release 1.1 | -72.4 / -60.9 / -69.8% | -74.1 / -58.6 / -70.6% | at least 50% below, met |
+| sign-off, partition / top | PASS / PASS | PASS, 28 checks / PASS, 29 checks | PASS |
+| setup at SS, partition / top | +25.6 / +8.9 ps | +28.6 / +9.0 ps | at least +20 / +8.9 ps, met |
+| hold at FF, partition / top | +1.7 / +1.8 ps | +1.9 / +3.3 ps | |
+| top clock latency at SS | 741.2 ps | 627.2 ps | at most 711 ps, met |
+| trunk nets' capacitance per micron against release 1.2 (own script) | 6 of 7 over | none over (`clk` 0.1536 against 0.1541) | none over, met |
+| hold buffers, partition / top (own script) | 1,289 / 6,433 | 1,335 / 5,419 | at most 2,857 / 6,433, met |
+| spare cells, partition / top | none | 540 / 1,476 | |
+| block workload power at TT | 194.49 mW | 198.55 mW (partition 22.50 mW) | within 1% of 194.49 mW, missed by 2.1% |
+| top IR drop, worst rail | 0.697% | 0.742% | at most 2.0% |
+| flat timing, 8 runs (own script) | pass | pass | pass |
+| skew rule SS/TT/FF; top port registers (own script) | 12.3 / 12.2 / 14.3; 29.6 ps | 15.6 / 13.5 / 11.7; 18.8 ps | within 15; within 30 ps, missed at SS |
+| SLVT share, partition / top / overall (own script) | 4.8 / 3.1 / 4.6% | 4.7 / 3.5 / 4.5% | at most 32%, met |
+| scan shift (4 and 36 chains), reset, clock gates (own scripts) | pass | pass | pass |
+| idle logic, partition / top / block, against release 1.1 | -72.4 / -60.9 / -69.8% | -68.8 / -60.9 / -67.0% | at least 50% below, met |
 | flops behind a gate, partition / top | 92.34 / 85.22% | 92.34 / 85.22% | at least 85%, met |
 
-ECO 1 on that base (`make eco1-top`) joins 63 spare cells (44 AND2, 7 NOR2, 4 OR2, 3 INV, 2
-AO22, 2 BUFx4, 1 NAND2) on 75 nets, adds 1,134 um of wire and leaves 0 router violations. Its
-sign-off (`signoff/bytom_rop_eco1.toml`) passes 29 checks, among them the frozen check with cells
-added, removed, moved and resized all 0 (565 nets rerouted), equivalence with the patched RTL
-synthesized, the bench and gate simulation with `LOAD`, DRC and LVS, at setup +20.6 ps and hold
-+2.0 ps; it fails `clocks` on the base's port register skew, which it keeps with the base's tree,
-and `record`, which has no ECO 1 figures until the release run. Every own check on ECO 1's top
-passes (scan shift, flat timing, skew script, Vt mix, reset on the patched RTL, clock gates, idle
-power and gated share).
-
-What is open for release 1.4: the top's port register skew at SS (a clock gate of the return
-FIFO drives eight leaves over 207 um, and the farthest leaf's input edge is 279 ps); the trunk's
-`clk` and `clk_trunk_2_out` nets just over release 1.2's capacitance per micron (double width is
-not a legal width on ASAP7's M6 and M7, and freeing tracks raises the ground capacitance as much
-as it takes off the coupling); the release run itself, its bars, records and pin plan. The first
-two stand in `signoff/pending`, with the `record` items that the release run renews.
+Release 1.4 (spare cells, the trunk rule and ECO 1 in metal) is not made: its release run from a
+fresh clone waits for a base that is signed off with the return order of the head of main.
+What is open: layouts of df74a06's RTL that pass the own skew checks at both levels, and their
+sign-off with ECO 1; partition setup +15.5 ps against release 1.4's +20; block power 2.1% over the
+1.4 target, since the partition's workload power rose from 21.87 to 22.50 mW on the new layout;
+the release 1.3 row of 5,073 top hold buffers (5,419 on the first mend's top, 6,953 on the
+owner's). With the bank monitor bound
+(`make bench-verilator`), `test=hazards` fails with "no compare-and-swap reached match with the
+log one word short of full": with the new return order the top's ports no longer reach that
+corner (at most 39 of 63 words in a sweep of trial stimuli), and the partition's log limit bench
+covers it. The top's mutant draw on df74a06's RTL leaves four survivors in the owner's logic
+(the wrap-around search for the next owner stuck or inverted, and the log head's short flag
+stuck at 0 or 1 in the search), which no test yet tells apart from the design, besides a beat-1
+data bit of the return queue that slot order never uses; they need better tests.
 
 **Release 1.3 is commit c7bd8a7 (run record `runs/release-1.3.rst`), signed off: the sign-off
 command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29
