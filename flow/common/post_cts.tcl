@@ -304,6 +304,133 @@ dict for {gate leaf_net} $::sram_gates {
 source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 order_scan_chains {}
 
+# PORT REGISTERS
+# The port registers must stand within 10 ps of each other, since the top balances the partition
+# by one insertion delay. The tree builder bounds the whole tree's skew, not theirs: on one build
+# it clocked the drain's gated output registers 10 to 16 ps before the free input registers at
+# SS. Each buffer or gate that drives port registers takes, among the sizes that keep the edges
+# at its loads within its limit, the one whose port registers come nearest the median of all
+# port registers over SS and FF.
+set_propagated_clock [all_clocks]
+set data_inputs [lmap port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk scan_en} || [string match scan_in* $name]} continue
+  set port
+}]
+set port_cells [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set port_drivers {}
+set port_done {}
+foreach cell $port_cells {
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match *DF* [[$inst getMaster] getName]] || [dict exists $port_done $name]} continue
+  dict set port_done $name 1
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend port_drivers [$driver getInst] [get_pins $name/CLK]
+  }
+}
+
+proc port_offset {pins slow_target fast_target} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  set count [llength $pins]
+  list [expr {$slow / $count - $slow_target}] [expr {$fast / $count - $fast_target}]
+}
+
+proc port_spread {pins property} {
+  set times [lmap pin $pins {get_property $pin $property}]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
+proc median {values} {
+  lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set port_pins [concat {*}[dict values $port_drivers]]
+set slow_target [median [lmap pin $port_pins {get_property $pin arrival_max_rise}]]
+set fast_target [median [lmap pin $port_pins {get_property $pin arrival_min_rise}]]
+set spread_before [list [port_spread $port_pins arrival_max_rise] [port_spread $port_pins arrival_min_rise]]
+set buffer_masters [lmap name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} \
+  {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+set gate_masters [lmap name {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+set ::port_slew_ps 35.0
+set resized 0
+
+proc group_cost {groups slow_target fast_target} {
+  set worst 0.0
+  foreach pins $groups {
+    foreach value [port_offset $pins $slow_target $fast_target] {
+      set worst [expr {max($worst, abs($value))}]
+    }
+  }
+  return $worst
+}
+
+# The size among masters for inst whose groups of port registers come nearest the targets.
+proc size_for_ports {inst masters groups slow_target fast_target} {
+  set limit [expr {max($::port_slew_ps, [load_slew $inst])}]
+  set best [list [group_cost $groups $slow_target $fast_target] [$inst getMaster]]
+  foreach master $masters {
+    $inst swapMaster $master
+    if {[load_slew $inst] > $limit} continue
+    set cost [group_cost $groups $slow_target $fast_target]
+    if {$cost < [lindex $best 0] - 0.2} {
+      set best [list $cost $master]
+    }
+  }
+  $inst swapMaster [lindex $best 1]
+  return [lindex $best 0]
+}
+
+# A free leaf that its own sizes leave late or early gets the buffer above it sized as well,
+# judged over every port register group below that buffer.
+foreach round {1 2 3} {
+  dict for {driver pins} $port_drivers {
+    if {[group_cost [list $pins] $slow_target $fast_target] <= 2.0} continue
+    set masters [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_masters : $buffer_masters}]
+    set before [$driver getMaster]
+    size_for_ports $driver $masters [list $pins] $slow_target $fast_target
+    if {[$driver getMaster] ne $before} {
+      incr resized
+    }
+  }
+  set parents {}
+  dict for {driver pins} $port_drivers {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} continue
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"} continue
+    dict lappend parents [$parent getInst] $pins
+  }
+  dict for {parent groups} $parents {
+    if {[group_cost $groups $slow_target $fast_target] <= 2.0} continue
+    set before [$parent getMaster]
+    size_for_ports $parent $buffer_masters $groups $slow_target $fast_target
+    if {[$parent getMaster] ne $before} {
+      incr resized
+    }
+  }
+}
+utl::info FLW 941 [format "port registers: %d on %d drivers, spread %.1f / %.1f ps at SS / FF before, %.1f / %.1f ps after; %d sizes changed" \
+  [llength $port_pins] [dict size $port_drivers] {*}$spread_before [port_spread $port_pins arrival_max_rise] \
+  [port_spread $port_pins arrival_min_rise] $resized]
+
 # CONSTRAINTS AGAIN
 # The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is
 # read. The steps above move clocks, and with the register chosen before them the top's port
