@@ -265,7 +265,10 @@ paths, wherever they are placed, and the remaining top registers nearest to
 that column. Each partition has its own tree below its clock pin. Each clock
 gate that synthesis inferred drives one leaf buffer for each cluster of its
 registers within 20 um, and the gate stands among its leaves, so every gated
-register is one gate and one leaf buffer below its tap's tree. A mouth gate
+register is one gate and one leaf buffer below its tap's tree. A gate whose
+leaves lie more than 60 um apart is copied, one gate for each site of leaves,
+and each gate outside the mouths and the texture pipe is clocked from the tap
+nearest the place it takes among its leaves. A mouth gate
 that its sizes leave more than 4 ps early gets one stage of tree buffers ahead
 of it where that brings it nearer. After the tree and again at global route,
 each gate in front of the top's own port registers whose registers stand more

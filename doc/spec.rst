@@ -1200,7 +1200,14 @@ Each clock gate that synthesis inferred at the top drives one leaf buffer for
 each cluster of its registers whose clock pins span at most 20 um (width
 plus height), and the gate stands at the centre of its leaves. A gated
 register is then one gate and one leaf below its tap's tree, and the 20 um
-bound keeps its leaf wire short. Like the partition's own tree, the mouth
+bound keeps its leaf wire short. A gate whose leaves lie more than 60 um
+apart is copied, one gate with the same enable for each site of leaves, and
+every gate that moves to its leaves is clocked from the tap nearest its new
+place, unless it serves a mouth or the texture pipe. The return FIFO's gates
+take registers both at the west edge, beside the return pins, and beside
+their partition, and on one placement gates chosen for tap 2 drove leaves up
+to 300 um away with 269 ps edges, so that tap 2's tree reached across two
+columns and its registers stood 50 to 70 ps after the other taps'. Like the partition's own tree, the mouth
 branch uses only LVT BUFx buffers and ICGx gates: BUFx12 tree buffers,
 ICGx1 to ICGx5 gates and BUFx4 to BUFx24 leaves. The platform's delay cells
 are barred at both levels, so the mouth branch, like the path through the
@@ -1931,6 +1938,18 @@ In the partition the tree builder builds the whole tree from the clock port,
 with every gate in it, and balances each gate by the tree behind it. The SRAM
 gates are held off the tree while it is built and then take the place of the
 release 1.1 macro clock buffers (above).
+
+The tree builder bounds the skew of the whole tree, not that of the port
+registers, which must stand within 10 ps of each other. On one placement it
+clocked the drain's gated output registers 10 to 16 ps before the free input
+registers at SS. After the tree each buffer or gate that drives port
+registers therefore takes, among the sizes that keep the edges at its loads
+within 35 ps or their present value, the one that brings its port registers
+nearest the median of all port registers over SS and FF, and a buffer above
+such a leaf is sized over all the port registers below it where the leaf
+alone cannot reach. On that placement the port registers then spread 5.0 ps
+at SS on the estimated wires, and 5.2, 6.4 and 7.5 ps at SS, TT and FF on
+the routed layout (commit 77391a5).
 
 At the top each gate that synthesis inferred drives one leaf buffer for each
 cluster of its registers whose clock pins span at most 20 um, and the gate

@@ -4,9 +4,11 @@
 set ::tap_roots {clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3 clk_texture_gates_buffer}
 # Each branch is driven by a buffer sized for its load, the driver: a size from ::driver_masters
 # whose edge at the branch's first net stays within ::driver_slew_ps at SS. A branch that must be
-# later than the driver alone makes it gets up to two delay stages ahead of the driver, each
-# driving only the next stage's input. Release 1.1 slowed one branch by starving its driver
-# (BUFx2 on a whole tap), which made that branch's edge the most sensitive to variation.
+# later than the driver alone makes it gets up to ::delay_stages delay stages ahead of the driver,
+# each driving only the next stage's input. Release 1.1 slowed one branch by starving its driver
+# (BUFx2 on a whole tap), which made that branch's edge the most sensitive to variation. The
+# texture gates' branch has no partition below it, and once the partition's insertion delay had
+# grown to 244 ps it stood 70 ps early after two stages.
 set ::driver_masters {}
 foreach name {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
   lappend ::driver_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
@@ -16,13 +18,14 @@ foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
   lappend ::delay_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
 }
 set ::driver_slew_ps 30.0
+set ::delay_stages 6
 
 # The driver of a root's branch and its delay stages, from the root out.
 proc branch_stages {root} {
   set block [ord::get_db_block]
   set driver [$block findInst ${root}_stage_1]
   set delays {}
-  foreach index {1 2 3} {
+  for {set index 1} {$index <= $::delay_stages} {incr index} {
     set stage [$block findInst ${root}_delay_$index]
     if {$stage ne "NULL"} {
       lappend delays $stage
@@ -140,7 +143,31 @@ proc size_branch {root pins target mean_command} {
   return $error
 }
 
+# Every size of up to two stages is tried. Longer chains are sized one stage at a time, from
+# their present sizes, in two passes.
 proc size_delays {delays driver pins target mean_command {chosen {}}} {
+  if {[llength $delays] > 2} {
+    foreach pass {1 2} {
+      foreach stage $delays {
+        set best_master [$stage getMaster]
+        set best_error inf
+        foreach master $::delay_masters {
+          $stage swapMaster $master
+          set error [expr {[{*}$mean_command $pins] - $target}]
+          if {abs($error) < abs($best_error)} {
+            set best_master $master
+            set best_error $error
+          }
+        }
+        $stage swapMaster $best_master
+      }
+    }
+    set error [expr {[{*}$mean_command $pins] - $target}]
+    if {$::size_best eq "" || abs($error) < abs([lindex $::size_best 0])} {
+      set ::size_best [list $error [$driver getMaster] [lmap stage $delays {$stage getMaster}]]
+    }
+    return
+  }
   if {[llength $chosen] == [llength $delays]} {
     set error [expr {[{*}$mean_command $pins] - $target}]
     if {$::size_best eq "" || abs($error) < abs([lindex $::size_best 0])} {

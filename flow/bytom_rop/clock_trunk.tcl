@@ -227,9 +227,18 @@ utl::info FLW 100 "clock trunk rule clk_trunk on [llength $trunk_nets] nets: [jo
 # free registers and partition clock pins, which the tree builder builds as skew. Among a tap's
 # sinks the texture gate drew the partitions' clock pins a level deeper into the tree, 17 ps late,
 # so it waits on the trunk until post_cts.tcl gives it its own branch.
+# A gate whose leaves lie further apart than ::gate_site_um is copied, one gate for each site of
+# leaves, with the same enable, and every gate that moves to its leaves is clocked from the tap
+# nearest its new place, unless it serves a mouth or the texture pipe. On one placement return
+# FIFO gates chosen for tap 2 beside their partition drove leaves up to 300 um away at the west
+# edge: tap 2's tree reached across two columns, and its registers stood 50 to 70 ps after
+# those of the other taps.
 set ::gate_slew_ps 30.0
 set ::leaf_span_um 20.0
+set ::gate_site_um 60.0
 set split_gates {}
+set clones 0
+set retapped 0
 # The registers of a gate in clusters whose clock pins span at most span database units (width
 # plus height), each split at its median across its longer side.
 proc leaf_clusters {pins span} {
@@ -274,45 +283,82 @@ foreach inst [$block getInsts] {
     }
   }
   set groups [leaf_clusters $pins [expr {$::leaf_span_um * [$block getDbUnitsPerMicron]}]]
-  set leaf_net [odb::dbNet_create $block clk_gate_leaf_${index}_in]
-  $leaf_net setSigType CLOCK
-  $output disconnect
-  $output connect $leaf_net
-  set gate_x 0
-  set gate_y 0
+  set centres {}
   foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
-    set leaf [odb::dbInst_create $block [lindex $leaf_masters 2] clk_gate_leaf_$index]
-    [$leaf findITerm A] connect $leaf_net
-    if {[llength $groups] == 1} {
-      set leaf_output $net
-    } else {
-      set leaf_output [odb::dbNet_create $block clk_gate_leaf_${index}_out]
-      $leaf_output setSigType CLOCK
-      foreach pin $group {
-        set iterm [lindex $pin 0]
-        $iterm disconnect
-        $iterm connect $leaf_output
-      }
-    }
-    [$leaf findITerm Y] connect $leaf_output
-    $leaf setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] [expr {$y - [[$leaf getMaster] getHeight] / 2}]
-    $leaf setPlacementStatus PLACED
-    lappend leaves $leaf
-    incr gate_x $x
-    incr gate_y $y
-    incr index
+    lappend centres [list $group $x $y]
   }
-  set gate_x [expr {$gate_x / [llength $groups]}]
-  set gate_y [expr {$gate_y / [llength $groups]}]
-  $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth]}] [expr {$gate_y - [[$inst getMaster] getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  set sites [leaf_clusters $centres [expr {$::gate_site_um * [$block getDbUnitsPerMicron]}]]
+  set source [[$inst findITerm CLK] getNet]
+  set keep_source [expr {[mouth_of $inst] ne "" || [$source getName] ni $tap_nets}]
+  $output disconnect
+  set site_index -1
+  foreach site $sites {
+    incr site_index
+    set gate $inst
+    if {$site_index > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[string map {$ _} [$inst getName]]_site_$site_index"]
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin_name ne "CLK" && [$iterm getNet] ne "NULL"} {
+          [$gate findITerm $pin_name] connect [$iterm getNet]
+        }
+      }
+      incr clones
+    }
+    set leaf_net [odb::dbNet_create $block clk_gate_leaf_${index}_in]
+    $leaf_net setSigType CLOCK
+    [$gate findITerm GCLK] connect $leaf_net
+    set gate_x 0
+    set gate_y 0
+    foreach centre $site {
+      lassign $centre group x y
+      set leaf [odb::dbInst_create $block [lindex $leaf_masters 2] clk_gate_leaf_$index]
+      [$leaf findITerm A] connect $leaf_net
+      if {[llength $groups] == 1} {
+        set leaf_output $net
+      } else {
+        set leaf_output [odb::dbNet_create $block clk_gate_leaf_${index}_out]
+        $leaf_output setSigType CLOCK
+        foreach pin $group {
+          set iterm [lindex $pin 0]
+          $iterm disconnect
+          $iterm connect $leaf_output
+        }
+      }
+      [$leaf findITerm Y] connect $leaf_output
+      $leaf setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] [expr {$y - [[$leaf getMaster] getHeight] / 2}]
+      $leaf setPlacementStatus PLACED
+      lappend leaves $leaf
+      incr gate_x $x
+      incr gate_y $y
+      incr index
+    }
+    set gate_x [expr {$gate_x / [llength $site]}]
+    set gate_y [expr {$gate_y / [llength $site]}]
+    set clock_net $source
+    if {!$keep_source} {
+      set clock_net [$block findNet [lindex $tap_nets [nearest_column $gate_x $columns]]]
+    }
+    if {$clock_net ne $source} {
+      incr retapped
+    }
+    if {$site_index > 0 || $clock_net ne $source} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $clock_net
+    }
+    $gate setLocation [expr {$gate_x - [[$gate getMaster] getWidth]}] [expr {$gate_y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    if {[llength $site] > 1} {
+      lappend split_gates $gate
+    }
+  }
   if {[llength $groups] > 1} {
     odb::dbNet_destroy $net
-    lappend split_gates $inst
   }
 }
+utl::info FLW 101 "$clones copies of clock gates for leaves more than $::gate_site_um um apart, $retapped gates on another tap"
 global_connect
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets

@@ -58,8 +58,8 @@ estimate_parasitics -placement
 # follow their tap, so a mouth register on another tap stood that far from its partition's mean.
 # Each tap, and the texture gates' branch, gets a driver below its root, and the latest of the
 # four taps with a BUFx12 there sets the target. Each branch's driver is then sized within its
-# edge limit, and a branch left more than 4 ps early gets a delay stage ahead of its driver, up
-# to two (clock_taps.tcl). The branches' edges at SS are reported.
+# edge limit, and a branch left more than 4 ps early gets delay stages ahead of its driver, one
+# at a time up to ::delay_stages (clock_taps.tcl). The branches' edges at SS are reported.
 source [file join [file dirname [info script]] clock_taps.tcl]
 set roots $::tap_roots
 
@@ -105,7 +105,7 @@ set report [open $::env(REPORTS_DIR)/4_tap_branches.txt w]
 foreach root $roots {
   set pins [dict get $branch_pins $root]
   set error [size_branch $root $pins $target branch_mean]
-  foreach index {1 2} {
+  for {set index 1} {$index <= $::delay_stages} {incr index} {
     if {$error > -4.0} break
     add_delay $root $index
     global_connect

@@ -44,8 +44,8 @@ proc misses {side margin} {
 # partition's tap stood up to 27 ps from its partition's mean arrival at SS. Here the buffers of
 # each branch that stands more than 3 ps off are sized again, together, so that the mean late
 # arrival of its flops at SS on the extracted layout comes nearest the mean over the four taps:
-# the driver within its edge limit and the delay stages ahead of it, with one more delay stage
-# where sizing leaves the branch more than 3 ps early, up to three (clock_taps.tcl).
+# the driver within its edge limit and the delay stages ahead of it, with more delay stages
+# where sizing leaves the branch more than 3 ps early, up to ::delay_stages (clock_taps.tcl).
 source [file join [file dirname [info script]] clock_taps.tcl]
 proc late_mean {pins} {
   set sum 0.0
@@ -79,17 +79,18 @@ foreach bank [partitions] {
   utl::info FLW 954 "post-route repair: [partition_line $bank]"
 }
 
-# Sizes a branch's driver and delay stages for the target, with one more delay stage, up to three,
-# where sizing leaves it more than 3 ps early, and frees their nets for the router.
+# Sizes a branch's driver and delay stages for the target, with more delay stages, up to
+# ::delay_stages, while sizing leaves it more than 3 ps early, and frees their nets for the router.
 proc rebalance_branch {root pins target} {
   lassign [branch_stages $root] driver delays
   set before [lmap stage [concat $delays [list $driver]] {[$stage getMaster] getName}]
   set error [size_branch $root $pins $target late_mean]
-  if {$error < -3.0 && [llength $delays] < 3} {
+  while {$error < -3.0 && [llength $delays] < $::delay_stages} {
     add_delay $root [expr {[llength $delays] + 1}]
     detailed_placement
     global_connect
     set error [size_branch $root $pins $target late_mean]
+    lassign [branch_stages $root] driver delays
   }
   lassign [branch_stages $root] driver delays
   foreach stage [concat $delays [list $driver]] {
