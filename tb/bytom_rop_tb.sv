@@ -65,6 +65,7 @@ module bytom_rop_tb;
   int edge_limit = 40000;
   int stall_limit = 3000;
   localparam int LATENCY_LIMIT = 12;
+  localparam int ISOLATED_LATENCY = 10;  // the specification's register count, no spine stage
 
   // CLOCK
   initial begin
@@ -1263,6 +1264,9 @@ module bytom_rop_tb;
           if (latency[tag] > LATENCY_LIMIT) begin
             fail($sformatf("isolated %s returned after %0d cycles, limit %0d", opcode_name(opcode), latency[tag],
                            LATENCY_LIMIT));
+          end else if (latency[tag] != ISOLATED_LATENCY) begin
+            fail($sformatf("isolated %s returned after %0d cycles, not %0d", opcode_name(opcode), latency[tag],
+                           ISOLATED_LATENCY));
           end
           if (latency[tag] > worst) begin
             worst = latency[tag];
@@ -1275,6 +1279,31 @@ module bytom_rop_tb;
       end
     end
     $display("FIGURE atomic_latency_cycles %0d", largest);
+
+    // Two on each bank, one edge apart in phase
+    // An idle bank must send a returning atomic straight to execute in every cycle. A return
+    // owner taken while no requester is short would stop that in every other cycle only.
+    for (int bank = 0; bank < 8; bank++) begin
+      int positions [$];
+      footprints_with_lane(bank, 0, positions);
+      for (int trial = 0; trial < 2; trial++) begin
+        int position;
+        bit [3:0] opcode;
+        bit [15:0] tag;
+        position = positions[gen.below(positions.size())];
+        opcode = 4'(ATOMIC_ADD + gen.below(8));
+        wait_idle();
+        wait_edges(20 + trial);
+        tag = stim.send_op(opcode, position % 16, position / 16, 16'h1 << gen.below(4), gen.word());
+        wait_idle();
+        if (!latency.exists(tag)) begin
+          fail($sformatf("no return seen for the isolated %s on bank %0d", opcode_name(opcode), bank));
+        end else if (latency[tag] != ISOLATED_LATENCY) begin
+          fail($sformatf("isolated %s on bank %0d returned after %0d cycles, not %0d", opcode_name(opcode), bank,
+                         latency[tag], ISOLATED_LATENCY));
+        end
+      end
+    end
 
     // Full-coverage returning atomics on distinct footprints and on one footprint, for the record
     for (int stream = 0; stream < 2; stream++) begin
@@ -1422,16 +1451,18 @@ module bytom_rop_tb;
   // Groups of two to four returning atomics on one sample of pixels 5 to 7 of the bank, one group
   // every `spacing` steps, with a blend on one of a few pixels of other lanes every `blend_every`
   // steps and an exchange in `exchange_permille` of the steps. `opening` exchanges on pixels 40
-  // onwards fill the bank's return queue first. The whole stimulus is queued at once, so ingress
+  // onwards fill the bank's return queue first, and with `opening_first` each of them must return
+  // before the last op of the groups is taken. The whole stimulus is queued at once, so ingress
   // never waits for it.
   task automatic return_group_case(int bank, int steps, int spacing, int smallest, int largest, bit mixed,
-                                   int blend_every, int exchange_permille, int opening);
+                                   int blend_every, int exchange_permille, int opening, bit opening_first = 0);
     bit [15:0] returning [$];
     int group;
     int short_before;
     int worst;
     bit [15:0] worst_tag;
     string opcodes;
+    bit [15:0] last_tag;
     opcodes = mixed ? "mixed opcodes" : "ADD";
     if (edge_limit < edge_count + 8 * steps + 4000) begin
       edge_limit = edge_count + 8 * steps + 4000;
@@ -1488,9 +1519,21 @@ module bytom_rop_tb;
                                          gen.word()));
       end
     end
+    last_tag = stim.tag_counter;
     while (work_pending()) begin
       watch_waits();
       @(negedge clk);
+    end
+
+    // Opening exchanges back before the groups end
+    if (opening_first) begin
+      for (int k = 0; k < opening; k++) begin
+        if (return_edge.exists(returning[k]) && accept_edge.exists(last_tag) &&
+            return_edge[returning[k]] >= accept_edge[last_tag]) begin
+          fail($sformatf("XCHG %04h on bank %0d returned at edge %0d, once the last group op was taken at edge %0d",
+                         returning[k], bank, return_edge[returning[k]], accept_edge[last_tag]));
+        end
+      end
     end
 
     worst = 0;
@@ -1555,6 +1598,16 @@ module bytom_rop_tb;
     // return rate. A return hold that any short accumulator may keep starves it, by about two
     // edges a step.
     return_group_case(6, 600, 4, 4, 4, 0, 1, 0, 14);
+
+    // Every bank, short streams
+    // Single UMAX returns take each return place as it frees, so the three ADDs get theirs only
+    // when the owner's turn wraps from the last requester to the first. Two-slot groups on three
+    // pixels, one every step, keep some accumulator short in every cycle, and the exchanges at
+    // the log head must still get their turn before the groups end.
+    for (int bank = 0; bank < 8; bank++) begin
+      return_wait_case(ATOMIC_ADD, 3, bank, gen.below(BANK_PIXELS), gen.below(4), 0, ATOMIC_UMAX, 1000, 200);
+      return_group_case(bank, 50, 1, 2, 2, 0, 0, 0, 14, 1);
+    end
 
     $display("bench: return wait: worst %0d edges, limit %0d", return_wait_worst, RETURN_WAIT_LIMIT);
     if (return_wait_worst > RETURN_WAIT_LIMIT) begin
