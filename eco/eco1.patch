@@ -107,7 +107,7 @@
                                     parse_number(fields.get("operand", "0")),
 --- a/tb/bytom_rop_tb.sv
 +++ b/tb/bytom_rop_tb.sv
-@@ -669,6 +669,7 @@
+@@ -670,6 +670,7 @@
    int reset_length = 8;
    bit reset_stray = 0;
    bit reset_offer = 0;
@@ -115,7 +115,7 @@
    bit reset_busy = 0;
  
    task automatic request_reset(int length, bit stray_load = 0, bit offer = 0);
-@@ -695,7 +696,7 @@
+@@ -696,7 +697,7 @@
          #(period_ns * (0.05 + 0.9 * gen.below(1000) / 1000.0));
          rst_n = 1'b1;
          if (reset_offer) begin
@@ -124,7 +124,7 @@
          end
          while (reset_low || edge_count < reset_release + 3) begin
            @(posedge clk);
-@@ -775,7 +776,7 @@
+@@ -776,7 +777,7 @@
          opcode = theme;
          coverage = coverage & 16'h000F;
        end else if (kind < 5) begin
@@ -133,7 +133,7 @@
          coverage = coverage & 16'h000F;
        end else if (kind < 8) begin
          opcode = gen.below(2);
-@@ -1241,7 +1242,7 @@
+@@ -1242,7 +1243,7 @@
      stim.begin_clear();
      wait_idle();
      wait_edges(300);
@@ -142,7 +142,7 @@
        int worst;
        worst = 0;
        for (int trial = 0; trial < 4; trial++) begin
-@@ -1523,6 +1524,7 @@
+@@ -1566,6 +1567,7 @@
      wait_edges(300);
  
      // Pixel (1, 1), sample 0 in bank 3
@@ -150,7 +150,7 @@
      return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 1, ATOMIC_XCHG, 1000, 10000);
      return_wait_case(ATOMIC_ADD, 3, 3, 0, 0, 0, ATOMIC_XCHG, 1000, RETURN_WAIT_STREAM);
  
-@@ -1564,6 +1566,384 @@
+@@ -1617,6 +1619,384 @@
      wait_idle();
    endtask
  
@@ -535,7 +535,7 @@
    // TEST: TEXTURE BUS
    task automatic test_texture();
      stim.configure(gen.word(), 0, 1);
-@@ -1612,8 +1992,8 @@
+@@ -1665,8 +2045,8 @@
  
      // Every ordered pair of opcodes, back to back and then spaced
      for (int pass = 0; pass < 2; pass++) begin
@@ -546,7 +546,7 @@
            int fx;
            int fy;
            bit [15:0] coverage_a;
-@@ -1872,7 +2252,7 @@
+@@ -1925,7 +2305,7 @@
  
      // More empty atomics than return slots, then one that returns
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -555,7 +555,7 @@
      end
      void'(stim.send_op(ATOMIC_ADD, 4, 4, 16'h0001, 7));
      wait_idle();
-@@ -1884,7 +2264,7 @@
+@@ -1937,7 +2317,7 @@
        void'(stim.send_op(ATOMIC_ADD, k, 1, 16'hFFFF, 1));
      end
      for (int k = 0; k < 2 * RETURN_SLOTS; k++) begin
@@ -564,7 +564,7 @@
      end
      void'(stim.send_op(ATOMIC_XCHG, 9, 9, 16'h0100, 77));
      wait_edges(400);
-@@ -1897,7 +2277,7 @@
+@@ -1950,7 +2330,7 @@
  
      // Empty and returning atomics interleaved on one pixel
      for (int k = 0; k < 60; k++) begin
@@ -573,7 +573,7 @@
        coverage = k % 2 == 0 ? 16'h0000 : stim.random_coverage();
        void'(stim.send_op(opcode, 7, 7, coverage, gen.word()));
      end
-@@ -2003,7 +2383,7 @@
+@@ -2056,7 +2436,7 @@
        if (k % 150 == 149) begin
          stim.end_tile();
        end
@@ -582,7 +582,7 @@
      end
      wait_idle();
  
-@@ -2012,7 +2392,7 @@
+@@ -2065,7 +2445,7 @@
      wb_permille = 1000;
      ret_stall = 700;
      for (int k = 0; k < 100; k++) begin
@@ -591,7 +591,7 @@
      end
      wait_idle();
  
-@@ -2022,7 +2402,7 @@
+@@ -2075,7 +2455,7 @@
      stim.end_tile();
      stim.begin_clear();
      for (int k = 0; k < 50; k++) begin
@@ -600,7 +600,7 @@
      end
      stim.end_tile();
      wait_idle();
-@@ -2057,7 +2437,7 @@
+@@ -2110,7 +2490,7 @@
      stim.begin_clear();
  
      // Reserved opcodes, then a real atomic on the same pixel
@@ -609,7 +609,7 @@
        stim.send_raw(opcode, 2, 3, 16'hFFFF, gen.word());
        void'(stim.send_op(ATOMIC_ADD, 2, 3, 16'hFFFF, 1));
      end
-@@ -2323,8 +2703,10 @@
+@@ -2376,8 +2756,10 @@
        "workload": test_workload();
        "atomics": begin
          test_atomics();
