@@ -239,3 +239,132 @@ the first three changed no partition port either:
   beat, so no check of the specification can see either. A bench of the
   partition alone would see them only by holding ``drain_data`` to a rule
   that the specification does not make.
+
+Return owner survivors
+----------------------
+
+Sign-off runs ``--only mutants`` on the top, RTL of df74a06 (the return owner),
+bench of 6a888f3 (before) and the bench with the checks below (after). Four of
+the five survivors sit in the merge window's return owner, each in one bank.
+We read each change as Yosys reads it, because the sign-off text names the
+signal whose logic holds the changed cell, and that cell can feed fewer
+signals than the source line:
+
+======  =====  ==========================================================  ==========================================
+number  bank   change as drawn                                             effect
+======  =====  ==========================================================  ==========================================
+4       7      tag bit 3 of return beat 1 inverted where the queue picks   none (below)
+               its first new beat
+5       7      wrap-around pass, the log head's condition stuck at 0, in   none (below)
+               the owner index's multiplexer only
+91      0      wrap-around pass, entry 3's condition inverted              a short entry 3 never owns places alone,
+                                                                           and entry 3 is taken as owner while no
+                                                                           requester is short
+102     2      first pass, the log head always seen short                  the head is taken as owner while no
+                                                                           requester is short
+105     5      the log head never counted short                            the head never owns places
+======  =====  ==========================================================  ==========================================
+
+With 91 or 102 an idle bank takes an owner in every other cycle and releases
+it in the next, and a returning operation in match does not go direct while an
+owner stands. An isolated atomic on that bank then returns in 11 cycles in
+every other phase. That is still within the limit of 12, which was all the
+bench checked. Under single returns 91 also starves a short accumulator in
+entry 3, or one whose turn must wrap past it. 102 costs a wrapping owner two
+cycles and gives the head one place ahead of it, but no wait grows. With 105
+the exchange at the log head waits behind every owner, and it starves once
+some accumulator is short whenever the owner changes. The bench's single case
+of that kind ran on bank 6 only, with one group every four steps, which leaves
+gaps in which the head gets its place.
+
+The atomics run now adds:
+
+- Every isolated atomic must return in exactly the 10 cycles of the
+  specification's latency table. Each bank then gets two more, with a random
+  commutative opcode and sample, one edge apart in phase.
+- On every bank, three ADDs on one sample amid single UMAX returns on other
+  pixels of the bank, with the stream running 200 edges past the last ADD.
+- On every bank, 14 exchanges and then 50 steps of two-ADD groups on pixels
+  5 to 7, one group a step. Each exchange must return before the last group
+  op is taken.
+
+Each change was applied by hand to a scratch copy of the RTL, switched on in
+its own bank by a plusarg, and the bench was built without the bank monitor
+as sign-off builds it, and run with ``+verilator+rand+reset+1``. The
+unchanged copy passes all twelve runs. The three owner changes and the
+broader reading of 5 fail the atomics run, and 4 and 5 as drawn pass:
+
+=============================  ===============================================================================
+RTL copy                       first failure in ``test=atomics``
+=============================  ===============================================================================
+91, bank 0                     ``isolated SMIN returned after 11 cycles, not 10`` (edge 799), then
+                               ``isolated OR on bank 0 returned after 11 cycles, not 10`` and three UMAX
+                               returns of the bank 0 stream late by 200 edges (worst wait 329 edges)
+102, bank 2                    ``isolated XOR returned after 11 cycles, not 10`` (edge 1247), then
+                               ``isolated UMIN on bank 2 returned after 11 cycles, not 10``
+105, bank 5                    ``XCHG ... tag=56d1 taken at edge 43176 has not returned after 200 edges``, then
+                               ``XCHG 56d1 on bank 5 returned at edge 43398, once the last group op was taken
+                               at edge 43365`` (worst wait 222 edges)
+wrap-around pass never         ``UMAX ... tag=5873 taken at edge 44027 has not returned after 200 edges``, then
+picks, bank 7                  ``ADD 588a on bank 7 returned at edge 44312, once the UMAX stream had ended at
+                               edge 44278`` (worst wait 281 edges)
+4, 5 as drawn                  pass
+=============================  ===============================================================================
+
+The first line of 91 and 102 comes from the opcode sweep, whose banks are
+random, and the per-bank pair fails on the bank with the change. With
+each change moved to each of the eight banks in turn, all 32 copies fail the
+atomics run. On the unchanged RTL the new cases wait at most 46 edges (34 to
+46 amid UMAX, 42 behind the groups), and the worst of the whole run stays 66
+edges, from the mixed groups on bank 1.
+
+The sign-off command, run again with the new bench (582 s on 4 cores), finds
+the same draw and catches all three owner changes in ``test=atomics``. The
+figures before are those of the draw's ``mutants.csv``:
+
+.. code-block:: text
+
+   after: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+          100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   91,control,caught,test=atomics,"rtl/bank/rop_merge_window.sv:299: '!owner_found && return_short[k]' inverted, in the logic of u_bank0.u_window.owner_next"
+
+==================================  ===============  ===============
+figure                              before           after
+==================================  ===============  ===============
+top mutants, all modules            28 of 30         28 of 30
+top mutants, control logic          17 of 20         20 of 20
+``test=atomics``, cycles            40,039           45,142
+``test=atomics``, simulated         1.31 s           1.47 s
+worst return wait                   66 edges         66 edges
+``atomic_latency_cycles``           10               10
+==================================  ===============  ===============
+
+Times are medians of six runs of each build on one loaded machine. The
+project's own build of all twelve runs passes but for the listed
+``test=hazards`` miss, in Verilator and in the four-state simulator, and the
+atomics run also passes from a random start. The ECO 1 copy's twelve runs
+give the same result, with ``LOAD`` isolated at 10 cycles, and both of its
+bench bad inputs still fail the atomics run.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+- 4 inverts tag bit 3 of return beat 1 where the queue picks the first new
+  beat for its output register. Beat 1 is picked only when it is valid and
+  beat 0 is not. Slot vectors are set to slot 0 alone (or none) when an
+  accumulator starts, gain their lowest free slot on a combine and clear on
+  the grant, and the head and the direct path bring slot 0 alone, so slot 0
+  is valid whenever any slot is. No port input reaches the change.
+- 5 changes the log head's condition of the wrap-around pass only where it
+  loads the owner index, and the owner vector and the found flag keep the
+  real condition. That pass reaches a short head with nothing found only if
+  the first pass skipped it, which needs a start above 6. The start is reset
+  to 0 and loaded only with 0 or an index of 0 to 5 plus one, so the first
+  pass always takes a short head, and no port input reaches the change. Its
+  proof needs that bound on the start, and was left undecided. The broader
+  reading, a wrap-around pass that never picks, is a real fault, and the
+  UMAX case catches it on every bank.
+
+In the scratch copy a print on any cycle with beat 1 valid without beat 0, or
+with a short head and a start above 6, stayed silent in all twelve runs on
+every bank.

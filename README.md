@@ -74,10 +74,12 @@ owner's). With the bank monitor bound
 (`make bench-verilator`), `test=hazards` fails with "no compare-and-swap reached match with the
 log one word short of full": with the new return order the top's ports no longer reach that
 corner (at most 39 of 63 words in a sweep of trial stimuli), and the partition's log limit bench
-covers it. The top's mutant draw on df74a06's RTL leaves four survivors in the owner's logic
-(the wrap-around search for the next owner stuck or inverted, and the log head's short flag
-stuck at 0 or 1 in the search), which no test yet tells apart from the design, besides a beat-1
-data bit of the return queue that slot order never uses; they need better tests.
+covers it. The top's mutant draw on df74a06's RTL left four survivors in the owner's logic. The
+bench now catches three of them (control mutants 20 of 20), with isolated atomics held to 10
+cycles on every bank and short return wait streams on every bank. Two survivors remain, and
+neither can reach a port: the owner index that the wrap-around search would load for a log head
+it never reaches, and a beat-1 data bit of the return queue that slot order never uses (run
+record `runs/bench-mutants.rst`).
 
 **Release 1.3 is commit c7bd8a7 (run record `runs/release-1.3.rst`), signed off: the sign-off
 command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29
