@@ -288,7 +288,7 @@ The atomics run now adds:
   5 to 7, one group a step. Each exchange must return before the last group
   op is taken.
 
-Each change was applied by hand to a scratch copy of the RTL, switched on in
+Each change was applied to a scratch copy of the RTL, switched on in
 its own bank by a plusarg, and the bench was built without the bank monitor
 as sign-off builds it, and run with ``+verilator+rand+reset+1``. The
 unchanged copy passes all twelve runs. The three owner changes and the
