@@ -139,7 +139,7 @@ Log head turns and the partition's last survivors
 Sign-off runs ``--only mutants`` on both levels, RTL of 79c5128, bench of
 79c5128 (before) and the bench with the log-head rounds below (after). The
 draw is the same in both. The partition's six control survivors are the six
-listed above. We applied each change by hand to a copy of the RTL outside the
+listed above. We applied each change to a copy of the RTL outside the
 repository and ran all twelve runs against it with a trace of every top port
 and every partition port, compared cycle by cycle with the unchanged RTL
 (92,224 cycles over the twelve runs).
