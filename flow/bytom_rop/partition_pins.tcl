@@ -294,6 +294,7 @@ proc median {values} {
 
 set ::gate_stage_masters [lmap name {BUFx4 BUFx6f BUFx8 BUFx12} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
 set ::gate_stages 0
+set ::dropped_stages 0
 
 proc mean_late {pins} {
   set sum 0.0
@@ -367,11 +368,11 @@ proc remove_gate_stage {gate stage} {
   $clock_pin connect $source
 }
 
-proc balance_mouth_gates {bank} {
+proc balance_mouth_gates {bank {drop_stages 0}} {
   set pins [port_register_clocks $bank]
   set slow_target [median [lmap pin $pins {get_property $pin arrival_max_rise}]]
   set fast_target [median [lmap pin $pins {get_property $pin arrival_min_rise}]]
-  balance_gates $pins $slow_target $fast_target 0.0 "[$bank getName]: port registers"
+  balance_gates $pins $slow_target $fast_target 0.0 "[$bank getName]: port registers" $drop_stages
 }
 
 # TOP PORT REGISTERS
@@ -413,8 +414,9 @@ proc balance_top_port_gates {} {
 }
 
 # Sizes each gate in front of the given registers, and its leaves, toward the targets, for the
-# gates whose registers stand more than skip ps from them.
-proc balance_gates {pins slow_target fast_target skip label} {
+# gates whose registers stand more than skip ps from them. With drop_stages a gate's stage is
+# also tried away.
+proc balance_gates {pins slow_target fast_target skip label {drop_stages 0}} {
   set by_gate {}
   foreach pin $pins {
     set gate [gate_of_register $pin]
@@ -473,6 +475,26 @@ proc balance_gates {pins slow_target fast_target skip label} {
       }
       set best [lrange $staged 0 2]
       $stage swapMaster [lindex $staged 3]
+
+      # A stage added on the placement's estimates can leave the gate late once routed: one
+      # mouth gate of u_bank0 clocked its registers 21 ps after the partition's other port
+      # registers with its stage at the fastest size. Such a gate is tried without the stage.
+      if {$drop_stages && [lindex $best 0] > 4.0 && [mean_late $gate_pins] > $slow_target} {
+        set source [[$stage findITerm A] getNet]
+        remove_gate_stage $gate $stage
+        if {[$source getWire] ne "NULL"} {
+          odb::dbWire_destroy [$source getWire]
+        }
+        set unstaged [size_gate $gate $leaves $leaf_loads $leaf_inputs $gate_pins $gate_masters $leaf_masters \
+          $slow_target $fast_target $cost_of]
+        if {[lindex $unstaged 0] < [lindex $best 0] - 1.0} {
+          set best $unstaged
+          incr ::dropped_stages
+        } else {
+          set stage [add_gate_stage $gate]
+          $stage swapMaster [lindex $staged 3]
+        }
+      }
     } elseif {[lindex $best 0] > 4.0 && [mean_late $gate_pins] < $slow_target} {
       set stage [add_gate_stage $gate]
       set staged [list inf]
@@ -499,6 +521,6 @@ proc balance_gates {pins slow_target fast_target skip label} {
     }
     lappend after [{*}$cost_of $gate_pins $slow_target $fast_target]
   }
-  utl::info FLW 90 [format "%s: %d gates in front of them, %d balanced, worst %.1f ps from the target before, %.1f ps after; %d gate stages so far" \
-    $label [dict size $by_gate] [llength $before] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after] $::gate_stages]
+  utl::info FLW 90 [format "%s: %d gates in front of them, %d balanced, worst %.1f ps from the target before, %.1f ps after; %d gate stages so far, %d taken away" \
+    $label [dict size $by_gate] [llength $before] [tcl::mathfunc::max 0 {*}$before] [tcl::mathfunc::max 0 {*}$after] $::gate_stages $::dropped_stages]
 }

@@ -143,9 +143,10 @@ if {$setup_misses || $hold_misses || [llength $rebalance] || [llength $off_banks
 # tap net that it hangs on. On the extraction each branch more than 3 ps from the taps' mean is
 # sized again, then each partition that stands off as above is trimmed again, and the
 # changed nets are routed and extracted again, for at most two rounds. A partition whose worst
-# port register stands within ::mouth_gate_margin of the skew rule first has its mouth gates
-# sized again on the extraction: one layout's mouth spread 28.7 ps at SS once routed, and no
-# pin trim could bring its worst register under 15 ps (15.6 ps in sign-off).
+# port register stands within ::mouth_gate_margin of the skew rule has its mouth gates sized
+# again on the extraction in each round, and a gate stage that leaves its gate late is taken
+# away: one layout's mouth spread 28.7 ps at SS once routed, and no pin trim could bring its
+# worst register under 15 ps (15.6 ps in sign-off).
 set ::mouth_gate_margin 2.0
 set ::gate_slew_ps 30.0
 proc crowded_partitions {} {
@@ -173,10 +174,9 @@ for {set round 1} {$round <= 2} {incr round} {
     rebalance_branch $root [dict get $branch_pins $root] $tap_target
   }
   foreach bank $crowded_banks {
-    balance_mouth_gates $bank
+    balance_mouth_gates $bank 1
     incr changed
   }
-  set crowded_banks {}
   foreach bank $off_banks {
     incr changed [trim_partition_pin $bank]
   }
@@ -190,6 +190,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
   if {!$changed} break
   read_extraction $::env(RESULTS_DIR)/5_4_repair_after.spef
+  set crowded_banks [crowded_partitions]
 }
 
 # HOLD AFTER THE TRIMS
