@@ -442,6 +442,67 @@ set violations [exec sh -c "grep -c 'violation type' $::env(REPORTS_DIR)/eco1_dr
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]
 global_connect
 
+# TIMING AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco1_after.spef
+read_extraction $::env(RESULTS_DIR)/eco1_after.spef
+
+# BASE PATHS SHORT OF SETUP
+# The new gates load base nets, and a base path with little setup to spare can miss: a live bit
+# read from the OR4 that also drives the hold chain of port_class[2] left that path 0.5 ps short
+# at SS in sign-off, with 61 ps of hold at FF behind five hold buffers. An endpoint that the edit
+# leaves under ::eco_setup_margin at SS, whose hold at FF stays above ::eco_hold_floor without
+# one hold buffer, has the last hold buffer of its worst path taken out of that path: the
+# buffer's load moves to its input net and the buffer is left without a load, so that no cell is
+# added, removed, moved or resized. The changed nets are routed and extracted again. The margin
+# covers the 3.0 ps by which this flow read that path better than sign-off.
+set ::eco_setup_margin 5.0
+set ::eco_hold_floor 30.0
+set bypassed {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::eco_setup_margin \
+    -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set hold [endpoint_slack $endpoint fast min]
+  if {$hold eq "NA" || $hold < $::eco_hold_floor} continue
+  set last ""
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {[regexp {^(eco_|repair_)?hold[0-9]+$} [get_full_name $cell]]} {
+      set last [get_full_name $cell]
+    }
+  }
+  if {$last eq "" || [dict exists $bypassed $last]} continue
+  if {![llength $bypassed]} {
+    global_route -start_incremental
+  }
+  set buffer [$block findInst $last]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  foreach net [list $input_net $output_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict set bypassed $last $endpoint
+  utl::info FLW 1014 [format "%s: setup %.1f ps at SS, hold %s ps at FF; %s taken out of its path" \
+    $endpoint [get_property $path slack] $hold $last]
+}
+if {[llength $bypassed]} {
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set violations [exec sh -c "grep -c 'violation type' $::env(REPORTS_DIR)/eco1_drc.rpt || true"]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco1_after.spef
+  read_extraction $::env(RESULTS_DIR)/eco1_after.spef
+}
+
 # WIRE AFTER
 set added 0
 set rerouted {}
@@ -462,11 +523,6 @@ foreach name $rerouted {
   }
 }
 
-# TIMING AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco1_after.spef
-read_extraction $::env(RESULTS_DIR)/eco1_after.spef
-
 # SUMMARY
 set report [open $::env(REPORTS_DIR)/eco1_summary.txt w]
 puts $report "gates [llength $gates]"
@@ -483,6 +539,7 @@ puts $report "nets_rerouted_other $others"
 puts $report "wire_added_um [format %.1f [expr {double($added) / [$block getDbUnitsPerMicron]}]]"
 puts $report "route_violations $violations"
 puts $report "antenna_violations $antennas"
+puts $report "hold_buffers_taken_out [dict size $bypassed]"
 puts $report "endpoint setup_ss_before setup_ss_after hold_ff_before hold_ff_after"
 foreach pin $endpoints {
   lassign [dict get $timing_before $pin] setup hold
