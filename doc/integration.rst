@@ -281,13 +281,13 @@ routed on M6 and M7 only, and its two halves are matched in length within
 5 um. The other clock nets of the top are routed on M4 and above.
 
 After the tree is built, each tap and the texture gate's branch is driven by
-a buffer sized for its load, with up to two delay stages ahead of it where
+a buffer sized for its load, with up to six delay stages ahead of it where
 the branch must be later, so that the mean arrival of its flops meets that of
-the latest tap. The ECO sizes these buffers again on the extracted layout, so
-that each branch more than 3 ps off comes nearest the mean of the four taps'
-mean late arrivals at SS, and adds a delay stage, up to three, where sizing
-leaves a branch more than 3 ps early. The partitions' delay buffers are then
-chosen again and load the nets below the taps, so the ECO measures the
+the latest tap. The post-route repair sizes these buffers again on the
+extracted layout, so that each branch more than 3 ps off comes nearest the
+mean of the four taps' mean late arrivals at SS, and adds delay stages, up to
+six in all, while sizing leaves a branch more than 3 ps early. The partitions' delay buffers are then
+chosen again and load the nets below the taps, so the repair measures the
 branches again on the extraction of each of its own reroutes and sizes every
 branch more than 3 ps off once more, for at most two rounds.
 
@@ -682,7 +682,13 @@ gives each new gate its function, its inputs as base register nets or other
 new gates, and the register D pin that it takes over. The script
 ``flow/bytom_rop/eco1.tcl`` finds the base nets by register name, joins for
 each gate the nearest free spare of a fitting cell, the decode gates first,
-and routes only the nets that it touched. Fill is not removed. Its summary
+and routes only the nets that it touched. Fill is not removed. A base path
+that the new loads leave under 5 ps of setup at SS, and whose hold at FF is
+30 ps or more (a hold buffer takes about 15 ps there), then has the last hold buffer of its worst path taken
+out of the path in metal: the buffer's load moves to its input net and the
+buffer stays in place without a load. On the return owner's base this took
+three buffers out of the paths into ``port_class[1]``, ``[2]`` and ``[4]``
+of the ingress register, with 61 to 68 ps of hold at FF. Its summary
 (``eco1_summary.txt`` in the variant's reports) lists the spares used, the nets
 touched, the wire added, the router's violations and the slack of every
 endpoint that moved, at SS and FF.

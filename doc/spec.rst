@@ -1150,13 +1150,17 @@ of its gates in it (section "Clock gating").
   record "Clock trunk routing rule" for the rules that were tried).
 * After the tree, each tap and the texture gates' branch gets a driver below
   its root, sized for its load (BUFx8 to BUFx24, its edge within 30 ps at
-  SS). A branch that must be later gets up to two delay stages ahead of the
-  driver (BUFx2 to BUFx6f), each driving only the next stage. They are sized
-  on the placement's wire estimates so that the mean arrival of the branch's
-  flops meets that of the latest tap. The ECO sizes them again on the
-  extracted wires for each branch that stands more than 3 ps from the mean
-  of the four taps' mean late arrivals at SS, with a third delay stage where
-  two leave it more than 3 ps early. The edge limit is there because release
+  SS). A branch that must be later gets up to six delay stages ahead of the
+  driver (BUFx2 to BUFx6f), each driving only the next stage, added one at a
+  time while it stays more than 4 ps early. They are sized on the
+  placement's wire estimates so that the mean arrival of the branch's flops
+  meets that of the latest tap. The post-route repair sizes them again on
+  the extracted wires for each branch that stands more than 3 ps from the
+  mean of the four taps' mean late arrivals at SS, with more delay stages,
+  up to six, while it stays more than 3 ps early. The texture gates' branch
+  has no partition below it and needs five: on the return owner's layout it
+  stood 71 ps early after two, since the partition's insertion delay had
+  grown to 244 ps. The edge limit is there because release
   1.1 balanced tap 0 by shrinking its only buffer from BUFx24 to BUFx2, which
   left the whole tap on a starved driver.
 * The texture stage 2 clock gate, with 256 registers, would be balanced by
