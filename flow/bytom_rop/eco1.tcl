@@ -451,8 +451,8 @@ read_extraction $::env(RESULTS_DIR)/eco1_after.spef
 # The new gates load base nets, and a base path with little setup to spare can miss: a live bit
 # read from the OR4 that also drives the hold chain of port_class[2] left that path 0.5 ps short
 # at SS in sign-off, with 61 ps of hold at FF behind five hold buffers. An endpoint that the edit
-# leaves under ::eco_setup_margin at SS, whose hold at FF stays above ::eco_hold_floor without
-# one hold buffer, has the last hold buffer of its worst path taken out of that path: the
+# leaves under ::eco_setup_margin at SS, with at least ::eco_hold_floor of hold at FF (a hold
+# buffer takes about 15 ps there), has the last hold buffer of its worst path taken out: the
 # buffer's load moves to its input net and the buffer is left without a load, so that no cell is
 # added, removed, moved or resized. The changed nets are routed and extracted again. The margin
 # covers the 3.0 ps by which this flow read that path better than sign-off.
