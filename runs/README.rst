@@ -65,6 +65,9 @@ first mend, ECO 1      0d6230c  ECO, sign-off  +4.7      0         +3.3       n/
 mouth repair, top      5730290  GDS            +11.0     0         +5.2       n/r       n/r  n/a
 owner, bank            c93a61f  GDS, sign-off  +15.5     0         +2.4       n/r       0    5,499
 owner, top             c93a61f  GDS, sign-off  +15.7     0         +4.3       n/r       n/r  n/a
+owner, bank 2          a1d0eb1  GDS, sign-off  +25.4     0         +1.9       n/r       0    5,520
+owner, top 2           a1d0eb1  GDS, sign-off  +7.9      0         +3.5       n/r       0    n/a
+owner, ECO 1           54c73bc  ECO, sign-off  +1.8      0         +3.5       n/a       0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -78,7 +81,8 @@ recorded slack. Partial rows ran only some of the sign-off checks, and n/r
 marks one not run.
 The rows of the return order (``return-hold.rst``) are the layouts of the
 first mend's RTL, a second top of that RTL with the post-route mouth gate
-repair, and the layouts of the return owner's RTL.
+repair, and two builds of the return owner's RTL, the second with the clock
+tree mends and ECO 1's setup repair.
 The records on return slots (``return-slots.rst``) and on mutants
 (``bench-mutants.rst``) cover changes found by the coverage and mutation
 runs, with no layout, and ``compare-1.1-1.2.rst`` the lockstep comparison

@@ -227,6 +227,129 @@ nets, adds 1,289 um and leaves 0 router violations, at setup +6.5 ps and hold
 +4.4 ps in the flow. Its sign-off and its own checks were not run in this
 session.
 
-``runs/signoff.csv`` holds the partition's figures from the owner's build
-(c93a61f) and both tops' from the first mend's build (0d6230c), the last
-top runs that passed.
+``runs/signoff.csv`` then held the partition's figures from the owner's build
+(c93a61f) and both tops' from the first mend's build (0d6230c). It now holds
+the figures of the section below.
+
+Clock trees of the owner's layouts
+----------------------------------
+
+The owner's first layouts failed on two faults of the clock trees, and the
+next top layout showed a third. None of them is in the RTL:
+
+- In the partition the tree builder bounds the skew of the whole tree, and
+  on the owner's placement it clocked the drain's gated output registers 10
+  to 16 ps before the free input registers (``u_input.port_op_q``) at SS.
+  After the tree each buffer or gate that drives port registers now takes
+  the size that brings them nearest the median of all port registers over SS
+  and FF, and the buffer above a leaf is sized where the leaf alone cannot
+  reach (77391a5).
+- At the top, the return FIFO's clock gates take registers at the west edge,
+  beside the return pins, and beside their partition. Such gates were given
+  to ``clk_tap_2`` at placement and then moved to the centre of leaves up to
+  300 um apart, where even an ICGx5 gave 269 ps edges, and the tap's tree
+  reached across two columns to them. A gate whose leaves lie more than 60
+  um apart is now copied for each site of leaves, and every gate that moves
+  is clocked from the tap nearest its new place (169 copies, 56 gates on
+  another tap). With the taps balanced again the texture gates' branch,
+  which has no partition below it, stood 71 ps early after its two delay
+  stages, since the partition's insertion delay had grown from 216 to 244
+  ps; a branch now takes up to six delay stages (f60fd9d).
+- At global route the mouth balance gave one ``u_bank0`` gate a stage of tree
+  buffers, and on the routed wires that gate clocked
+  ``g_mouth[0].u_mouth.u_resolver.stage_pixel[40..47]`` 21 ps late (15.9 ps
+  against 15 in the skew script). The post-route repair now sizes the mouth
+  gates of a partition near the rule in each of its rounds and takes a
+  stage away where the gate comes nearer without it (a1d0eb1). That global
+  route step, which reported the gate 24.6 ps from its target after sizing
+  and 8.4 ps before, is not mended; the repair covers it.
+
+Tap balance in the clock tree step (log lines FLW-0037, SS, placement
+estimates):
+
+=============================  =====================  =====================
+branch                         c93a61f, before/after   a1d0eb1, before/after
+=============================  =====================  =====================
+``clk_tap_0``                  504.1 / 564.3 ps       496.5 / 534.8 ps
+``clk_tap_1``                  506.5 / 566.8 ps       492.4 / 533.5 ps
+``clk_tap_2``                  552.6 / 570.8 ps       487.7 / 536.0 ps
+``clk_tap_3``                  499.4 / 559.7 ps       517.9 / 536.0 ps
+texture gates' branch          390.3 / 493.4 ps       404.2 / 535.8 ps
+=============================  =====================  =====================
+
+Both levels were laid out again with these mends on df74a06's RTL, in one
+build folder, and ``make signoff SIGNOFF_ARGS=--record`` ran at commit
+a1d0eb1 (the partition's layout is that of 77391a5, whose flow the later
+commits leave as it was). The bench in that run is the one with the owner
+survivors' cases (``runs/bench-mutants.rst``).
+
+.. image:: pictures/top-return-owner-balanced.png
+   :width: 100%
+
+.. image:: pictures/bank-return-owner-balanced.png
+   :width: 45%
+
+=====================================  ==============  ==============
+figure                                 partition       top
+=====================================  ==============  ==============
+sign-off (--record)                    PASS, 28        PASS, 29
+setup at SS / hold at FF, sign-off     +25.4 / +1.9    +7.9 / +3.5 ps
+clock latency at SS, sign-off          243.0 ps        675.5 ps
+port register skew at SS, sign-off     8.8 ps          23.5 ps
+workload power at TT                   22.11 mW        196.11 mW block
+IR drop, worst rail                    0.322%          0.885%
+hold buffers (own script)              1,455           5,190
+mutants, all / control                 93 / 85%        93 / 100%
+flow setup / hold after repair         +16.2 / +3.2    +6.4 / +5.1 ps
+=====================================  ==============  ==============
+
+Own checks in that run: the partition's skew check passes at 5.2 / 6.4 /
+7.5 ps spread (limit 10), the top's port registers stand at most 21.1 /
+16.6 / 13.6 ps from the mean of its flops (limit 30), and the partition-port
+rule reads 12.6 / 10.4 / 9.5 ps at SS / TT / FF (budgets 15). Scan shift
+through 4 and 36 chains, flat timing in all eight runs, the Vt mix (4.1%,
+3.5% and 4.1% SLVT), the four-state reset, the clock gate check, the idle
+bench (partition 2.833 mW, top 9.811 mW, block 32.473 mW, 72.8%, 60.1% and
+69.9% below release 1.1) and the trunk's capacitance per micron (7 nets, none
+over release 1.2; ``clk`` 0.1535 against 0.1541 fF/um) pass. The gating
+tables failed in that run, because the register group table did not list
+the owner's three registers; with them added (6f919f6) the tables pass on
+the same layouts, with 92.36% and 85.22% of the flops behind a gate.
+
+ECO 1 on this base first missed setup by 0.5 ps in sign-off (``make signoff``
+at a1d0eb1, run stopped after the finding)::
+
+  fail setup/func/SS: -0.000485 ns (at least 0), frag_data[50] to u_ingress.port_class[2]$_DFFE_PP_/D; 1 of 38911 endpoints miss, by 0.000485 ns in all
+
+The live bit that ECO 1 reads ahead of every hold buffer is the output of an
+OR4 that also feeds the hold chain of ``port_class[2]``, and the new NOR2
+and its wire, 5 um away on the nearest free spare, took the OR4 from 14.7 to
+17.6 fF and 93.8 to 100.2 ps. Reading the live bits after their first hold
+buffer instead left the usable term 8 to 13 ps short (one of those buffers
+is a BUFx4 with 61 ps), and reading only that one bit later moved the miss to
+the chain it was read from (-3.5 to -4.9 ps in an STA of the flow's
+extraction). The path into ``port_class[2]`` had 61 ps of hold at FF behind
+five hold buffers, so the ECO script now takes the last hold buffer out of
+any base path that the edit leaves under 5 ps of setup at SS while its hold
+at FF is 30 ps or more, in metal, with the buffer left in place without a
+load (54c73bc). It took one buffer each out of the paths into
+``port_class[2]``, ``[1]`` and ``[4]`` (setup 2.5, 3.6 and 3.8 ps in the
+flow, hold 61.6, 68.3 and 62.3 ps at FF), and the flow then read setup +6.6
+ps and hold +5.1 ps. The sign-off and own checks of ECO 1 ran again on that
+result with ``--record``:
+``SIGNOFF PASS bytom_rop_eco1`` with 30 checks, setup +1.8 ps at SS and hold
++3.5 ps at FF, 196.13 mW, the frozen check with 0 cells added, removed,
+moved or resized, base layers, ports, pins, outline and clock tree unchanged
+and 819 nets rerouted, and mutants 28 of 30 and 20 of 20. Its own checks
+(scan, flat timing in all eight runs, skew script, Vt mix, reset, clock
+gates and the idle bench) pass with the base's figures. The ECO's 63 spares
+and 75 touched base nets:
+
+.. image:: pictures/top-eco1-return-owner-decode.png
+   :width: 60%
+
+Two weaknesses stay. The global route step of the mouth balance can leave a
+gate worse than it found it (``u_bank0``, 8.4 to 24.6 ps), which the
+post-route repair then mends. And ECO 1's setup at SS is +1.8 ps where the
+flow read +6.6 ps, 4.8 ps of optimism against the 3.0 ps that the first ECO
+had shown, so the repair's 5 ps margin held with little to spare.

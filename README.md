@@ -15,71 +15,73 @@ the latest release.
 
 ## Status
 
-**The partition's return order changed, and the design is not signed off at the head of main.**
+**The head of main is signed off with the partition's new return order: at commit a1d0eb1 one
+`make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS at both levels (`rop_bank` 28 checks,
+`bytom_rop` 29), and ECO 1 on that base, at commit 54c73bc, gave SIGNOFF PASS for `bytom_rop_eco1`
+(30 checks, frozen check with 0 cells added, removed, moved or resized); every own script passes
+on the base and on ECO 1.** Release 1.4 has not been made from a fresh clone, so release 1.3
+(below) stays the latest release.
+
 A bank gave freed return places to whichever requester asked first, so an accumulator with
 several return slots could wait for as long as single-return atomics kept its bank busy (a
 `LOAD` polled amid exchanges did not return in 10,000 edges). The merge window now gives the
 freed places to one short requester at a time, taken round robin (commit df74a06, after a first
 mend, 866e391, that let 4-slot accumulators starve the log head instead). The bench checks
 every return within 200 edges while the stream goes on (bursts reach 74 edges in its cases and
-139 in the partition bench), and the specification's "Known limits" gives the bound (run record
-`runs/return-hold.rst`).
+139 in the partition bench), holds every isolated atomic to the specification's 10 cycles, and
+runs short return streams on every bank; the specification's "Known limits" gives the bound
+(run record `runs/return-hold.rst`).
 
-Layouts of df74a06's RTL (build at commit c93a61f, run record section "Layouts of the return
-owner"): the partition passes the sign-off command (28 checks, setup +15.5 ps at SS, hold
-+2.4 ps at FF), but its own skew check fails (its boundary registers spread 16.0 ps at SS
-against 10). The top's tree came out with `clk_tap_2` about 50 ps later than the other taps
-ahead of the tap balance, so the balance set a late target that the texture gates' branch
-could not reach with its two delay stages; the top's own port registers then stand up to 65.3
-ps from the mean of its flops at SS (limit 30), and the top is not signed off: its sign-off fails `clocks` with the port register skew at 67.7 ps at
-SS and 49.5 ps at TT against 44.45, on 276 registers, mostly the texture pipe's.
-ECO 1 was made on that top (63 spares, 0 router violations, setup +6.5 ps and hold +4.4 ps in
-the flow) and not signed off.
+The first layouts of that RTL (build of c93a61f) failed on their clock trees, not on the RTL:
+the partition's port registers spread 16.0 ps at SS against 10, and return FIFO gates moved to
+leaves 300 um apart made `clk_tap_2` 50 ps late, so the texture pipe's port registers stood 65
+ps from the top's mean. The flow now sizes the partition's port register drivers after the
+tree (77391a5), copies a top clock gate for each site of far-apart leaves and clocks every
+moved gate from its nearest tap, with up to six delay stages on a branch (f60fd9d), and takes a
+late gate stage away in the post-route repair (a1d0eb1). ECO 1 takes a hold buffer out of a
+base path that its new loads leave short of setup, where hold allows (54c73bc). The run record's
+section "Clock trees of the owner's layouts" has the causes and figures.
 
-Layouts of the first mend (866e391's RTL), built in one build folder and signed off with `make
-signoff SIGNOFF_ARGS=--record` at commit 0d6230c, are in the run record with their figures. On
-them the sign-off command passed at both levels (`rop_bank` 28 checks, `bytom_rop` 29) and
-on ECO 1's top made on that base (`bytom_rop_eco1`, 30 checks, frozen check with 0 cells
-added, removed, moved or resized, setup +4.7 ps); every own script passed except the skew script, whose partition-port rule read
-15.6 ps at SS on eleven capture registers of `u_bank5` against the budgets' 15 ps. The
-post-route repair now sizes the mouth gates again on the extraction for a partition within 2 ps
-of the rule (commit 1593027), and a second layout of the same RTL with that repair passes the
-skew script at 11.1 / 10.4 / 10.4 ps (not signed off).
-
-| figure, first mend's layouts (sign-off unless marked) | release 1.3 | 0d6230c build | target of 1.4 |
+| figure (sign-off unless marked) | release 1.3 | a1d0eb1 | target of 1.4 |
 |---|---|---|---|
-| sign-off, partition / top | PASS / PASS | PASS, 28 checks / PASS, 29 checks | PASS |
-| setup at SS, partition / top | +25.6 / +8.9 ps | +28.6 / +9.0 ps | at least +20 / +8.9 ps, met |
-| hold at FF, partition / top | +1.7 / +1.8 ps | +1.9 / +3.3 ps | |
-| top clock latency at SS | 741.2 ps | 627.2 ps | at most 711 ps, met |
-| trunk nets' capacitance per micron against release 1.2 (own script) | 6 of 7 over | none over (`clk` 0.1536 against 0.1541) | none over, met |
-| hold buffers, partition / top (own script) | 1,289 / 6,433 | 1,335 / 5,419 | at most 2,857 / 6,433, met |
+| sign-off, partition / top / ECO 1 | PASS / PASS / not made | PASS, 28 / PASS, 29 / PASS, 30 (ECO 1 at 54c73bc, setup +1.8 ps) | PASS |
+| setup at SS, partition / top | +25.6 / +8.9 ps | +25.4 / +7.9 ps | at least +20 / +8.9 ps, top missed by 1.0 ps |
+| hold at FF, partition / top | +1.7 / +1.8 ps | +1.9 / +3.5 ps | |
+| top clock latency at SS | 741.2 ps | 675.5 ps | at most 711 ps, met |
+| trunk nets' capacitance per micron against release 1.2 (own script) | 6 of 7 over | none over (`clk` 0.1535 against 0.1541) | none over, met |
+| hold buffers, partition / top (own script) | 1,289 / 6,433 | 1,455 / 5,190 | at most 2,857 / 6,433, met |
 | spare cells, partition / top | none | 540 / 1,476 | |
-| block workload power at TT | 194.49 mW | 198.55 mW (partition 22.50 mW) | within 1% of 194.49 mW, missed by 2.1% |
-| top IR drop, worst rail | 0.697% | 0.742% | at most 2.0% |
+| block workload power at TT | 194.49 mW | 196.11 mW (partition 22.11 mW) | within 1% of 194.49 mW, met |
+| top IR drop, worst rail | 0.697% | 0.885% | at most 2.0% |
+| partition port registers' spread SS/TT/FF (own script) | | 5.2 / 6.4 / 7.5 ps | within 10 ps, met |
+| skew rule SS/TT/FF; top port registers (own script) | 12.3 / 12.2 / 14.3; 29.6 ps | 12.6 / 10.4 / 9.5; 21.1 ps | within 15; within 30 ps, met |
 | flat timing, 8 runs (own script) | pass | pass | pass |
-| skew rule SS/TT/FF; top port registers (own script) | 12.3 / 12.2 / 14.3; 29.6 ps | 15.6 / 13.5 / 11.7; 18.8 ps | within 15; within 30 ps, missed at SS |
-| SLVT share, partition / top / overall (own script) | 4.8 / 3.1 / 4.6% | 4.7 / 3.5 / 4.5% | at most 32%, met |
+| SLVT share, partition / top / overall (own script) | 4.8 / 3.1 / 4.6% | 4.1 / 3.5 / 4.1% | at most 32%, met |
 | scan shift (4 and 36 chains), reset, clock gates (own scripts) | pass | pass | pass |
-| idle logic, partition / top / block, against release 1.1 | -72.4 / -60.9 / -69.8% | -68.8 / -60.9 / -67.0% | at least 50% below, met |
-| flops behind a gate, partition / top | 92.34 / 85.22% | 92.34 / 85.22% | at least 85%, met |
+| idle logic, partition / top / block, against release 1.1 | -72.4 / -60.9 / -69.8% | -72.8 / -60.1 / -69.9% | at least 50% below, met |
+| flops behind a gate, partition / top | 92.34 / 85.22% | 92.36 / 85.22% | at least 85%, met |
 
-Release 1.4 (spare cells, the trunk rule and ECO 1 in metal) is not made: its release run from a
-fresh clone waits for a base that is signed off with the return order of the head of main.
-What is open: layouts of df74a06's RTL that pass the own skew checks at both levels, and their
-sign-off with ECO 1; partition setup +15.5 ps against release 1.4's +20; block power 2.1% over the
-1.4 target, since the partition's workload power rose from 21.87 to 22.50 mW on the new layout;
-the release 1.3 row of 5,073 top hold buffers (5,419 on the first mend's top, 6,953 on the
-owner's). With the bank monitor bound
-(`make bench-verilator`), `test=hazards` fails with "no compare-and-swap reached match with the
-log one word short of full": with the new return order the top's ports no longer reach that
-corner (at most 39 of 63 words in a sweep of trial stimuli), and the partition's log limit bench
-covers it. The top's mutant draw on df74a06's RTL left four survivors in the owner's logic. The
-bench now catches three of them (control mutants 20 of 20), with isolated atomics held to 10
-cycles on every bank and short return wait streams on every bank. Two survivors remain, and
-neither can reach a port: the owner index that the wrap-around search would load for a log head
-it never reaches, and a beat-1 data bit of the return queue that slot order never uses (run
-record `runs/bench-mutants.rst`).
+What is open:
+
+- Release 1.4 (spare cells, the trunk rule and ECO 1 in metal) is not made: its release run
+  from a fresh clone has not been done on this base.
+- The top's setup at SS is +7.9 ps against release 1.4's +8.9 ps, and the top keeps 5,190 hold
+  buffers against release 1.3's row of 5,073; release 1.3's 12 ps skew rule reads 12.6 ps at
+  SS. All three stand in `signoff/pending` as project rows.
+- In the `make signoff` run the gating tables failed, because the register group table did not
+  list the owner's three registers; with them added (6f919f6) the tables pass on the same
+  layouts.
+- At global route the mouth balance left one `u_bank0` gate 24.6 ps from its target after
+  adding a stage (8.4 ps before); the post-route repair takes that stage away, but the global
+  route step itself is not mended.
+- With the bank monitor bound (`make bench-verilator`), `test=hazards` fails with "no
+  compare-and-swap reached match with the log one word short of full": with the new return
+  order the top's ports no longer reach that corner (at most 39 of 63 words in a sweep of
+  trial stimuli), and the partition's log limit bench covers it.
+- Two mutant survivors of the top's draw remain, and neither can reach a port: the owner index
+  that the wrap-around search would load for a log head it never reaches, and a beat-1 data bit
+  of the return queue that slot order never uses (run record `runs/bench-mutants.rst`). The
+  partition's draw keeps its five known survivors.
 
 **Release 1.3 is commit c7bd8a7 (run record `runs/release-1.3.rst`), signed off: the sign-off
 command passes at both levels, both release bars pass (`signoff run --release`: `rop_bank` 29
