@@ -46,16 +46,16 @@ check 96 edges from ``op_data`` to the return beat, and a compare-and-swap
 held in match with 63 log words reserved (return credits held back), which
 the top's ports no longer reach.
 
-==========================================  ===========  ===========  ===========
-worst wait (edges, every output ready)      no mend      first mend   owner
-==========================================  ===========  ===========  ===========
-top, 3 ``LOAD`` amid exchanges (ECO 1)      not returned 41           41
-top, 3 or 5 ``ADD``/``UMIN``/``XOR``        over 10,000  45           45
-top, groups of 2 to 4 among blends          n/r          34 to 78     34 to 74
-top, log head behind 4-slot groups, 600     n/r          1,222        38
-top, sweep of 14,400 group stimuli          n/r          n/r          106
-partition, depths 6 / 9 / 12, seeds 1-10    over 10,000  up to 106    up to 139
-==========================================  ===========  ===========  ===========
+==========================================  ============  ===========  ===========
+worst wait (edges, every output ready)      no mend       first mend   owner
+==========================================  ============  ===========  ===========
+top, 3 ``LOAD`` amid exchanges (ECO 1)      not returned  41           41
+top, 3 or 5 ``ADD``/``UMIN``/``XOR``        over 10,000   45           45
+top, groups of 2 to 4 among blends          n/r           34 to 78     34 to 74
+top, log head behind 4-slot groups, 600     n/r           1,222        38
+top, sweep of 14,400 group stimuli          n/r           n/r          106
+partition, depths 6 / 9 / 12, seeds 1-10    over 10,000   up to 106    up to 139
+==========================================  ============  ===========  ===========
 
 The limit is 200 edges in both benches. Without any mend the bench and the
 partition bench fail with more than 110 misses. On the first mend's window
