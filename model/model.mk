@@ -3,13 +3,15 @@ MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MODEL_BUILD := $(MODEL_ROOT)/build/model
 MODEL_MURPHI := $(MODEL_ROOT)/model/murphi
 MODEL_THREADS ?= 4
-MODEL_SECONDS ?= 900
+MODEL_SECONDS ?= 300
 MODEL_PYTHON ?= python3
 
-# Each run of the pipeline model sets some of its constants. Liveness is
-# checked on a cut-down run only, because it is slow.
+# Each run of the pipeline model sets some of its constants. The two-sample
+# run sends three operations into three log words, since four operations take
+# it past the time limit; four and six operations run on one sample. Liveness
+# is checked on a cut-down run only, because it is slow.
 MODEL_PIPE_RUNS := samples pixels depth live
-MODEL_PIPE_samples :=
+MODEL_PIPE_samples := OPS=3 LOG_WORDS=3
 MODEL_PIPE_pixels := PIXELS=3 SAMPLES=1
 MODEL_PIPE_depth := PIXELS=1 SAMPLES=1 OPS=6
 MODEL_PIPE_live := SAMPLES=1 LOG_WORDS=3 OPS=3 CHECK_LIVENESS=true

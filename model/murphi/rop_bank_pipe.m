@@ -1119,6 +1119,14 @@ cover "CAS compare word alone holds an op"
 -- The log fills up only with six ops or more.
 cover "log room alone holds an op" OPS < 6 | (bank.match_valid & bank.window_room & !bank.log_room);
 cover "return queue full" bank.queue_count = RETURN_QUEUE;
+-- With one pixel a single entry and its log head are the only requesters.
+cover "a short requester owns the return places while another that needs one asks"
+  PIXELS = 1 | (bank.owner_valid
+    & exists k: Requester do k != bank.owner & asking(bank, k) & needs_place(bank, k) endexists);
+cover "an accumulator with two return slots owns the return places"
+  bank.owner_valid & bank.owner < WINDOW & places_needed(bank, bank.owner) = 2;
+cover "the log head owns the return places" bank.owner_valid & bank.owner = WINDOW;
+cover "a returning op in match meets an owner" bank.match_valid & bank.match_op.ret & bank.owner_valid;
 
 liveness "every run completes"
   !CHECK_LIVENESS | quiet();
