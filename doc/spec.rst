@@ -469,18 +469,15 @@ Known limits
   queue has drained for it, at one beat about every two cycles. Every
   operation ahead of it in the log gets its turn the same way, and the top
   reserves at most 16 returns, so every return leaves the design within a
-  bound while other traffic goes on. From these rules alone the bound is
-  loose, about 2,600 edges at ``MERGE_DEPTH`` 6 with every output ready: up to
-  16 returning operations ahead in one log, each waiting at most one turn of 7
-  owners of about 18 cycles (four beats, the registered space flags and the
-  arbiter's turn), and up to 60 further log words at one arbiter turn each.
-  The figure that verification holds is the checked one: with every output
-  ready, every return of the bench's return wait cases is taken within 200
-  edges of its fragment, and the partition bench holds 200 edges from
-  ``op_data`` to the return beat at depths 6, 9 and 12. Bursts reach 74 edges
-  in the bench's cases, 106 over a sweep of 14,400 such stimuli at the top,
-  and 139 in the partition bench, and no wait grows with the length of the
-  stream.
+  bound while other traffic goes on. With every output ready, every return
+  leaves the design within about 370 edges for each owner of a turn
+  (``MERGE_DEPTH`` + 1 of them, the entries and the log head) after its
+  fragment is taken: about 2,600 edges at ``MERGE_DEPTH`` 6 and 4,800 at 12.
+  The terms: up to 16 returning operations ahead of it in one log and the
+  return itself each wait at most one full turn of the owners, at about 18
+  cycles an owner (four beats, the registered space flags and the arbiter's
+  turn), and up to 60 further log words each wait at most one turn of the
+  arbiter, one edge a requester: 17 times 18 plus 60 edges for each owner.
 * With the return order above, the log's room limit (a compare-and-swap held in match
   while more than 62 words are reserved) is not known to be reachable from the
   top's ports, because the top reserves at most 16 returns and a bank returns

@@ -57,7 +57,14 @@ top, sweep of 14,400 group stimuli          n/r           n/r          106
 partition, depths 6 / 9 / 12, seeds 1-10    over 10,000   up to 106    up to 139
 ==========================================  ============  ===========  ===========
 
-The limit is 200 edges in both benches. Without any mend the bench and the
+The limit is 200 edges in both benches, from the fragment at the top and
+from ``op_data`` at the partition. These are the figures that the benches
+hold for their own stimuli: their longest waits are 74 edges in the top's
+group cases, 106 over the sweep and 139 in the partition bench, and no wait
+grows with the length of the stream. The bound for any stimulus is the one
+that the specification's "Known limits" derives from the return rules,
+about 370 edges for each owner of a turn (about 2,600 at depth 6 and 4,800
+at 12). Without any mend the bench and the
 partition bench fail with more than 110 misses. On the first mend's window
 the top's case of a log head behind 4-slot groups fails::
 

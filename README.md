@@ -15,32 +15,20 @@ the latest release.
 
 ## Status
 
-**The head of main is signed off with the partition's new return order: at commit a1d0eb1 one
-`make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS at both levels (`rop_bank` 28 checks,
-`bytom_rop` 29), and ECO 1 on that base, at commit 54c73bc, gave SIGNOFF PASS for `bytom_rop_eco1`
-(30 checks, frozen check with 0 cells added, removed, moved or resized); every own script passes
-on the base and on ECO 1.** Release 1.4 has not been made from a fresh clone, so release 1.3
-(below) stays the latest release.
+**Signed off: at commit a1d0eb1 one `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS at
+both levels (`rop_bank` 28 checks, `bytom_rop` 29), and ECO 1 on that base, at commit 54c73bc,
+gave SIGNOFF PASS for `bytom_rop_eco1` (30 checks, frozen check with 0 cells added, removed,
+moved or resized); every own script passes on the base and on ECO 1.** Later commits change no
+RTL, constraint or layout input other than a comment in the ECO 1 script; they change documents,
+run records, the register group table of the own gating check and the protocol model.
+Release 1.4 has not been made from a fresh clone, so release 1.3 (below) stays the latest
+release.
 
-A bank gave freed return places to whichever requester asked first, so an accumulator with
-several return slots could wait for as long as single-return atomics kept its bank busy (a
-`LOAD` polled amid exchanges did not return in 10,000 edges). The merge window now gives the
-freed places to one short requester at a time, taken round robin (commit df74a06, after a first
-mend, 866e391, that let 4-slot accumulators starve the log head instead). The bench checks
-every return within 200 edges while the stream goes on (bursts reach 74 edges in its cases and
-139 in the partition bench), holds every isolated atomic to the specification's 10 cycles, and
-runs short return streams on every bank; the specification's "Known limits" gives the bound
-(run record `runs/return-hold.rst`).
-
-The first layouts of that RTL (build of c93a61f) failed on their clock trees, not on the RTL:
-the partition's port registers spread 16.0 ps at SS against 10, and return FIFO gates moved to
-leaves 300 um apart made `clk_tap_2` 50 ps late, so the texture pipe's port registers stood 65
-ps from the top's mean. The flow now sizes the partition's port register drivers after the
-tree (77391a5), copies a top clock gate for each site of far-apart leaves and clocks every
-moved gate from its nearest tap, with up to six delay stages on a branch (f60fd9d), and takes a
-late gate stage away in the post-route repair (a1d0eb1). ECO 1 takes a hold buffer out of a
-base path that its new loads leave short of setup, where hold allows (54c73bc). The run record's
-section "Clock trees of the owner's layouts" has the causes and figures.
+The signed-off RTL gives a bank's freed return places to one short requester at a time, round
+robin (commit df74a06); the specification's "Known limits" gives the bound on a return's wait,
+and the run record `runs/return-hold.rst` has the benches' figures and, in its section "Clock
+trees of the owner's layouts", the clock tree steps of the flow and ECO 1's setup repair that
+these layouts were built with.
 
 | figure (sign-off unless marked) | release 1.3 | a1d0eb1 | target of 1.4 |
 |---|---|---|---|
