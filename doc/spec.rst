@@ -2247,7 +2247,7 @@ note. The model prints SRAM contents that it cannot know as unknown.
 
 Two Murphi models check the per-pixel ordering of the bank: one at message
 level and one cycle by cycle. ``make model`` runs them with the reference
-model's tests, outside CI, and fails a model that runs past 900 s. Since
+model's tests, outside CI, and fails a model that runs past 300 s. Since
 release 1.2 the pipeline model changes each window entry's fields only while
 its gate is open (its registered valid or the registered next free entry),
 and its value only on its fill or its result, and it covers a returning add
@@ -2270,18 +2270,29 @@ reset, commit 1dbda5e).
      - 2 pixels, 2 samples, values modulo 3, 4 operations, 2 entries, 3 log
        slots, 2 execute and 2 write commands in flight, 2 return places,
        2 slots per entry
-     - 1,492,528 states, 75 s, no error
-   * - pipeline, safety
+     - 1,492,528 states, 42 s, no error
+   * - pipeline, safety, two samples
      - one rule per clock edge: port register, op buffer, match, window, log
        with its head, execute with the scheduler's return owner, result register
        and SRAM write, return queue, op and return credit loops
      - 2 pixels, 2 samples, values modulo 3, 3 operations, 2 entries, 2 op
        credits, 3 log words, 2 return places, 2 slots per entry, 1 mouth slot
-     - 4,645,504 states, 555 s on 4 threads, no error
+     - 277,765 states, 11 s, no error
+   * - pipeline, safety, three pixels
+     - the same
+     - as above with 3 pixels, 1 sample, 4 operations and 4 log words
+     - 1,666,941 states, 94 s, no error
+   * - pipeline, safety, one pixel
+     - the same
+     - as above with 1 pixel, 1 sample, 6 operations and 4 log words
+     - 1,791,378 states, 91 s, no error
    * - pipeline, liveness
      - the same, checking that every run completes
-     - as above with 1 sample
-     - 79,067 states, 59 s, no error
+     - as the two-sample run with 1 sample
+     - 79,067 states, 24 s, no error
+
+The last runs are those of ``make model`` on the models of commit 61418b1,
+one model at a time on 4 threads.
 
 Both models keep a serial reference that is advanced as each operation is
 sent, in port order, and check these properties:
@@ -2300,7 +2311,11 @@ Each model also lists paths that must be reached, and a path that is never
 reached fails the run. Among them are an operation held in match while its
 pixel's entry frees (S2 in the plan review), an accumulator holding two
 operations, a return slot that keeps a prefix, a compare-and-swap head
-waiting for its compare word, and a full window, log and return queue. The
+waiting for its compare word, a full window, log and return queue, and in the
+pipeline model a short requester that owns the return places while another
+that needs one asks (in every run with more than one pixel), a two-slot
+accumulator and the log head each owning them, and a returning operation in
+match that meets an owner. The
 kept versions of both models report no error, so no counterexample has
 become a test yet.
 
@@ -2328,8 +2343,14 @@ The models leave out:
 * the top level (expansion, crossbar, return FIFO, tile sequencing), reset
   and the texture pipe,
 * the full sizes. They have 2 entries where the RTL has 6, 2 op credits for 8,
-  3 log words for 64, 2 return places for 4, 2 slots per entry for 4 and
-  1 mouth slot for 4, and runs of 3 or 4 operations,
+  3 or 4 log words for 64, 2 return places for 4, 2 slots per entry for 4 and
+  1 mouth slot for 4, and runs of 3 to 6 operations,
+* runs of four operations on two samples. That run of the pipeline model
+  reaches 4,645,504 states and passes the 300 s limit, so the run on two
+  samples sends three operations into three log words. Four operations run
+  on three pixels with one sample and six on one pixel with one sample, both
+  with four log words, where a compare-and-swap held by its compare word alone
+  is reached,
 * the RTL's early pixel comparison. The pipeline model compares pixels in the
   match cycle itself, and the testbench checks in every cycle that the RTL's
   registered comparison agrees with a direct one.

@@ -112,3 +112,5 @@ of the top on commits that are not part of the release (section
 base and ECO 1 (rows "1.4 dev"; overflow is over the adjusted capacity at
 global route, with free tracks on every such edge), and ``trunk-rule.rst``
 the routing rules tried on the clock trunk.
+``pipeline-model-cut.rst`` has the runs that cut the bank pipeline model's
+two-sample run to fit the model time limit, with no layout.
