@@ -21,6 +21,7 @@ rop_bank_FLOORPLAN_TCL = flow/rop_bank/floorplan.tcl \
                          flow/rop_bank/macros.tcl \
                          flow/rop_bank/pdn.tcl \
                          flow/rop_bank/floorplan_checks.tcl \
+                         flow/common/stack_pads.tcl \
                          flow/common/spare_cells.tcl \
                          flow/common/scan_swap.tcl \
                          flow/common/checks.tcl \

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] bump_sources.tcl]
+source $::env(PROJECT_ROOT)/flow/common/stack_pads.tcl
+source [file join [file dirname [info script]] strap_ends.tcl]
 source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 
 # CHECKS

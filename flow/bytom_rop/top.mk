@@ -14,7 +14,9 @@ bytom_rop_FLOORPLAN_TCL = flow/bytom_rop/outline.tcl \
                           flow/bytom_rop/floorplan_post.tcl \
                           flow/bytom_rop/pdn.tcl \
                           flow/bytom_rop/pdn_post.tcl \
+                          flow/bytom_rop/strap_ends.tcl \
                           flow/bytom_rop/bump_sources.tcl \
+                          flow/common/stack_pads.tcl \
                           flow/common/spare_cells.tcl \
                           flow/common/scan_swap.tcl \
                           flow/common/checks.tcl \

@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/common/stack_pads.tcl
 source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
