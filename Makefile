@@ -214,6 +214,28 @@ gating-tables:
 	  --table doc/register_groups.tsv --level bytom_rop --rst $(GATING_TABLES)/register_groups_bytom_rop.rst \
 	  --json $(POWER_DIR)/gating_bytom_rop.json --min-gated $(GATED_MIN_PERCENT)
 
+# WHOLE-DIE DESIGN RULES
+# The flow's deck's rules of M1 to M9 and V1 to V9, and the spacing rules at short edges that the
+# deck does not measure (scripts/short_edge_gaps.drc), over the whole of each final GDS, where the
+# sign-off command reads sample windows of a large die. DRC_JOBS runs go side by side.
+DRC_JOBS ?= 6
+DRC_DIR ?= build/own-checks/drc
+
+.PHONY: drc-bank drc-top drc-bank-final drc-top-final
+drc-bank: build/rop_bank/results/asap7/rop_bank/base/6_final.gds
+	$(MAKE) --no-print-directory drc-bank-final
+
+drc-top: build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds
+	$(MAKE) --no-print-directory drc-top-final
+
+drc-bank-final:
+	python3 scripts/drc_full.py --gds build/rop_bank/results/asap7/rop_bank/base/6_final.gds \
+	  --out $(DRC_DIR)/rop_bank --jobs $(DRC_JOBS)
+
+drc-top-final:
+	python3 scripts/drc_full.py --gds build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds \
+	  --out $(DRC_DIR)/bytom_rop --jobs $(DRC_JOBS)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -224,7 +246,11 @@ ci:
 # The own checks need only the two layouts, so they run beside the top's run, and each of them
 # runs even when another fails. The power targets follow the top's run. ECO 1 is then made on the
 # base's final top and signed off with its own checks, after the base's run, since two runs of
-# the sign-off command at once would not fit in memory.
+# the sign-off command at once would not fit in memory. The whole-die design rule checks of the
+# partition, the top and ECO 1 come last, side by side with DRC_SIGNOFF_JOBS runs each, since
+# beside a sign-off run they would not fit either.
+DRC_SIGNOFF_JOBS ?= 4
+
 .PHONY: signoff signoff-top
 signoff-top: final-top
 	signoff run signoff/bytom_rop.toml --out build/signoff/bytom_rop $(SIGNOFF_ARGS)
@@ -236,6 +262,7 @@ signoff:
 	  || status=1; \
 	$(MAKE) eco1-top synth-eco1 || exit 1; \
 	$(MAKE) -k -j 6 signoff-eco1 eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power || status=1; \
+	$(MAKE) -k -j 3 drc-bank-final drc-top-final eco1-drc DRC_JOBS=$(DRC_SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # The trunk check reads the top's sign-off extraction.

@@ -87,7 +87,8 @@ include tools/eco.mk
 ECO1_CHECKS = build/own-checks-eco1
 ECO1_SIGNOFF = build/signoff/bytom_rop_eco1
 
-.PHONY: signoff-eco1 eco1-checks eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power
+.PHONY: signoff-eco1 eco1-checks eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power \
+  eco1-drc
 
 signoff-eco1: eco1-top synth-eco1
 	signoff run signoff/bytom_rop_eco1.toml --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS)
@@ -114,6 +115,9 @@ eco1-reset: $(ECO1_BUILD)/reset.f
 eco1-gates: eco1-top
 	$(MAKE) --no-print-directory gates-final TOP_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v
 
+eco1-drc: eco1-top
+	python3 scripts/drc_full.py --gds $(ECO1_RESULTS)/6_final.gds --out $(ECO1_CHECKS)/drc --jobs $(DRC_JOBS)
+
 # The idle bench reads ECO 1's sign-off extraction, and the group tables its workload activity.
 ECO1_POWER = POWER_DIR=$(ECO1_CHECKS)/power POWER_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v \
   POWER_TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/TT.spef TOP_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v
@@ -124,4 +128,4 @@ eco1-power: signoff-eco1
 	  GATING_TOP_SYNTH=$(ECO1_BUILD)/synth GATING_TOP_WORKLOAD=$(ECO1_SIGNOFF)/activity/activity.tcl || status=1; \
 	exit $$status
 
-eco1-checks: eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power
+eco1-checks: eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power eco1-drc

@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+"""Design rule check of a whole die.
+
+The sign-off command checks a large die in sample windows only, and the flow's deck, which it
+runs, never measures a gap at a short edge on M1 to M3 and M8 to M9 against the rule that the
+design rule manual gives for it. This check stands in for both on the layers that the layout
+flow draws: it runs the flow's deck's rules of M1 to M9 and V1 to V9 over the whole GDS, then
+scripts/short_edge_gaps.drc over the whole GDS. Each marker is a fault, except where a row of the
+listed misses (scripts/drc_listed_misses.tsv) names its rule and a pattern of its cell: those are
+counted and printed as listed misses, each with its row's reason. The check passes only with no
+fault.
+
+The deck's other rules (wells, fins, gates, active, selects, threshold layers, local
+interconnect and V0) lie inside the kit's cell layouts and where cells abut; they are left out,
+since in the deck's hierarchical mode its active width rule alone ran for over 20 minutes on one
+partition without an end. The back-end rules are taken from the flow's deck at run time, as they
+stand there: each layer's section goes into a deck of its own in the output folder, with the
+deck's set-up, layers and helpers, and the decks run side by side, JOBS at a time.
+
+    drc_full.py --gds FILE.gds --out DIR [--deck DECK] [--listed FILE] [--jobs N] [--threads N]
+
+DIR gets a report (*.lyrdb) and a log for each run, and summary.txt with the marker count of each
+rule and the first places of each, in um in the cell that holds the marker; a marker inside a
+cell placed several times is counted once. A run that fails, a report that is missing or can't be read,
+or a report without the rules it should hold, fails the check.
+"""
+
+import argparse
+import fnmatch
+import os
+import subprocess
+import sys
+import xml.etree.ElementTree as ET
+from concurrent.futures import ThreadPoolExecutor
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SHORT_DECK = os.path.join(HERE, "short_edge_gaps.drc")
+LISTED = os.path.join(HERE, "drc_listed_misses.tsv")
+BLANK = "<blank>"
+PLACES = 5
+
+# The deck's sections, as its headers name them: set-up and layers come before CONSTRUCTION,
+# front-end sections from there on, the back-end ones from M1 up to the grid checks at the end.
+CONSTRUCTION = "#  construction layers"
+SECTION = "###"
+BACK_END = ["M1", "M2", "M3", "V1", "V2", "V3", "M4", "M5", "V4", "V5", "M6", "M7", "V6", "V7",
+            "M8", "M9", "V8", "V9"]
+END = "#   ONGRID"
+
+
+def flow_deck():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise ValueError("FLOW_HOME is not set, so the flow's deck can't be found")
+    return os.path.join(home, "platforms", "asap7", "drc", "asap7.lydrc")
+
+
+def split_deck(deck):
+    """The deck's set-up lines, its back-end sections by name and its closing lines."""
+    with open(deck, newline="") as source:
+        lines = source.read().splitlines(keepends=True)
+    setup_end = next((n for n, line in enumerate(lines) if line.startswith(CONSTRUCTION)), None)
+    end = next((n for n, line in enumerate(lines) if line.startswith(END)), None)
+    if setup_end is None or end is None or end < setup_end:
+        raise ValueError(f"{deck}: no {CONSTRUCTION!r} line before an {END!r} line")
+    sections = {}
+    name = None
+    for line in lines[setup_end:end]:
+        if line.startswith(SECTION):
+            name = line[len(SECTION):].strip()
+            sections.setdefault(name, [])
+        if name is not None:
+            sections[name].append(line)
+    missing = [name for name in BACK_END if name not in sections]
+    if missing:
+        raise ValueError(f"{deck}: no section for {', '.join(missing)}")
+    closing = [line for line in lines[end:] if line.strip().startswith("</")]
+    if [line.strip() for line in closing] != ["</text>", "</klayout-macro>"]:
+        raise ValueError(f"{deck}: its end is not the macro's </text> and </klayout-macro>")
+    return lines[:setup_end], sections, closing
+
+
+def read_listed(path):
+    """Rows of listed misses: (rule, cell pattern, reason)."""
+    rows = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not all(field.strip() for field in fields):
+                raise ValueError(f"{path}:{number}: a row needs a rule, a cell pattern and a reason")
+            rows.append(tuple(field.strip() for field in fields))
+    return rows
+
+
+def listed_row(rows, rule, cell):
+    for row in rows:
+        if row[0] == rule and fnmatch.fnmatchcase(cell, row[1]):
+            return row
+    return None
+
+
+def run(command, log):
+    with open(log, "w") as out:
+        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+
+
+def place(text):
+    """Centre of a marker's value (edge pair, polygon, box or edge), in um."""
+    numbers = []
+    for token in text.replace("(", " ").replace(")", " ").replace(";", " ").replace("/", " ") \
+            .replace("|", " ").split():
+        for part in token.split(","):
+            try:
+                numbers.append(float(part))
+            except ValueError:
+                pass
+    xs = numbers[0::2]
+    ys = numbers[1::2]
+    if not xs or len(xs) != len(ys):
+        return None
+    return (sum(xs) / len(xs), sum(ys) / len(ys))
+
+
+def read_report(path):
+    """Rule names and, for each, the places of its markers."""
+    if not os.path.exists(path):
+        raise ValueError(f"{path}: no report")
+    root = ET.parse(path).getroot()
+    top = root.find("categories")
+    if top is None:
+        raise ValueError(f"{path}: no rules")
+    rules = {}
+    for category in top.iter("category"):
+        name = category.findtext("name")
+        if name is not None:
+            rules.setdefault(name.strip("'").strip() or BLANK, [])
+    items = root.find("items")
+    for item in (items.findall("item") if items is not None else []):
+        rule = item.findtext("category").strip("'") or BLANK
+        cell = item.findtext("cell") or ""
+        values = [v.text or "" for v in item.iter("value")]
+        where = place(values[0]) if values else None
+        if where is None:
+            raise ValueError(f"{path}: marker of {rule} with a value that can't be read: {values}")
+        rules.setdefault(rule, []).append((cell,) + where)
+    return rules
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--deck", default=None, help="the flow's deck (default: from FLOW_HOME)")
+    parser.add_argument("--short-deck", default=SHORT_DECK)
+    parser.add_argument("--listed", default=LISTED, help="listed misses of the flow's deck")
+    parser.add_argument("--jobs", type=int, default=6, help="runs side by side")
+    parser.add_argument("--threads", type=int, default=2, help="threads of the short-edge run")
+    parser.add_argument("--klayout", default="klayout")
+    args = parser.parse_args()
+
+    if not os.path.exists(args.gds):
+        print(f"drc_full: FAIL, no GDS {args.gds}")
+        return 1
+    try:
+        deck = args.deck or flow_deck()
+        setup, sections, closing = split_deck(deck)
+    except (OSError, ValueError) as error:
+        print(f"drc_full: FAIL, the flow's deck can't be read: {error}")
+        return 1
+    try:
+        listed = read_listed(args.listed)
+    except (OSError, ValueError) as error:
+        print(f"drc_full: FAIL, the listed misses can't be read: {error}")
+        return 1
+    os.makedirs(args.out, exist_ok=True)
+    out = os.path.abspath(args.out)
+    gds = os.path.abspath(args.gds)
+
+    runs = []
+    for name in BACK_END:
+        script = os.path.join(out, f"deck-{name}.lydrc")
+        with open(script, "w", newline="") as text:
+            text.writelines(setup + sections[name] + closing)
+        runs.append((f"deck-{name}", script, ["-rd", f"in_gds={gds}",
+                                              "-rd", f"report_file={out}/deck-{name}.lyrdb"]))
+    runs.append(("short", os.path.abspath(args.short_deck),
+                 ["-rd", f"input={gds}", "-rd", f"report={out}/short.lyrdb",
+                  "-rd", f"threads={args.threads}"]))
+    for name, _, _ in runs:
+        report = os.path.join(out, f"{name}.lyrdb")
+        if os.path.exists(report):
+            os.remove(report)
+
+    def one(job):
+        name, script, options = job
+        return run([args.klayout, "-b", "-r", script] + options, os.path.join(out, f"{name}.log"))
+
+    # The heaviest first: the short-edge run and the cell metals, then the rest in deck order.
+    order = sorted(runs, key=lambda job: 0 if job[0] in ("short", "deck-M1", "deck-M2", "deck-M3") else 1)
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        codes = dict(zip([job[0] for job in order], pool.map(one, order)))
+
+    results = {"deck": {}, "short": {}}
+    broken = []
+    for name, _, _ in runs:
+        if codes[name] != 0:
+            broken.append(f"{name}: the run ended with exit code {codes[name]} (log {name}.log)")
+            continue
+        try:
+            rules = read_report(os.path.join(out, f"{name}.lyrdb"))
+        except (ValueError, ET.ParseError) as error:
+            broken.append(f"{name}: {error}")
+            continue
+        if not rules:
+            broken.append(f"{name}: the report holds no rules")
+            continue
+        results["short" if name == "short" else "deck"].update(rules)
+
+    lines = [f"GDS {args.gds}", f"flow deck {deck}, its sections {', '.join(BACK_END)}",
+             f"short-edge deck {args.short_deck}", f"listed misses {args.listed}", ""]
+    faults = 0
+    misses = {}
+    for kind in ("deck", "short"):
+        rules = results[kind]
+        judged = {}
+        for rule, places in rules.items():
+            for cell, x, y in places:
+                row = listed_row(listed, rule, cell) if kind == "deck" else None
+                if row is None:
+                    judged.setdefault(rule, []).append((cell, x, y))
+                else:
+                    misses.setdefault(row, []).append((cell, x, y))
+        count = sum(len(places) for places in judged.values())
+        faults += count
+        lines.append(f"{kind}: {len(rules)} rules run, {count} markers judged")
+        for rule in sorted(judged):
+            places = judged[rule]
+            shown = "; ".join(f"({x:.3f}, {y:.3f}) in {cell}" for cell, x, y in places[:PLACES])
+            more = f" and {len(places) - PLACES} more" if len(places) > PLACES else ""
+            lines.append(f"  {rule}: {len(places)} at {shown}{more}")
+    lines.append(f"listed misses: {sum(len(places) for places in misses.values())} markers")
+    for row in listed:
+        places = misses.get(row, [])
+        if places:
+            cell, x, y = places[0]
+            lines.append(f"  {row[0]} in {row[1]}: {len(places)}, first at ({x:.3f}, {y:.3f}) in {cell}; {row[2]}")
+        else:
+            lines.append(f"  {row[0]} in {row[1]}: none here")
+    for problem in broken:
+        lines.append(f"can't judge: {problem}")
+    verdict = "PASS" if faults == 0 and not broken else "FAIL"
+    lines.append("")
+    lines.append(f"drc_full: {verdict}, {faults} markers" + (", some runs could not be judged" if broken else ""))
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(out, "summary.txt"), "w") as summary:
+        summary.write(text)
+    sys.stdout.write(text)
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
