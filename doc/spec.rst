@@ -1618,6 +1618,22 @@ Power
 * Supply is modeled at bumps on M9, 40 um apart along each strap for each
   rail, and each bump is given as source points along the M9 straps under its
   16 um pad (72 bumps a rail, 27 points each, 9 on each strap of its bundle).
+* Where an M5 strap crosses an M2 rail, at both levels, the via stack's M3
+  pad is 54 nm high and about 90 nm wide, so that its west and east edges are
+  long edges in the sense of the ASAP7 PDK Design Rule Manual, section "M1-M3
+  Design Rules", and a wire on the next track may pass 18 nm away. An M3
+  routing obstruction as wide as the pad reaches 7 nm beyond its north and
+  south edges, so that a wire's end keeps the manual's 25 nm from them (tip to
+  side), where the router alone keeps 18 nm.
+* A narrow M7 strap of the texture band (32 nm, as wide as a V7 cut) gets
+  its 11 nm of M7 around each V7 cut (manual, section "V6-V7 Design Rules")
+  from its length alone: each end that stops at its outermost M8 strap is
+  carried on to 50 nm beyond its last cut.
+* Every final GDS is checked over its whole die with the flow's rules of M1
+  to M9 and V1 to V9 and with the manual's spacing rules at short edges on M1
+  to M3 and M8 to M9, which the flow's deck does not measure (``make
+  drc-bank drc-top``, ECO 1's in ``make eco1-drc``), since the sign-off
+  command reads a large die in sample windows.
 
 The requirements allow 2.5% static drop on each rail. The drops of the two
 levels add, so the specification's limits share it as 2.0% for the top and

@@ -1,5 +1,5 @@
-# Spacing at short edges on M1 to M3 and M8 to M9, after the ASAP7 design rule manual, sections
-# "M1-M3 Design Rules" and "M8-M9 Design Rules". The spacing each rule asks for depends on the
+# Spacing at short edges on M1 to M3 and M8 to M9, after the ASAP7 PDK Design Rule Manual,
+# sections "M1-M3 Design Rules" and "M8-M9 Design Rules". The spacing each rule asks for depends on the
 # lengths of the two edges that face each other, and the flow's deck drops a gap whenever the
 # pair it measures touches an edge of the other class, so a tip facing the side of a long edge
 # is never measured there. Here each class of edge is taken apart and measured against the
