@@ -14,10 +14,13 @@ The deck's other rules (wells, fins, gates, active, selects, threshold layers, l
 interconnect and V0) lie inside the kit's cell layouts and where cells abut; they are left out,
 since in the deck's hierarchical mode its active width rule alone ran for over 20 minutes on one
 partition without an end. The back-end rules are taken from the flow's deck at run time, as they
-stand there: each layer's section goes into a deck of its own in the output folder, with the
-deck's set-up, layers and helpers, and the decks run side by side, JOBS at a time.
+stand there: each rule's statement goes into a deck of its own in the output folder, with the
+deck's set-up, layers and helpers and the statements of its section that define what it uses,
+and the decks run side by side, JOBS at a time (in one deck a section, the V1 rules alone ran
+for over an hour on one partition).
 
     drc_full.py --gds FILE.gds --out DIR [--deck DECK] [--listed FILE] [--jobs N] [--threads N]
+                [--split rule|section]
 
 DIR gets a report (*.lyrdb) and a log for each run, and summary.txt with the marker count of each
 rule and the first places of each, in um in the cell that holds the marker; a marker inside a
@@ -28,6 +31,7 @@ or a report without the rules it should hold, fails the check.
 import argparse
 import fnmatch
 import os
+import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ET
@@ -101,6 +105,35 @@ def listed_row(rows, rule, cell):
     return None
 
 
+ASSIGNMENT = re.compile(r"^\s*\(?\s*([A-Za-z_]\w*)\s*(?:,\s*([A-Za-z_]\w*)\s*\))?\s*=(?!=)")
+WORD = re.compile(r"[A-Za-z_]\w*")
+
+
+def rule_decks(section):
+    """One list of lines for each statement of a section that writes an output: the statements
+    before it that define a name it uses, directly or through another, then the statement."""
+    definitions = []
+    decks = []
+    for line in section:
+        text = line.strip()
+        if not text or text.startswith("#") or text.endswith(".forget"):
+            continue
+        if ".output(" in text:
+            needed = set(WORD.findall(text.split(".output(", 1)[0]))
+            chosen = []
+            for names, definition in reversed(definitions):
+                if names & needed:
+                    chosen.append(definition)
+                    needed |= set(WORD.findall(definition.split("=", 1)[1]))
+            decks.append(list(reversed(chosen)) + [line])
+            continue
+        match = ASSIGNMENT.match(text)
+        if not match:
+            raise ValueError(f"a statement that neither defines a name nor writes an output: {text[:80]}")
+        definitions.append(({name for name in match.groups() if name}, line))
+    return decks
+
+
 def run(command, log):
     with open(log, "w") as out:
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
@@ -156,6 +189,8 @@ def main():
     parser.add_argument("--short-deck", default=SHORT_DECK)
     parser.add_argument("--listed", default=LISTED, help="listed misses of the flow's deck")
     parser.add_argument("--jobs", type=int, default=6, help="runs side by side")
+    parser.add_argument("--split", choices=("rule", "section"), default="rule",
+                        help="one deck a rule (default) or one a section, which starts faster on small layouts")
     parser.add_argument("--threads", type=int, default=2, help="threads of the short-edge run")
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
@@ -179,12 +214,22 @@ def main():
     gds = os.path.abspath(args.gds)
 
     runs = []
-    for name in BACK_END:
-        script = os.path.join(out, f"deck-{name}.lydrc")
-        with open(script, "w", newline="") as text:
-            text.writelines(setup + sections[name] + closing)
-        runs.append((f"deck-{name}", script, ["-rd", f"in_gds={gds}",
-                                              "-rd", f"report_file={out}/deck-{name}.lyrdb"]))
+    try:
+        for section in BACK_END:
+            if args.split == "rule":
+                decks = rule_decks(sections[section])
+            else:
+                decks = [sections[section][1:]]
+            for number, lines in enumerate(decks, 1):
+                name = f"deck-{section}-{number}"
+                script = os.path.join(out, f"{name}.lydrc")
+                with open(script, "w", newline="") as text:
+                    text.writelines(setup + [sections[section][0]] + lines + closing)
+                runs.append((name, script, ["-rd", f"in_gds={gds}",
+                                            "-rd", f"report_file={out}/{name}.lyrdb"]))
+    except ValueError as error:
+        print(f"drc_full: FAIL, the flow's deck can't be split into its rules: {error}")
+        return 1
     runs.append(("short", os.path.abspath(args.short_deck),
                  ["-rd", f"input={gds}", "-rd", f"report={out}/short.lyrdb",
                   "-rd", f"threads={args.threads}"]))
@@ -197,8 +242,9 @@ def main():
         name, script, options = job
         return run([args.klayout, "-b", "-r", script] + options, os.path.join(out, f"{name}.log"))
 
-    # The heaviest first: the short-edge run and the cell metals, then the rest in deck order.
-    order = sorted(runs, key=lambda job: 0 if job[0] in ("short", "deck-M1", "deck-M2", "deck-M3") else 1)
+    # The heaviest first: the rules of V1 and M1 to M3 and the short-edge run, then the rest in deck order.
+    heavy = ("deck-V1-", "deck-M1-", "deck-M2-", "deck-M3-", "short")
+    order = sorted(runs, key=lambda job: 0 if job[0].startswith(heavy) else 1)
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         codes = dict(zip([job[0] for job in order], pool.map(one, order)))
 
@@ -216,7 +262,8 @@ def main():
         if not rules:
             broken.append(f"{name}: the report holds no rules")
             continue
-        results["short" if name == "short" else "deck"].update(rules)
+        for rule, places in rules.items():
+            results["short" if name == "short" else "deck"].setdefault(rule, []).extend(places)
 
     lines = [f"GDS {args.gds}", f"flow deck {deck}, its sections {', '.join(BACK_END)}",
              f"short-edge deck {args.short_deck}", f"listed misses {args.listed}", ""]

@@ -17,10 +17,12 @@ def gds(case, folder):
     return path
 
 
-def run(path, folder, *extra):
+def run(path, folder, *extra, split="section"):
+    # One deck a section starts far faster on these small cases; one test runs a deck a rule.
     out = folder / "out"
     result = subprocess.run([sys.executable, str(SCRIPT), "--gds", str(path), "--out", str(out),
-                             "--threads", "2", *extra], capture_output=True, text=True)
+                             "--threads", "2", "--jobs", "8", "--split", split, *extra],
+                            capture_output=True, text=True)
     return result, out
 
 
@@ -34,9 +36,11 @@ def test_clean_shapes_pass(tmp_path):
     assert (out / "summary.txt").read_text() == result.stdout
 
 
-def test_strap_end_short_of_the_rule_fails(tmp_path):
-    result, _ = run(gds("v7_strap_end", tmp_path), tmp_path)
+@pytest.mark.parametrize("split", ["section", "rule"])
+def test_strap_end_short_of_the_rule_fails(tmp_path, split):
+    result, _ = run(gds("v7_strap_end", tmp_path), tmp_path, split=split)
     assert result.returncode == 1
+    assert "deck: 148 rules run, 1 markers judged" in result.stdout
     assert "  V7.M7.EN.1: 1 at (1.250, 1.580) in VIA_via7_8_case" in result.stdout
     assert "drc_full: FAIL, 1 markers" in result.stdout
 
