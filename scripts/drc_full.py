@@ -171,7 +171,7 @@ def read_report(path):
             rules.setdefault(name.strip("'").strip() or BLANK, [])
     items = root.find("items")
     for item in (items.findall("item") if items is not None else []):
-        rule = item.findtext("category").strip("'") or BLANK
+        rule = item.findtext("category").strip("'").strip() or BLANK
         cell = item.findtext("cell") or ""
         values = [v.text or "" for v in item.iter("value")]
         where = place(values[0]) if values else None

@@ -99,3 +99,16 @@ def test_failed_run_fails(tmp_path):
     result, _ = run(gds("clean", tmp_path), tmp_path, "--short-deck", str(tmp_path / "absent.drc"))
     assert result.returncode == 1
     assert "can't judge: short: the run ended with exit code" in result.stdout
+
+
+def test_unnamed_deck_rule_listed_in_kit_cells(tmp_path):
+    result, _ = run(gds("m1_corner_in_cell", tmp_path), tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "deck: 148 rules run, 0 markers judged" in result.stdout
+    assert "  <blank> in *_ASAP7_75t_*: 2, first at (0.027, 0.036) in TEST_ASAP7_75t_L;" in result.stdout
+
+
+def test_unnamed_deck_rule_judged_elsewhere(tmp_path):
+    result, _ = run(gds("m1_corner_flat", tmp_path), tmp_path)
+    assert result.returncode == 1
+    assert "  <blank>: 2 at (0.027, 0.036) in CASE" in result.stdout
