@@ -242,9 +242,11 @@ def main():
         name, script, options = job
         return run([args.klayout, "-b", "-r", script] + options, os.path.join(out, f"{name}.log"))
 
-    # The heaviest first: the rules of V1 and M1 to M3 and the short-edge run, then the rest in deck order.
-    heavy = ("deck-V1-", "deck-M1-", "deck-M2-", "deck-M3-", "short")
-    order = sorted(runs, key=lambda job: 0 if job[0].startswith(heavy) else 1)
+    # The heaviest first: the rules of V1, then those of M1 to M3 and the short-edge run, then the
+    # rest in deck order. V1's enclosure rules over the rails' cuts take the longest by far.
+    heavy = ("deck-V1-", ("deck-M1-", "deck-M2-", "deck-M3-", "short"))
+    order = sorted(runs, key=lambda job: next((rank for rank, prefix in enumerate(heavy)
+                                               if job[0].startswith(prefix)), len(heavy)))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         codes = dict(zip([job[0] for job in order], pool.map(one, order)))
 
