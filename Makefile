@@ -236,6 +236,25 @@ drc-top-final:
 	python3 scripts/drc_full.py --gds build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds \
 	  --out $(DRC_DIR)/bytom_rop --jobs $(DRC_JOBS)
 
+# PICTURES OF THE GRID'S DETAILS
+# Windows of the final GDS files for the run records (scripts/gds_picture.py): at the top, the
+# north end of a narrow M7 strap of the texture band over its last V7 cuts and its M8 strap, and in
+# the partition, an M3 pad of a rail via stack with its V2 cuts on the M2 rail and the M3 wires by it.
+# Another layout's files and a suffix for the pictures' names can be given, as in
+# DRC_PICTURE_SUFFIX=-b7e9b70 DRC_PICTURE_TOP=... DRC_PICTURE_BANK=...
+DRC_PICTURE_TOP ?= build/bytom_rop/results/asap7/bytom_rop/base/6_final.gds
+DRC_PICTURE_BANK ?= build/rop_bank/results/asap7/rop_bank/base/6_final.gds
+DRC_PICTURE_SUFFIX ?=
+
+.PHONY: drc-pictures
+drc-pictures:
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(DRC_PICTURE_TOP) \
+	  -rd out=runs/pictures/top-strap-end$(DRC_PICTURE_SUFFIX).png -rd box=163.0,253.6,163.9,254.4 \
+	  -rd layers=80,70,75 -rd size=600
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(DRC_PICTURE_BANK) \
+	  -rd out=runs/pictures/bank-stack-pad$(DRC_PICTURE_SUFFIX).png -rd box=55.1,101.3,55.75,101.75 \
+	  -rd layers=20,30,25 -rd size=600
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
