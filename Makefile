@@ -265,10 +265,10 @@ ci:
 # The own checks need only the two layouts, so they run beside the top's run, and each of them
 # runs even when another fails. The power targets follow the top's run. ECO 1 is then made on the
 # base's final top and signed off with its own checks, after the base's run, since two runs of
-# the sign-off command at once would not fit in memory. The whole-die design rule checks of the
-# partition, the top and ECO 1 come last, side by side with DRC_SIGNOFF_JOBS runs each, since
-# beside a sign-off run they would not fit either.
-DRC_SIGNOFF_JOBS ?= 4
+# the sign-off command at once would not fit in memory. The whole-die design rule checks come
+# last, since beside a sign-off run they would not fit either: the partition's and the top's side
+# by side with 3 runs each, then ECO 1's with 4. A V1 rule's run on the top holds up to 8 GB, and
+# the top's and ECO 1's side by side, 4 runs each, left the machine 2 GB of its 47.
 
 .PHONY: signoff signoff-top
 signoff-top: final-top
@@ -281,7 +281,8 @@ signoff:
 	  || status=1; \
 	$(MAKE) eco1-top synth-eco1 || exit 1; \
 	$(MAKE) -k -j 6 signoff-eco1 eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power || status=1; \
-	$(MAKE) -k -j 3 drc-bank-final drc-top-final eco1-drc DRC_JOBS=$(DRC_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k -j 2 drc-bank-final drc-top-final DRC_JOBS=3 || status=1; \
+	$(MAKE) eco1-drc DRC_JOBS=4 || status=1; \
 	exit $$status
 
 # The trunk check reads the top's sign-off extraction.

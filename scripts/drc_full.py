@@ -14,10 +14,12 @@ The deck's other rules (wells, fins, gates, active, selects, threshold layers, l
 interconnect and V0) lie inside the kit's cell layouts and where cells abut; they are left out,
 since in the deck's hierarchical mode its active width rule alone ran for over 20 minutes on one
 partition without an end. The back-end rules are taken from the flow's deck at run time, as they
-stand there: each rule's statement goes into a deck of its own in the output folder, with the
-deck's set-up, layers and helpers and the statements of its section that define what it uses,
-and the decks run side by side, JOBS at a time (in one deck a section, the V1 rules alone ran
-for over an hour on one partition).
+stand there. In the sections of V1 and M1 to M3, whose rules run longest, each rule's statement
+goes into a deck of its own, with the deck's set-up, layers and helpers and the statements of its
+section that define what it uses; every other section goes into one deck. The decks run side by
+side, JOBS at a time. (In one deck a section, the V1 rules alone ran for over an hour on one
+partition, two enclosure statements over the rails' 2.3 million V1 cuts taking about 30 minutes
+each; one deck a rule everywhere started 153 runs, each reading the whole GDS.)
 
     drc_full.py --gds FILE.gds --out DIR [--deck DECK] [--listed FILE] [--jobs N] [--threads N]
                 [--split rule|section]
@@ -49,6 +51,8 @@ CONSTRUCTION = "#  construction layers"
 SECTION = "###"
 BACK_END = ["M1", "M2", "M3", "V1", "V2", "V3", "M4", "M5", "V4", "V5", "M6", "M7", "V6", "V7",
             "M8", "M9", "V8", "V9"]
+# Sections whose rules run one deck each with --split rule.
+SLOW = ["M1", "M2", "M3", "V1"]
 END = "#   ONGRID"
 
 
@@ -190,7 +194,8 @@ def main():
     parser.add_argument("--listed", default=LISTED, help="listed misses of the flow's deck")
     parser.add_argument("--jobs", type=int, default=6, help="runs side by side")
     parser.add_argument("--split", choices=("rule", "section"), default="rule",
-                        help="one deck a rule (default) or one a section, which starts faster on small layouts")
+                        help="one deck a rule in the slow sections (default), or one a section everywhere, "
+                             "which starts faster on small layouts")
     parser.add_argument("--threads", type=int, default=2, help="threads of the short-edge run")
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
@@ -216,7 +221,7 @@ def main():
     runs = []
     try:
         for section in BACK_END:
-            if args.split == "rule":
+            if args.split == "rule" and section in SLOW:
                 decks = rule_decks(sections[section])
             else:
                 decks = [sections[section][1:]]
