@@ -247,11 +247,18 @@ def main():
         name, script, options = job
         return run([args.klayout, "-b", "-r", script] + options, os.path.join(out, f"{name}.log"))
 
-    # The heaviest first: the rules of V1, then those of M1 to M3 and the short-edge run, then the
-    # rest in deck order. V1's enclosure rules over the rails' cuts take the longest by far.
-    heavy = ("deck-V1-", ("deck-M1-", "deck-M2-", "deck-M3-", "short"))
-    order = sorted(runs, key=lambda job: next((rank for rank, prefix in enumerate(heavy)
-                                               if job[0].startswith(prefix)), len(heavy)))
+    # The heaviest first: V1's enclosure rules over the rails' cuts, which take the longest by far,
+    # then V1's other rules, then those of M1 to M3 and the short-edge run, then the rest in deck order.
+    def rank(job):
+        name, script, _ = job
+        if name.startswith("deck-V1-"):
+            with open(script, newline="") as text:
+                return 0 if ".enclosing(" in text.read().split("###   V1", 1)[-1] else 1
+        if name.startswith(("deck-M1-", "deck-M2-", "deck-M3-", "short")):
+            return 2
+        return 3
+
+    order = sorted(runs, key=rank)
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         codes = dict(zip([job[0] for job in order], pool.map(one, order)))
 
