@@ -197,6 +197,9 @@ def main():
                         help="one deck a rule in the slow sections (default), or one a section everywhere, "
                              "which starts faster on small layouts")
     parser.add_argument("--threads", type=int, default=2, help="threads of the short-edge run")
+    parser.add_argument("--leave-out", default="",
+                        help="decks not to run, by name (deck-V1-7,...): each is reported as not judged, "
+                             "and the check fails")
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
 
@@ -243,8 +246,16 @@ def main():
         if os.path.exists(report):
             os.remove(report)
 
+    left_out = {name for name in args.leave_out.split(",") if name}
+    unknown = left_out - {name for name, _, _ in runs}
+    if unknown:
+        print(f"drc_full: FAIL, no deck of these names to leave out: {', '.join(sorted(unknown))}")
+        return 1
+
     def one(job):
         name, script, options = job
+        if name in left_out:
+            return None
         return run([args.klayout, "-b", "-r", script] + options, os.path.join(out, f"{name}.log"))
 
     # The heaviest first: V1's enclosure rules over the rails' cuts, which take the longest by far,
@@ -264,7 +275,12 @@ def main():
 
     results = {"deck": {}, "short": {}}
     broken = []
-    for name, _, _ in runs:
+    for name, script, _ in runs:
+        if codes[name] is None:
+            with open(script, newline="") as text:
+                outputs = re.findall(r'\.output\("([^"]*)"', text.read().split(SECTION + "   ", 1)[-1])
+            broken.append(f"{name}: left out, so not judged: {', '.join(o.strip() or BLANK for o in outputs)}")
+            continue
         if codes[name] != 0:
             broken.append(f"{name}: the run ended with exit code {codes[name]} (log {name}.log)")
             continue

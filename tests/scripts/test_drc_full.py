@@ -112,3 +112,15 @@ def test_unnamed_deck_rule_judged_elsewhere(tmp_path):
     result, _ = run(gds("m1_corner_flat", tmp_path), tmp_path)
     assert result.returncode == 1
     assert "  <blank>: 2 at (0.027, 0.036) in CASE" in result.stdout
+
+
+def test_left_out_decks_fail_and_are_named(tmp_path):
+    result, _ = run(gds("clean", tmp_path), tmp_path, "--leave-out", "deck-V1-1", split="rule")
+    assert result.returncode == 1
+    assert "can't judge: deck-V1-1: left out, so not judged: V1.W.1" in result.stdout
+
+
+def test_unknown_deck_to_leave_out_fails(tmp_path):
+    result, _ = run(gds("clean", tmp_path), tmp_path, "--leave-out", "deck-Z9-1")
+    assert result.returncode == 1
+    assert "no deck of these names to leave out: deck-Z9-1" in result.stdout
