@@ -22,7 +22,7 @@ partition, two enclosure statements over the rails' 2.3 million V1 cuts taking a
 each; one deck a rule everywhere started 153 runs, each reading the whole GDS.)
 
     drc_full.py --gds FILE.gds --out DIR [--deck DECK] [--listed FILE] [--jobs N] [--threads N]
-                [--split rule|section]
+                [--split rule|section|every] [--leave-out DECK,...] [--judge-only]
 
 DIR gets a report (*.lyrdb) and a log for each run, and summary.txt with the marker count of each
 rule and the first places of each, in um in the cell that holds the marker; a marker inside a
@@ -193,9 +193,12 @@ def main():
     parser.add_argument("--short-deck", default=SHORT_DECK)
     parser.add_argument("--listed", default=LISTED, help="listed misses of the flow's deck")
     parser.add_argument("--jobs", type=int, default=6, help="runs side by side")
-    parser.add_argument("--split", choices=("rule", "section"), default="rule",
-                        help="one deck a rule in the slow sections (default), or one a section everywhere, "
-                             "which starts faster on small layouts")
+    parser.add_argument("--split", choices=("rule", "section", "every"), default="rule",
+                        help="one deck a rule in the slow sections (default), one a section everywhere, "
+                             "which starts faster on small layouts, or one a rule everywhere")
+    parser.add_argument("--judge-only", action="store_true",
+                        help="run nothing: judge again the reports that an earlier run with the same "
+                             "decks left in DIR, with the listed misses as they stand now")
     parser.add_argument("--threads", type=int, default=2, help="threads of the short-edge run")
     parser.add_argument("--leave-out", default="",
                         help="decks not to run, by name (deck-V1-7,...): each is reported as not judged, "
@@ -222,17 +225,25 @@ def main():
     gds = os.path.abspath(args.gds)
 
     runs = []
+    stale = []
     try:
         for section in BACK_END:
-            if args.split == "rule" and section in SLOW:
+            if args.split == "every" or (args.split == "rule" and section in SLOW):
                 decks = rule_decks(sections[section])
             else:
                 decks = [sections[section][1:]]
             for number, lines in enumerate(decks, 1):
                 name = f"deck-{section}-{number}"
                 script = os.path.join(out, f"{name}.lydrc")
-                with open(script, "w", newline="") as text:
-                    text.writelines(setup + [sections[section][0]] + lines + closing)
+                text = "".join(setup + [sections[section][0]] + lines + closing)
+                if args.judge_only:
+                    # Only the reports of these very decks may be judged again.
+                    saved = open(script, newline="").read() if os.path.exists(script) else None
+                    if saved != text:
+                        stale.append(f"{name}: the deck in {args.out} is not the one this run would write")
+                else:
+                    with open(script, "w", newline="") as deck_file:
+                        deck_file.write(text)
                 runs.append((name, script, ["-rd", f"in_gds={gds}",
                                             "-rd", f"report_file={out}/{name}.lyrdb"]))
     except ValueError as error:
@@ -243,7 +254,10 @@ def main():
                   "-rd", f"threads={args.threads}"]))
     for name, _, _ in runs:
         report = os.path.join(out, f"{name}.lyrdb")
-        if os.path.exists(report):
+        if args.judge_only:
+            if os.path.exists(report) and os.path.getmtime(report) < os.path.getmtime(gds):
+                stale.append(f"{name}: its report is older than the GDS")
+        elif os.path.exists(report):
             os.remove(report)
 
     left_out = {name for name in args.leave_out.split(",") if name}
@@ -256,13 +270,15 @@ def main():
         name, script, options = job
         if name in left_out:
             return None
+        if args.judge_only:
+            return 0
         return run([args.klayout, "-b", "-r", script] + options, os.path.join(out, f"{name}.log"))
 
     # The heaviest first: V1's enclosure rules over the rails' cuts, which take the longest by far,
     # then V1's other rules, then those of M1 to M3 and the short-edge run, then the rest in deck order.
     def rank(job):
         name, script, _ = job
-        if name.startswith("deck-V1-"):
+        if name.startswith("deck-V1-") and os.path.exists(script):
             with open(script, newline="") as text:
                 return 0 if ".enclosing(" in text.read().split("###   V1", 1)[-1] else 1
         if name.startswith(("deck-M1-", "deck-M2-", "deck-M3-", "short")):
@@ -274,11 +290,13 @@ def main():
         codes = dict(zip([job[0] for job in order], pool.map(one, order)))
 
     results = {"deck": {}, "short": {}}
-    broken = []
+    broken = list(stale)
     for name, script, _ in runs:
         if codes[name] is None:
-            with open(script, newline="") as text:
-                outputs = re.findall(r'\.output\("([^"]*)"', text.read().split(SECTION + "   ", 1)[-1])
+            outputs = []
+            if os.path.exists(script):
+                with open(script, newline="") as text:
+                    outputs = re.findall(r'\.output\("([^"]*)"', text.read().split(SECTION + "   ", 1)[-1])
             broken.append(f"{name}: left out, so not judged: {', '.join(o.strip() or BLANK for o in outputs)}")
             continue
         if codes[name] != 0:

@@ -124,3 +124,17 @@ def test_unknown_deck_to_leave_out_fails(tmp_path):
     result, _ = run(gds("clean", tmp_path), tmp_path, "--leave-out", "deck-Z9-1")
     assert result.returncode == 1
     assert "no deck of these names to leave out: deck-Z9-1" in result.stdout
+
+
+def test_judge_only_reads_the_reports_again(tmp_path):
+    path = gds("clean", tmp_path)
+    first, out = run(path, tmp_path)
+    assert first.returncode == 0, first.stdout
+    listed = tmp_path / "listed.tsv"
+    listed.write_text("M3.S.1\tCASE\tan unused row\n")
+    again, _ = run(path, tmp_path, "--judge-only", "--listed", str(listed))
+    assert again.returncode == 1
+    assert "  V7.M8.AUX.2: 21 at (1.250, 0.020) in VIA_via7_8_case" in again.stdout
+    other, _ = run(path, tmp_path, "--judge-only", split="rule")
+    assert other.returncode == 1
+    assert "the deck in" in other.stdout and "is not the one this run would write" in other.stdout
