@@ -163,6 +163,10 @@ as supply pins.
 Layer         Direction     Use in the layout of the release 1.1 run (commit b074ad8)
 ============  ============  ===========================================================
 M1, M2        along rows    cell rails, 0.018 um, on every row boundary
+M3            pads          where an M5 strap crosses an M2 rail, a pad of 0.09 by
+                            0.054 um over the via stack, with an M3 routing
+                            obstruction 7 nm beyond its north and south edges (at
+                            both levels; layout of commit 0c526f8)
 M5            vertical      straps in the spine and end regions, 0.12 um wide, VDD and VSS
                             pairs every 5.13 um (VSS at x = 0.699 + 5.13k um, VDD 0.192 um
                             east of it), 96 VDD and 97 VSS straps
@@ -176,7 +180,9 @@ M7            vertical      0.544 um straps, joined to the partitions' M6 pins. 
                             10.8 um. Over the texture band only the middle pair stays,
                             and narrow straps (0.032 um) run between the texture
                             tracks, VDD and VSS in turn every 1.152 um (22 VDD and
-                            20 VSS). Each end region has a VDD and a VSS strap 5.4 um
+                            20 VSS), each carried 50 nm beyond its last V7 cut at
+                            an outermost M8 strap of its rail (commit 0c526f8).
+                            Each end region has a VDD and a VSS strap 5.4 um
                             apart, and each channel one pair in its middle
 M8            horizontal    1.6 um straps, VDD every 5.4 um and VSS halfway between
                             (1.1 um apart), 47 a rail

@@ -68,6 +68,9 @@ owner, top             c93a61f  GDS, sign-off  +15.7     0         +4.3       n/
 owner, bank 2          a1d0eb1  GDS, sign-off  +25.4     0         +1.9       n/r       0    5,520
 owner, top 2           a1d0eb1  GDS, sign-off  +7.9      0         +3.5       n/r       0    n/a
 owner, ECO 1           54c73bc  ECO, sign-off  +1.8      0         +3.5       n/a       0    n/a
+stack pads, bank       0c526f8  GDS, sign-off  +24.1     0         +2.3       n/r       0    5,516
+stack pads, top        0c526f8  GDS, sign-off  +7.4      0         +3.8       n/r       0    n/a
+stack pads, ECO 1      0c526f8  ECO, sign-off  +6.3      0         +3.8       n/a       0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -114,3 +117,8 @@ global route, with free tracks on every such edge), and ``trunk-rule.rst``
 the routing rules tried on the clock trunk.
 ``pipeline-model-cut.rst`` has the runs that cut the bank pipeline model's
 two-sample run to fit the model time limit, with no layout.
+``whole-die-drc.rst`` has the faults that the whole-die design rule check
+found outside the sign-off command's windows on the layouts of b7e9b70, the
+grid's changes that remove them and the sign-off of the changed layouts (rows
+"stack pads"; their DRC column is the sign-off command's, in its windows, and
+the record gives the whole-die check's).
