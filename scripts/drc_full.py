@@ -21,8 +21,17 @@ side, JOBS at a time. (In one deck a section, the V1 rules alone ran for over an
 partition, two enclosure statements over the rails' 2.3 million V1 cuts taking about 30 minutes
 each; one deck a rule everywhere started 153 runs, each reading the whole GDS.)
 
+The decks of V1's three enclosure statements (V1.M1.EN.1 twice, V1.M2.AUX.2) run flat, in tiles of
+TILE um that cover the whole die, each read with the deck's own border of 1 um, TILE_THREADS tiles
+at a time: in the deck's hierarchical mode they had not ended after 70 to 83 minutes over the top's
+25.6 million V1 cuts, while flat in tiles of 50 um with 4 threads the first took about 4 minutes
+on the partition, where it took 31 in the hierarchical mode. Their markers lie in the top cell, and
+a marked cut that crosses a tile's edge is counted once in each tile it lies in. --tile 0 runs
+them in the deck's mode.
+
     drc_full.py --gds FILE.gds --out DIR [--deck DECK] [--listed FILE] [--jobs N] [--threads N]
-                [--split rule|section|every] [--leave-out DECK,...] [--judge-only]
+                [--split rule|section|every] [--tile UM] [--tile-threads N] [--leave-out DECK,...]
+                [--judge-only]
 
 DIR gets a report (*.lyrdb) and a log for each run, and summary.txt with the marker count of each
 rule and the first places of each, in um in the cell that holds the marker; a marker inside a
@@ -138,6 +147,32 @@ def rule_decks(section):
     return decks
 
 
+DEEP = "deep"
+THREADS = re.compile(r"^threads\(\d+\)$")
+
+
+def tiled(text, tile, threads):
+    """A deck's text with its hierarchical mode turned into flat tiles of TILE um, each with the
+    deck's border of 1 um, and THREADS threads."""
+    lines = text.splitlines(keepends=True)
+    deep = [n for n, line in enumerate(lines) if line.strip() == DEEP]
+    counts = [n for n, line in enumerate(lines) if THREADS.match(line.strip())]
+    if len(deep) != 1 or len(counts) != 1:
+        raise ValueError(f"the deck's set-up has {len(deep)} '{DEEP}' lines and {len(counts)} threads lines, "
+                         "not one of each")
+    end = lines[deep[0]][len(lines[deep[0]].rstrip("\r\n")):]
+    lines[deep[0]] = "".join(f"{line}{end}" for line in
+                             ("flat", f"tiles({tile}.um)", "tile_borders(1.um)"))
+    lines[counts[0]] = f"threads({threads}){end}"
+    return "".join(lines)
+
+
+def enclosure_only(section, lines):
+    """True for a deck of V1 whose every statement that writes an output is an enclosure check."""
+    outputs = [line for line in lines if ".output(" in line]
+    return section == "V1" and bool(outputs) and all(".enclosing(" in line for line in outputs)
+
+
 def run(command, log):
     with open(log, "w") as out:
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
@@ -203,6 +238,10 @@ def main():
     parser.add_argument("--leave-out", default="",
                         help="decks not to run, by name (deck-V1-7,...): each is reported as not judged, "
                              "and the check fails")
+    parser.add_argument("--tile", type=int, default=50,
+                        help="V1's enclosure statements run flat in tiles of this many um, each with the "
+                             "deck's border of 1 um (0: in the deck's hierarchical mode, like the rest)")
+    parser.add_argument("--tile-threads", type=int, default=4, help="threads of each tiled run")
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
 
@@ -226,6 +265,7 @@ def main():
 
     runs = []
     stale = []
+    flat_decks = []
     try:
         for section in BACK_END:
             if args.split == "every" or (args.split == "rule" and section in SLOW):
@@ -236,6 +276,9 @@ def main():
                 name = f"deck-{section}-{number}"
                 script = os.path.join(out, f"{name}.lydrc")
                 text = "".join(setup + [sections[section][0]] + lines + closing)
+                if args.tile > 0 and enclosure_only(section, lines):
+                    text = tiled(text, args.tile, args.tile_threads)
+                    flat_decks.append(name)
                 if args.judge_only:
                     # Only the reports of these very decks may be judged again.
                     saved = open(script, newline="").read() if os.path.exists(script) else None
@@ -314,7 +357,10 @@ def main():
             results["short" if name == "short" else "deck"].setdefault(rule, []).extend(places)
 
     lines = [f"GDS {args.gds}", f"flow deck {deck}, its sections {', '.join(BACK_END)}",
-             f"short-edge deck {args.short_deck}", f"listed misses {args.listed}", ""]
+             f"short-edge deck {args.short_deck}", f"listed misses {args.listed}"]
+    if flat_decks:
+        lines.append(f"run flat in tiles of {args.tile} um, markers in the top cell: {', '.join(flat_decks)}")
+    lines.append("")
     faults = 0
     misses = {}
     for kind in ("deck", "short"):

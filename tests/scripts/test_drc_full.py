@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -138,3 +139,29 @@ def test_judge_only_reads_the_reports_again(tmp_path):
     other, _ = run(path, tmp_path, "--judge-only", split="rule")
     assert other.returncode == 1
     assert "the deck in" in other.stdout and "is not the one this run would write" in other.stdout
+
+
+@pytest.mark.parametrize("tile", ["1", "0"])
+def test_v1_enclosure_in_tiles_and_in_the_deck_mode(tmp_path, tile):
+    # V1's enclosure statements run flat in tiles (here of 1 um, over a case 5.2 um wide) or, with
+    # --tile 0, in the deck's own hierarchical mode: both find the same 20 cuts.
+    result, _ = run(gds("v1_enclosure_tiles", tmp_path), tmp_path, "--tile", tile, "--tile-threads", "2",
+                    split="rule")
+    assert result.returncode == 1
+    tiled = "run flat in tiles of 1 um, markers in the top cell: deck-V1-7, deck-V1-8, deck-V1-11"
+    assert (tiled in result.stdout) == (tile == "1")
+    assert "deck: 148 rules run, 20 markers judged" in result.stdout
+    assert "  V1.M1.EN.1: 20 at " in result.stdout
+    assert "drc_full: FAIL, 20 markers" in result.stdout
+
+
+def test_deck_without_its_hierarchical_mode_line_fails(tmp_path):
+    flow = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "drc" / "asap7.lydrc"
+    with open(flow, newline="") as source:
+        lines = source.read().splitlines(keepends=True)
+    deck = tmp_path / "deck.lydrc"
+    with open(deck, "w", newline="") as out:
+        out.write("".join(line for line in lines if line.strip() != "deep"))
+    result, _ = run(gds("clean", tmp_path), tmp_path, "--deck", str(deck), split="rule")
+    assert result.returncode == 1
+    assert "has 0 'deep' lines and 1 threads lines, not one of each" in result.stdout
