@@ -15,19 +15,23 @@ the latest release.
 
 ## Status
 
-**Signed off: one `make signoff SIGNOFF_ARGS=--record`, started at commit 8e768f5 and ended
-at 9c5991e, gave SIGNOFF PASS at both levels (`rop_bank` 27 checks, `bytom_rop` 28) and for ECO 1 on that base
-(`bytom_rop_eco1` 30 checks, frozen check with 0 cells added, removed, moved or
-resized), and every own script passes on the base and on ECO 1.** The whole-die design rule
-check passes on the partition; on the top and on ECO 1 it finds no fault in 146 of the deck's
-148 rules and in all 16 short-edge rules, and V1's three enclosure statements (V1.M1.EN.1 twice,
-V1.M2.AUX.2) did not finish there (see "What is open"). Its layouts are those of commit 0c526f8, whose power grid
-draws the rail via stacks' M3 pads 54 nm high with routing obstructions at their ends and carries
-the texture band's narrow M7 straps 50 nm beyond their last V7 cut (run record
-`runs/whole-die-drc.rst`); the commits after it change the check, documents and run records
-only; the run's last step used the check of 9c5991e, one deck a rule. The
-partition's and the top's runs did not compare the lock, as they stood outside the project's
-usual folder; ECO 1's run did, and `signoff run --only lock` passed at 9c5991e at both levels. Release 1.4 has not been made from a
+**The top and ECO 1 are not signed off: their whole-die design rule check fails as not judged.**
+That check is a step of `make signoff` and stands in for the sign-off command's drc, which reads
+a large die in sample windows; on the top its three V1 enclosure statements (V1.M1.EN.1 twice,
+V1.M2.AUX.2) were stopped after 70 to 83 minutes over 25.6 million V1 cuts, and on ECO 1 they were
+not run. **The partition is signed off:** one `make signoff SIGNOFF_ARGS=--record`, started at
+commit 8e768f5 and ended at 9c5991e, gave SIGNOFF PASS for `rop_bank` (27 checks), and every own
+script passed on it, its whole-die check included. The same run gave SIGNOFF PASS for `bytom_rop`
+(28 checks) and for ECO 1 on that base (`bytom_rop_eco1` 30 checks, frozen check with 0 cells
+added, removed, moved or resized), and every own script but the whole-die check passed on the
+base and on ECO 1; on the top and on ECO 1 that check found no fault in the 146 of the deck's 148
+rules that it finished and in all 16 short-edge rules. Its layouts are those of commit 0c526f8,
+whose power grid draws the rail via stacks' M3 pads 54 nm high with routing obstructions at their
+ends and carries the texture band's narrow M7 straps 50 nm beyond their last V7 cut (run record
+`runs/whole-die-drc.rst`); the commits after it change the check, documents and run records only;
+the run's last step used the check of 9c5991e, one deck a rule. The partition's and the top's runs
+did not compare the lock, as they stood outside the project's usual folder; ECO 1's run did, and
+`signoff run --only lock` passed at 9c5991e at both levels. Release 1.4 has not been made from a
 fresh clone, so release 1.3 (below) stays the latest release.
 
 The signed-off RTL gives a bank's freed return places to one short requester at a time, round
@@ -39,7 +43,7 @@ these layouts were built with.
 | figure (sign-off unless marked) | release 1.3 | 0c526f8 | target of 1.4 |
 |---|---|---|---|
 | sign-off, partition / top / ECO 1 | PASS / PASS / not made | PASS, 27 / PASS, 28 / PASS, 30 (setup +6.3 ps) | PASS |
-| whole-die design rules, partition / top / ECO 1 (own script) | not run | PASS / 0 faults, 3 V1 rules not finished / 0 faults, 3 V1 rules not run | |
+| whole-die design rules, partition / top / ECO 1 (own script) | not run | PASS / FAIL, not judged (0 faults, 3 V1 rules not finished) / FAIL, not judged (0 faults, 3 V1 rules not run) | PASS |
 | setup at SS, partition / top | +25.6 / +8.9 ps | +24.1 / +7.4 ps | at least +20 / +8.9 ps, top missed by 1.5 ps |
 | hold at FF, partition / top | +1.7 / +1.8 ps | +2.3 / +3.8 ps | |
 | top clock latency at SS | 741.2 ps | 635.2 ps | at most 711 ps, met |
@@ -67,7 +71,8 @@ What is open:
   each holds 25.6 million V1 cuts of the rails, and on the top they were stopped after 70 to 83
   minutes, still in the first of their two enclosure steps (a partition takes about 30 minutes
   each); ECO 1's run left them out (`--leave-out`). The sign-off windows passed them at both. Both
-  checks therefore fail as not judged, a project row of `signoff/pending`.
+  checks therefore fail as not judged, so neither the top nor ECO 1 is signed off; the row
+  `whole-die:v1-enclosure` of `signoff/pending` holds it.
 - The sign-off command's drc reads a large die in sample windows, and the flow's deck that it
   runs never measures a short edge against a long one on M1 to M3 and M8 to M9; the whole-die
   check stands in (a `tool:` row of `signoff/pending`). It leaves the deck's front-end rules
