@@ -266,9 +266,11 @@ ci:
 # runs even when another fails. The power targets follow the top's run. ECO 1 is then made on the
 # base's final top and signed off with its own checks, after the base's run, since two runs of
 # the sign-off command at once would not fit in memory. The whole-die design rule checks come
-# last, since beside a sign-off run they would not fit either: the partition's and the top's side
-# by side with 3 runs each, then ECO 1's with 4. A V1 rule's run on the top holds up to 8 GB, and
-# the top's and ECO 1's side by side, 4 runs each, left the machine 2 GB of its 47.
+# last, since beside a sign-off run they would not fit either: the top's with 3 runs side by side,
+# and beside it the partition's and then ECO 1's, with 3 runs each. V1's enclosure statements run
+# flat in tiles with 4 threads each, and one holds up to 10 GB on the top; in the deck's
+# hierarchical mode a V1 rule's run on the top holds up to 8 GB, and the top's and ECO 1's side
+# by side, 4 runs each, left the machine 2 GB of its 47.
 
 .PHONY: signoff signoff-top
 signoff-top: final-top
@@ -281,9 +283,13 @@ signoff:
 	  || status=1; \
 	$(MAKE) eco1-top synth-eco1 || exit 1; \
 	$(MAKE) -k -j 6 signoff-eco1 eco1-scan eco1-flat eco1-skew eco1-vt eco1-reset eco1-gates eco1-power || status=1; \
-	$(MAKE) -k -j 2 drc-bank-final drc-top-final DRC_JOBS=3 || status=1; \
-	$(MAKE) eco1-drc DRC_JOBS=4 || status=1; \
+	$(MAKE) -k -j 2 drc-top-final drc-bank-eco1 DRC_JOBS=3 || status=1; \
 	exit $$status
+
+# The partition's whole-die check and then ECO 1's, beside the top's.
+.PHONY: drc-bank-eco1
+drc-bank-eco1:
+	@status=0; $(MAKE) drc-bank-final || status=1; $(MAKE) eco1-drc || status=1; exit $$status
 
 # The trunk check reads the top's sign-off extraction.
 .PHONY: trunk-targets
