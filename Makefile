@@ -268,7 +268,7 @@ ci:
 # the sign-off command at once would not fit in memory. The whole-die design rule checks come
 # last, since beside a sign-off run they would not fit either: the top's with 3 runs side by side,
 # and beside it the partition's and then ECO 1's, with 3 runs each. V1's enclosure statements run
-# flat in tiles with 4 threads each, and one holds up to 10 GB on the top; in the deck's
+# flat in tiles with 4 threads each, and one held 12 GB on the top; in the deck's
 # hierarchical mode a V1 rule's run on the top holds up to 8 GB, and the top's and ECO 1's side
 # by side, 4 runs each, left the machine 2 GB of its 47.
 

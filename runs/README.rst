@@ -71,6 +71,9 @@ owner, ECO 1           54c73bc  ECO, sign-off  +1.8      0         +3.5       n/
 stack pads, bank       0c526f8  GDS, sign-off  +24.1     0         +2.3       n/r       0    5,516
 stack pads, top        0c526f8  GDS, sign-off  +7.4      0         +3.8       n/r       0    n/a
 stack pads, ECO 1      0c526f8  ECO, sign-off  +6.3      0         +3.8       n/a       0    n/a
+whole-die, bank        d1d852b  GDS, sign-off  +24.1     0         +2.3       n/r       0    5,516
+whole-die, top         d1d852b  GDS, sign-off  +7.4      0         +3.8       n/r       0    n/a
+whole-die, ECO 1       d1d852b  ECO, sign-off  +6.3      0         +3.8       n/a       0    n/a
 =====================  =======  =============  ========  ========  =========  ========  ===  ==========
 
 Sign-off rows give the sign-off command's slack figures and the others the
@@ -122,3 +125,8 @@ found outside the sign-off command's windows on the layouts of b7e9b70, the
 grid's changes that remove them and the sign-off of the changed layouts (rows
 "stack pads"; their DRC column is the sign-off command's, in its windows, and
 the record gives the whole-die check's).
+``whole-die-signoff.rst`` has the whole-die check with V1's enclosure
+statements run flat in tiles, and the ``make signoff`` on a fresh clone of
+d1d852b in which every level and every own script passed, that check
+included (rows "whole-die"; the same layouts as "stack pads", and the DRC
+column is again the sign-off command's).

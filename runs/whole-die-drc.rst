@@ -221,5 +221,7 @@ Not checked
 * The deck's front-end rules over the whole die; the sign-off windows
   checked them, as before.
 * V1.M1.EN.1 and V1.M2.AUX.2 over the whole die of the top and ECO 1; the
-  sign-off windows checked them.
+  sign-off windows checked them. The run record "Sign-off with the whole-die
+  check run to its end" has them run flat in tiles over the whole die, with
+  no marker at any level (make signoff at d1d852b).
 * The SRAMs have no layout, and their outlines were read as their LEF pins.

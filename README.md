@@ -15,24 +15,20 @@ the latest release.
 
 ## Status
 
-**The top and ECO 1 are not signed off: their whole-die design rule check fails as not judged.**
-That check is a step of `make signoff` and stands in for the sign-off command's drc, which reads
-a large die in sample windows; on the top its three V1 enclosure statements (V1.M1.EN.1 twice,
-V1.M2.AUX.2) were stopped after 70 to 83 minutes over 25.6 million V1 cuts, and on ECO 1 they were
-not run. **The partition is signed off:** one `make signoff SIGNOFF_ARGS=--record`, started at
-commit 8e768f5 and ended at 9c5991e, gave SIGNOFF PASS for `rop_bank` (27 checks), and every own
-script passed on it, its whole-die check included. The same run gave SIGNOFF PASS for `bytom_rop`
-(28 checks) and for ECO 1 on that base (`bytom_rop_eco1` 30 checks, frozen check with 0 cells
-added, removed, moved or resized), and every own script but the whole-die check passed on the
-base and on ECO 1; on the top and on ECO 1 that check found no fault in the 146 of the deck's 148
-rules that it finished and in all 16 short-edge rules. Its layouts are those of commit 0c526f8,
-whose power grid draws the rail via stacks' M3 pads 54 nm high with routing obstructions at their
-ends and carries the texture band's narrow M7 straps 50 nm beyond their last V7 cut (run record
-`runs/whole-die-drc.rst`); the commits after it change the check, documents and run records only;
-the run's last step used the check of 9c5991e, one deck a rule. The partition's and the top's runs
-did not compare the lock, as they stood outside the project's usual folder; ECO 1's run did, and
-`signoff run --only lock` passed at 9c5991e at both levels. Release 1.4 has not been made from a
-fresh clone, so release 1.3 (below) stays the latest release.
+**Signed off: one `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit d1d852b with
+an empty build folder gave SIGNOFF PASS at both levels (`rop_bank` 28 checks, `bytom_rop` 29) and
+for ECO 1 on that base (`bytom_rop_eco1` 30 checks, frozen check with 0 cells added, removed, moved
+or resized), and every own script passed on the base and on ECO 1, the whole-die design rule check
+included: no fault in any of the deck's 148 rules of M1 to V9 or the 16 short-edge rules over the
+whole die of the partition, the top and ECO 1.** (run record `runs/whole-die-signoff.rst`). The
+check now runs V1's three enclosure statements flat in tiles of 50 um over the whole die (commit
+a0688e8), where the deck's hierarchical mode had not ended after 70 to 83 minutes on the top; on
+the top they took 28 to 93 minutes. The run rebuilt both levels from the RTL, and its final DEF
+files are byte for byte those of commit 0c526f8, whose power grid draws the rail via stacks' M3
+pads 54 nm high with routing obstructions at their ends and carries the texture band's narrow M7
+straps 50 nm beyond their last V7 cut (run record `runs/whole-die-drc.rst`). The lock was compared
+and passed in all three runs. Release 1.4 has not been made from a fresh clone with its release
+bars, so release 1.3 (below) stays the latest release.
 
 The signed-off RTL gives a bank's freed return places to one short requester at a time, round
 robin (commit df74a06); the specification's "Known limits" gives the bound on a return's wait,
@@ -40,10 +36,10 @@ and the run record `runs/return-hold.rst` has the benches' figures and, in its s
 trees of the owner's layouts", the clock tree steps of the flow and ECO 1's setup repair that
 these layouts were built with.
 
-| figure (sign-off unless marked) | release 1.3 | 0c526f8 | target of 1.4 |
+| figure (sign-off unless marked) | release 1.3 | layouts of 0c526f8, run of d1d852b | target of 1.4 |
 |---|---|---|---|
-| sign-off, partition / top / ECO 1 | PASS / PASS / not made | PASS, 27 / PASS, 28 / PASS, 30 (setup +6.3 ps) | PASS |
-| whole-die design rules, partition / top / ECO 1 (own script) | not run | PASS / FAIL, not judged (0 faults, 3 V1 rules not finished) / FAIL, not judged (0 faults, 3 V1 rules not run) | PASS |
+| sign-off, partition / top / ECO 1 | PASS / PASS / not made | PASS, 28 / PASS, 29 / PASS, 30 (setup +6.3 ps; d1d852b) | PASS |
+| whole-die design rules, partition / top / ECO 1 (own script) | not run | PASS / PASS / PASS (0 faults, d1d852b) | PASS, met |
 | setup at SS, partition / top | +25.6 / +8.9 ps | +24.1 / +7.4 ps | at least +20 / +8.9 ps, top missed by 1.5 ps |
 | hold at FF, partition / top | +1.7 / +1.8 ps | +2.3 / +3.8 ps | |
 | top clock latency at SS | 741.2 ps | 635.2 ps | at most 711 ps, met |
@@ -67,12 +63,6 @@ What is open:
 - The top's setup at SS is +7.4 ps against release 1.4's +8.9 ps, a project row of
   `signoff/pending`. Release 1.3's rows of 5,073 top hold buffers and a 12 ps skew rule are met
   on these layouts (4,717; 11.3 ps at SS) and have left the list.
-- On the top and on ECO 1 the whole-die check's three V1 enclosure statements did not finish:
-  each holds 25.6 million V1 cuts of the rails, and on the top they were stopped after 70 to 83
-  minutes, still in the first of their two enclosure steps (a partition takes about 30 minutes
-  each); ECO 1's run left them out (`--leave-out`). The sign-off windows passed them at both. Both
-  checks therefore fail as not judged, so neither the top nor ECO 1 is signed off; the row
-  `whole-die:v1-enclosure` of `signoff/pending` holds it.
 - The sign-off command's drc reads a large die in sample windows, and the flow's deck that it
   runs never measures a short edge against a long one on M1 to M3 and M8 to M9; the whole-die
   check stands in (a `tool:` row of `signoff/pending`). It leaves the deck's front-end rules
@@ -267,8 +257,10 @@ no row of `scripts/drc_listed_misses.tsv` covers by rule and cell; those rows ar
 layouts can't meet, printed with their counts on every run (see "What is open"). The deck's
 front-end rules (wells to V0, inside the kit's cells and where they abut) are left to the
 sign-off command's windows. The check stands in where the sign-off command can't serve the
-design, as the `tool:` row of `signoff/pending` says. The partition's took 54 minutes with 4 runs
-side by side; the top's V1 enclosure statements alone run for over 80 minutes each.
+design, as the `tool:` row of `signoff/pending` says. V1's three enclosure statements run flat in
+tiles of 50 um over the whole die, 4 threads each; every other rule runs in the deck's
+hierarchical mode. In the run of d1d852b the partition's check took 23 minutes and the top's 124,
+3 runs side by side, and ECO 1's 120 beside the top's; the whole run took 240 minutes.
 
 `make handoff` writes the hand-off views of the partition and of ECO 1's top from their final
 routed databases, under `build/handoff/rop_bank/` and `build/handoff/bytom_rop/`, never into the
