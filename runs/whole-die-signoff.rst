@@ -66,7 +66,7 @@ in their time stamps only), so the layout pictures of the earlier record
 these layouts. Before the whole-die step a swap file of 16 GB was added to the
 machine as a guard, since the top's and ECO 1's tiled decks side by side could
 come near its 47 GB; about 4 MB were ever written to it, and the used memory
-read at most 27 GB at the five readings taken during that step.
+read at most 27 GB at the four readings taken during that step.
 
 ::
 
